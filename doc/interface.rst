@@ -1,0 +1,509 @@
+Procyon-DMS interface
+=====================
+
+Procyon-DMS takes patch descriptors and tessellated vertices, loads each patch's
+texel windows over the fill channel, and returns one filtered height for every
+vertex. This note gives what is seen at the ports and registers, with every rule
+that a testbench needs to predict each output bit. Field positions are also in
+``rtl/dms_pkg.sv``.
+
+Ports
+-----
+
+Every stream port is a valid/ready channel. A transfer happens on a rising edge
+of ``clk`` where both valid and ready are high. Valid never waits for ready, and
+once raised it is held with stable data until the transfer. The block's ready
+outputs never depend on its valid inputs in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 0.952 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``vtx_valid``, ``vtx_ready``, ``vtx_data``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - vertex records
+   * - ``desc_valid``, ``desc_ready``, ``desc_last``, ``desc_data``
+     - in, out, in, in
+     - 1, 1, 1, 128
+     - ``clk``
+     - patch descriptor beats
+   * - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_data``
+     - out, in, out
+     - 1, 1, 48
+     - ``clk``
+     - fill requests
+   * - ``fill_rsp_valid``, ``fill_rsp_ready``, ``fill_rsp_data``
+     - in, out, in
+     - 1, 1, 256
+     - ``clk``
+     - fill responses
+   * - ``res_valid``, ``res_ready``, ``res_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk``
+     - result records
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 5.0 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - ``pclk``
+     - APB requester
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB completer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - test controls, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - scan chains; ``scan_out`` is low in functional mode
+
+Patch descriptor
+----------------
+
+A descriptor is two beats, with ``desc_last`` high on the second. Signed
+fields are two's complement. Texture coordinates are unsigned Q10.6 in
+level-0 texels, so maps of up to 1024 x 1024 texels are addressed.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``tag``
+     - patch tag, echoed by the patch's vertices
+   * - 23:8
+     - ``origin_x``
+     - signed window origin, level-0 texels
+   * - 39:24
+     - ``origin_y``
+     - signed window origin, level-0 texels
+   * - 51:40
+     - ``map_base``
+     - map base, passed to fill requests
+   * - 55:52
+     - ``map_size``
+     - log2 of the map side at level 0, passed to fill requests
+   * - 62:56, 69:63, 76:70, 83:77
+     - ``factor[0..3]``
+     - edge tessellation factors, 1 to 64
+   * - 87:84
+     - ``order[3:0]``
+     - endpoint order bit of each edge
+   * - 91:88, 95:92, 99:96, 103:100
+     - ``corner_level[0..3]``
+     - level of each corner before the bias
+   * - 104
+     - ``first``
+     - first patch of a stream
+   * - 127:105
+     - reserved
+     - ignored
+
+.. list-table:: Beat 1
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 32c+15 : 32c
+     - ``u`` of corner c (c = 0 to 3), Q10.6
+   * - 32c+31 : 32c+16
+     - ``v`` of corner c, Q10.6
+
+Edge e runs from corner e to corner (e+1) mod 4.
+
+A descriptor with any edge factor equal to 0 is a culled patch. It is accepted
+and then dropped. It takes no slot, requests no fills and sets no flag, and
+the upstream sends no vertices for it.
+
+A descriptor that is not culled is malformed when any of these holds. It still
+takes a slot, and every vertex of its patch returns with ``malformed`` set.
+
+* it has other than two beats (a missing beat 1 reads as zero, and beats after
+  the second are ignored);
+* an edge factor is above 64;
+* an edge or corner level is above L+1, where L is the finest level (below);
+* ``origin_x`` or ``origin_y`` is not a multiple of 8 * 2^L;
+* a corner coordinate at L lies outside the window's inner area, that is
+  d = (c >> L) - 64 * O_L is below 192 or at least 1856, for either
+  coordinate, with O_L the window origin at L (below).
+
+Vertex record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``tag``
+     - tag of the vertex's patch
+   * - 23:8
+     - ``id``
+     - vertex id, returned in the result
+   * - 39:24
+     - ``s``
+     - domain coordinate, Q1.15, 0 to 0x8000; larger values are taken as 0x8000
+   * - 55:40
+     - ``t``
+     - domain coordinate, Q1.15, as ``s``
+   * - 57:56
+     - ``kind``
+     - 0 interior, 1 edge, 2 corner; 3 is taken as interior
+   * - 59:58
+     - ``which``
+     - the edge or corner number
+   * - 66:60
+     - ``index``
+     - index along edge ``which``, counted from its corner ``which``;
+       values above the factor are taken as the factor
+   * - 67
+     - ``last``
+     - last vertex of the patch
+   * - 127:68
+     - reserved
+     - ignored
+
+The upstream sends a patch's vertices only after both beats of its descriptor
+have been accepted, and in patch order. Tags of patches whose vertices can be
+in the block together must differ; eight consecutive patches have distinct
+tags.
+
+Result record
+-------------
+
+Results leave in vertex acceptance order, one for every accepted vertex.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - ``id``
+     - vertex id
+   * - 31:16
+     - ``height``
+     - filtered height
+   * - 35:32
+     - ``level``
+     - level sampled
+   * - 36
+     - ``malformed``
+     - the patch's descriptor is malformed
+   * - 37
+     - ``no_slot``
+     - the tag matched no live slot; height and level are 0
+   * - 38
+     - ``lost``
+     - older slots were retired at this vertex
+   * - 63:39
+     - zero
+     -
+
+Fill channel
+------------
+
+A fill request names one 4x4-texel block of one level of the map. The
+responder returns one response per request, in request order. Texels outside
+the map are read with their coordinates clamped to the map's edge at that
+level, so a block across or beyond the edge is still one response.
+
+.. list-table:: Fill request
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - ``block_x``, signed, in 4-texel blocks at the level
+   * - 27:14
+     - ``block_y``, signed
+   * - 31:28
+     - ``level``
+   * - 35:32
+     - ``map_size``, from the descriptor
+   * - 47:36
+     - ``map_base``, from the descriptor
+
+A response holds the block's four rows, row k at bits 64k+63:64k, and texel j
+of a row at bits 16j+15:16j of it, with x rising with j.
+
+A slot's 80 blocks are requested in this order: the 64 blocks of the 32x32
+window at L, by block row and then by column, then the 16 blocks of the 16x16
+window at L+1 in the same order. Block (column bc, row br) of the window at
+level V has ``block_x`` = O_V/4 + bc and ``block_y`` = O_V/4 + br. Slots are
+served in allocation order, and at most 32 requests are outstanding. A response
+that arrives while none is outstanding is dropped and sets the sticky status
+flag ``orphan_fill``.
+
+``rst_n`` also resets the responder's side of the channel, which then owes
+nothing.
+
+Levels and windows
+------------------
+
+The LOD bias B is a signed 4-bit value from the ``LOD_BIAS`` register. At
+acceptance each descriptor gets eight levels, each clamped to 0 to 14:
+
+* edge e: 6 - ceil(log2(factor[e])) + B;
+* corner c: ``corner_level[c]`` + B.
+
+L is the smallest of the eight. The window origin at L is
+O_L = (origin >>> L) with its low three bits cleared, for x and y alike, and
+the window origin at L+1 is O_L1 = O_L >>> 1. The window at L is 32 x 32
+texels from O_L, and the window at L+1 is 16 x 16 texels from O_L1.
+
+Vertex position and level
+-------------------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift (a floor),
+applied to each coordinate alone.
+
+*Corner vertex* (kind 2, corner c): the position is corner c and the level is
+that corner's.
+
+*Edge vertex* (kind 1, edge e, index i, after i is limited to f = factor[e]):
+if ``order[e]`` is 0 the first endpoint P is corner e, the second Q is corner
+(e+1) mod 4 and i' = i; otherwise P is corner (e+1) mod 4, Q is corner e and
+i' = f - i. If i' = 0 the vertex is corner P (position and level); if i' = f
+it is corner Q. Otherwise, with r = ceil(65536 / f) and w = i' * r,
+the position is P + ((w * (Q - P)) >>> 16) and the level is edge e's.
+
+*Interior vertex* (kind 0 or 3): with lerp(a, b, k) = a + ((k * (b - a)) >>> 15),
+the position is lerp(lerp(c0, c1, s), lerp(c3, c2, s), t) and the level is L.
+
+The level sampled V is the vertex's level limited to L+1 (only a malformed
+descriptor has larger ones).
+
+Footprint
+---------
+
+At level V the coordinate is p = c >> V (still Q.6), and the sampling point is
+q = p - 32, half a texel before it. With qi = q >>> 6 and F = q & 63, the
+footprint's first texel relative to the window is x0 = qi - 1 - O_V, and its
+texels are x0 to x0+3, each limited to 0 to W-1 (W = 32 at L, 16 at L+1). The
+same holds for y. A well-formed patch never reaches the limits.
+
+Filter
+------
+
+For a fraction F (0 to 63), with G = 64 - F:
+
+* a0 = (G^3 * 683) >> 18
+* a2 = ((-3F^3 + 192F^2 + 12288F + 262144) * 683) >> 18
+* a3 = (F^3 * 683) >> 18
+* a1 = 4096 - a0 - a2 - a3
+
+These are the cubic B-spline weights in units of 1/4096. Texel (x_j, y_k) of
+the footprint is T[j][k]. Row k's sum is
+R_k = (sum over j of ax_j * T[j][k]) >> 8, and the height is
+(sum over k of ay_k * R_k + 32768) >> 16.
+
+Timing at the ports
+-------------------
+
+A vertex to a resident slot, with no fill issued and ``res_ready`` high,
+raises ``res_valid`` at most 20 cycles after the edge that accepted it, as the
+domain shader's launch window requires. While its slot is resident and
+no fill is issued, the block accepts and returns one vertex per cycle.
+
+Slots and pairing
+-----------------
+
+Six slots are allocated round robin in descriptor order. A slot is FREE,
+FILLING, RESIDENT, REFILL or DRAINING. FILLING, RESIDENT and REFILL slots are
+live.
+
+* The input stage holds one descriptor. Once complete, it takes the next free
+  slot, which becomes FILLING. ``desc_ready`` is low while the stage holds a
+  complete descriptor, and after a core reset until the bias has arrived.
+* A slot becomes RESIDENT when its 80th fill has been written to the banks.
+  A malformed slot is filled in the same way.
+* The head vertex compares its tag with every live slot, oldest first, and with
+  a descriptor that is held in the input stage. The first match pairs it.
+* Slots older than the matched one are retired, and the vertex's result has
+  ``lost`` set. Retiring sets the sticky flag ``lost``.
+* A vertex paired with a RESIDENT slot issues. One paired with a FILLING or
+  REFILL slot, or with the held descriptor, waits.
+* A vertex that matches nothing issues at once with ``no_slot`` set, and
+  retires nothing.
+* A slot becomes DRAINING when the last vertex of its patch issues, or when it
+  is retired. It stops requesting fills, and becomes FREE once every request
+  it made has been answered and written, and its last issued vertex has left
+  address generation, five cycles after issue.
+
+A fill response is written to its slot's banks in the first cycle in which the
+fill FIFO is not empty. Fills win over vertices, so throughput is stated for
+cycles without fill writes.
+
+Flush
+-----
+
+A write to ``FLUSH`` marks each named FILLING or RESIDENT slot REFILL. A FREE or
+DRAINING slot in the mask is left alone. A REFILL slot requests no more of its
+old fills, and once all its outstanding ones have been written it requests all
+80 blocks again. It becomes RESIDENT when the 80th of these has been written.
+Vertices issued before the flush finish with the old data. Vertices that wait
+for the slot read the new data.
+
+LOD bias
+--------
+
+A write to ``LOD_BIAS`` is sent to the core, where it waits as pending. It is
+applied only when a descriptor with ``first`` set has completed, and then only
+once no slot is live or draining. The descriptor is held in the input stage
+until then, and is allocated (or dropped, if culled) after the bias is applied.
+Every patch of a stream therefore sees one bias.
+
+After a reset of the core alone, the APB side sends its stored bias again.
+``desc_ready`` stays low until the core has received it, so the first patch
+after the reset is sampled with the bias that software wrote.
+
+APB registers
+-------------
+
+Reads and writes complete with no wait state, except a write to ``FLUSH``,
+which completes once the core has taken the mask. An unmapped address returns
+0 with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x444D5301
+   * - 0x004
+     - ``LOD_BIAS``
+     - read, write
+     - 3:0 signed bias, reset 0
+   * - 0x008
+     - ``FLUSH``
+     - write (reads 0)
+     - 5:0 slot mask
+   * - 0x00C
+     - ``STATUS``
+     - read
+     - see below
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``core_reset``
+     - the core is in reset
+   * - 1
+     - ``bias_pending``
+     - a bias write has not yet been applied in the core
+   * - 2
+     - ``lost``
+     - sticky: a slot was retired by a tag match on a younger slot
+   * - 3
+     - ``orphan_fill``
+     - sticky: a fill response arrived with none outstanding
+   * - 4
+     - ``malformed``
+     - sticky: a malformed descriptor was accepted
+   * - 5
+     - ``no_slot``
+     - sticky: a vertex matched no slot
+   * - 11:6
+     - ``live``
+     - live slots
+   * - 15:12
+     - ``bias``
+     - the bias applied in the core
+
+The sticky flags clear only with a core reset. ``STATUS`` is a snapshot that
+crosses from the core and can be a few ``pclk`` cycles old.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own
+synchronizer. ``rst_n`` resets the core: slots, queue, result buffer, fill
+state and the core's copy of the bias. While the core is in reset
+``vtx_ready``, ``desc_ready`` and ``fill_rsp_ready`` are low, ``res_valid`` and
+``fill_req_valid`` are low, a ``FLUSH`` write completes with ``apb_pslverr``,
+and ``STATUS.core_reset`` reads 1.
+
+``presetn`` resets the APB side. While it is asserted ``apb_pready`` is low,
+and the core keeps running with its last bias.
+
+The first transfer offered after either reset ends is accepted by the normal
+rules: vertices at once, descriptors once the bias has been received.
+
+Vertices left over from before a core reset find no slot and return with
+``no_slot`` set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - fill write and vertex read for the same cycle
+     - the fill is issued, the vertex issues in the next free cycle
+   * - fill for a slot whose vertices are waiting
+     - the vertices issue once the slot is RESIDENT, after the 80th write
+   * - flush of a slot with fills outstanding
+     - the old fills are written, then the slot is filled again
+   * - flush and the slot's last vertex in one cycle
+     - the vertex issues and the slot drains; the flush is ignored
+   * - flush while the core is in reset
+     - ``apb_pslverr``, nothing flushed
+   * - bias write during a stream
+     - pending until the next descriptor with ``first`` set
+   * - two bias writes before one is applied
+     - the later value is applied
+   * - response with none outstanding
+     - dropped, ``orphan_fill`` set
+   * - head tag matches a younger slot
+     - older slots retired, result has ``lost``
+   * - head tag matches nothing
+     - result with ``no_slot`` at once
