@@ -81,8 +81,8 @@ outputs never depend on its valid inputs in the same cycle.
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
-     - static
-     - test controls, low in functional mode
+     - ``clk``
+     - test controls, low in functional mode; ``scan_en`` toggles in test
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -267,7 +267,8 @@ of a row at bits 16j+15:16j of it, with x rising with j.
 A slot's 80 blocks are requested in this order: the 64 blocks of the 32x32
 window at L, by block row and then by column, then the 16 blocks of the 16x16
 window at L+1 in the same order. Block (column bc, row br) of the window at
-level V has ``block_x`` = O_V/4 + bc and ``block_y`` = O_V/4 + br. Slots are
+level V has ``block_x`` = O_V/4 + bc and ``block_y`` = O_V/4 + br, kept to
+14 bits (only a malformed origin can wrap). Slots are
 served in allocation order, and at most 32 requests are outstanding. A response
 that arrives while none is outstanding is dropped and sets the sticky status
 flag ``orphan_fill``.
@@ -286,7 +287,7 @@ acceptance each descriptor gets eight levels, each clamped to 0 to 14:
 
 L is the smallest of the eight. The window origin at L is
 O_L = (origin >>> L) with its low three bits cleared, for x and y alike, and
-the window origin at L+1 is O_L1 = O_L >>> 1. The window at L is 32 x 32
+the window origin at L+1 is O_L1 = O_L >>> 1. L+1 can be 15. The window at L is 32 x 32
 texels from O_L, and the window at L+1 is 16 x 16 texels from O_L1.
 
 Vertex position and level
@@ -375,8 +376,9 @@ cycles without fill writes.
 Flush
 -----
 
-A write to ``FLUSH`` marks each named FILLING or RESIDENT slot REFILL. A FREE or
-DRAINING slot in the mask is left alone. A REFILL slot requests no more of its
+A write to ``FLUSH`` marks each named FILLING, RESIDENT or REFILL slot REFILL.
+A REFILL slot flushed again starts its refill over. A FREE or DRAINING slot in
+the mask is left alone. A REFILL slot requests no more of its
 old fills, and once all its outstanding ones have been written it requests all
 80 blocks again. It becomes RESIDENT when the 80th of these has been written.
 Vertices issued before the flush finish with the old data. Vertices that wait
@@ -471,7 +473,9 @@ state and the core's copy of the bias. While the core is in reset
 and ``STATUS.core_reset`` reads 1.
 
 ``presetn`` resets the APB side. While it is asserted ``apb_pready`` is low,
-and the core keeps running with its last bias.
+and the core keeps running with its last bias. When it ends, the APB side sends
+its reset value of ``LOD_BIAS`` (0) to the core, where it waits as pending like
+any bias write, so software writes the bias again after an APB reset.
 
 The first transfer offered after either reset ends is accepted by the normal
 rules: vertices at once, descriptors once the bias has been received.

@@ -1,0 +1,28 @@
+Procyon-DMS
+===========
+
+Procyon-DMS is the displacement-map sampler on the tessellation path of each
+graphics cluster. It returns one filtered height for every tessellated vertex,
+bit-identical along edges that patches share.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   specification
+   integration
+   design_review
+
+.. list-table::
+   :header-rows: 1
+
+   * - document
+     - contents
+   * - :doc:`interface`
+     - ports, fields, registers and the exact arithmetic
+   * - :doc:`specification`
+     - the design, its pipeline, clocks, floorplan, grid and budgets
+   * - :doc:`integration`
+     - what the chip top, the tessellator and the fill responder provide
+   * - :doc:`design_review`
+     - the failing cases found in the plan and their fixes

@@ -1,0 +1,650 @@
+Procyon-DMS specification
+=========================
+
+Procyon-DMS is the displacement-map sampler of one graphics cluster, placed
+beside the tessellator. It takes patch descriptors and tessellated vertices,
+loads each patch's texel windows over the fill channel, and returns one
+bicubic-filtered 16-bit height for every vertex. Patches that share an edge
+return bit-identical heights along it, and this is the main functional
+requirement.
+
+This note is the plan of the design. The fields, the exact arithmetic and the
+behaviour at the ports are in :doc:`interface`, which we do not repeat here.
+Figures marked planned come from the plan, figures marked derived are
+computed from it, and every measured figure is recorded in ``runs/`` with the
+run that made it.
+
+Design and data flow
+--------------------
+
+A patch descriptor enters the input stage, which holds one descriptor. At
+acceptance the LOD unit computes the patch's eight levels with the bias, takes
+the finest as the slot level L, and checks the descriptor. A culled
+descriptor is dropped. Any other takes the next free slot of six, including a
+malformed one, which is marked in error.
+
+The tile loader turns each new slot into 80 fill requests, one for each 4x4
+block of its two windows. It writes the responses into the texel store, eight
+SRAM banks shared by all slots.
+
+Vertices wait in a 128-entry queue. The head vertex is paired with a slot by
+its tag, and it issues once its slot is resident and a result-buffer credit is
+free. After issue the vertex flows through a fixed pipeline that never stalls.
+
+* The edge canonicalizer computes the vertex position from the slot's corners.
+* Address generation selects the level, computes the footprint and drives the
+  bank pin registers, while the weight generator computes the B-spline weights.
+* Four row lanes each read one bank pair and filter one footprint row
+  horizontally.
+* The vertical filter combines the four row sums and rounds the height.
+* The result buffer holds 24 results and drives the result port.
+
+The APB registers run on their own clock. The LOD bias and the flush mask
+cross to the core, and a status snapshot crosses back.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - role
+   * - ``dms``
+     - top level
+   * - ``dms_desc_in``
+     - descriptor input stage, holds one descriptor
+   * - ``dms_lod``
+     - descriptor levels, slot level L and the malformed and culled checks
+   * - ``dms_slot_table``
+     - six slots, their fields and states
+   * - ``dms_tile_loader``
+     - fill requests, outstanding-request tracker and fill FIFO
+   * - ``dms_vertex_queue``
+     - vertex port register and the 128-entry queue
+   * - ``dms_queue_ram``
+     - one ``fakeregfile_128x64`` (two in the queue)
+   * - ``dms_issue``
+     - head register, tag compare, credits and the issue decision
+   * - ``dms_edge_canon``
+     - vertex position, three register stages
+   * - ``dms_addr_gen``
+     - level select, footprint, bank addresses and texel selects
+   * - ``dms_weight_gen``
+     - B-spline weights, recoded into radix-4 signed digits
+   * - ``dms_texel_store``
+     - eight banks, no registers of its own
+   * - ``dms_bank_ram``
+     - one ``fakeram_256x64``
+   * - ``dms_row_lane``
+     - one footprint row, four multiplies and a row sum (four lanes)
+   * - ``dms_vert_filter``
+     - four multiplies, sum and round
+   * - ``dms_result_buf``
+     - 24-entry result buffer and result port register
+   * - ``dms_apb_regs``
+     - APB registers on ``pclk``
+   * - ``dms_cdc_core``
+     - the crossings between ``pclk`` and ``clk``
+   * - ``dms_cdc_sync``
+     - two-flop synchronizer
+   * - ``dms_reset_sync``
+     - reset synchronizer, one for each clock
+   * - ``dms_clock_gate``
+     - one ICG cell
+
+Texel store and bank mapping
+----------------------------
+
+Texels are 16-bit heights, four to a 64-bit word. Each slot holds a 32x32
+window at L and a 16x16 window at L+1.
+
+* The window at L is 1,024 texels, or 256 words.
+* The window at L+1 is 256 texels, or 64 words.
+* A slot is therefore 320 words, and six slots are 1,920 words.
+* Eight banks of 256 words give 2,048 words, and 1,920 = 8 x 240, so each
+  bank holds 240 words, 40 of each slot (32 from the window at L and 8 from
+  the window at L+1). Sixteen words of each bank are unused.
+
+Word w of window row y lies in bank 2*(y mod 4) + (w mod 2). Four adjacent
+texels of a row span at most two adjacent words, one even and one odd, and
+four adjacent rows have four different values of y mod 4. Any 4x4 footprint,
+aligned or not, therefore reads each bank at most once, and a vertex reads
+its whole footprint in one cycle. Bank pair r (banks 2r and 2r+1) holds the
+rows of phase r, and row lane r reads it. Which lane holds footprint row k
+therefore depends on the footprint's first row, and the vertical filter takes
+the row sums in footprint order.
+
+.. list-table:: Word address in a bank (derived)
+   :header-rows: 1
+
+   * - window
+     - address
+     - range
+   * - 32x32 at L
+     - slot*40 + (y>>2)*4 + (w>>1)
+     - slot*40 + 0 to 31
+   * - 16x16 at L+1
+     - slot*40 + 32 + (y>>2)*2 + (w>>1)
+     - slot*40 + 32 to 39
+
+A fill response is one block of four rows, each one word. Row k goes to bank
+2k + (bc mod 2), where bc is the block column, and all four rows share one
+address. A fill therefore writes four banks, one in each pair, in one cycle.
+
+.. list-table:: Macros (sizes from the kit's LEF views, power as planned)
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+     - power
+   * - ``fakeram_256x64`` (banks)
+     - 8
+     - 16.72 x 42.0
+     - 8 x 702.24 = 5,617.92
+     - 8 x 3.5 mW = 28 mW
+   * - ``fakeregfile_128x64`` (queue)
+     - 2
+     - 8.36 x 33.6
+     - 2 x 280.90 = 561.79
+     - 2 x 2.0 mW = 4 mW
+   * - total
+     - 10
+     -
+     - 6,179.71, taken as 6,180
+     - 32 mW
+
+The queue needs both register files, since a vertex keeps 68 bits (bits 67:0
+of the record) and one file is 64 bits wide.
+
+The kit's behavioural model of the bank ORs a write into the old word, where
+the macro overwrites it. We simulate with our own model, which overwrites.
+The kit's register-file model has the wrong ports, so we use our own there as
+well. Both stand in ``tb/models/``.
+
+Slots and ordering
+------------------
+
+Six slots are allocated round robin in descriptor order. The states and the
+exact rules are in :doc:`interface` (Slots and pairing, Flush). The
+transitions are these.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - from
+     - to
+     - when
+   * - FREE
+     - FILLING
+     - a complete descriptor that is not culled takes the slot
+   * - FILLING
+     - RESIDENT
+     - the 80th fill has been written to the banks
+   * - FILLING, RESIDENT, REFILL
+     - REFILL
+     - a ``FLUSH`` write names the slot
+   * - REFILL
+     - RESIDENT
+     - the old outstanding fills and then all 80 new ones have been written
+   * - FILLING, RESIDENT, REFILL
+     - DRAINING
+     - the patch's last vertex issues, or the slot is retired
+   * - DRAINING
+     - FREE
+     - every request of the slot has been answered and written, and its last
+       issued vertex has left address generation
+
+The head vertex compares its tag with every live slot, oldest first, and with
+a descriptor held in the input stage. The first match pairs it, and every
+older slot is retired. A vertex that matches nothing issues at once with
+``no_slot``. These rules are meant to let the block recover from lost
+vertices, lost patches and a core reset in mid-stream, and
+:doc:`design_review` lists the cases that led to them.
+
+The tile loader serves slots in allocation order, with at most 32 requests
+outstanding. A response is written in the first cycle in which the fill FIFO
+is not empty. A fill write and a vertex read go through the same stages, and
+issue sends at most one of them a cycle, so a bank never sees two operations
+in one cycle. Fills win over vertices.
+
+A slot fills in no fewer than 80 cycles, since each response writes one block
+(derived). The 128-entry queue takes the next patch's vertices at one a cycle
+for that time and more.
+
+Sampling and the shared edge
+----------------------------
+
+The positions, levels and the filter are fixed integer arithmetic, given in
+:doc:`interface` (Levels and windows, Vertex position and level, Footprint,
+Filter). Each unit is planned so that a shared edge cannot come out
+different.
+
+* The edge canonicalizer computes an edge vertex from the edge's two
+  endpoints in the order that the endpoint order bit names, never from the
+  patch's interior.
+* The LOD unit gives an edge its level from the edge factor and the bias
+  alone, and a corner its level from the corner level and the bias alone.
+* The bias is applied only between streams, when a descriptor with ``first``
+  set waits and no slot is live or draining, so every patch of a stream sees
+  one bias.
+* A descriptor whose levels reach beyond L+1, or whose corners lie outside the
+  window's inner area, is malformed and its results are flagged.
+
+Take two well-formed patches of one stream that share an edge. The upstream
+gives them the same two corner coordinates, the same factor, endpoint order
+bits that name the same first endpoint, and the same corner levels.
+
+* Both patches compute the same endpoints P and Q and the same index i', so
+  every edge vertex has the same position bit for bit.
+* Both give it the same level. A well-formed patch has no level beyond L+1,
+  so both windows hold that level and neither limits it.
+* The footprint's texels in map coordinates depend only on the position and
+  the level, since the window origin cancels. The responder clamps at the
+  map's edge in map coordinates, so both patches read the same texels.
+* The weights depend only on the fraction, so the heights are equal.
+
+The window rule keeps every footprint inside both windows, so the limit on the
+footprint never changes a texel. A corner lies at d = 192 to 1855 in Q.6 terms
+from the origin at L, that is 3 to 29 texels. Edge and interior vertices lie
+between the corners in each coordinate. The edge step w = i' * ceil(65536 / f)
+stays below 65536 for 0 < i' < f <= 64, and the interior interpolation stays
+between its ends.
+
+At L a vertex's coordinate p lies from 64*O_L + 192 to 64*O_L + 1855, so the
+footprint starts at window texel 1 to 27. At L+1 it lies from 64*O_L1 + 96 to
+64*O_L1 + 927, and the footprint starts at texel 0 to 12 (derived).
+
+.. list-table:: Footprint texels within the windows (derived)
+   :header-rows: 1
+
+   * - window
+     - texels used
+     - window texels
+   * - 32x32 at L
+     - 1 to 30
+     - 0 to 31
+   * - 16x16 at L+1
+     - 0 to 15
+     - 0 to 15
+
+The window at L+1 has no spare texel on either side, which is why the corner
+rule is set by that window.
+
+Pipeline and latency
+--------------------
+
+Cycle N is the clock period after edge N, and edge 0 accepts the vertex.
+
+.. list-table:: Pipeline (planned)
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - module
+   * - 0
+     - vertex port register
+     - ``dms_vertex_queue``
+   * - 1
+     - queue write
+     - ``dms_vertex_queue``
+   * - 2
+     - queue read data
+     - ``dms_vertex_queue``
+   * - 3
+     - head register, tag compare, credit check, issue
+     - ``dms_issue``
+   * - 4
+     - op register, a vertex with its slot's fields or a fill
+     - ``dms_issue``, ``dms``
+   * - 4 to 6
+     - canonicalizer, three register stages
+     - ``dms_edge_canon``
+   * - 7
+     - level select, level coordinate, fraction
+     - ``dms_addr_gen``
+   * - 8
+     - bank addresses and selects
+     - ``dms_addr_gen``
+   * - 9
+     - bank pin registers in flight to the banks
+     - ``dms_addr_gen``, fill write registers
+   * - 10
+     - SRAM read data, texel select
+     - ``dms_texel_store``, ``dms_row_lane``
+   * - 11, 12
+     - horizontal multiply and row sum
+     - ``dms_row_lane``
+   * - 13
+     - row sum flight register
+     - ``dms_row_lane``
+   * - 14, 15
+     - vertical multiply and sum
+     - ``dms_vert_filter``
+   * - 16
+     - round
+     - ``dms_vert_filter``
+   * - 17
+     - result buffer
+     - ``dms_result_buf``
+   * - 18
+     - result port register
+     - ``dms_result_buf``
+
+Weights are generated in cycles 8 to 10 beside the address path. A vertex
+passes through the queue RAM even when the queue is empty.
+
+The result port register is loaded at edge 18, so ``res_valid`` rises 18
+cycles after the edge that accepted the vertex, against the limit of 20
+(derived). Two cycles are left in hand.
+
+Throughput and lanes
+--------------------
+
+Issue sends one vertex a cycle while its slot is resident and no fill is
+written. Four row lanes each filter one footprint row, with four horizontal
+multiplies a lane, and the vertical filter has four multiplies, so the planned
+array is 16 horizontal and 4 vertical multiplies.
+
+``LANES`` in ``rtl/dms_pkg.sv`` may be 2 to 4, and 4 is planned. With fewer
+lanes a vertex takes ``ROW_PASSES`` = ceil(4 / ``LANES``) cycles, so two or
+three lanes halve the throughput and miss the one-vertex-a-cycle requirement.
+Three lanes gain nothing over two. The floorplan below assumes four lanes, one
+in each bank pair's channel.
+
+Issue takes one of 24 result-buffer credits, so ``res_ready`` reaches only the
+buffer and never the pipeline. A credit taken at issue in cycle 3 returns when
+its result leaves the buffer at edge 18 or later, a loop of about 16 cycles
+(derived). The 24 credits cover that loop at full rate and leave room for
+short stalls of ``res_ready``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 0.952 ns (1.05 GHz)
+     - the datapath and every core register, and the banks' and queue's clock
+       pins
+   * - ``pclk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - the APB registers only
+
+Three values cross between the clocks, each as a held bus with a request and
+acknowledge handshake through two-flop synchronizers. A fourth synchronizer
+carries the core's reset state to ``pclk``.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - value
+     - direction
+     - bits
+   * - LOD bias
+     - ``pclk`` to ``clk``
+     - 4
+   * - flush mask
+     - ``pclk`` to ``clk``
+     - 6
+   * - status snapshot
+     - ``clk`` to ``pclk``
+     - 16
+   * - core reset state
+     - ``clk`` to ``pclk``
+     - 1
+
+The held buses do not change while their request is in flight. Their paths
+between the clocks are bounded by a maximum delay of one ``clk`` period,
+0.952 ns, so that the bus settles before the synchronized request can reach
+the far side.
+
+Each clock has a reset synchronizer with asynchronous assertion and
+synchronous release. Registers use a synchronous reset from their domain's
+synchronizer, because ASAP7 has no scan flop with an asynchronous reset. Only
+control state is reset. Wide data registers load under their valid and have
+no reset, so that synthesis can gate their clocks. In ``test_mode`` each
+synchronizer passes its reset pin straight through.
+
+Clock gates are ICG cells, instantiated only through ``dms_clock_gate``, with
+their test enable on ``scan_en``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - port budgets
+   * - functional
+     - 0.952 ns
+     - 5.0 ns
+     - see Timing budgets at the ports
+   * - scan shift
+     - 10 ns
+     - 10 ns
+     - 4.0 ns at every port
+
+We use full scan. After the floorplan every flop except the reset and crossing
+synchronizers is swapped for its SDFH scan twin. After global placement the
+flops are stitched into sixteen chains by location. Chains never mix clocks.
+The ``pclk`` flops form chain 15, and the ``clk`` flops chains 0 to 14.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, sized at 52% starting utilization and
+fixed at RTL freeze. We size it from the synthesized cell area after the scan
+swap, A_cells, plus the 6,180 um2 of macros. Sized from the larger area after
+placement, the outline would start near 42%.
+
+* core area = (A_cells + 6,180) / 0.52
+* height H = sqrt(core area / 2), width = 2H
+
+.. list-table:: Outline for assumed cell areas (derived)
+   :header-rows: 1
+
+   * - A_cells (um2)
+     - core area (um2)
+     - width x height (um)
+   * - 5,000
+     - 21,500
+     - 207.4 x 103.7
+   * - 5,500
+     - 22,462
+     - 212.0 x 106.0
+   * - 6,000
+     - 23,423
+     - 216.4 x 108.2
+
+The synthesized area, the outline chosen from it, and the floorplan check's
+starting utilization and ratio stand in ``runs/`` with the runs that made
+them.
+
+.. list-table:: Placement plan
+   :header-rows: 1
+
+   * - what
+     - where
+   * - eight banks
+     - a row against the north edge, as four pairs
+   * - row lane r, bank address and fill write registers of pair r
+     - the channel of pair r
+   * - vertical filter and result buffer
+     - south of the two middle pairs
+   * - queue register files
+     - south-west, behind the vertex pins
+
+The banks' signal pins all lie on one side edge, on M4. In each pair one bank
+is mirrored, so that both face a channel of about 14 um between them. Pair r
+holds row phase r, so its lane's 128 bits of read data stay in its channel, and
+only four 20-bit row sums cross to the vertical filter, through the flight
+register in cycle 13. A fill response sends 64 bits to each channel.
+
+The bank row is 4 x (16.72 + 14 + 16.72) = 8 x 16.72 + 4 x 14 = 189.76 um,
+taken as 189.8 um, plus keep-outs (derived). Against widths of 207 to 216 um
+this leaves about 18 to 27 um for the keep-outs. Below the 42 um of the bank
+row the logic has about 62 to 66 um of height.
+
+The known risks are that every wide bus enters and leaves on the south edge,
+that the fill path fans out to banks across the whole width, and that the
+banks' data converge back on the multiplier array near that edge while M6 and
+M7 also carry the grid.
+
+The stack has seven metal layers. M8 and M9 are removed, so signals and the
+grid share M1 to M7. The seven-layer technology is derived from the installed
+kit at build time by ``flow/tech/asap7_m7.tcl``, which removes only the layers
+above M7, their vias and their RC. The GDS holds no shape above M7.
+
+SLVT cells are held to at most 25% of the cells. LVT is unrestricted.
+
+Pin plan
+--------
+
+All wide interfaces lie on the long south edge, on M3 and M5, in the cluster
+bus order from west to east. APB and scan lie on the west edge, on M4.
+
+.. list-table:: Pin groups (derived counts)
+   :header-rows: 1
+
+   * - group, west to east
+     - pins
+     - edge
+     - layers
+   * - ``vtx_``
+     - 130
+     - south
+     - M3, M5
+   * - ``desc_``
+     - 131
+     - south
+     - M3, M5
+   * - ``clk``, ``rst_n``
+     - 2
+     - south
+     - M3, M5
+   * - ``fill_req_``
+     - 50
+     - south
+     - M3, M5
+   * - ``fill_rsp_``
+     - 258
+     - south
+     - M3, M5
+   * - ``res_``
+     - 66
+     - south
+     - M3, M5
+   * - ``pclk``, ``presetn``, ``apb_``
+     - 83
+     - west
+     - M4
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - west
+     - M4
+
+The south edge carries 637 pins, about three to each micrometre of a 207 um
+edge. The layout flow places the pins in this order.
+
+.. literalinclude:: ../flow/pin_order.txt
+   :language: text
+
+Power grid
+----------
+
+The supply rails follow the cell rows on the lowest layers, and straps on the
+upper layers carry the supply across the block. Because signals share M6 and
+M7 with the grid, the straps are capped by their share of the tracks.
+
+.. list-table:: Grid limits (planned)
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - M7 tracks under supply straps
+     - at most 25%
+   * - M6 tracks under supply straps
+     - at most 20%
+   * - static IR drop, VDD and VSS each
+     - within 2.5% of the supply
+   * - supply pins
+     - on M7
+
+The share of a layer is the tracks covered by a VDD and VSS strap pair,
+spacing included, divided by the tracks in one strap pitch. The tracks lie at
+0.064 um on both M6 and M7.
+
+The IR analysis takes 3.5 mW for each bank and 2 mW for each register file,
+32 mW of macros in all. The bank row draws 28 mW on about 7,970 um2, some
+3.5 W/mm2 (derived), so its drop is the one to watch. The banks' supply pins
+are M4 stripes across each bank, which the grid joins from above.
+
+Clock plan
+----------
+
+One ``clk`` tree drives every core register, and the banks' clock pins hang
+on that register tree rather than on a separate macro tree. A bank's inputs
+need about 55 ps of hold at every corner. With 74 inputs a bank and eight
+banks, 592 pins would need some five hold buffers each, about 3,000 in all
+(estimated). We avoid that in one of two ways.
+
+* Clock each bank ahead of its pin registers, so that the bank samples before
+  the registers' new data arrive. This also gives the read data in cycle 10
+  more time.
+* Launch the bank pin registers on the falling edge, which gives the hold a
+  half cycle. The pin registers sit beside the bank pins in the channel, so
+  the half cycle left for setup is spent on a short wire.
+
+The port registers are balanced to the mean clock arrival, so the top sees
+one insertion delay for the block. ``pclk`` has its own small tree.
+
+Setup is judged at SS, 0.63 V, 100 C, with 5% OCV and 30 ps of uncertainty.
+Hold is judged at every corner, FF included, with 8 ps of uncertainty.
+
+Timing budgets at the ports
+---------------------------
+
+The budgets are the time taken outside the block. The ready signal of a
+channel has the budget of the channel's data, as
+``signoff/dms.limits.toml`` sets. The minimum delay is 0 at every port. The
+last column is the period less the budget and the 30 ps of setup
+uncertainty, before the register's setup time, the derate and the clock's
+insertion delay.
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+
+   * - ports
+     - input
+     - output
+     - left in the cycle (derived)
+   * - ``vtx_``, ``desc_``
+     - 380 ps
+     - 380 ps
+     - 542 ps
+   * - ``fill_rsp_``, ``fill_req_``
+     - 480 ps
+     - 480 ps
+     - 442 ps
+   * - ``res_``
+     - 430 ps
+     - 430 ps
+     - 492 ps
+   * - ``apb_``
+     - 2.5 ns
+     - 2.5 ns
+     - 2,470 ps of ``pclk``
+   * - other ports
+     - 380 ps
+     - 430 ps
+     -
+
+In scan shift both clocks run at 10 ns and every port has 4.0 ns, which
+leaves 5,970 ps (derived).
+
+The fill channel has the tightest budget in both directions. Its ready
+outputs, like the others, never depend on a valid input in the same cycle.
