@@ -96,7 +96,7 @@ package dms_pkg;
     logic [3:0] result;
     if (level < 0) begin
       result = 4'd0;
-    end else if (level > MAX_LEVEL) begin
+    end else if (level > 7'(MAX_LEVEL)) begin
       result = 4'(MAX_LEVEL);
     end else begin
       result = level[3:0];
