@@ -472,7 +472,8 @@ state and the core's copy of the bias. While the core is in reset
 ``fill_req_valid`` are low, a ``FLUSH`` write completes with ``apb_pslverr``,
 and ``STATUS.core_reset`` reads 1.
 
-``presetn`` resets the APB side. While it is asserted ``apb_pready`` is low,
+``presetn`` resets the APB side. From the first ``pclk`` edge after it asserts
+until it is released, ``apb_pready`` is low,
 and the core keeps running with its last bias. When it ends, the APB side sends
 its reset value of ``LOD_BIAS`` (0) to the core, where it waits as pending like
 any bias write, so software writes the bias again after an APB reset.

@@ -252,7 +252,6 @@ module dms_apb_regs
     end
   end
 
-  // Low from the moment presetn asserts, ahead of the synchronous register reset
-  assign apb_pready = ready & rst_n;
+  assign apb_pready = ready;
 
 endmodule

@@ -1,0 +1,55 @@
+# CLOCKS
+
+# The tester drives both clocks in phase during shift, so paths between them
+# are timed as within one clock.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros come with a typical view only, so their own delays take a
+# 10% derate in place of the 5% of the slow and fast cell libraries.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# TEST CONTROLS
+
+# Scan shift runs in test mode, which takes both resets straight from their
+# pins past the synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT DRIVERS AND LOADS
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set apb_arrival [at_mean_arrival pclk]
+
+# CORE PORTS
+
+set core_inputs [get_ports {rst_n scan_en scan_in* vtx_valid vtx_data* desc_valid desc_last desc_data* fill_req_ready fill_rsp_valid fill_rsp_data* res_ready}]
+set core_outputs [get_ports {scan_out* vtx_ready desc_ready fill_req_valid fill_req_data* fill_rsp_ready res_valid res_data*}]
+set_input_delay {*}$core_arrival -max 4000 $core_inputs
+set_input_delay {*}$core_arrival -min 0 $core_inputs
+set_output_delay {*}$core_arrival -max 4000 $core_outputs
+set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# APB PORTS
+
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_arrival -max 4000 $apb_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_inputs
+set_output_delay {*}$apb_arrival -max 4000 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_outputs
