@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr { double([$core xMin]) / $dbu }]
+set core_right [expr { double([$core xMax]) / $dbu }]
+set core_bottom [expr { double([$core yMin]) / $dbu }]
+set core_top [expr { double([$core yMax]) / $dbu }]
+set keepout $::env(MACRO_KEEPOUT)
+set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
+
+proc on_grid { value origin step } {
+  return [expr { $origin + floor(($value - $origin) / $step + 1e-6) * $step }]
+}
+
+# Highest origin at or below y that puts the macro's M4 pins on M4 tracks.
+proc pins_on_tracks { master y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set offset [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set centre [expr { round($y * $dbu) + $offset }]
+      return [expr { double($origin + ($centre - $origin) / $step * $step - $offset) / $dbu }]
+    }
+  }
+}
+
+proc place_locked { inst x y orientation } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# BANKS
+# Pair r holds banks 2r (even words) and 2r+1 (odd words) of row phase r.
+# The even bank is mirrored so that both pin edges face the pair's channel.
+
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "fakeram_256x64" } {
+    continue
+  }
+  if { ![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index] || [dict exists $banks $index] } {
+    utl::error FLW 930 "Bank number of [$inst getName] not found or not unique."
+  }
+  dict set banks $index $inst
+}
+if { [lsort -integer [dict keys $banks]] != {0 1 2 3 4 5 6 7} } {
+  utl::error FLW 931 "Expected banks 0 to 7, found [lsort -integer [dict keys $banks]]."
+}
+
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr { double([$bank_master getWidth]) / $dbu }]
+set bank_height [expr { double([$bank_master getHeight]) / $dbu }]
+set channel $::env(BANK_CHANNEL)
+set pair_width [expr { 2 * $bank_width + $channel }]
+set pair_pitch [expr { ($core_right - $core_left) / 4 }]
+set pair_gap [expr { $pair_pitch - $pair_width }]
+if { $pair_gap < 2 * $keepout } {
+  utl::error FLW 932 [format "The bank row (%.2f um with keep-outs) is wider than the core (%.2f um)." \
+    [expr { 4 * ($pair_width + 2 * $keepout) }] [expr { $core_right - $core_left }]]
+}
+
+set bank_y [pins_on_tracks $bank_master [expr { $core_top - $bank_height }]]
+for { set pair 0 } { $pair < 4 } { incr pair } {
+  set left [on_grid [expr { $core_left + $pair * $pair_pitch + $pair_gap / 2 }] 0 $site_width]
+  place_locked [dict get $banks [expr { 2 * $pair }]] $left $bank_y MY
+  place_locked [dict get $banks [expr { 2 * $pair + 1 }]] [expr { $left + $bank_width + $channel }] $bank_y R0
+}
+
+# VERTEX QUEUE
+# The two halves stand as a mirrored pair behind the vertex pins, the low
+# half to the west, high enough above the south edge for the port
+# registers.
+
+set queues {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    lappend queues $inst
+  }
+}
+set queues [lsort -command { apply { { a b } {
+  expr { [string match *low* [$b getName]] - [string match *low* [$a getName]] }
+} } } $queues]
+if { [llength $queues] != 2 } {
+  utl::error FLW 933 "Expected two vertex queue macros, found [llength $queues]."
+}
+
+set vertex_left $core_right
+set vertex_right $core_left
+foreach bterm [$block getBTerms] {
+  if { [string match vtx_* [$bterm getName]] } {
+    set box [$bterm getBBox]
+    set vertex_left [expr { min($vertex_left, double([$box xMin]) / $dbu) }]
+    set vertex_right [expr { max($vertex_right, double([$box xMax]) / $dbu) }]
+  }
+}
+
+set queue_width [expr { double([[[lindex $queues 0] getMaster] getWidth]) / $dbu }]
+set queue_channel $::env(QUEUE_CHANNEL)
+set queue_left [expr { ($vertex_left + $vertex_right - 2 * $queue_width - $queue_channel) / 2 }]
+set queue_left [on_grid [expr { max($queue_left, $core_left + $keepout) }] 0 $site_width]
+set queue_y [pins_on_tracks [[lindex $queues 0] getMaster] [expr { $core_bottom + $::env(QUEUE_SETBACK) }]]
+place_locked [lindex $queues 0] $queue_left $queue_y MY
+place_locked [lindex $queues 1] [expr { $queue_left + $queue_width + $queue_channel }] $queue_y R0
