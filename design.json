@@ -35,7 +35,7 @@
   ],
   "bench": {
     "top": "dms_tb",
-    "files": ["tb/dms_model_pkg.sv", "tb/dms_tb.sv"],
+    "files": ["tb/dms_model_pkg.sv", "tb/dms_stim_pkg.sv", "tb/dms_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

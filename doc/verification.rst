@@ -1,0 +1,256 @@
+Procyon-DMS verification
+========================
+
+Procyon-DMS is checked at its ports by one self-checking bench, ``dms_tb``,
+which instantiates the top ``dms`` once and predicts every result bit from
+:doc:`interface` alone. The bench knows nothing of the pipeline inside the
+block. It runs in Verilator with ``--binary --timing``, once for each test
+named by ``+test=NAME``, and ends each run with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/dms_model_pkg.sv``
+     - the reference model: descriptor levels and checks, windows, vertex
+       position and level, footprint, weights and filter, fill block order,
+       texel content, and the slot pairing and retiring rules
+   * - ``tb/dms_stim_pkg.sv``
+     - random well-formed patches, hand-placed corners, and vertex records as
+       a tessellator emits them, with the out-of-range encodings that the
+       interface defines (kind 3, ``s`` or ``t`` above 0x8000, index above the
+       factor, index 0 and f)
+   * - ``tb/dms_tb.sv``
+     - clocks, resets, channel drivers, fill responder, result monitor, APB
+       requester, scoreboard and the twelve tests
+
+The core clock runs at ``+period_ns`` (0.952 ns by default) and ``pclk`` at
+5.0 ns, started 1.37 ns late so that the two never keep a fixed phase. The
+bench samples the ports at each rising edge of ``clk`` and drives its inputs
+0.12 ns later, so that gated clocks inside the block cannot race the drive.
+
+The vertex and descriptor drivers insert random idle cycles and hold valid
+and data until ready. A vertex is offered only after both beats of its
+descriptor have been accepted, as the upstream rules require. The fill
+responder answers each request in order after a random latency, with the
+block that a texel function gives for the map base, level, coordinates and a
+content generation number. It clamps coordinates to the map at that level, a
+side of 2^(map_size - level) texels and at least one. The result monitor
+drives ``res_ready`` at random or holds it high or low for long stretches.
+A core reset drops what the responder owes and every result still due.
+
+The scoreboard pairs each accepted vertex with the model's live slots at
+acceptance, which gives its ``lost`` and ``no_slot`` flags, and compares every
+result record bit for bit, in order, when it leaves. Heights are computed from
+the content generation that the slot holds when the result leaves. The
+bench also checks the following at every cycle.
+
+* Results arrive in acceptance order, with none missing at the end and none
+  unexpected, and bits 63:39 are zero.
+* ``res_valid`` and ``fill_req_valid`` stay high with stable data until
+  ready.
+* No ready output changes when the bench changes its valid inputs within a
+  cycle.
+* Fill requests follow the stated order: 64 blocks at L by row, then 16 at
+  L+1, slots in allocation order, at most 32 outstanding. A slot may cut its
+  sequence short only when retired, flushed or reset.
+* While the core is in reset, ``vtx_ready``, ``desc_ready``,
+  ``fill_rsp_ready``, ``res_valid`` and ``fill_req_valid`` are low from the
+  second edge on.
+* APB reads and writes complete without a wait state, except ``FLUSH``.
+* ``scan_out`` is low in functional mode.
+
+The model checks itself at the start of every run: the weights of every
+fraction lie in 0 to 4095 and sum to 4096, and 24 pairs of well-formed
+patches built around one edge give identical heights and levels along it
+without reaching the window limits. A progress watchdog ends a run after
+40,000 cycles without a transfer, and a time watchdog after 400 us.
+
+Runs
+----
+
+Each plusargs entry is its own scenario. Times are wall time of the RTL run
+on this machine, from the project root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - scenario
+     - rules covered
+     - time
+   * - ``+test=workload``
+     - 35 random patches through all six slots with fills, then six resident
+       patches: 16 isolated vertices to the oldest for latency, and a
+       back-to-back burst of all their other vertices with ``res_ready`` high
+       and no fill in flight; then 16 more patches
+     - filter, windows, fill order, the latency and throughput figures
+     - 0.25 s
+   * - ``+test=shared_edge``
+     - a pair at L 2 and L 3 sharing an edge of factor 8 with opposite order
+       bits; a bias of 1 written mid-stream and applied at the next
+       ``first``; a pair at L 2 whose shared edge is at L+1 near both
+       windows' sides; a border patch with a negative origin and a map of 32
+       texels; a descriptor whose levels span three levels
+     - edge canonical order, shared-edge identity checked directly, L+1
+       window, map clamping, level spread
+     - 0.07 s
+   * - ``+test=slot_churn``
+     - seven descriptors with their vertices held (six slots live, one
+       descriptor waiting), then 40 short patches with a descriptor waiting at
+       every boundary
+     - allocation, ``STATUS.live``, pairing at slot turnover
+     - 0.10 s
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-fill, then in mid-patch with a bias write still
+       pending; leftover vertices and a new descriptor are offered from the
+       first cycle after each reset
+     - reset outputs, ``no_slot`` after reset, bias resend, ``FLUSH`` error,
+       ``STATUS.core_reset``, sticky flags cleared
+     - 0.06 s
+   * - ``+test=apb_reset``
+     - ``presetn`` alone in mid-traffic with an access held against it, an
+       access in the first ``pclk`` cycle after it, the rest of the stream,
+       the next stream, then a new bias
+     - ``apb_pready`` low in reset, the core keeps its bias to the end of the
+       stream, the reset value pending and then applied
+     - 0.05 s
+   * - ``+test=malformed``
+     - three-beat and one-beat descriptors, a factor above 64, origins off the
+       grid in x and y, corners 2 texels from the origin and past the inner
+       area; a vertex that retires an older slot, two that match nothing; an
+       orphan fill response
+     - malformed checks and results, window limits, ``lost``, ``no_slot``,
+       ``orphan_fill``
+     - 0.07 s
+   * - ``+test=flush``
+     - flushes of FREE, RESIDENT, FILLING, REFILL and DRAINING slots, one
+       after a last vertex has returned, one racing a last vertex, one racing
+       issued vertices, one during a core reset and one pending as a core
+       reset comes; new content before each flush that should show
+     - flush rules, a refill started over, old and new content, refill
+       order
+     - 0.11 s
+   * - ``+test=backpressure``
+     - 22 patches with ``res_ready`` low for 3000 cycles, ``fill_req_ready``
+       low for 2000, and alternating bursts
+     - nothing lost, order kept
+     - 0.12 s
+   * - ``+test=apb_regs``
+     - every register, writes to read-only registers, unmapped reads and
+       writes, ``LOD_BIAS`` width, two bias writes before one is applied, each
+       ``STATUS`` field in turn, ``FLUSH`` during a core reset
+     - register map, ``apb_pslverr``, ``STATUS``
+     - 0.05 s
+   * - ``+test=lost_patches``
+     - culled descriptors (one with a factor of 100, one flagged ``first``);
+       two patches whose vertices are all lost, then four more; a slot retired
+       while filling whose responses arrive late, then eight patches that
+       reuse its slot
+     - culling, retiring, stale responses
+     - 0.06 s
+   * - ``+test=reset_stream``
+     - a patch of factors 64 (1,500 vertices) with ``rst_n`` after 1,000;
+       the rest return ``no_slot`` and the next descriptor follows the last of
+       them
+     - reset within a stream
+     - 0.04 s
+   * - ``+test=bias_stream``
+     - a bias written while patch A is sampled stays pending across 400 idle
+       cycles and patch B of the same stream; A and B share an edge; the next
+       ``first`` applies it
+     - bias pending, shared edge across a gap
+     - 0.03 s
+
+All twelve runs take about 1.0 s together, and the build about 40 s with
+four jobs. The workload run gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - ``resident_vertices``
+     - 1720
+     -
+   * - ``resident_cycles``
+     - 1720
+     -
+   * - ``row_passes``
+     - 1
+     -
+   * - throughput
+     - 1.00
+     - at least 0.99
+   * - ``resident_latency_cycles``
+     - 18
+     - at most 20
+
+Results
+-------
+
+All twelve runs pass on the RTL of this revision, and so do thirty further
+seeds of each run.
+
+The bench was seen to fail on bad input. Four altered copies of the model,
+with one weight constant, the footprint origin, the ``lost`` flag or the
+block order changed, each made ``workload`` or ``malformed`` fail.
+
+A build that starts every variable, the bench's included, at random values
+passed all twelve runs with two of five seeds. With the other three, the
+design's own assertions (``sideband_matches_filter`` in ``dms`` and one in
+``dms_row_lane``) fired at time 0, before the reset, and ended the runs.
+
+Readings of the interface
+-------------------------
+
+Where :doc:`interface` leaves a case open, the bench accepts one reading only.
+
+* Texels are unsigned 16-bit values, as the 20-bit row sums and the 16-bit
+  height imply.
+* A malformed patch is filled and sampled like any other, with the
+  footprint limited to the window. Its heights and levels are checked.
+* Allocation starts at slot 0 after every core reset, and culled descriptors
+  do not advance it.
+* After a core reset alone, the core takes the value that ``LOD_BIAS`` holds,
+  even if that write had not yet been applied before the reset.
+* Writes to ``ID`` and ``STATUS`` complete without error and change nothing.
+  ``FLUSH`` reads 0 without error, and ``STATUS`` bits 31:16 read 0.
+* An access that starts in the first ``pclk`` cycle after ``presetn`` rises
+  may wait up to two cycles for the reset synchronizer.
+* A vertex offered from the first cycle after ``rst_n`` rises is accepted
+  within 8 cycles, and a descriptor within 400 cycles, once the bias has
+  crossed.
+* The bench leaves 30 ``pclk`` cycles between a ``LOD_BIAS`` write and the
+  next descriptor flagged ``first``, and 20 after a core reset before it
+  expects a ``FLUSH`` to complete without error, since the crossing times are
+  not stated.
+* Vertices in flight when a slot is flushed may read the old or the new
+  content, old ones first. A flush that races a last vertex may be taken or
+  ignored, and a ``FLUSH`` pending as a core reset comes may end with or
+  without ``apb_pslverr``.
+* A response with none outstanding is accepted and dropped, not refused.
+* The first pair of ``shared_edge`` uses factors 16, 8, 16, 16 against 8, 8,
+  8, 8. Factors 64, 64, 64, 8 would make the first patch malformed, since
+  its edge of factor 8 lies three levels above L.
+
+Not covered
+-----------
+
+* Scan and test mode: ``test_mode`` and ``scan_en`` stay low throughout.
+* Misaligned APB addresses such as 0x001, and accesses with ``apb_psel``
+  dropped in mid-transfer.
+* A ``FLUSH`` and a last vertex in the same cycle, and a bias write that
+  reaches the core in the same cycle as a descriptor flagged ``first``. The
+  port timing does not allow the bench to place either.
+* A core reset in the middle of a descriptor's beats. The bench drops the
+  upstream's beats with the reset and starts the next descriptor afresh.
+* Tags reused within eight patches, which the upstream rules exclude.
+* That ``desc_ready`` is low while a complete descriptor is held, which the
+  ports do not show apart from a slow allocation.
