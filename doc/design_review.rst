@@ -5,8 +5,9 @@ The plan of Procyon-DMS was reviewed once before design work, which found
 seven failing cases (DR-1 to DR-7). A second review of the plan found six more
 (SR-1 to SR-6). Each fix is now part of :doc:`interface` or
 :doc:`specification`. Every case names the bench run (``dms_tb`` with the
-given ``+test=``) or the check that covers it. None of these runs has been
-made yet, and their results will stand in ``runs/`` when they are.
+given ``+test=``) or the check that covers it. Every bench run named here
+passed in ``signoff run signoff/dms.toml --only lock,design,bench`` at commit
+78c553f, and the floorplan check passed in run P1 (``runs/``).
 
 First review
 ------------
@@ -83,8 +84,9 @@ First review
 Second review
 -------------
 
-The interface now settles all six cases. The status gives the run that will
-cover each, not yet made.
+The interface now settles all six cases, and each failed the plan as it
+stood. The status gives the run that covers each; all of them passed in the
+bench run named above.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +103,7 @@ cover each, not yet made.
      - A culled descriptor takes no slot. The head vertex compares its tag
        with every live slot, oldest first, and with the held descriptor, and
        on a match retires every older slot.
-     - settled in the interface (Patch descriptor, Slots and pairing), to be
-       covered by ``lost_patches``
+     - fixed in the interface (Patch descriptor, Slots and pairing), covered by ``lost_patches``
    * - SR-2
      - A core reset in the middle of a large patch blocked the vertex port for
        good. The head vertex waited for a descriptor that the upstream sends
@@ -110,14 +111,13 @@ cover each, not yet made.
      - Every descriptor is accepted before its patch's first vertex, as an
        interface rule. A head vertex that matches nothing returns at once with
        ``no_slot``.
-     - settled in the interface (Vertex record, Slots and pairing), to be
-       covered by ``reset_stream``
+     - fixed in the interface (Vertex record, Slots and pairing), covered by ``reset_stream``
    * - SR-3
      - A slot retired while it was filling was reused, and its old fills were
        counted towards the new patch.
      - A DRAINING slot becomes free only once every request it made has been
        answered and written. Its requests stop when it is retired.
-     - settled in the interface (Slots and pairing), to be covered by
+     - fixed in the interface (Slots and pairing), covered by
        ``lost_patches``
    * - SR-4
      - A patch on the map's border had no defined window, and its fill blocks
@@ -125,18 +125,18 @@ cover each, not yet made.
      - Origins are signed and a multiple of 8 at L, so blocks align at L and
        L+1. The responder clamps texel coordinates to the map's edge at the
        block's level.
-     - settled in the interface (Patch descriptor, Fill channel, Levels and
-       windows), to be covered by ``shared_edge`` (border patch)
+     - fixed in the interface (Patch descriptor, Fill channel, Levels and
+       windows), covered by ``shared_edge`` (border patch)
    * - SR-5
      - A reset of the core alone lost the LOD bias, so shared edges differed
        between clusters.
      - After a core reset the APB side sends its stored bias again, and
        ``desc_ready`` stays low until the core has it.
-     - settled in the interface (LOD bias, Resets), to be covered by
+     - fixed in the interface (LOD bias, Resets), covered by
        ``core_reset``
    * - SR-6
      - A pending bias was applied in any idle gap within a stream.
      - The descriptor has a first-of-stream bit, ``first``. A pending bias is
        applied only when such a descriptor is waiting and no slot is live or
        draining.
-     - settled in the interface (LOD bias), to be covered by ``bias_stream``
+     - fixed in the interface (LOD bias), covered by ``bias_stream``

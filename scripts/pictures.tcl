@@ -8,4 +8,4 @@ read_def $::env(PICTURE_DEF)
 # PLACEMENT VIEW
 # Cells, macros and pins, without the supply grid.
 
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
