@@ -38,9 +38,9 @@ module dms
   output logic apb_pslverr,
 
   input  logic test_mode,
+  input  logic scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic scan_en,                      // used by the scan chains stitched in the layout
-  input  logic [15:0] scan_in,
+  input  logic [15:0] scan_in,               // used by the scan chains stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out
 );
@@ -215,6 +215,7 @@ module dms
   dms_slot_table u_slot_table (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .alloc_valid(alloc_valid),
     .slot_free(slot_free),
     .all_free(all_free),
@@ -279,6 +280,7 @@ module dms
   dms_tile_loader u_tile_loader (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_start(request_start),
     .fetchable(fetchable),
     .older(older),
@@ -520,6 +522,7 @@ module dms
   dms_result_buf u_result_buf (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(result_valid),
     .in_data(result_data),
     .res_valid(res_valid_core),

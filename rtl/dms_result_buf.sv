@@ -4,6 +4,7 @@ module dms_result_buf
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic in_valid,
   input  logic [R_LOST:0] in_data,
@@ -63,10 +64,23 @@ module dms_result_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[tail] <= in_data;
+  // BUFFER ENTRIES
+  for (genvar k = 0; k < RESULT_DEPTH; k++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] data;
+
+    dms_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && tail == 5'(k)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= in_data;
     end
+
+    assign buffer[k] = data;
   end
 
   // PORT REGISTER AND SKID

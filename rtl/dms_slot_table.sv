@@ -4,6 +4,7 @@ module dms_slot_table
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic alloc_valid,
   output logic slot_free,
@@ -185,24 +186,58 @@ module dms_slot_table
   end
 
   // SLOT FIELDS
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SLOTS; k++) begin
-      if (allocate[k]) begin
-        slot_tag[k] <= entry_tag;
-        slot_corner_u[k] <= entry_corner_u;
-        slot_corner_v[k] <= entry_corner_v;
-        slot_factor[k] <= entry_factor;
-        slot_order[k] <= entry_order;
-        slot_edge_level[k] <= entry_edge_level;
-        slot_corner_level[k] <= entry_corner_level;
-        slot_level[k] <= entry_slot_level;
-        slot_window_x[k] <= entry_window_x;
-        slot_window_y[k] <= entry_window_y;
-        slot_map_base[k] <= entry_map_base;
-        slot_map_size[k] <= entry_map_size;
-        slot_malformed[k] <= entry_malformed;
-      end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_field
+    logic field_clk;
+    logic [7:0] tag;
+    logic [3:0][15:0] corner_u;
+    logic [3:0][15:0] corner_v;
+    logic [3:0][6:0] factor;
+    logic [3:0] order;
+    logic [3:0][3:0] edge_level;
+    logic [3:0][3:0] corner_level;
+    logic [3:0] level;
+    logic [15:0] window_x;
+    logic [15:0] window_y;
+    logic [11:0] map_base;
+    logic [3:0] map_size;
+    logic malformed;
+
+    dms_clock_gate u_field_gate (
+      .clk(clk),
+      .enable(allocate[k]),
+      .test_enable(scan_en),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      tag <= entry_tag;
+      corner_u <= entry_corner_u;
+      corner_v <= entry_corner_v;
+      factor <= entry_factor;
+      order <= entry_order;
+      edge_level <= entry_edge_level;
+      corner_level <= entry_corner_level;
+      level <= entry_slot_level;
+      window_x <= entry_window_x;
+      window_y <= entry_window_y;
+      map_base <= entry_map_base;
+      map_size <= entry_map_size;
+      malformed <= entry_malformed;
     end
+
+    assign slot_tag[k] = tag;
+    assign slot_corner_u[k] = corner_u;
+    assign slot_corner_v[k] = corner_v;
+    assign slot_factor[k] = factor;
+    assign slot_order[k] = order;
+    assign slot_edge_level[k] = edge_level;
+    assign slot_corner_level[k] = corner_level;
+    assign slot_level[k] = level;
+    assign slot_window_x[k] = window_x;
+    assign slot_window_y[k] = window_y;
+    assign slot_map_base[k] = map_base;
+    assign slot_map_size[k] = map_size;
+    assign slot_malformed[k] = malformed;
   end
 
   // ADDRESS GENERATION READ PORT

@@ -4,6 +4,7 @@ module dms_tile_loader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [SLOTS-1:0] request_start,
   input  logic [SLOTS-1:0] fetchable,
@@ -357,11 +358,29 @@ module dms_tile_loader
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_data[fifo_tail] <= port_data;
       fifo_slot[fifo_tail] <= port_slot;
       fifo_addr[fifo_tail] <= port_addr;
       fifo_parity[fifo_tail] <= port_index[0];
     end
+  end
+
+  // FIFO DATA
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
+    logic entry_clk;
+    logic [255:0] data;
+
+    dms_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(fifo_push && fifo_tail == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= port_data;
+    end
+
+    assign fifo_data[k] = data;
   end
 
   // BANK WRITE PINS
