@@ -57,13 +57,19 @@ bench also checks the following at every cycle.
 * No ready output changes when the bench changes its valid inputs within a
   cycle.
 * Fill requests follow the stated order: 64 blocks at L by row, then 16 at
-  L+1, slots in allocation order, at most 32 outstanding. A slot may cut its
-  sequence short only when retired, flushed or reset.
+  L+1, slots in allocation order. A slot may cut its sequence short only when
+  retired, flushed or reset.
+* No more than 32 requests are outstanding, counted as requests transferred
+  less responses transferred.
 * While the core is in reset, ``vtx_ready``, ``desc_ready``,
   ``fill_rsp_ready``, ``res_valid`` and ``fill_req_valid`` are low from the
   second edge on.
 * APB reads and writes complete without a wait state, except ``FLUSH``.
+  Reads drive random data on ``apb_pwdata``, which must change nothing.
 * ``scan_out`` is low in functional mode.
+
+At the end of each run, every slot that a flush marked for refill must have
+been filled again, unless it was retired or reset since.
 
 The model checks itself at the start of every run: the weights of every
 fraction lie in 0 to 4095 and sum to 4096, and 24 pairs of well-formed
@@ -75,7 +81,13 @@ Runs
 ----
 
 Each plusargs entry is its own scenario. Times are wall time of the RTL run
-on this machine, from the project root.
+on this machine, from the project root, with the bench built by this line.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module dms_tb \
+     rtl/dms_pkg.sv <the other files of design.json, in its order> \
+     tb/models/*.sv tb/dms_model_pkg.sv tb/dms_stim_pkg.sv tb/dms_tb.sv
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +102,7 @@ on this machine, from the project root.
        back-to-back burst of all their other vertices with ``res_ready`` high
        and no fill in flight; then 16 more patches
      - filter, windows, fill order, the latency and throughput figures
-     - 0.25 s
+     - 0.36 s
    * - ``+test=shared_edge``
      - a pair at L 2 and L 3 sharing an edge of factor 8 with opposite order
        bits; a bias of 1 written mid-stream and applied at the next
@@ -99,75 +111,85 @@ on this machine, from the project root.
        texels; a descriptor whose levels span three levels
      - edge canonical order, shared-edge identity checked directly, L+1
        window, map clamping, level spread
-     - 0.07 s
+     - 0.06 s
    * - ``+test=slot_churn``
      - seven descriptors with their vertices held (six slots live, one
        descriptor waiting), then 40 short patches with a descriptor waiting at
        every boundary
      - allocation, ``STATUS.live``, pairing at slot turnover
-     - 0.10 s
+     - 0.19 s
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-fill, then in mid-patch with a bias write still
        pending; leftover vertices and a new descriptor are offered from the
        first cycle after each reset
      - reset outputs, ``no_slot`` after reset, bias resend, ``FLUSH`` error,
        ``STATUS.core_reset``, sticky flags cleared
-     - 0.06 s
+     - 0.10 s
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic with an access held against it, an
        access in the first ``pclk`` cycle after it, the rest of the stream,
        the next stream, then a new bias
      - ``apb_pready`` low in reset, the core keeps its bias to the end of the
        stream, the reset value pending and then applied
-     - 0.05 s
+     - 0.08 s
    * - ``+test=malformed``
      - three-beat and one-beat descriptors, a factor above 64, origins off the
        grid in x and y, corners 2 texels from the origin and past the inner
-       area; a vertex that retires an older slot, two that match nothing; an
-       orphan fill response
+       area, a corner level of 15 clamped to 14; a vertex that retires an
+       older slot, two that match nothing; an orphan fill response
      - malformed checks and results, window limits, ``lost``, ``no_slot``,
        ``orphan_fill``
-     - 0.07 s
+     - 0.14 s
    * - ``+test=flush``
      - flushes of FREE, RESIDENT, FILLING, REFILL and DRAINING slots, one
        after a last vertex has returned, one racing a last vertex, one racing
        issued vertices, one during a core reset and one pending as a core
-       reset comes; new content before each flush that should show
-     - flush rules, a refill started over, old and new content, refill
-       order
-     - 0.11 s
+       reset comes; a FILLING slot flushed while ``fill_req_ready`` is held
+       low; each of the six slots flushed alone while RESIDENT; new content
+       before each flush that should show
+     - flush rules, every mask bit, a refill started over, the old sequence
+       stopped, old and new content, refill order
+     - 0.26 s
    * - ``+test=backpressure``
-     - 22 patches with ``res_ready`` low for 3000 cycles, ``fill_req_ready``
-       low for 2000, and alternating bursts
-     - nothing lost, order kept
-     - 0.12 s
+     - 22 patches, first with the responses held for 200 cycles after 32
+       requests are outstanding, then ``res_ready`` low for 3000 cycles,
+       ``fill_req_ready`` low for 2000, and alternating bursts
+     - nothing lost, order kept, the outstanding limit
+     - 0.25 s
    * - ``+test=apb_regs``
      - every register, writes to read-only registers, unmapped reads and
        writes, ``LOD_BIAS`` width, two bias writes before one is applied, each
-       ``STATUS`` field in turn, ``FLUSH`` during a core reset
-     - register map, ``apb_pslverr``, ``STATUS``
-     - 0.05 s
+       ``STATUS`` field in turn, a ``FLUSH`` read carrying a mask of 0x3F
+       while one slot streams and one fills, ``FLUSH`` during a core reset;
+       then ``STATUS`` polled after each of eight single changes, and three
+       core resets of 50 ``pclk`` cycles, each with sticky flags set before
+       it
+     - register map, ``apb_pslverr``, ``FLUSH`` reads, ``STATUS`` following
+       the core
+     - 0.20 s
    * - ``+test=lost_patches``
      - culled descriptors (one with a factor of 100, one flagged ``first``);
        two patches whose vertices are all lost, then four more; a slot retired
        while filling whose responses arrive late, then eight patches that
-       reuse its slot
-     - culling, retiring, stale responses
-     - 0.06 s
+       reuse its slot; a slot retired while ``fill_req_ready`` is held low
+     - culling, retiring, stale responses, the old sequence stopped
+     - 0.11 s
    * - ``+test=reset_stream``
      - a patch of factors 64 (1,500 vertices) with ``rst_n`` after 1,000;
        the rest return ``no_slot`` and the next descriptor follows the last of
        them
      - reset within a stream
-     - 0.04 s
+     - 0.07 s
    * - ``+test=bias_stream``
      - a bias written while patch A is sampled stays pending across 400 idle
        cycles and patch B of the same stream; A and B share an edge; the next
-       ``first`` applies it
-     - bias pending, shared edge across a gap
-     - 0.03 s
+       ``first`` applies it; then a bias of 7 with a well-formed patch at L 12,
+       one at L 12 with a corner level of 15, and one at L 13 whose corner
+       levels of 14 to 22 clamp to 14
+     - bias pending, shared edge across a gap, the top of the level range
+     - 0.07 s
 
-All twelve runs take about 1.0 s together, and the build about 40 s with
+All twelve runs take about 1.9 s together, and the build about 40 s with
 four jobs. The workload run gives these figures.
 
 .. list-table::
@@ -196,16 +218,81 @@ Results
 -------
 
 All twelve runs pass on the RTL of this revision, and so do thirty further
-seeds of each run.
+seeds of each run (``+verilator+seed+2`` to ``+31``).
 
 The bench was seen to fail on bad input. Four altered copies of the model,
 with one weight constant, the footprint origin, the ``lost`` flag or the
 block order changed, each made ``workload`` or ``malformed`` fail.
 
 A build that starts every variable, the bench's included, at random values
-passed all twelve runs with two of five seeds. With the other three, the
-design's own assertions (``sideband_matches_filter`` in ``dms`` and one in
-``dms_row_lane``) fired at time 0, before the reset, and ended the runs.
+(``--x-initial unique``, ``+verilator+rand+reset+2``) passed all twelve runs
+with seven of ten seeds. With the other three, the design's own assertions
+(``sideband_matches_filter`` in ``dms`` and one in ``dms_row_lane``) fired at
+time 0, before the reset, and ended the runs. The same build started at all
+ones (``+verilator+rand+reset+1``, as the sign-off mutant check runs) passed
+all twelve runs with ten seeds.
+
+The checks below were each seen to fail on a copy of the RTL with one
+change, built under ``build/`` and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the RTL copy
+     - failing run and check
+   * - ``FLUSH`` write decode without ``apb_pwrite`` (``dms_apb_regs``)
+     - ``apb_regs``: the access after a ``FLUSH`` read waits, and the read
+       refills a slot
+   * - ``flush_mask[4]`` ignored (``dms_slot_table``)
+     - ``flush``: slot 4 is not filled again, and the end-of-run refill check
+   * - ``status_toggle`` inverted at its readers (``dms_cdc_core``)
+     - ``apb_regs``: a flag from before a long core reset shows after it, in
+       all three resets
+   * - ``status_toggle`` never toggles (``dms_cdc_core``)
+     - ``apb_regs``: a polled change never shows
+   * - the outstanding limit raised to 33 (``dms_tile_loader``)
+     - all twelve runs: a request with 32 already outstanding
+   * - ``current_fetchable`` tied high at both its uses (``dms_tile_loader``)
+     - ``flush`` and ``lost_patches``: a stopped slot runs its old sequence
+       to 80
+
+The sign-off mutant check (``signoff run signoff/dms.toml --only mutants``)
+caught 29 of the 30 mutants drawn over all modules (96.7 %) and 19 of the 20
+in control logic (95.0 %), after two control mutants were replaced as proved
+equivalent. Two mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port test catches it
+   * - ``dms_pkg.sv`` line 99: bit 2 of corner level plus bias stuck at 0 in
+       the compare of ``clamp_level`` against 14, for corner levels only
+     - It changes a sum of 15 to a level of 15 instead of 14. Edge levels
+       are at most 13 (factor 1, bias 7), so L is at most 13 and L+1 at most
+       14. A corner level of 14 or 15 is then sampled at L+1 either way, and
+       is above L+1 either way unless L is 13. A patch at L 13 is malformed
+       in any case, since its origin must be a multiple of 65536, and with
+       a zero origin every corner has d = c >> 13, at most 7, below the
+       inner area. The mutant is therefore equivalent at the ports. ``malformed`` and ``bias_stream``
+       now sample corner levels clamped from 15 and above, and pass with it.
+   * - ``dms_tile_loader.sv`` line 166: ``current_fetchable`` stuck at 1 in
+       the request enable only
+     - The loader still drops the slot one cycle later, so the mutant adds
+       one request of the old sequence in the cycle in which a retire or a
+       flush takes effect (one more request in ``flush`` and two in
+       ``lost_patches``). The interface does not say in which cycle a retire
+       or flush stops the requests, so the bench cannot tell that request
+       from one made a cycle earlier. The checks that the old sequence stops
+       catch a loader that keeps requesting.
+
+One behaviour was seen that the bench accepts. After a ``LOD_BIAS`` write,
+``STATUS.bias_pending`` reads 1 and then, in 22 of 31 seeds of ``apb_regs``,
+0 again in one read 6 ``pclk`` cycles after the write completed, before it
+reads 1 until the bias is applied. The APB side shows the write at once, and
+the core's snapshot shows it only a few cycles after the bias has been
+delivered. Software that polls for ``bias_pending`` low right after a write
+can take this as the bias applied.
 
 Readings of the interface
 -------------------------
@@ -236,6 +323,13 @@ Where :doc:`interface` leaves a case open, the bench accepts one reading only.
   ignored, and a ``FLUSH`` pending as a core reset comes may end with or
   without ``apb_pslverr``.
 * A response with none outstanding is accepted and dropped, not refused.
+* ``STATUS`` "a few ``pclk`` cycles old" is taken as at most 40 cycles. After
+  one change in the core, each ``STATUS`` bit reads its old or its new value,
+  the new value shows within 40 cycles and then stays, except the
+  ``bias_pending`` dip above. After a core reset longer than that, no flag or
+  live slot from before the reset may show.
+* A slot that is retired or flushed may still transfer up to four requests
+  of its old sequence that were on their way.
 * The first pair of ``shared_edge`` uses factors 16, 8, 16, 16 against 8, 8,
   8, 8. Factors 64, 64, 64, 8 would make the first patch malformed, since
   its edge of factor 8 lies three levels above L.
@@ -254,3 +348,8 @@ Not covered
 * Tags reused within eight patches, which the upstream rules exclude.
 * That ``desc_ready`` is low while a complete descriptor is held, which the
   ports do not show apart from a slow allocation.
+* The cycle in which a retire or a flush stops a slot's fill requests, which
+  the interface does not state.
+* That the fill requests reach 32 outstanding. ``backpressure`` holds the
+  responses until they do and prints the count, but a design with a lower
+  limit would pass.
