@@ -286,13 +286,14 @@ equivalent. Two mutants survive.
        from one made a cycle earlier. The checks that the old sequence stops
        catch a loader that keeps requesting.
 
-One behaviour was seen that the bench accepts. After a ``LOD_BIAS`` write,
-``STATUS.bias_pending`` reads 1 and then, in 22 of 31 seeds of ``apb_regs``,
-0 again in one read 6 ``pclk`` cycles after the write completed, before it
-reads 1 until the bias is applied. The APB side shows the write at once, and
-the core's snapshot shows it only a few cycles after the bias has been
-delivered. Software that polls for ``bias_pending`` low right after a write
-can take this as the bias applied.
+One design fault was found this way. After a ``LOD_BIAS`` write,
+``STATUS.bias_pending`` read 1 and then, in 22 of 31 seeds of ``apb_regs``,
+0 in one read about 6 ``pclk`` cycles after the write completed, before it
+read 1 until the bias was applied. The first snapshot after the handshake
+could have been taken before the core received the bias. The APB side now
+counts the bias as pending until a later snapshot has arrived, and the
+``STATUS`` check allows no bit to fall back. With the old APB side that check
+failed 5 of 8 seeds of ``apb_regs``; with the fix 20 of 20 pass.
 
 Readings of the interface
 -------------------------
@@ -325,8 +326,7 @@ Where :doc:`interface` leaves a case open, the bench accepts one reading only.
 * A response with none outstanding is accepted and dropped, not refused.
 * ``STATUS`` "a few ``pclk`` cycles old" is taken as at most 40 cycles. After
   one change in the core, each ``STATUS`` bit reads its old or its new value,
-  the new value shows within 40 cycles and then stays, except the
-  ``bias_pending`` dip above. After a core reset longer than that, no flag or
+  the new value shows within 40 cycles and then stays. After a core reset longer than that, no flag or
   live slot from before the reset may show.
 * A slot that is retired or flushed may still transfer up to four requests
   of its old sequence that were on their way.

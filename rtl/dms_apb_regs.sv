@@ -120,6 +120,7 @@ module dms_apb_regs
   logic bias_busy;
   logic bias_send;
   logic bias_fresh;                          // a snapshot arrived since the last send ended
+  logic bias_believed;                       // and a later one, taken after the delivery
   logic bias_wanted;
 
   assign bias_busy = bias_ack_sync ^ bias_toggle;
@@ -156,10 +157,13 @@ module dms_apb_regs
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       bias_fresh <= 1'b0;
+      bias_believed <= 1'b0;
     end else if (bias_pending || bias_busy || !core_up) begin
       bias_fresh <= 1'b0;
+      bias_believed <= 1'b0;
     end else if (status_arrived) begin
       bias_fresh <= 1'b1;
+      bias_believed <= bias_fresh;
     end
   end
 
@@ -207,7 +211,9 @@ module dms_apb_regs
   logic [31:0] read_data;
 
   assign status_read[15:2] = snapshot_valid ? snapshot[15:2] : 14'd0;
-  assign status_read[1] = (snapshot_valid & (snapshot[1] | snapshot[0])) | bias_pending | bias_busy;
+  // Until a snapshot taken after the delivery has arrived, the bias counts as pending.
+  assign status_read[1] = (snapshot_valid & (snapshot[1] | snapshot[0])) | bias_pending | bias_busy
+                          | ~bias_believed;
   assign status_read[0] = ~core_up;
 
   always_comb begin
