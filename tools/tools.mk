@@ -88,3 +88,20 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE)
 flow_run = $(FLOW) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# bound, in ps, holds a reserve for routing. Clock nets get no
+# non-default rule: the final DEF carries the rule for M1 to M7 only, and
+# sign-off reads it against the kit's nine layers and refuses it.
+PNR_SETTINGS := tools/pnr_settings.tcl
+FLOW += CTS_ARGS='-max_skew 20 -apply_ndr none' ROUTER_SETTINGS_TCL=$(CURDIR)/$(PNR_SETTINGS)
+
+# SIMULATION
+# Four-state simulation from the project root, on at most four threads. The
+# simulator exits 1 on $error, $fatal or a failed assertion, and a run longer
+# than SIM_TIMEOUT seconds is stopped. simulate shows the end of the log
+# when a run fails.
+
+SIM_TIMEOUT ?= 600
+SIMULATE = timeout $(SIM_TIMEOUT) poppy sim --threads 4 --timescale 1ns/1ps
+simulate = $(SIMULATE) -f $(1) --top $(2) > $(3) 2>&1 || { grep -v '^ *Time:' $(3) | tail -n 20; exit 1; }
