@@ -11,6 +11,8 @@ bit-identical along edges that patches share.
    interface
    specification
    integration
+   verification
+   checks
    design_review
 
 .. list-table::
@@ -24,5 +26,9 @@ bit-identical along edges that patches share.
      - the design, its pipeline, clocks, floorplan, grid and budgets
    * - :doc:`integration`
      - what the chip top, the tessellator and the fill responder provide
+   * - :doc:`verification`
+     - the testbench, its runs and what they cover
+   * - :doc:`checks`
+     - the project's own checks beside sign-off
    * - :doc:`design_review`
      - the failing cases found in the plan and their fixes

@@ -69,3 +69,55 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+
+# CLOCK TREE
+
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/dms_func.sdc
+export CLOCK_WIRE_LAYER = M5
+
+# The bank and vertex queue clock pins, their grouping span and the reach
+# of their taps (um), the taps tried for each group, their buffer, and the
+# least lead over their input registers (ps, fast corner) that passes
+# without a warning.
+export MACRO_CLOCK = clk
+export MACRO_CLOCK_PINS = clk wclk rclk
+export MACRO_CLOCK_SPAN = 20
+export MACRO_CLOCK_REACH = 70
+export MACRO_CLOCK_TRIALS = 6
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_LEAD = 15
+
+# The APB clock's tree is delayed at its root to the core clock's mean
+# arrival (ps, slow corner), and the reset synchronizers' release is held
+# behind their clock.
+export CLOCK_BALANCE = pclk clk
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_LIMIT = 24
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export RESET_CLEAR_PIN = RESETN
+export RESET_REMOVAL_LEAD = 80
+export RESET_DELAY_LIMIT = 12
+export RESET_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
+export MACRO_PIN_KEEPOUT = 0.036
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+
+# ECO
+# Margins that the ECO on the routed database repairs to, in ps, where
+# setup or hold misses.
+
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

@@ -23,7 +23,7 @@ step() {
     fi
 }
 
-step signoff-front signoff run signoff/dms.toml --only "${SIGNOFF_FRONT:-lock,design,bench}" --out build/signoff/ci_front
+step signoff-front signoff run signoff/dms.toml --only "${SIGNOFF_FRONT:-lock,design,bench,coverage,mutants}" -j 8 --out build/signoff/ci_front
 step synthesis make synth
 step placement make gpl
 step floorplan make check-floorplan

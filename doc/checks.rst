@@ -1,0 +1,183 @@
+Procyon-DMS own checks
+======================
+
+Procyon-DMS is a displacement-map sampler built flat in ASAP7 on a seven-layer
+stack at 1.05 GHz. The checks below cover what the sign-off command does not
+judge. Each is a make target that exits 1 when it fails or cannot run, and
+each has a ``-selftest`` target that passes only where the check fails on a
+deliberately damaged input, for the damage done.
+
+Running
+-------
+
+``make own-checks`` runs every check on the placed design, and
+``make own-checks-selftest`` runs every self-test. Add ``-k`` to see every
+verdict past the first failure. The inputs are make variables, so the same
+targets run on the routed design once it exists, for example with
+``CHECK_LAYOUT=build/flow/final/dms.def``. Work files go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - read by
+   * - ``CHECK_LAYOUT``
+     - ``3_place.odb`` of the flow
+     - grid share, clock skew, and the netlist written for scan shift and
+       SLVT share
+   * - ``CHECK_NETLIST``
+     - the netlist written from ``CHECK_LAYOUT``
+     - scan shift
+   * - ``SCAN_RECORD``
+     - the flow's ``3_1_scan_chains.txt``
+     - scan shift
+   * - ``XRESET_NETLIST``
+     - ``build/synth/dms.v``
+     - x after reset
+   * - ``SLVT_INPUT``
+     - ``CHECK_NETLIST``, or any netlist or DEF
+     - SLVT share
+   * - ``CHECK_GDS``
+     - ``build/flow/final/dms.gds``
+     - GDS layers
+   * - ``CLOCK_LAYOUT``
+     - ``CHECK_LAYOUT``
+     - clock skew
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - seen to fail on
+   * - ``check-scan-shift``
+     - A four-state simulation of the netlist with ``test_mode`` and
+       ``scan_en`` high and both clocks at 10 ns shifts a distinct
+       pseudo-random pattern into each of the 16 chains. The first known bit
+       at ``scan_out[n]`` gives the chain's length, which must equal the
+       stitching record's, and every later bit must repeat the input that
+       many cycles back, inverted where the chain has an odd number of
+       flops. Cells are the kit's Liberty functions, and the clock gate and
+       macros come from ``tb/models``.
+     - A copy of the netlist with chain 3 fed from ``scan_in[4]``, and a copy
+       with one flop of chain 2 bypassed. Each failed on its own chain alone.
+   * - ``check-x-after-reset``
+     - ``tests/cases/reset_x_tb.sv`` applies both resets with the inputs
+       idle, releases them and watches every ready and valid output,
+       ``apb_pready``, ``apb_pslverr`` and ``scan_out`` for unknown values.
+       It then reads ``ID``, ``STATUS`` and an unmapped address, sends a
+       vertex that must return at once with ``no_slot``, and a descriptor
+       whose first fill request is predicted bit for bit. It runs on the RTL
+       and on ``XRESET_NETLIST``.
+     - The RTL with the reset of ``res_valid`` removed from the result
+       buffer, which left ``res_valid`` unknown.
+   * - ``check-slvt-share``
+     - SLVT cells are at most 25% of the standard cells of a netlist or DEF.
+       Taps, fillers and decaps are not counted, nor are macros.
+     - ``tests/cases/slvt_over.v``, three SLVT cells of six.
+   * - ``check-grid-share``
+     - On M6 and M7, a routing track is closed along the length where a
+       minimum-width wire on it would come closer to a supply strap than the
+       layer's spacing table allows for the strap's width. The closed length
+       over the length of all tracks in the core is at most 20% on M6 and
+       25% on M7.
+     - The placed DEF with every M6 strap widened to 0.8 um, which measured
+       25.7% on M6 and left M7 unchanged.
+   * - ``check-gds-layers``
+     - No shape in the GDS lies on a layer above M7 (V7, M8, V8, M9, V9), by
+       the layer names of the kit's full layer properties. A layer that the
+       kit does not name also fails.
+     - ``tests/cases/gds_bad.gds``, which adds a V7 and an M8 shape to
+       ``tests/cases/gds_good.gds``. Both are written by
+       ``tests/cases/gds_cases.py`` (``make gds-cases``).
+   * - ``check-clock-skew``
+     - With one corner loaded at a time, slow and then fast, it first
+       requires a clock tree, in which the clock ports drive only buffers and
+       no net of the clock network drives more than 64 pins. It then reports
+       the insertion delay and skew of all registers and of the port
+       registers of each clock, and requires each bank's clock to arrive no
+       later than the earliest of the registers that drive its pins. A placed
+       layout is estimated and a routed one extracted.
+     - The placed design, which has no tree, and a stock tree built on it by
+       ``tests/cases/clock_tree_trial.tcl``, in which the banks are ordinary
+       sinks and arrived 11 to 54 ps after their pin registers at the slow corner. The same
+       trial with the banks on branches of their own passed.
+
+Results
+-------
+
+These come from the listed targets on the placed database ``3_place.odb``
+of the base variant and on the routed layout in ``build/flow/final``, each
+with the stitching record of its flow run. The clock-tree and routed
+databases ``4_cts.odb`` and ``5_route.odb`` of an earlier run gave the same
+verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - placed design
+     - routed design
+     - time
+   * - ``check-scan-shift``
+     - pass, 16 chains
+     - pass, 16 chains
+     - 3 to 9 s
+   * - ``check-x-after-reset``
+     - pass on the RTL and ``build/synth/dms.v``
+     - fail on the netlist of ``dms.def``, ``scan_out`` unknown
+     - 1 s
+   * - ``check-slvt-share``
+     - pass, 6.6%
+     - pass, 6.1%
+     - 2 s
+   * - ``check-grid-share``
+     - pass, 16.0% on M6 and 12.9% on M7
+     - pass, 16.0% on M6 and 12.9% on M7
+     - 1 s
+   * - ``check-gds-layers``
+     - not run, no GDS
+     - pass, 38 layers, none above M7
+     - 3 s
+   * - ``check-clock-skew``
+     - fail, no clock tree
+     - pass, banks 25 to 122 ps ahead of their pin registers
+     - 3 to 12 s
+
+Chains 0 to 13 hold 579 ``clk`` flops each, chain 14 holds 568, and chain 15
+holds the 73 ``pclk`` flops. On the routed design the clock-skew check reported a
+``clk`` insertion delay of 248 ps at the slow corner and 146 ps at the fast
+one, both as the mean over all registers, with the port registers within
+7 ps of that mean. Each self-test passed, and all six together took 33 s.
+
+Limits and open items
+---------------------
+
+The stitched layout drives each ``scan_out`` from the last flop of its chain
+in every mode, while :doc:`interface` holds ``scan_out`` low in functional
+mode. The x-after-reset check therefore fails on a layout netlist, and the
+failure stands as a listed miss until the layout gates ``scan_out`` or the
+interface changes.
+
+The scan-shift check simulates without delays, so it proves the chains'
+connection, length and polarity but not their shift timing. It takes a chain's
+polarity from the parity of its flops and so also fails a chain that holds
+one extra inverter. The stitching record of the flow run is the reference,
+and the routed netlist is compared with the record of its own placement.
+
+The x-after-reset check applies both resets together once, from all-unknown
+state, and judges the first transfers only.
+
+The clock-skew check holds the banks to a lead of at least 0 ps, which shows
+the plan of the clock tree but is no hold margin. Hold at the banks' pins is
+judged by sign-off's slack check, and the port registers' spread about the
+mean arrival by sign-off's clocks check, so this check only reports them. Both
+corners use the platform's one set of extraction rules.
+
+The latency and throughput bars of the workload run are judged by sign-off's
+goals check from the same figures, so no own check repeats them.
+``signoff run signoff/dms.toml --only bench,goals`` judges them alone.

@@ -1,0 +1,77 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/timing_report.tcl
+read_db $::env(ECO_SOURCE)/5_route.odb
+read_sdc $::env(ECO_SOURCE)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The layout check's own extraction where it is given, else the flow's.
+
+proc read_parasitics { } {
+  if { [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) != "" } {
+    foreach { corner file } $::env(ECO_SPEF) {
+      read_spef -corner $corner $file
+    }
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    foreach scene [sta::scenes] {
+      read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_4_eco.spef
+    }
+  }
+}
+read_parasitics
+report_stage_timing $::env(REPORTS_DIR)/5_4_eco_before.txt
+
+# REPAIR
+# Only misses start a repair, which then aims at the margins. Only new and
+# resized cells move: the others are locked while the rows
+# are legalized. Moved and new nets are routed again from the incremental
+# global route.
+
+set hold [worst_slack -min]
+set setup [worst_slack -max]
+utl::info FLW 980 [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps." $setup $hold]
+if { $hold < 0 || $setup < 0 } {
+  set block [ord::get_db_block]
+  remove_fillers
+  set standing {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      lappend standing [$inst getName]
+    }
+  }
+
+  global_route -start_incremental
+  if { $setup < 0 } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size buffer}
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach name $standing {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach name $standing {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  read_parasitics
+}
+report_stage_timing $::env(REPORTS_DIR)/5_4_eco_after.txt
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
