@@ -85,6 +85,11 @@ lappend chains [band_order [dict get $flops pclk]]
 # STITCHING
 # SDFH has only QN, so the data invert from one flop to the next.
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if { $gate_master == "NULL" || $test_mode_net == "NULL" } {
+  utl::error FLW 943 "No AND2x2_ASAP7_75t_L master or no test_mode net for the scan_out gates."
+}
 set record [open $::env(REPORTS_DIR)/3_1_scan_chains.txt w]
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set members [lindex $chains $chain]
@@ -104,10 +109,19 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
     incr position
   }
 
+  # The chain's end reaches its port through an AND with test_mode, so that
+  # scan_out stays low in functional mode as the interface states.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  lassign [[lindex $members end] getLocation] x y
+  $gate setLocation $x $y
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $out_net
+  $scan_out connect $out_net
   set ties [lmap iterm [$tie_net getITerms] { $iterm getInst }]
   if { [llength [$tie_net getBTerms]] == 0 && [llength $ties] <= 1 } {
     foreach tie $ties {

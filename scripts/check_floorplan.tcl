@@ -351,7 +351,26 @@ proc clock_port { net } {
   return ""
 }
 
-# Scan inputs and scan outputs that a net reaches through repeaters.
+# The AND that holds a chain's end off its scan_out port outside test mode:
+# the chain enters at A and B is test_mode.
+proc is_scan_out_gate { inst iterm } {
+  if { ![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
+    return 0
+  }
+  set enable [[$inst findITerm B] getNet]
+  if { $enable == "NULL" } {
+    return 0
+  }
+  foreach bterm [$enable getBTerms] {
+    if { [$bterm getName] == "test_mode" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan inputs and scan outputs that a net reaches through repeaters and the
+# scan_out gates.
 proc chain_loads { net } {
   set loads {}
   set nets [list $net]
@@ -375,7 +394,7 @@ proc chain_loads { net } {
       set master [$inst getMaster]
       if { [string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] == "SI" } {
         lappend loads $inst
-      } elseif { [is_repeater $master] } {
+      } elseif { [is_repeater $master] || [is_scan_out_gate $inst $iterm] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] } {
             lappend nets [$output getNet]
