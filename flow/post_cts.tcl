@@ -177,9 +177,10 @@ foreach group $groups {
     utl::error FLW 963 "No tap of $::env(MACRO_CLOCK) lies within $::env(MACRO_CLOCK_REACH) um of [[lindex $members 0] getName]."
   }
 
-  set name macro_clock_$index
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # Buffer and net take different names: a netlist reader refuses a cell
+  # and a wire of one name.
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $members {
@@ -201,7 +202,7 @@ foreach group $groups {
   lappend chosen [lindex $best 0]
   incr index
 }
-set_dont_touch [get_cells macro_clock_*]
+set_dont_touch [get_cells macro_clock_buffer_*]
 set_dont_touch [get_nets macro_clock_*]
 global_connect
 

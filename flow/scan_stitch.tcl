@@ -85,11 +85,41 @@ lappend chains [band_order [dict get $flops pclk]]
 # STITCHING
 # SDFH has only QN, so the data invert from one flop to the next.
 
+# TEST MODE BUFFER
+# test_mode enters through a buffer of its own beside its pin, which then
+# drives the scan_out gates below as well as the logic that it held before.
+
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set test_mode_net [[$block findBTerm test_mode] getNet]
-if { $gate_master == "NULL" || $test_mode_net == "NULL" } {
-  utl::error FLW 943 "No AND2x2_ASAP7_75t_L master or no test_mode net for the scan_out gates."
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set test_mode_port [$block findBTerm test_mode]
+if { $gate_master == "NULL" || $buffer_master == "NULL" || $test_mode_port == "NULL" } {
+  utl::error FLW 943 "No AND2x2_ASAP7_75t_L or BUFx4_ASAP7_75t_L master, or no test_mode port."
 }
+
+proc port_location { bterm } {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) }]
+  return [list $x $y]
+}
+
+set port_net [$test_mode_port getNet]
+set test_mode_net [odb::dbNet_create $block test_mode_buffered]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $test_mode_net
+}
+# Global placement removes buffers before it times the design, and port
+# buffering skips ports held by case analysis, as test_mode and scan_out are
+# in the functional mode: these buffers are kept by dont_touch.
+set test_mode_buffer [odb::dbInst_create $block $buffer_master test_mode_buffer]
+lassign [port_location $test_mode_port] x y
+$test_mode_buffer setLocation $x $y
+[$test_mode_buffer findITerm A] connect $port_net
+[$test_mode_buffer findITerm Y] connect $test_mode_net
+$test_mode_buffer setDoNotTouch 1
+
 set record [open $::env(REPORTS_DIR)/3_1_scan_chains.txt w]
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set members [lindex $chains $chain]
@@ -114,14 +144,22 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
+  # A buffer then drives the port, as at every other output.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   lassign [[lindex $members end] getLocation] x y
   $gate setLocation $x $y
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode_net
-  set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm Y] connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  lassign [port_location $scan_out] x y
+  $port_buffer setLocation $x $y
+  [$port_buffer findITerm A] connect $gated_net
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$port_buffer findITerm Y] connect $out_net
   $scan_out connect $out_net
+  $port_buffer setDoNotTouch 1
   set ties [lmap iterm [$tie_net getITerms] { $iterm getInst }]
   if { [llength [$tie_net getBTerms]] == 0 && [llength $ties] <= 1 } {
     foreach tie $ties {
@@ -134,3 +172,6 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   utl::info FLW 942 "Scan chain $chain: [llength $members] flops."
 }
 close $record
+
+# Supplies of the new gates and buffers.
+global_connect

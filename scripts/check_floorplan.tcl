@@ -357,14 +357,24 @@ proc is_scan_out_gate { inst iterm } {
   if { ![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
     return 0
   }
+  # B comes from the test_mode port, directly or through repeaters.
   set enable [[$inst findITerm B] getNet]
-  if { $enable == "NULL" } {
-    return 0
-  }
-  foreach bterm [$enable getBTerms] {
-    if { [$bterm getName] == "test_mode" } {
-      return 1
+  for { set depth 0 } { $depth < 8 && $enable != "NULL" } { incr depth } {
+    foreach bterm [$enable getBTerms] {
+      if { [$bterm getName] == "test_mode" } {
+        return 1
+      }
     }
+    set driver "NULL"
+    foreach driven [$enable getITerms] {
+      if { [$driven isOutputSignal] } {
+        set driver [$driven getInst]
+      }
+    }
+    if { $driver == "NULL" || ![is_repeater [$driver getMaster]] } {
+      return 0
+    }
+    set enable [[$driver findITerm A] getNet]
   }
   return 0
 }
