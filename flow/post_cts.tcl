@@ -46,7 +46,9 @@ proc mean_register_arrival { clock scene } {
 proc insert_ahead { name master net loads } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a netlist reader refuses a cell and a
+  # wire of one name.
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType [$net getSigType]
   foreach iterm $loads {
     $iterm disconnect
