@@ -28,3 +28,27 @@ One line for each run that decided something. Slack is at the slow corner
      - not run
      - 40,409 and 4,874 taps
      - 6,944
+   * - :doc:`r1_first_routed` (W2)
+     - f4bcb15
+     - routed GDS, whole sign-off
+     - +49.6
+     - 0
+     - +8.4
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,819 and 4,868 taps
+     - 7,582
+
+   * - :doc:`r1_first_routed` (W3)
+     - 2353baa
+     - routed GDS, whole sign-off
+     - +45.2
+     - 0
+     - -1.8 (removal, shift, FF)
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - see the flow report
+     - 7,601
+
+Sign-off figures of each whole run go to ``runs/signoff.csv``, written by
+``signoff run signoff/dms.toml --record``; the file holds the latest run.
