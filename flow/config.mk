@@ -92,13 +92,15 @@ export MACRO_CLOCK_LEAD = 15
 
 # The APB clock's tree is delayed at its root to the core clock's mean
 # arrival (ps, slow corner), and the reset synchronizers' release is held
-# behind their clock.
+# behind their clock. The lead is set at the slow corner; at 80 ps the fast
+# corner kept too little of it and missed removal by 1.8 ps in the shift
+# mode (run W3).
 export CLOCK_BALANCE = pclk clk
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_LIMIT = 24
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export RESET_CLEAR_PIN = RESETN
-export RESET_REMOVAL_LEAD = 80
+export RESET_REMOVAL_LEAD = 110
 export RESET_DELAY_LIMIT = 12
 export RESET_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
