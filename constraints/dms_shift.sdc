@@ -37,9 +37,15 @@ set core_arrival [at_mean_arrival clk]
 set apb_arrival [at_mean_arrival pclk]
 
 # CORE PORTS
+# Chains 0 to 14 shift on clk and chain 15 on pclk, so the scan ports of
+# chain 15 are budgeted with the APB ports.
 
-set core_inputs [get_ports {rst_n scan_en scan_in* vtx_valid vtx_data* desc_valid desc_last desc_data* fill_req_ready fill_rsp_valid fill_rsp_data* res_ready}]
-set core_outputs [get_ports {scan_out* vtx_ready desc_ready fill_req_valid fill_req_data* fill_rsp_ready res_valid res_data*}]
+set core_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+    scan_in[13] scan_in[14] vtx_valid vtx_data* desc_valid desc_last desc_data* fill_req_ready fill_rsp_valid fill_rsp_data* res_ready}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+    scan_out[12] scan_out[13] scan_out[14] vtx_ready desc_ready fill_req_valid fill_req_data* fill_rsp_ready res_valid res_data*}]
 set_input_delay {*}$core_arrival -max 4000 $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 set_output_delay {*}$core_arrival -max 4000 $core_outputs
@@ -47,8 +53,8 @@ set_output_delay {*}$core_arrival -min 0 $core_outputs
 
 # APB PORTS
 
-set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[15]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[15]}]
 set_input_delay {*}$apb_arrival -max 4000 $apb_inputs
 set_input_delay {*}$apb_arrival -min 0 $apb_inputs
 set_output_delay {*}$apb_arrival -max 4000 $apb_outputs

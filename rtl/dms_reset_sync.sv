@@ -20,6 +20,14 @@ module dms_reset_sync (
   end
 
   // TEST MODE BYPASS
-  assign reset_out_n = test_mode ? reset_in_n : stage2;
+  // Written as two kept AND terms, so that synthesis builds no consensus
+  // term (reset_in_n | stage2) that would carry the raw reset past a
+  // test_mode of 0 into every register of the domain.
+  (* keep *) logic bypass_n;
+  (* keep *) logic synced_n;
+
+  assign bypass_n = test_mode & reset_in_n;
+  assign synced_n = ~test_mode & stage2;
+  assign reset_out_n = bypass_n | synced_n;
 
 endmodule

@@ -38,6 +38,46 @@ sdc = ["constraints/dms_func.sdc"]
 name = "shift"
 sdc = ["constraints/dms_shift.sdc"]
 
+# CLOCK-DOMAIN CROSSINGS
+# The schemes of doc/specification.rst, Clocks and crossings.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.bias_toggle", "u_apb_regs.flush_toggle", "u_apb_regs.status_seen", "u_cdc_core.bias_seen", "u_cdc_core.flush_seen", "u_cdc_core.status_toggle"]
+reason = "request and acknowledge toggles of the bias, flush and status handshakes, each into the first stage of a two-flop dms_cdc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+to = ["u_apb_regs.u_core_reset_sync.stage1"]
+reason = "the core's reset state, taken to pclk by a two-flop dms_cdc_sync that the APB reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_reset_sync.stage1"]
+modes = ["shift"]
+reason = "in test mode the core reset synchronizer passes rst_n straight through, so the port itself reaches the pclk synchronizer of the core's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.bias_value", "u_apb_regs.flush_mask", "u_cdc_core.status_value"]
+reason = "held buses of the handshakes, unchanged while their request is in flight and loaded on the far side only on a change of the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts at the clear pins of its dms_reset_sync and is released through its two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset asserts at the clear pins of its dms_reset_sync and is released through its two flops"
+
 # SCAN
 
 [[inserted]]
