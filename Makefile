@@ -137,12 +137,25 @@ $(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(FLOW_SDC) flow/views.tcl
 	rm $(VIEWS)/dms_no_drivers.sdc
 
 # SIGN-OFF
-# The whole run takes 20 to 40 minutes and up to 36 GB: start it alone.
-# The layout check times the design and checks its electrical limits and
-# clocks only.
+# The flow to GDS, the whole sign-off run in both modes at every corner,
+# which records its figures in runs/signoff.csv, and then the own checks on
+# the routed layout. It fails where either fails. The whole run takes 10 to
+# 40 minutes and up to 36 GB: start it alone. The layout check times the
+# design and checks its electrical limits and clocks only.
+
+SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/dms.def \
+	CHECK_DEF=$(FINAL)/dms.def XRESET_NETLIST=$(CHECKS)/netlists/dms.def.v
 
 signoff: $(FINAL)/dms.gds
-	nohup signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 > build/signoff/dms.log 2>&1
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 --record > build/signoff/dms.log 2>&1 || status=1; \
+	tail -n 1 build/signoff/dms.log; \
+	$(SIGNOFF_OWN) > build/signoff/own_checks.log 2>&1 || status=1; \
+	grep -h '^FAIL' build/signoff/own_checks.log; \
+	echo "own checks: $$(grep -c '^PASS' build/signoff/own_checks.log) items passed," \
+	  "$$(grep -c '^FAIL' build/signoff/own_checks.log) failed (build/signoff/own_checks.log)"; \
+	exit $$status
 
 layout-check: $(FINAL)/dms.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/layout_check \
@@ -213,10 +226,10 @@ PYTHON_EXE ?= python3
 	check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest gds-cases \
 	check-clock-skew check-clock-skew-selftest
 
-own-checks: check-scan-shift check-x-after-reset check-slvt-share check-grid-share \
+own-checks: check-floorplan check-scan-shift check-x-after-reset check-slvt-share check-grid-share \
 	check-gds-layers check-clock-skew
 
-own-checks-selftest: check-scan-shift-selftest check-x-after-reset-selftest check-slvt-share-selftest \
+own-checks-selftest: check-floorplan-selftest check-scan-shift-selftest check-x-after-reset-selftest check-slvt-share-selftest \
 	check-grid-share-selftest check-gds-layers-selftest check-clock-skew-selftest
 
 # CELL MODELS AND NETLISTS
@@ -276,7 +289,7 @@ check-scan-shift-selftest: $(CHECKS)/cells.v $(filter $(LAYOUT_NETLIST),$(CHECK_
 XRESET_WORK = $(CHECKS)/x_after_reset
 xreset_files = printf '%s\n' $(TB_MODELS) $(1) tests/cases/reset_x_tb.sv > $(2)
 
-check-x-after-reset: $(CHECKS)/cells.v
+check-x-after-reset: $(CHECKS)/cells.v $(filter $(LAYOUT_NETLIST),$(XRESET_NETLIST))
 	test -f $(XRESET_NETLIST) || { echo "no netlist $(XRESET_NETLIST)"; exit 1; }
 	mkdir -p $(XRESET_WORK)
 	$(call xreset_files,$(RTL_FILES),$(XRESET_WORK)/rtl.f)

@@ -71,6 +71,26 @@ verdict utilization [expr { abs($utilization - $::env(START_UTILIZATION)) <= 0.5
   [format "%.2f%% at the start (%.1f um2 of cells and macros), %s%% wanted" \
     $utilization $start_area $::env(START_UTILIZATION)]
 
+# UTILIZATION OF THE LAYOUT
+# The cells that the layout holds now, taps, fill and decaps aside, and the
+# macros, over the core. No limit applies: the figure shows what placement,
+# the tree and repair added since the start.
+
+set layout_area 0.0
+set layout_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+       || [string match DECAP* [$master getName]] || [$master getType] == "CORE_SPACER" } {
+    continue
+  }
+  set layout_area [expr { $layout_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  incr layout_cells
+}
+verdict layout_utilization [expr { $layout_cells > 0 && $layout_area > 0.0 }] \
+  [format "%.2f%% now (%.1f um2 in %d cells and macros, taps, fill and decaps aside)" \
+    [expr { 100.0 * $layout_area / ($core_width * $core_height) }] $layout_area $layout_cells]
+
 # OUTLINE
 
 set ratio [expr { $core_width / $core_height }]
@@ -319,7 +339,7 @@ foreach edge {south west} {
 # one clock, traced back to a port.
 
 proc is_repeater { master } {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
 proc clock_port { net } {
