@@ -32,6 +32,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx*
 
 export START_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.5
+# Fixed at RTL freeze: the core that 52% gave for the netlist of commit
+# b3ccbe4 (36,899 cells, 6,594 um2 after the scan swap, run W4).
+export CORE_SIZE = 221.886 110.700
 export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

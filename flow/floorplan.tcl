@@ -35,12 +35,25 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set site_width [expr { double([$site getWidth]) / $dbu }]
 
-set utilization [expr { $::env(START_UTILIZATION) / 100.0 }]
-set core_target [expr { ($cell_area + $macro_area) / $utilization }]
-set height_target [expr { sqrt($core_target * $::env(CORE_ASPECT_RATIO)) }]
-set rows [expr { round($height_target / $row_height) }]
+# Until RTL freeze the core is sized from the netlist at START_UTILIZATION;
+# from then on CORE_SIZE (width and height in um) holds the outline that
+# sizing gave, and the starting utilization is only reported.
+
+if { [info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2 } {
+  lassign $::env(CORE_SIZE) width_given height_given
+  set rows [expr { round($height_given / $row_height) }]
+  set sites [expr { round($width_given / $site_width) }]
+  if { abs($rows * $row_height - $height_given) > 0.001 || abs($sites * $site_width - $width_given) > 0.001 } {
+    utl::error FLW 960 "CORE_SIZE $::env(CORE_SIZE) is not whole rows and sites."
+  }
+} else {
+  set utilization [expr { $::env(START_UTILIZATION) / 100.0 }]
+  set core_target [expr { ($cell_area + $macro_area) / $utilization }]
+  set height_target [expr { sqrt($core_target * $::env(CORE_ASPECT_RATIO)) }]
+  set rows [expr { round($height_target / $row_height) }]
+  set sites [expr { round($core_target / ($rows * $row_height) / $site_width) }]
+}
 set core_height [expr { $rows * $row_height }]
-set sites [expr { round($core_target / $core_height / $site_width) }]
 set core_width [expr { $sites * $site_width }]
 
 set margin $::env(CORE_MARGIN)
