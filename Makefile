@@ -29,7 +29,7 @@ route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(FINAL)/dms.gds
 views: $(VIEWS)/dms_ff.lib
-pictures: build/pictures/place.png
+pictures: build/pictures/place.png build/pictures/route.png
 
 ci:
 	bash scripts/ci.sh
@@ -150,6 +150,7 @@ signoff: $(FINAL)/dms.gds
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 --record > build/signoff/dms.log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN) ' build/signoff/dms.log; \
 	tail -n 1 build/signoff/dms.log; \
 	$(SIGNOFF_OWN) > build/signoff/own_checks.log 2>&1 || status=1; \
 	grep -h '^FAIL' build/signoff/own_checks.log; \
@@ -198,6 +199,11 @@ build/pictures/place.png: $(RESULTS)/3_place.odb scripts/pictures.tcl
 	mkdir -p build/pictures
 	PICTURE_DEF=$(CURDIR)/$(RESULTS)/3_5_place_dp.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(call flow_run,scripts/pictures.tcl,pictures) OPENROAD_EXE=$(OPENROAD)
+
+build/pictures/route.png: $(FINAL)/dms.gds scripts/pictures.tcl
+	mkdir -p build/pictures
+	PICTURE_DEF=$(CURDIR)/$(FINAL)/dms.def PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(call flow_run,scripts/pictures.tcl,pictures_route) OPENROAD_EXE=$(OPENROAD)
 
 clean:
 	rm -rf build/flow build/pictures

@@ -1,6 +1,8 @@
 #!/bin/bash
-# Landing checks: sign-off's front-end groups, the flow through global
-# placement, equivalence, the early sign-off and the floorplan check.
+# Landing checks: the flow through global placement with the floorplan
+# check, equivalence and the early sign-off, then the flow to GDS, the whole
+# sign-off run with the own checks on the routed layout, and the own
+# checks' self-tests.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,7 +25,6 @@ step() {
     fi
 }
 
-step signoff-front signoff run signoff/dms.toml --only "${SIGNOFF_FRONT:-lock,design,bench,coverage,mutants}" -j 8 --out build/signoff/ci_front
 step synthesis make synth
 step placement make gpl
 step floorplan make check-floorplan
@@ -31,6 +32,9 @@ step floorplan-selftest make check-floorplan-selftest
 step equivalence make equivalence
 step equivalence-selftest make equivalence-selftest
 step early make early
+step layout make final
+step signoff make signoff
+step own-checks-selftest make -k own-checks-selftest
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"
