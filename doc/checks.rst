@@ -11,7 +11,8 @@ Running
 -------
 
 ``make own-checks`` runs every check on the placed design, and
-``make own-checks-selftest`` runs every self-test. Add ``-k`` to see every
+``make own-checks-selftest`` runs every self-test. ``make signoff`` runs
+them on the routed layout after sign-off's whole run, and CI runs both. Add ``-k`` to see every
 verdict past the first failure. The inputs are make variables, so the same
 targets run on the routed design once it exists, for example with
 ``CHECK_LAYOUT=build/flow/final/dms.def``. Work files go to ``build/checks``.
@@ -54,6 +55,18 @@ Checks
    * - target
      - what it checks
      - seen to fail on
+   * - ``check-floorplan``
+     - The starting utilization of the synthesized netlist (flops at their
+       scan twins' size) and macros, within 0.5 of 52%, and the layout's own
+       utilization as a figure. The core's width over height within 2% of 2.
+       Macro count, orientation, keep-outs and places, pin sides, layers and
+       order against ``flow/pin_order.txt``, the 16 chains traced from
+       ``scan_in`` to ``scan_out`` on one clock each, every other flop
+       chained and no synchronizer in a chain, and no routing above M7. It
+       reads ``CHECK_DEF`` (the global placement's DEF unless given) and
+       also runs in CI.
+     - A copy of the placed DEF with one pin moved out of order, and a copy
+       with one bank flipped. Each failed on its own item.
    * - ``check-scan-shift``
      - A four-state simulation of the netlist with ``test_mode`` and
        ``scan_en`` high and both clocks at 10 ns shifts a distinct
@@ -110,64 +123,56 @@ Checks
 Results
 -------
 
-These come from the listed targets on the placed database ``3_place.odb``
-of the base variant and on the routed layout in ``build/flow/final``, each
-with the stitching record of its flow run. The clock-tree and routed
-databases ``4_cts.odb`` and ``5_route.odb`` of an earlier run gave the same
-verdicts.
+The routed column is from ``make signoff`` on commit c97dd76 (run W4), on
+``build/flow/final/dms.def`` with the stitching record of its own flow run.
+The placed column is from ``make own-checks`` on ``3_place.odb`` of the same
+flow run, with the floorplan check on the global placement's DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - placed design
-     - routed design
-     - time
+     - routed design (W4)
+   * - ``check-floorplan``
+     - pass, 52 items, 52.03% at the start, 53.10% placed
+     - pass, 53 items, 52.05% at the start, 55.79% routed, ratio 2.004
    * - ``check-scan-shift``
      - pass, 16 chains
-     - pass, 16 chains
-     - 3 to 9 s
+     - pass, 16 chains (14 of 579 flops, one of 568 and one of 74)
    * - ``check-x-after-reset``
      - pass on the RTL and ``build/synth/dms.v``
-     - fail on the netlist of ``dms.def``, ``scan_out`` unknown
-     - 1 s
+     - pass on the RTL and the netlist of ``dms.def``
    * - ``check-slvt-share``
-     - pass, 6.6%
-     - pass, 6.1%
-     - 2 s
+     - pass, 6.2%
+     - pass, 6.1% (2,889 of 47,285)
    * - ``check-grid-share``
      - pass, 16.0% on M6 and 12.9% on M7
      - pass, 16.0% on M6 and 12.9% on M7
-     - 1 s
    * - ``check-gds-layers``
      - not run, no GDS
-     - pass, 38 layers, none above M7
-     - 3 s
+     - pass, no layer above M7
    * - ``check-clock-skew``
      - fail, no clock tree
-     - pass, banks 25 to 122 ps ahead of their pin registers
-     - 3 to 12 s
+     - pass, see below
 
-Chains 0 to 13 hold 579 ``clk`` flops each, chain 14 holds 568, and chain 15
-holds the 73 ``pclk`` flops. On the routed design the clock-skew check reported a
-``clk`` insertion delay of 248 ps at the slow corner and 146 ps at the fast
-one, both as the mean over all registers, with the port registers within
-7 ps of that mean. Each self-test passed, and all six together took 33 s.
+On the routed design the clock-skew check reported a ``clk`` insertion
+delay of 238.5 ps at the slow corner and 141.3 ps at the fast one, as the
+mean over all registers. The 622 port registers lay within -5.4 to +13.2 ps
+of that mean at the slow corner and -5.1 to +6.1 ps at the fast one. The
+banks' clocks arrived 48 to 57 ps ahead of their pin registers at the slow
+corner and 24 to 33 ps ahead at the fast one. ``pclk`` had 5.9 ps of skew
+over its 84 registers. Every self-test passed on the same flow run.
 
 Limits and open items
 ---------------------
 
-The stitched layout drives each ``scan_out`` from the last flop of its chain
-in every mode, while :doc:`interface` holds ``scan_out`` low in functional
-mode. The x-after-reset check therefore fails on a layout netlist, and the
-failure stands as a listed miss until the layout gates ``scan_out`` or the
-interface changes.
-
 The scan-shift check simulates without delays, so it proves the chains'
-connection, length and polarity but not their shift timing. It takes a chain's
-polarity from the parity of its flops and so also fails a chain that holds
-one extra inverter. The stitching record of the flow run is the reference,
-and the routed netlist is compared with the record of its own placement.
+connection, length and polarity but not their shift timing, which sign-off
+times in the shift mode. It takes a chain's polarity from the parity of its
+flops and so also fails a chain that holds one extra inverter. The stitching
+record of the flow run is the reference, and the routed netlist is compared
+with the record of its own placement.
 
 The x-after-reset check applies both resets together once, from all-unknown
 state, and judges the first transfers only.
@@ -177,6 +182,9 @@ the plan of the clock tree but is no hold margin. Hold at the banks' pins is
 judged by sign-off's slack check, and the port registers' spread about the
 mean arrival by sign-off's clocks check, so this check only reports them. Both
 corners use the platform's one set of extraction rules.
+
+The floorplan check's layout utilization is a figure with no limit, and
+fails only when it finds no cells.
 
 The latency and throughput bars of the workload run are judged by sign-off's
 goals check from the same figures, so no own check repeats them.

@@ -397,6 +397,11 @@ carries the core's reset state to ``pclk``.
      - ``clk`` to ``pclk``
      - 1
 
+Sign-off's crossings check takes each scheme from the ``[[crossing]]``
+entries of ``signoff/dms.toml``, which list the toggles and the core reset
+state as synchronizers, the held buses as qualified, and each reset at its
+own synchronizer.
+
 The held buses do not change while their request is in flight. Their paths
 between the clocks are bounded by a maximum delay of one ``clk`` period,
 0.952 ns, so that the bus settles before the synchronized request can reach
@@ -460,9 +465,31 @@ placement, the outline would start near 42%.
      - 23,423
      - 216.4 x 108.2
 
-The synthesized area, the outline chosen from it, and the floorplan check's
-starting utilization and ratio stand in ``runs/`` with the runs that made
-them.
+The RTL is frozen at commit b3ccbe4, and the outline with it. The netlist of
+that commit (36,899 cells, 6,594 um2 after the scan swap) gave the outline
+below at 52%, and ``CORE_SIZE`` in ``flow/config.mk`` now holds it. The
+figures are from the flow's outline report and sign-off's record of run W4.
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and the floorplan check reports its starting utilization
+against this outline.
+
+.. list-table:: Outline at RTL freeze (run W4)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 226.206 x 115.020 um, 26,018 um2
+   * - core
+     - 221.886 x 110.700 um (410 rows), 24,563 um2
+   * - core margin
+     - 2.16 um
+   * - width over height
+     - 2.004
+   * - starting utilization
+     - 52.00% (flow), 52.05% (floorplan check, with the placed scan flops)
+   * - utilization of the routed layout
+     - 55.79%, taps, fill and decaps aside
 
 .. list-table:: Placement plan
    :header-rows: 1
@@ -604,6 +631,12 @@ one insertion delay for the block. ``pclk`` has its own small tree.
 
 Setup is judged at SS, 0.63 V, 100 C, with 5% OCV and 30 ps of uncertainty.
 Hold is judged at every corner, FF included, with 8 ps of uncertainty.
+
+The layout takes the first way. Each bank pair's clock branch leaves the
+tree ahead of its pin registers, and the clock-skew check measured the banks
+24 to 33 ps ahead of them at FF and 48 to 57 ps at SS on the layout of run
+W4. The design is one level with no hardened sub-block, so sign-off times it
+flat, as one netlist with its own extracted parasitics at each corner.
 
 Timing budgets at the ports
 ---------------------------

@@ -38,7 +38,6 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,819 and 4,868 taps
      - 7,582
-
    * - :doc:`r1_first_routed` (W3)
      - 2353baa
      - routed GDS, whole sign-off
@@ -49,6 +48,17 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - see the flow report
      - 7,601
+   * - :doc:`r2_signoff_pass` (W4)
+     - c97dd76
+     - routed GDS, whole sign-off, SIGNOFF PASS
+     - +51.3
+     - 0
+     - +1.0
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,285 and 4,862 taps
+     - 7,523
 
 Sign-off figures of each whole run go to ``runs/signoff.csv``, written by
-``signoff run signoff/dms.toml --record``; the file holds the latest run.
+``signoff run signoff/dms.toml --record`` (part of ``make signoff``); the
+file holds the latest run, now W4.

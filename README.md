@@ -7,52 +7,67 @@ B-spline-filtered height for every vertex, so that patches that share an edge
 return bit-identical heights along it. It is built flat in ASAP7 at 1.05 GHz
 on a seven-layer stack (M1 to M7).
 
-![placement](doc/pictures/place.png)
+![routed layout](doc/pictures/route.png)
 
-Placement of run P1 (commit c965455), made by `scripts/pictures.tcl` from the
-detailed-placement DEF: the eight banks in four mirrored pairs on the north
-edge, the two vertex-queue macros in the south-west, all wide buses on the
-south edge.
+The routed layout of run W4 (commit c97dd76), drawn by `scripts/pictures.tcl`
+from the final DEF (`make pictures`): the eight banks in four mirrored pairs
+on the north edge, the two vertex-queue macros in the south-west, and all
+wide buses on the south edge. `doc/pictures/place.png` shows the placement
+of run P1.
 
 ## Status
 
-The design is **not signed off**. It is built at full size from RTL to a
-routed GDS by `make final`, and the whole sign-off run (`make signoff`,
-`signoff run signoff/dms.toml`) on the layout of commit 2353baa (run W3,
-record `runs/r1_first_routed.rst`) returned SIGNOFF FAIL with 20 checks
-passed and two real misses, both in `signoff/pending`: a removal miss of
-1.8 ps in the scan-shift mode, and crossings not yet listed for sign-off.
-The rows of its other failures were stale pending rows, since removed.
-Figures are from W3 unless a row says otherwise.
+The design is **signed off** at the specification's targets. `make signoff`
+on commit c97dd76 (run W4, record `runs/r2_signoff_pass.rst`) built the
+layout from RTL to GDS and returned `SIGNOFF PASS dms: 28 passed` over both
+modes (`func`, `shift`) at the SS, TT and FF corners, and the project's own
+checks on the routed layout passed all 134 of their items. `signoff/pending`
+is empty. The RTL is frozen at commit b3ccbe4, and the outline with it
+(`doc/specification.rst`, Floorplan). Sign-off's timing is flat timing,
+because the design is one level. Figures are from W4 unless a row says
+otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +45.2 ps, worst over modes and corners | W3 |
-| hold and removal at every corner | >= 0 | -1.8 ps (removal, shift mode, FF, rst_n); functional hold met | W3 |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | W3, bench workload |
-| latency, resident slot | <= 20 cycles | 18 cycles | W3, bench workload |
-| outline | about 2:1 at 52% | die 226.42 x 115.56 um (26,073 um2), core 222.10 x 111.24 um, 1.997, 52.00% at the start | P1, W3 |
-| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 326 mm of signal wire | W3 |
-| static IR drop | <= 2.5% per rail | 1.44% (10.1 mV), fed at the M7 strap pins | W3 |
-| power, workload at 0.952 ns | reported | 80.2 mW, of it 67.5 mW in the ten macros | W3 |
-| SLVT share | <= 25% of cells | 7.6% (synthesis, commit c0e9989) | synthesis |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% (own check, layout of commit 1a4b4f6) | own check |
-| GDS above M7 | none | none (own check, GDS of commit 1a4b4f6); DRC deck passed on its sample | own check, W3 |
-| cells as placed | about 50,000 | 47,819 standard cells and 4,868 taps, without fill (flow report, layout of commit f4bcb15) | flow report |
+| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +51.3 ps, worst over modes and corners | W4 |
+| hold and removal at every corner | >= 0 | +1.0 ps (hold, func, FF, `fill_rsp_data[9]`) | W4 |
+| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | W4, bench workload |
+| latency, resident slot | <= 20 cycles | 18 cycles | W4, bench workload |
+| outline | about 2:1 at 52% | die 226.206 x 115.020 um (26,018 um2), core 221.886 x 110.700 um (24,563 um2), 2.004, 52.00% at the start | W4, fixed at RTL freeze |
+| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 0 opens and shorts, 327 mm of signal wire | W4 |
+| static IR drop | <= 2.5% per rail | 1.44% VDD (10.1 mV), 1.40% VSS, fed at the M7 strap pins | W4 |
+| power, workload at 0.952 ns | reported | 80.0 mW at TT (macros as estimates) | W4 |
+| port register skew | clk within 47.6 ps at each corner | 20.7 ps at SS | W4 |
+| SLVT share | <= 25% of cells | 6.1% | W4, own check |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | W4, own check |
+| GDS above M7 | none | none | W4, own check and sign-off's DRC and routing checks |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | W4 |
+| cells as placed | about 50,000 | 47,285 standard cells and 4,862 taps, without fill | W4, flow report |
 
-Closed: the RTL and its bench (lock, design, bench, coverage and mutants
-pass in CI), the flow to GDS, setup at every mode and corner, functional
-hold, the clock tree (clocks 16 of 16), routing, DRC and LVS as sign-off
-runs them, gate-level simulation, equivalence of the layout netlist,
-parasitics, electrical limits, power and IR drop.
+Closed: the RTL and its bench, the flow to GDS, setup, hold and removal at
+every mode and corner, crossings, the clock trees, routing, DRC and LVS as
+sign-off runs them, gate-level simulation, equivalence of the layout
+netlist, parasitics, electrical limits, power, IR drop, and every own check
+(`doc/checks.rst`).
 
-Open: the shift-mode removal miss and the crossing entries (`signoff/pending`);
-the project's own checks have not been run again on the W3 layout; the
-routed layout picture is not committed yet; RTL freeze is not declared.
-`runs/signoff.csv` is written by `signoff run --record` and holds W3's figures.
+Open:
+
+- The mutants check passes with three survivors (15, 93 and 113) that the
+  bench does not kill yet; `doc/verification.rst` lists them.
+- Hold has 1.0 ps of margin at FF on the `fill_rsp_data` inputs, where the
+  flow's extraction gave more than sign-off's.
+- Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
+  traces metal to cell pins with no device extraction, since the kit has no
+  LVS deck. The SRAM macros have typical timing views only, so their paths,
+  power and IR drop are estimates.
+- The build redoes a stage when its inputs' dates change, not their content.
+
+`runs/signoff.csv` is written by `signoff run --record` inside `make signoff`
+and holds W4's figures.
 
 Tools: synthesis, layout, simulation and equivalence tools are named in
-`tools/README.rst`; sign-off is the machine's `signoff` command (1.6d).
+`tools/README.rst`; sign-off is the machine's `signoff` command (1.6d),
+which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
 
@@ -77,11 +92,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
-The test command is `bash .ci/run`, which runs `make ci`: sign-off's lock,
-design, bench, coverage and mutants checks, synthesis, the flow through global placement with
-its checks, the floorplan check and its self-test, equivalence of the placed
-netlist with the RTL and its self-test, and sign-off's early checks on the
-placed DEF.
+The test command is `bash .ci/run`, which runs `make ci`: synthesis, the
+flow through global placement with its checks, the floorplan check and its
+self-test, equivalence of the placed netlist with the RTL and its self-test,
+sign-off's early checks on the placed DEF, then the flow to GDS
+(`make final`), `make signoff` and the own checks' self-tests. CI therefore
+fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN and every
+own check passes. It took about 25 minutes on 8 cores.
 
-Other targets: `make synth`, `make place`, `make final` (routed GDS), `make signoff` (the whole sign-off run), `make own-checks`, `make pictures`, `make tech`.
+`make signoff` rebuilds the layout where its inputs changed, runs
+`signoff run signoff/dms.toml` whole in both modes at every corner with
+`--record`, and then the own checks on the routed layout (`make own-checks`
+with the final DEF). Other targets: `make synth`, `make place`, `make final`
+(routed GDS), `make own-checks`, `make own-checks-selftest`, `make pictures`,
+`make tech`.
 Results go to `build/`, which is never committed.
