@@ -51,7 +51,8 @@
       "+test=apb_regs",
       "+test=lost_patches",
       "+test=reset_stream",
-      "+test=bias_stream"
+      "+test=bias_stream",
+      "+test=fill_burst"
     ],
     "timescale": "1ns/1ps"
   },
