@@ -51,8 +51,7 @@
       "+test=apb_regs",
       "+test=lost_patches",
       "+test=reset_stream",
-      "+test=bias_stream",
-      "+test=fill_burst"
+      "+test=bias_stream"
     ],
     "timescale": "1ns/1ps"
   },

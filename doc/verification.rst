@@ -27,7 +27,7 @@ Bench
        factor, index 0 and f)
    * - ``tb/dms_tb.sv``
      - clocks, resets, channel drivers, fill responder, result monitor, APB
-       requester, scoreboard and the thirteen tests
+       requester, scoreboard and the tests
 
 The core clock runs at ``+period_ns`` (0.952 ns by default) and ``pclk`` at
 5.0 ns, started 1.37 ns late so that the two never keep a fixed phase. The
@@ -188,18 +188,19 @@ on this machine, from the project root, with the bench built by this line.
        levels of 14 to 22 clamp to 14
      - bias pending, shared edge across a gap, the top of the level range
      - 0.07 s
-   * - ``+test=fill_burst``
-     - three patches, the first at L 2 with a corner and two edges at L+1
-       near its last blocks; the second slot is flushed with its requests
-       held back after its first, so its old sequence ends at three; with
-       the responses held from the first slot's block 79, four are then
-       given back to back and the next, the third slot's block 0, is
-       refused until the banks take the first; then every vertex
-     - a full fill FIFO whose next response opens another slot at an even
-       block, the first slot's last blocks at L+1
-     - 0.02 s
 
-All thirteen runs take about 1.5 s together, and the build about 40 s with
+The ``flush`` run ends with the fill-burst case (``test_fill_burst``), since
+sign-off allows twelve runs. Three patches are sent, the first at L 2 with a
+corner and two edges at L+1 near its last blocks. The second slot is flushed
+with its requests held back after its first, so its old sequence ends at
+three. With the responses held from the first slot's block 79, four are then
+given back to back, and the next, the third slot's block 0, is refused until
+the banks take the first. Then every vertex is sent. The case makes a full
+fill FIFO whose next response opens another slot at a block of the other
+parity, and the bench fails if no response was refused. ``+test=fill_burst``
+runs the case alone.
+
+All twelve runs take about 1.5 s together, and the build about 40 s with
 four jobs. The workload run gives these figures.
 
 .. list-table::
@@ -227,7 +228,7 @@ four jobs. The workload run gives these figures.
 Results
 -------
 
-All thirteen runs pass on the RTL of this revision, and so do thirty further
+All twelve runs pass on the RTL of this revision, and so do thirty further
 seeds of each run (``+verilator+seed+2`` to ``+31``).
 
 The bench was seen to fail on bad input. Four altered copies of the model,
@@ -240,8 +241,9 @@ with seven of ten seeds. With the other three, the design's own assertions
 (``sideband_matches_filter`` in ``dms`` and one in ``dms_row_lane``) fired at
 time 0, before the reset, and ended the runs. The same build started at all
 ones (``+verilator+rand+reset+1``, as the sign-off mutant check runs) passed
-all twelve runs with ten seeds. ``fill_burst``, added later, was run the same
-way alone: seven of ten seeds pass at random values, the other three stop at
+all twelve runs with ten seeds. The fill-burst case, added later, passed
+seeds 2 to 31 inside the ``flush`` run, and was run alone the same way as
+above: seven of ten seeds pass at random values, the other three stop at
 the same assertions at time 0, and all ten pass at all ones.
 
 The checks below were each seen to fail on a copy of the RTL with one
@@ -269,16 +271,16 @@ change, built under ``build/`` and never committed.
        to 80
 
 The sign-off mutant check (``signoff run signoff/dms.toml --only mutants``),
-run with ``fill_burst`` in the bench, caught 29 of the 30 mutants drawn over
+run with the fill-burst case in the bench, caught 29 of the 30 mutants drawn over
 all modules (96.7 %) and 19 of the 20 in control logic (95.0 %), after four
-control mutants were replaced as proved equivalent. Without ``fill_burst`` a
+control mutants were replaced as proved equivalent. Without that case a
 third mutant survived: ``dms_tile_loader.sv`` line 360, ``fifo_push`` stuck at
 1 in the write of ``fifo_parity``, so that the parity bit at the FIFO tail is
 written on every cycle. It shows only while the FIFO is full and the next
 response is a block of the other parity. The head entry then takes that
 parity and is written to the wrong bank half. The next response is normally
 four blocks after the head, of the same parity, and no other run made the
-case. ``fill_burst`` builds it by cutting a sequence at an odd length, and
+case. The fill-burst case builds it by cutting a sequence at an odd length, and
 catches the mutant with wrong heights at the first slot's corner at L+1. Two
 mutants survive.
 
