@@ -58,7 +58,17 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,285 and 4,862 taps
      - 7,523
+   * - :doc:`r2_signoff_pass` (W5)
+     - 7fdc4a7
+     - the layout of W4 rebuilt, whole sign-off, SIGNOFF PASS
+     - +51.3
+     - 0
+     - +1.0
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,285 and 4,862 taps
+     - 7,523
 
 Sign-off figures of each whole run go to ``runs/signoff.csv``, written by
 ``signoff run signoff/dms.toml --record`` (part of ``make signoff``); the
-file holds the latest run, now W4.
+file holds the latest run, now W5.

@@ -135,8 +135,7 @@ Left open or unchecked:
   flow repairs to a 10 ps margin on its own extraction, and sign-off's
   extraction gives less.
 - The mutants check passed with three survivors, 15, 93 and 113 (a tile
-  loader FIFO parity write held on), which the bench must still kill or
-  argue (:doc:`../doc/verification`).
+  loader FIFO parity write held on). Run W5 below follows the test for 113.
 - DRC ran on 56 of 276 windows, the deck's own sample, and LVS traced metal
   to cell pins with no device extraction, since the kit has no LVS deck.
 - The rtl check proved 27,231 of 27,317 compare points. The other 86, the
@@ -145,3 +144,21 @@ Left open or unchecked:
   in full.
 - The SRAM macros have typical timing views only, so their paths, power and
   IR drop are estimates.
+
+Run W5: commit 7fdc4a7, the bench's fill-burst case
+---------------------------------------------------
+
+The bench gained a case that fills the fill FIFO ahead of a block of the
+other parity, at the end of the ``flush`` run (:doc:`../doc/verification`).
+A first try as a thirteenth run failed sign-off's design check::
+
+  FAIL  design       13 of 14 items passed, 56 s
+          fail bench/runs: 13 runs (at most 12)
+
+With the case inside the ``flush`` run, ``make signoff`` on commit 7fdc4a7
+gave ``SIGNOFF PASS dms: 28 passed`` and 134 own-check items passed, in 12
+minutes. The layout was rebuilt from the same inputs as W4's and its DEF is
+identical, so every layout figure above stands for W5, and
+``runs/signoff.csv`` did not change. The mutants check now catches 113 in
+the ``flush`` run and leaves survivors 15 and 93, which
+:doc:`../doc/verification` argues.

@@ -9,7 +9,7 @@ on a seven-layer stack (M1 to M7).
 
 ![routed layout](doc/pictures/route.png)
 
-The routed layout of run W4 (commit c97dd76), drawn by `scripts/pictures.tcl`
+The routed layout of runs W4 and W5, drawn by `scripts/pictures.tcl`
 from the final DEF (`make pictures`): the eight banks in four mirrored pairs
 on the north edge, the two vertex-queue macros in the south-west, and all
 wide buses on the south edge. `doc/pictures/place.png` shows the placement
@@ -18,31 +18,32 @@ of run P1.
 ## Status
 
 The design is **signed off** at the specification's targets. `make signoff`
-on commit c97dd76 (run W4, record `runs/r2_signoff_pass.rst`) built the
+on commit 7fdc4a7 (run W5, record `runs/r2_signoff_pass.rst`) built the
 layout from RTL to GDS and returned `SIGNOFF PASS dms: 28 passed` over both
 modes (`func`, `shift`) at the SS, TT and FF corners, and the project's own
 checks on the routed layout passed all 134 of their items. `signoff/pending`
-is empty. The RTL is frozen at commit b3ccbe4, and the outline with it
-(`doc/specification.rst`, Floorplan). Sign-off's timing is flat timing,
-because the design is one level. Figures are from W4 unless a row says
-otherwise.
+is empty. W5's layout is the one of run W4 (commit c97dd76), with the same
+DEF, so the figures of both runs agree. The RTL is frozen at commit b3ccbe4,
+and the outline with it (`doc/specification.rst`, Floorplan). Sign-off's
+timing is flat timing, because the design is one level. Figures are from W5
+unless a row says otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +51.3 ps, worst over modes and corners | W4 |
-| hold and removal at every corner | >= 0 | +1.0 ps (hold, func, FF, `fill_rsp_data[9]`) | W4 |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | W4, bench workload |
-| latency, resident slot | <= 20 cycles | 18 cycles | W4, bench workload |
-| outline | about 2:1 at 52% | die 226.206 x 115.020 um (26,018 um2), core 221.886 x 110.700 um (24,563 um2), 2.004, 52.00% at the start | W4, fixed at RTL freeze |
-| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 0 opens and shorts, 327 mm of signal wire | W4 |
-| static IR drop | <= 2.5% per rail | 1.44% VDD (10.1 mV), 1.40% VSS, fed at the M7 strap pins | W4 |
-| power, workload at 0.952 ns | reported | 80.0 mW at TT (macros as estimates) | W4 |
-| port register skew | clk within 47.6 ps at each corner | 20.7 ps at SS | W4 |
-| SLVT share | <= 25% of cells | 6.1% | W4, own check |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | W4, own check |
-| GDS above M7 | none | none | W4, own check and sign-off's DRC and routing checks |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | W4 |
-| cells as placed | about 50,000 | 47,285 standard cells and 4,862 taps, without fill | W4, flow report |
+| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +51.3 ps, worst over modes and corners | W5 |
+| hold and removal at every corner | >= 0 | +1.0 ps (hold, func, FF, `fill_rsp_data[9]`) | W5 |
+| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | W5, bench workload |
+| latency, resident slot | <= 20 cycles | 18 cycles | W5, bench workload |
+| outline | about 2:1 at 52% | die 226.206 x 115.020 um (26,018 um2), core 221.886 x 110.700 um (24,563 um2), 2.004, 52.00% at the start | W5, fixed at RTL freeze |
+| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 0 opens and shorts, 327 mm of signal wire | W5 |
+| static IR drop | <= 2.5% per rail | 1.44% VDD (10.1 mV), 1.40% VSS, fed at the M7 strap pins | W5 |
+| power, workload at 0.952 ns | reported | 80.0 mW at TT (macros as estimates) | W5 |
+| port register skew | clk within 47.6 ps at each corner | 20.7 ps at SS | W5 |
+| SLVT share | <= 25% of cells | 6.1% | W5, own check |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | W5, own check |
+| GDS above M7 | none | none | W5, own check and sign-off's DRC and routing checks |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | W5 |
+| cells as placed | about 50,000 | 47,285 standard cells and 4,862 taps, without fill | W5, flow report |
 
 Closed: the RTL and its bench, the flow to GDS, setup, hold and removal at
 every mode and corner, crossings, the clock trees, routing, DRC and LVS as
@@ -52,8 +53,10 @@ netlist, parasitics, electrical limits, power, IR drop, and every own check
 
 Open:
 
-- The mutants check passes with three survivors (15, 93 and 113) that the
-  bench does not kill yet; `doc/verification.rst` lists them.
+- The mutants check passes with two survivors, 15 (a clamp bit that only
+  malformed patches reach) and 93 (one extra fill request in the cycle a
+  stop takes effect, for which the interface gives no reference cycle).
+  `doc/verification.rst` argues both, and no test kills them.
 - Hold has 1.0 ps of margin at FF on the `fill_rsp_data` inputs, where the
   flow's extraction gave more than sign-off's.
 - Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
@@ -63,7 +66,7 @@ Open:
 - The build redoes a stage when its inputs' dates change, not their content.
 
 `runs/signoff.csv` is written by `signoff run --record` inside `make signoff`
-and holds W4's figures.
+and holds W5's figures.
 
 Tools: synthesis, layout, simulation and equivalence tools are named in
 `tools/README.rst`; sign-off is the machine's `signoff` command (1.6d),
@@ -98,7 +101,7 @@ self-test, equivalence of the placed netlist with the RTL and its self-test,
 sign-off's early checks on the placed DEF, then the flow to GDS
 (`make final`), `make signoff` and the own checks' self-tests. CI therefore
 fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN and every
-own check passes. It took about 25 minutes on 8 cores.
+own check passes. It took 17.5 minutes on a clean clone of commit cabebf5.
 
 `make signoff` rebuilds the layout where its inputs changed, runs
 `signoff run signoff/dms.toml` whole in both modes at every corner with
