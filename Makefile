@@ -143,13 +143,14 @@ $(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(FLOW_SDC) flow/views.tcl
 # 40 minutes and up to 36 GB: start it alone. The layout check times the
 # design and checks its electrical limits and clocks only.
 
+SIGNOFF_RECORD ?=
 SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/dms.def \
 	CHECK_DEF=$(FINAL)/dms.def XRESET_NETLIST=$(CHECKS)/netlists/dms.def.v
 
 signoff: $(FINAL)/dms.gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 --record > build/signoff/dms.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 $(SIGNOFF_RECORD) > build/signoff/dms.log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' build/signoff/dms.log; \
 	tail -n 1 build/signoff/dms.log; \
 	$(SIGNOFF_OWN) > build/signoff/own_checks.log 2>&1 || status=1; \

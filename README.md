@@ -65,8 +65,10 @@ Open:
   power and IR drop are estimates.
 - The build redoes a stage when its inputs' dates change, not their content.
 
-`runs/signoff.csv` is written by `signoff run --record` inside `make signoff`
-and holds W5's figures.
+`runs/signoff.csv` holds W5's figures. It is written by `make record`
+(`make signoff` with `signoff run --record`) after a change that moves the
+figures, and committed; `make signoff` and CI only compare with it, since
+sign-off refuses to record in CI.
 
 Tools: synthesis, layout, simulation and equivalence tools are named in
 `tools/README.rst`; sign-off is the machine's `signoff` command (1.6d),
@@ -104,9 +106,10 @@ fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN and every
 own check passes. It took 17.5 minutes on a clean clone of commit cabebf5.
 
 `make signoff` rebuilds the layout where its inputs changed, runs
-`signoff run signoff/dms.toml` whole in both modes at every corner with
-`--record`, and then the own checks on the routed layout (`make own-checks`
-with the final DEF). Other targets: `make synth`, `make place`, `make final`
+`signoff run signoff/dms.toml` whole in both modes at every corner (its
+record check compares the main figures with `runs/signoff.csv`), and then
+the own checks on the routed layout (`make own-checks` with the final DEF).
+`make record` is the same run with `--record`. Other targets: `make synth`, `make place`, `make final`
 (routed GDS), `make own-checks`, `make own-checks-selftest`, `make pictures`,
 `make tech`.
 Results go to `build/`, which is never committed.
