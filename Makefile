@@ -4,6 +4,24 @@ SHELL = /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 
+# CONTENT STAMPS
+# A stage depends on the stamps of its input files, not on the files. A
+# stamp is rewritten only when its file's content differs from the one the
+# last build saw, so a fresh checkout, which dates every file anew, redoes no
+# stage whose inputs are unchanged, and a netlist synthesised again to the
+# same text starts no layout. content names the stamps of a list of files,
+# each given relative to the project's root.
+
+STAMPS = build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE: ;
+
 include flow/tech/tech.mk
 include tools/tools.mk
 
@@ -18,7 +36,7 @@ VIEWS = build/flow/views
 SIGNOFF_CONFIG = signoff/dms.toml
 OPENROAD = $(shell command -v openroad)
 
-.PHONY: floorplan gpl place cts route final eco views signoff layout-check gds-check gds-check-selftest \
+.PHONY: floorplan gpl place cts route final eco views signoff record layout-check gds-check gds-check-selftest \
 	pictures check-floorplan check-floorplan-selftest early clean ci
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -35,56 +53,56 @@ ci:
 	bash scripts/ci.sh
 
 # FLOW STAGES
-# Each stage runs again only when its input database or its own scripts
-# and settings change.
+# Each stage runs again only when its input database changes, or the
+# content of its own scripts and settings.
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
+$(RESULTS)/1_2_yosys.v: $(call content,$(NETLIST))
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cp $(NETLIST) $@
 
-$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(RESULTS)/1_2_yosys.sdc: $(call content,$(FLOW_SDC))
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cp $(FLOW_SDC) $@
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SETTINGS)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(call content,$(SETTINGS))
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(SETTINGS) flow/floorplan.tcl \
-		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call content,$(SETTINGS) flow/floorplan.tcl \
+		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl)
 	$(FLOW) do-2_1_floorplan
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(SETTINGS) flow/macros.tcl flow/regions.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(call content,$(SETTINGS) flow/macros.tcl flow/regions.tcl)
 	$(FLOW) do-2_2_floorplan_macro
 
-$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(SETTINGS) flow/taps.tcl
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(call content,$(SETTINGS) flow/taps.tcl)
 	$(FLOW) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(SETTINGS) flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(SETTINGS) flow/pdn.tcl)
 	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS) flow/scan_stitch.tcl
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb $(call content,$(SETTINGS) flow/scan_stitch.tcl)
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(SETTINGS) flow/global_place.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call content,$(SETTINGS) flow/global_place.tcl)
 	$(FLOW) do-3_3_place_gp
 
 # Written beside the database by the global placement hook.
 $(RESULTS)/3_3_place_gp.v $(RESULTS)/3_3_place_gp.def: $(RESULTS)/3_3_place_gp.odb ;
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(SETTINGS)
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(call content,$(SETTINGS))
 	$(FLOW) do-3_4_place_resized
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(SETTINGS) flow/detail_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(call content,$(SETTINGS) flow/detail_place.tcl)
 	$(FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS) $(FLOW_SDC) flow/cts.tcl flow/post_cts.tcl \
-		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(SETTINGS) $(FLOW_SDC) flow/cts.tcl flow/post_cts.tcl \
+		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS))
 	$(FLOW) do-4_1_cts do-4_cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content,$(SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl)
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SETTINGS) flow/detail_route.tcl flow/route_report.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SETTINGS) flow/detail_route.tcl flow/route_report.tcl)
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO AND FINAL STAGES
@@ -94,12 +112,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SETTINGS) flow/detail_route.tcl
 
 ECO_SPEF ?=
 
-$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(SETTINGS) flow/eco.tcl flow/timing_report.tcl
+$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(call content,$(SETTINGS) flow/eco.tcl flow/timing_report.tcl)
 	mkdir -p $(ECO)
 	ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_SPEF="$(ECO_SPEF)" \
 	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(ECO)/6_final.odb: $(ECO)/5_route.odb $(SETTINGS) flow/final_report.tcl
+$(ECO)/6_final.odb: $(ECO)/5_route.odb $(call content,$(SETTINGS) flow/final_report.tcl)
 	$(FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb
@@ -121,7 +139,7 @@ gds-check: $(FINAL)/dms.gds
 # Liberty for each corner, each in a session of its own, then the layout,
 # netlist, parasitics and constraints.
 
-$(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(FLOW_SDC) flow/views.tcl
+$(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(call content,$(FLOW_SDC) flow/views.tcl)
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/dms_no_drivers.sdc
 	for corner in ss:WC tt:TC ff:BC; do \
@@ -138,8 +156,10 @@ $(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(FLOW_SDC) flow/views.tcl
 
 # SIGN-OFF
 # The flow to GDS, the whole sign-off run in both modes at every corner,
-# which records its figures in runs/signoff.csv, and then the own checks on
-# the routed layout. It fails where either fails. The whole run takes 10 to
+# whose record check compares its main figures with runs/signoff.csv, and
+# then the own checks on the routed layout. It fails where either fails.
+# After a change that moves the figures, make record runs the same with
+# --record, which rewrites runs/signoff.csv to be committed; CI can't record. The whole run takes 10 to
 # 40 minutes and up to 36 GB: start it alone. The layout check times the
 # design and checks its electrical limits and clocks only.
 
@@ -159,13 +179,16 @@ signoff: $(FINAL)/dms.gds
 	  "$$(grep -c '^FAIL' build/signoff/own_checks.log) failed (build/signoff/own_checks.log)"; \
 	exit $$status
 
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
+
 layout-check: $(FINAL)/dms.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/layout_check \
 	    > build/signoff/layout_check.log 2>&1
 
 # LANDING CHECKS
 
-$(RESULTS)/3_3_place_gp.checked: $(RESULTS)/3_3_place_gp.odb $(FLOW_SDC) scripts/check_global_place.tcl
+$(RESULTS)/3_3_place_gp.checked: $(RESULTS)/3_3_place_gp.odb $(call content,$(FLOW_SDC) scripts/check_global_place.tcl)
 	$(call flow_run,scripts/check_global_place.tcl,3_3_checks)
 	touch $@
 
@@ -196,12 +219,12 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 # PICTURES
 
-build/pictures/place.png: $(RESULTS)/3_place.odb scripts/pictures.tcl
+build/pictures/place.png: $(RESULTS)/3_place.odb $(call content,scripts/pictures.tcl)
 	mkdir -p build/pictures
 	PICTURE_DEF=$(CURDIR)/$(RESULTS)/3_5_place_dp.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(call flow_run,scripts/pictures.tcl,pictures) OPENROAD_EXE=$(OPENROAD)
 
-build/pictures/route.png: $(FINAL)/dms.gds scripts/pictures.tcl
+build/pictures/route.png: $(FINAL)/dms.gds $(call content,scripts/pictures.tcl)
 	mkdir -p build/pictures
 	PICTURE_DEF=$(CURDIR)/$(FINAL)/dms.def PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  $(call flow_run,scripts/pictures.tcl,pictures_route) OPENROAD_EXE=$(OPENROAD)

@@ -8,7 +8,7 @@ TECH_CHECK_DIR ?= $(PLATFORM_M7)
 
 tech: $(PLATFORM_M7)/derived.txt
 
-$(PLATFORM_M7)/derived.txt: flow/tech/asap7_m7.tcl
+$(PLATFORM_M7)/derived.txt: $(call content,flow/tech/asap7_m7.tcl)
 	tclsh flow/tech/asap7_m7.tcl $(PLATFORM_KIT) $(PLATFORM_M7)
 
 # Passes only where grep finds nothing (status 1); a missing file gives 2.

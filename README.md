@@ -63,7 +63,6 @@ Open:
   traces metal to cell pins with no device extraction, since the kit has no
   LVS deck. The SRAM macros have typical timing views only, so their paths,
   power and IR drop are estimates.
-- The build redoes a stage when its inputs' dates change, not their content.
 
 `runs/signoff.csv` holds W5's figures. It is written by `make record`
 (`make signoff` with `signoff run --record`) after a change that moves the
@@ -109,7 +108,11 @@ own check passes. It took 17.5 minutes on a clean clone of commit cabebf5.
 `signoff run signoff/dms.toml` whole in both modes at every corner (its
 record check compares the main figures with `runs/signoff.csv`), and then
 the own checks on the routed layout (`make own-checks` with the final DEF).
-`make record` is the same run with `--record`. Other targets: `make synth`, `make place`, `make final`
-(routed GDS), `make own-checks`, `make own-checks-selftest`, `make pictures`,
-`make tech`.
-Results go to `build/`, which is never committed.
+`make record` is the same run with `--record`. Other targets: `make synth`,
+`make place`, `make final` (routed GDS), `make own-checks`,
+`make own-checks-selftest`, `make pictures`, `make tech`.
+Results go to `build/`, which is never committed. A stage runs again when the
+content of its inputs changes, not their dates: it depends on stamps of its
+scripts, settings, constraints and RTL under `build/stamps`, which are
+rewritten only when a file's checksum changes, so a fresh checkout into a
+kept `build/` redoes nothing.
