@@ -2,6 +2,7 @@
 # Needs PLATFORM_M7 and its rule from flow/tech/tech.mk, included first.
 
 $(if $(PLATFORM_M7),,$(error include flow/tech/tech.mk before tools/tools.mk))
+$(if $(value content),,$(error define content, the stamps of files, before tools/tools.mk))
 
 RTL_FILES := rtl/dms_pkg.sv $(filter-out rtl/dms_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_DIR := build/synth
@@ -28,7 +29,7 @@ EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SS_L
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/dms_func.sdc $(RTL_FILES) $(PLATFORM_M7)/derived.txt
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl constraints/dms_func.sdc $(RTL_FILES)) $(PLATFORM_M7)/derived.txt
 	rm -f $@
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_M7) dms constraints/dms_func.sdc $(RTL_FILES) \
@@ -44,7 +45,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/dms_func.sdc $(RTL_FILES) $(PLATFO
 # job runs in the real folder with its inputs in in/ below it. Only exit 0
 # is a proof; 1 is a difference, 2 no answer, 3 to 5 a refused input.
 
-$(EQCHECK_REFERENCE): $(RTL_FILES) $(PLATFORM_M7)/derived.txt
+$(EQCHECK_REFERENCE): $(call content,$(RTL_FILES)) $(PLATFORM_M7)/derived.txt
 	rm -f $@
 	mkdir -p $(@D)
 	gatesyn ref --top dms $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
