@@ -112,7 +112,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SETTINGS) flow/d
 
 ECO_SPEF ?=
 
-$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(call content,$(SETTINGS) flow/eco.tcl flow/timing_report.tcl)
+$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(call content,$(SETTINGS) flow/eco.tcl flow/timing_report.tcl \
+		$(PNR_SETTINGS))
 	mkdir -p $(ECO)
 	ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_SPEF="$(ECO_SPEF)" \
 	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -121,8 +121,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 # ECO
-# Margins that the ECO on the routed database repairs to, in ps, where
-# setup or hold misses.
+# Margins that the ECO on the routed database repairs to, in ps. A setup miss
+# starts a repair; so does hold slack under its margin. The flow's fast
+# corner read hold up to 0.8 ps above sign-off's FF on the port paths of run
+# W5, so 8 ps in the flow leaves about 7 at sign-off.
 
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 8

@@ -24,18 +24,28 @@ proc read_parasitics { } {
   }
 }
 read_parasitics
+
+# PORT BUDGETS
+# The written SDC holds the port budgets as the tree's estimate set them
+# after CTS. Sourced again with the routed tree's arrivals, they are the ones
+# sign-off computes: in run W5 the written SDC gave fill_rsp_data[9] 7.6 ps
+# of hold slack at the fast corner, and the SDC sourced again 1.8 ps, against
+# sign-off's 1.0 ps.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
 report_stage_timing $::env(REPORTS_DIR)/5_4_eco_before.txt
 
 # REPAIR
-# Only misses start a repair, which then aims at the margins. Only new and
-# resized cells move: the others are locked while the rows
-# are legalized. Moved and new nets are routed again from the incremental
-# global route.
+# A setup miss, or hold slack under its margin, starts a repair, which then
+# aims at the margins. Only new and resized cells move: the others are
+# locked while the rows are legalized. Moved and new nets are routed again
+# from the incremental global route.
 
 set hold [worst_slack -min]
 set setup [worst_slack -max]
 utl::info FLW 980 [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps." $setup $hold]
-if { $hold < 0 || $setup < 0 } {
+if { $hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 } {
   set block [ord::get_db_block]
   remove_fillers
   set standing {}
@@ -49,7 +59,16 @@ if { $hold < 0 || $setup < 0 } {
   if { $setup < 0 } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size buffer}
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  # The router's settings may give the hold repair options of their own
+  # (ROUTER_SETTINGS_TCL), which keep it to the ends under the margin.
+  set hold_options {}
+  if { [info exists ::env(ROUTER_SETTINGS_TCL)] } {
+    source $::env(ROUTER_SETTINGS_TCL)
+    if { [info exists ::eco_hold_repair_options] } {
+      set hold_options $::eco_hold_repair_options
+    }
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options
   foreach name $standing {
     set inst [$block findInst $name]
     if { $inst != "NULL" } {
