@@ -68,7 +68,18 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,285 and 4,862 taps
      - 7,523
+   * - :doc:`r3_hold_margin` (W6)
+     - f361963
+     - hold ECO on the routed database, whole sign-off, SIGNOFF PASS
+     - +51.3
+     - 0
+     - +8.0
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,286 and 4,862 taps
+     - 7,522
 
-Sign-off figures of each whole run go to ``runs/signoff.csv``, written by
-``signoff run signoff/dms.toml --record`` (part of ``make signoff``); the
-file holds the latest run, now W5.
+Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
+``make record`` (``signoff run signoff/dms.toml --record``); the file holds
+the latest recorded run, now W6, and ``make signoff`` and CI compare with
+it.

@@ -9,7 +9,7 @@ on a seven-layer stack (M1 to M7).
 
 ![routed layout](doc/pictures/route.png)
 
-The routed layout of runs W4 and W5, drawn by `scripts/pictures.tcl`
+The routed layout of run W6, drawn by `scripts/pictures.tcl`
 from the final DEF (`make pictures`): the eight banks in four mirrored pairs
 on the north edge, the two vertex-queue macros in the south-west, and all
 wide buses on the south edge. `doc/pictures/place.png` shows the placement
@@ -17,33 +17,34 @@ of run P1.
 
 ## Status
 
-The design is **signed off** at the specification's targets. `make signoff`
-on commit 7fdc4a7 (run W5, record `runs/r2_signoff_pass.rst`) built the
+The design is **signed off** at the specification's targets. `make record`
+on commit f361963 (run W6, record `runs/r3_hold_margin.rst`) built the
 layout from RTL to GDS and returned `SIGNOFF PASS dms: 28 passed` over both
 modes (`func`, `shift`) at the SS, TT and FF corners, and the project's own
 checks on the routed layout passed all 134 of their items. `signoff/pending`
-is empty. W5's layout is the one of run W4 (commit c97dd76), with the same
-DEF, so the figures of both runs agree. The RTL is frozen at commit b3ccbe4,
-and the outline with it (`doc/specification.rst`, Floorplan). Sign-off's
-timing is flat timing, because the design is one level. Figures are from W5
-unless a row says otherwise.
+is empty. W6's layout is that of runs W4 and W5 (`runs/r2_signoff_pass.rst`)
+with a hold ECO on the fill inputs: 14 cells resized, one buffer added, 27
+nets routed again. The RTL is frozen at commit b3ccbe4, and the outline with
+it (`doc/specification.rst`, Floorplan). Sign-off's timing is flat timing,
+because the design is one level. Figures are from W6 unless a row says
+otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +51.3 ps, worst over modes and corners | W5 |
-| hold and removal at every corner | >= 0 | +1.0 ps (hold, func, FF, `fill_rsp_data[9]`) | W5 |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | W5, bench workload |
-| latency, resident slot | <= 20 cycles | 18 cycles | W5, bench workload |
-| outline | about 2:1 at 52% | die 226.206 x 115.020 um (26,018 um2), core 221.886 x 110.700 um (24,563 um2), 2.004, 52.00% at the start | W5, fixed at RTL freeze |
-| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 0 opens and shorts, 327 mm of signal wire | W5 |
-| static IR drop | <= 2.5% per rail | 1.44% VDD (10.1 mV), 1.40% VSS, fed at the M7 strap pins | W5 |
-| power, workload at 0.952 ns | reported | 80.0 mW at TT (macros as estimates) | W5 |
-| port register skew | clk within 47.6 ps at each corner | 20.7 ps at SS | W5 |
-| SLVT share | <= 25% of cells | 6.1% | W5, own check |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | W5, own check |
-| GDS above M7 | none | none | W5, own check and sign-off's DRC and routing checks |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | W5 |
-| cells as placed | about 50,000 | 47,285 standard cells and 4,862 taps, without fill | W5, flow report |
+| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +51.3 ps, worst over modes and corners | W6 |
+| hold and removal at every corner | >= 0 | +8.0 ps (hold, FF, a scan path in `u_tile_loader`); fill inputs +10.9 ps at TT | W6 |
+| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | W6, bench workload |
+| latency, resident slot | <= 20 cycles | 18 cycles | W6, bench workload |
+| outline | about 2:1 at 52% | die 226.206 x 115.020 um (26,018 um2), core 221.886 x 110.700 um (24,563 um2), 2.004, 52.00% at the start | W6, fixed at RTL freeze |
+| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 0 opens and shorts, 327 mm of signal wire | W6 |
+| static IR drop | <= 2.5% per rail | 1.44% VDD (10.1 mV), 1.40% VSS, fed at the M7 strap pins | W6 |
+| power, workload at 0.952 ns | reported | 80.0 mW at TT (macros as estimates) | W6 |
+| port register skew | clk within 47.6 ps at each corner | 20.7 ps at SS | W6 |
+| SLVT share | <= 25% of cells | 6.1% | W6, own check |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | W6, own check |
+| GDS above M7 | none | none | W6, own check and sign-off's DRC and routing checks |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | W6 |
+| cells as placed | about 50,000 | 47,286 standard cells and 4,862 taps, without fill | W6, flow report |
 
 Closed: the RTL and its bench, the flow to GDS, setup, hold and removal at
 every mode and corner, crossings, the clock trees, routing, DRC and LVS as
@@ -57,14 +58,18 @@ Open:
   malformed patches reach) and 93 (one extra fill request in the cycle a
   stop takes effect, for which the interface gives no reference cycle).
   `doc/verification.rst` argues both, and no test kills them.
-- Hold has 1.0 ps of margin at FF on the `fill_rsp_data` inputs, where the
-  flow's extraction gave more than sign-off's.
+- Started from random initial values (`+verilator+rand+reset+2`), 3 of 10
+  seeds of the bench stop at time 0, before the bench's reset, on the RTL's
+  own assertions (`sideband_matches_filter` in `dms` and one in
+  `dms_row_lane`), whose reset qualifier comes from a register that starts
+  at a random value. All ten pass started at all ones, as sign-off runs
+  them (`doc/verification.rst`).
 - Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
   traces metal to cell pins with no device extraction, since the kit has no
   LVS deck. The SRAM macros have typical timing views only, so their paths,
   power and IR drop are estimates.
 
-`runs/signoff.csv` holds W5's figures. It is written by `make record`
+`runs/signoff.csv` holds W6's figures. It is written by `make record`
 (`make signoff` with `signoff run --record`) after a change that moves the
 figures, and committed; `make signoff` and CI only compare with it, since
 sign-off refuses to record in CI.
@@ -102,7 +107,8 @@ self-test, equivalence of the placed netlist with the RTL and its self-test,
 sign-off's early checks on the placed DEF, then the flow to GDS
 (`make final`), `make signoff` and the own checks' self-tests. CI therefore
 fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN and every
-own check passes. It took 17.5 minutes on a clean clone of commit cabebf5.
+own check passes. It took 17.7 minutes on a clean clone of commit 39fcf88 (10 steps passed,
+SIGNOFF PASS with the record compared).
 
 `make signoff` rebuilds the layout where its inputs changed, runs
 `signoff run signoff/dms.toml` whole in both modes at every corner (its
