@@ -107,7 +107,7 @@ self-test, equivalence of the placed netlist with the RTL and its self-test,
 sign-off's early checks on the placed DEF, then the flow to GDS
 (`make final`), `make signoff` and the own checks' self-tests. CI therefore
 fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN and every
-own check passes. It took 17.7 minutes on a clean clone of commit 39fcf88 (10 steps passed,
+own check passes. It took 16.2 minutes on a clean clone of commit 6a8c911 (10 steps passed,
 SIGNOFF PASS with the record compared).
 
 `make signoff` rebuilds the layout where its inputs changed, runs
