@@ -32,7 +32,7 @@ RESULTS = build/flow/results/asap7/dms/base
 SELFTEST = build/flow/selftest
 ECO = build/flow/results/asap7/dms/eco
 FINAL = build/flow/final
-VIEWS = build/flow/views
+VIEWS = build/views
 SIGNOFF_CONFIG = signoff/dms.toml
 OPENROAD = $(shell command -v openroad)
 
@@ -46,7 +46,6 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(FINAL)/dms.gds
-views: $(VIEWS)/dms_ff.lib
 pictures: build/pictures/place.png build/pictures/route.png
 
 ci:
@@ -137,23 +136,40 @@ gds-check: $(FINAL)/dms.gds
 	python3 scripts/check_gds_layers.py $< $(PLATFORM_KIT)/KLayout/asap7.lyp 7
 
 # VIEWS
-# Liberty for each corner, each in a session of its own, then the layout,
-# netlist, parasitics and constraints.
+# Liberty for each corner, each in a session of its own, and the abstract
+# and the constraints with the slow one, from the routed database and the
+# flow's own extraction. The committed copies in views/ are held to these
+# by sign-off's rebuilt check. The tool's first line is replaced by one that
+# names this target, so the built and committed files stay equal.
 
-$(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(call content,$(FLOW_SDC) flow/views.tcl)
-	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/dms_no_drivers.sdc
-	for corner in ss:WC tt:TC ff:BC; do \
-	  name=$${corner%%:*}; libs=$${corner##*:}_NLDM_LIB_FILES; \
-	  VIEW_CORNER=$$name VIEW_LIB_SET=$$libs VIEW_SOURCE=$(CURDIR)/$(ECO) VIEW_DIR=$(CURDIR)/$(VIEWS) \
-	    VIEW_SDC=$(CURDIR)/$(VIEWS)/dms_no_drivers.sdc \
-	    $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
-	    || exit 1; \
+VIEW_CORNERS = ss:WC tt:TC ff:BC
+VIEW_FILES = $(VIEWS)/dms.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dms_$(firstword $(subst :, ,$(corner))).lib)
+VIEW_NOTE = Written by make views (flow/views.tcl) from the routed database; do not edit.
+
+# view_run: corner name, its library set, the output folder and the SPEF.
+view_run = VIEW_CORNER=$(1) VIEW_LIB_SET=$(2)_NLDM_LIB_FILES VIEW_SOURCE=$(CURDIR)/$(ECO) VIEW_DIR=$(CURDIR)/$(3) \
+	VIEW_SDC=$(CURDIR)/$(3)/dms_no_drivers.sdc VIEW_SPEF=$(4) \
+	$(FLOW) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+
+$(VIEW_FILES) &: $(ECO)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/raw
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/raw/dms_no_drivers.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/raw/views_$${corner%%:*}.log; \
+	  $(call view_run,$${corner%%:*},$${corner##*:},$(VIEWS)/raw,$(CURDIR)/$(ECO)/6_final.spef) > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
 	done
-	cp $(ECO)/6_final.gds $(VIEWS)/dms.gds
-	cp $(ECO)/6_final.v $(VIEWS)/dms.v
-	cp $(ECO)/6_final.spef $(VIEWS)/dms.spef
-	rm $(VIEWS)/dms_no_drivers.sdc
+	head -n 1 $(VIEWS)/raw/dms.lef | grep -q '^#' || { echo "no comment line to replace in dms.lef"; exit 1; }
+	{ echo '# $(VIEW_NOTE)'; tail -n +2 $(VIEWS)/raw/dms.lef; } > $(VIEWS)/dms.lef
+	for corner in $(VIEW_CORNERS); do \
+	  lib=dms_$${corner%%:*}.lib; \
+	  head -n 1 $(VIEWS)/raw/$$lib | grep -q '^/\*.*\*/$$' || { echo "no comment line to replace in $$lib"; exit 1; }; \
+	  { echo '/* $(VIEW_NOTE) */'; tail -n +2 $(VIEWS)/raw/$$lib; } > $(VIEWS)/$$lib; \
+	done
+	mv $(VIEWS)/raw/dms.sdc $(VIEWS)/dms.sdc
+
+views: $(VIEW_FILES)
 
 # SIGN-OFF
 # The flow to GDS, the whole sign-off run in both modes at every corner,

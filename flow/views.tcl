@@ -8,7 +8,7 @@ foreach lib [concat $::env($::env(VIEW_LIB_SET)) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(VIEW_SOURCE)/6_final.odb
-read_spef $::env(VIEW_SOURCE)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # The constraints come without the inputs' driving cells: with them, every
 # arc of the model took the clock port's driver, and a top read hold from
