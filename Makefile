@@ -184,7 +184,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/dms.def \
 	CHECK_DEF=$(FINAL)/dms.def XRESET_NETLIST=$(CHECKS)/netlists/dms.def.v
 
-signoff: $(FINAL)/dms.gds
+signoff: $(FINAL)/dms.gds $(VIEW_FILES)
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 $(SIGNOFF_RECORD) > build/signoff/dms.log 2>&1 || status=1; \

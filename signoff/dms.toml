@@ -90,3 +90,14 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 
 [power]
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+# Committed copies of what make views writes, held to the routed layout.
+
+[[rebuilt]]
+committed = "views/dms.lef"
+built = "build/views/dms.lef"
+
+[[rebuilt]]
+committed = "views/dms_*.lib"
+built = "build/views/dms_*.lib"
