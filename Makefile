@@ -171,6 +171,61 @@ $(VIEW_FILES) &: $(ECO)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
 
 views: $(VIEW_FILES)
 
+# HAND-OFF
+# The bundle for chip integration, from the signed-off layout: its GDS,
+# netlist and views as built here, sign-off's parasitics and reports as
+# that run wrote them, and a manifest. HANDOFF_ITEMS lists what must be
+# there, and each handoff-* target in HANDOFF_TARGETS makes its own items.
+# The manifest fails on a missing item, on a sign-off verdict other than
+# PASS, and on a GDS other than the one that sign-off read.
+
+HANDOFF = build/handoff
+SIGNOFF_RUN = build/signoff/dms
+HANDOFF_ITEMS = dms.gds dms.lef dms.v lib/dms_ss.lib lib/dms_tt.lib lib/dms_ff.lib \
+	spef/dms_ss.spef spef/dms_tt.spef spef/dms_ff.spef reports/layout reports/timing reports/grid reports/ir
+HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports
+HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
+
+.PHONY: handoff $(HANDOFF_TARGETS)
+
+handoff: $(HANDOFF_TARGETS)
+	python3 scripts/handoff.py manifest --bundle $(HANDOFF) --signoff $(SIGNOFF_RUN) --items "$(HANDOFF_ITEMS)" \
+	  --gds dms.gds --signed-gds $(FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff)
+
+handoff-layout: $(FINAL)/dms.gds
+	rm -rf $(HANDOFF)/reports/layout
+	mkdir -p $(HANDOFF)/reports/layout
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL)/dms.gds $(KIT_LAYERS) 7 > $(HANDOFF)/reports/layout/gds_layers.txt \
+	  || { cat $(HANDOFF)/reports/layout/gds_layers.txt; exit 1; }
+	cp $(FINAL)/dms.gds $(HANDOFF)/dms.gds
+	cp $(ECO)/6_final.v $(HANDOFF)/dms.v
+
+handoff-views: $(VIEW_FILES)
+	rm -rf $(HANDOFF)/lib
+	mkdir -p $(HANDOFF)/lib
+	cp $(VIEWS)/dms.lef $(HANDOFF)/dms.lef
+	cp $(filter %.lib,$(VIEW_FILES)) $(HANDOFF)/lib/
+
+handoff-parasitics:
+	rm -rf $(HANDOFF)/spef
+	mkdir -p $(HANDOFF)/spef
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/spef/dms_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	done
+
+# The grid folder of a sign-off run holds only its connectivity logs, so
+# the straps and vias are listed here from the routed database.
+handoff-reports: $(FINAL)/dms.gds
+	rm -rf $(HANDOFF)/reports/timing $(HANDOFF)/reports/ir $(HANDOFF)/reports/grid
+	mkdir -p $(HANDOFF)/reports/grid
+	python3 scripts/handoff.py timing --signoff $(SIGNOFF_RUN) --out $(HANDOFF)/reports/timing
+	python3 scripts/handoff.py ir --signoff $(SIGNOFF_RUN) --netlist $(ECO)/6_final.v --out $(HANDOFF)/reports/ir
+	cp $(SIGNOFF_RUN)/grid/VDD.log $(SIGNOFF_RUN)/grid/VSS.log $(HANDOFF)/reports/grid/
+	GRID_LAYOUT=$(CURDIR)/$(ECO)/6_final.odb GRID_REPORT=$(CURDIR)/$(HANDOFF)/reports/grid/straps.txt \
+	  $(call flow_run,scripts/grid_report.tcl,grid_report) NUM_CORES=4 > $(HANDOFF)/reports/grid/straps.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/reports/grid/straps.log; exit 1; }
+	rm $(HANDOFF)/reports/grid/straps.log
+
 # SIGN-OFF
 # The flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
