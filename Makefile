@@ -213,7 +213,7 @@ views-compare: $(VIEW_FILES)
 
 HANDOFF = build/handoff
 SIGNOFF_RUN = build/signoff/dms
-HANDOFF_ITEMS = dms.gds dms.lef dms.v lib/dms_ss.lib lib/dms_tt.lib lib/dms_ff.lib \
+HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.lib lib/dms_ff.lib \
 	spef/dms_ss.spef spef/dms_tt.spef spef/dms_ff.spef reports/layout reports/timing reports/grid reports/ir
 HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports
 HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
@@ -231,6 +231,7 @@ handoff-layout: $(FINAL)/dms.gds
 	  || { cat $(HANDOFF)/reports/layout/gds_layers.txt; exit 1; }
 	cp $(FINAL)/dms.gds $(HANDOFF)/dms.gds
 	cp $(ECO)/6_final.v $(HANDOFF)/dms.v
+	cp $(SCAN_RECORD) $(HANDOFF)/scan_chains.txt
 
 handoff-views: $(VIEW_FILES)
 	rm -rf $(HANDOFF)/lib

@@ -116,6 +116,7 @@ def ir(args):
 # the GDS must be the one that sign-off read.
 
 KINDS = [
+    ("scan_chains.txt", "scan chains, one line a flop: chain, position in the chain, flop"),
     ("*.gds", "layout, GDS of the routed block, the SRAM macros placed as empty cells of their names"),
     ("*.lef", "abstract, LEF with the outline, pins, M7 supply pins and obstructions"),
     ("*.lib", "timing view, Liberty"),
