@@ -206,30 +206,69 @@ macros.
 Hand-off views
 --------------
 
-.. list-table:: Views (planned)
+``make handoff`` collects the views into ``build/handoff`` from the
+signed-off routed database (the ECO variant's ``6_final``) and the sign-off
+run in ``build/signoff/dms``. Its ``MANIFEST`` gives each file's checksum,
+whether it was built or copied from sign-off, the commit with a dirty flag,
+and the sign-off verdict. The bundle is refused when an item is missing, when
+the verdict is not PASS, or when its GDS is not the one that sign-off read.
+
+.. list-table:: Views
    :header-rows: 1
 
    * - view
+     - in ``build/handoff``
+     - made by
      - contents
    * - abstract
-     - LEF with the outline, the pins, the M7 supply pins and obstructions on
-       M1 to M7
+     - ``dms.lef``, committed as ``views/dms.lef``
+     - ``make views`` (``flow/views.tcl``)
+     - outline, signal pins on M3 to M5, ``VDD`` and ``VSS`` pins on the M7
+       straps, obstructions on M1 to M7
    * - timing
-     - Liberty view at each corner, slow (SS, 0.63 V, 100 C), typical and
-       fast (FF), each written alone and from constraints without driving
-       cells, with the clock's insertion delay
+     - ``lib/dms_ss.lib``, ``lib/dms_tt.lib``, ``lib/dms_ff.lib``,
+       committed in ``views/``
+     - ``make views``, one session for each corner
+     - functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), from constraints without driving cells, with the
+       clock's insertion delay; timed on the flow's extraction, see
+       ``runs/r5_handoff.rst`` for the difference from sign-off's
    * - layout
-     - GDS with the macros merged, no shape above M7
+     - ``dms.gds``
+     - the flow's GDS step, checked by ``scripts/check_gds_layers.py``
+       (``reports/layout/gds_layers.txt``)
+     - the routed block with no shape above M7; the kit has no layout for
+       the SRAM macros, so they stand as empty cells of their names
    * - netlist
+     - ``dms.v``
+     - the flow's final stage
      - final gate-level Verilog with the scan chains stitched
-   * - parasitics
-     - extracted parasitics at each corner, for flat timing at the top
-   * - constraints
-     - the block's SDC for the functional and scan-shift modes
    * - scan
-     - the sixteen chains with their flop order and clock
+     - ``scan_chains.txt``
+     - scan stitching after global placement
+     - the sixteen chains, each flop with its chain and position
+   * - parasitics
+     - ``spef/dms_ss.spef``, ``spef/dms_tt.spef``, ``spef/dms_ff.spef``
+     - copied from the sign-off run
+     - the SPEF that sign-off timed at each corner; one set of RC rules
+       serves all three, so the files are equal
+   * - reports
+     - ``reports/timing``, ``reports/grid``, ``reports/ir``
+     - copied from the sign-off run; the strap list by
+       ``scripts/grid_report.tcl`` from the routed database
+     - worst paths and summary for each mode and corner, supply straps and
+       via arrays, IR drop for each rail with the macro powers used
+   * - constraints
+     - not yet in the bundle
+     - 
+     - the block's SDC for the functional and scan-shift modes
+       (``constraints/`` in the repository)
    * - technology
-     - the seven-layer technology, derived at build time from the installed
-       kit by ``flow/tech/asap7_m7.tcl``, which the top uses as well
+     - not in the bundle
+     - ``flow/tech/asap7_m7.tcl`` at build time
+     - the seven-layer technology, derived from the installed kit, which
+       the top uses as well
    * - simulation
+     - not in the bundle
+     - 
      - the RTL in ``rtl/`` and our macro models in ``tb/models/``
