@@ -83,3 +83,6 @@ Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``); the file holds
 the latest recorded run, now W6, and ``make signoff`` and CI compare with
 it.
+
+:doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
+new layout, so it has no line above.
