@@ -110,10 +110,15 @@ fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN and every
 own check passes. It took 16.2 minutes on a clean clone of commit 6a8c911 (10 steps passed,
 SIGNOFF PASS with the record compared).
 
-`make signoff` rebuilds the layout where its inputs changed, runs
+`make signoff` rebuilds the layout where its inputs changed, writes the
+timing views and abstract (`make views`), runs
 `signoff run signoff/dms.toml` whole in both modes at every corner (its
-record check compares the main figures with `runs/signoff.csv`), and then
+record check compares the main figures with `runs/signoff.csv`, and its
+rebuilt check the committed `views/` with the ones just written), and then
 the own checks on the routed layout (`make own-checks` with the final DEF).
+`make handoff` collects the views, layout, netlist and sign-off's
+parasitics and reports of `build/signoff/dms` into `build/handoff` for chip
+integration, with a manifest (`doc/integration.rst`, Hand-off views).
 `make record` is the same run with `--record`. Other targets: `make synth`,
 `make place`, `make final` (routed GDS), `make own-checks`,
 `make own-checks-selftest`, `make pictures`, `make tech`.
