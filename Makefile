@@ -335,7 +335,7 @@ build/pictures/route.png: $(FINAL)/dms.gds $(call content,scripts/pictures.tcl)
 	  $(call flow_run,scripts/pictures.tcl,pictures_route) OPENROAD_EXE=$(OPENROAD)
 
 clean:
-	rm -rf build/flow build/pictures
+	rm -rf build/flow build/pictures $(VIEWS) $(VIEWS_COMPARE) $(HANDOFF)
 
 # OWN CHECKS
 # Checks that the sign-off command does not make, listed in doc/checks.rst.
