@@ -32,7 +32,7 @@ RESULTS = build/flow/results/asap7/dms/base
 SELFTEST = build/flow/selftest
 ECO = build/flow/results/asap7/dms/eco
 FINAL = build/flow/final
-VIEWS = build/flow/views
+VIEWS = build/views
 SIGNOFF_CONFIG = signoff/dms.toml
 OPENROAD = $(shell command -v openroad)
 
@@ -46,7 +46,6 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(FINAL)/dms.gds
-views: $(VIEWS)/dms_ff.lib
 pictures: build/pictures/place.png build/pictures/route.png
 
 ci:
@@ -137,23 +136,128 @@ gds-check: $(FINAL)/dms.gds
 	python3 scripts/check_gds_layers.py $< $(PLATFORM_KIT)/KLayout/asap7.lyp 7
 
 # VIEWS
-# Liberty for each corner, each in a session of its own, then the layout,
-# netlist, parasitics and constraints.
+# Liberty for each corner, each in a session of its own, and the abstract
+# and the constraints with the slow one, from the routed database and the
+# flow's own extraction. The committed copies in views/ are held to these
+# by sign-off's rebuilt check. The tool's first line is replaced by one that
+# names this target, so the built and committed files stay equal.
 
-$(VIEWS)/dms_ff.lib: $(ECO)/6_final.gds $(call content,$(FLOW_SDC) flow/views.tcl)
-	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/dms_no_drivers.sdc
-	for corner in ss:WC tt:TC ff:BC; do \
-	  name=$${corner%%:*}; libs=$${corner##*:}_NLDM_LIB_FILES; \
-	  VIEW_CORNER=$$name VIEW_LIB_SET=$$libs VIEW_SOURCE=$(CURDIR)/$(ECO) VIEW_DIR=$(CURDIR)/$(VIEWS) \
-	    VIEW_SDC=$(CURDIR)/$(VIEWS)/dms_no_drivers.sdc \
-	    $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
-	    || exit 1; \
+VIEW_CORNERS = ss:WC tt:TC ff:BC
+VIEW_FILES = $(VIEWS)/dms.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dms_$(firstword $(subst :, ,$(corner))).lib)
+VIEW_NOTE = Written by make views (flow/views.tcl) from the routed database; do not edit.
+
+# view_run: corner name, its library set, the output folder and the SPEF.
+view_run = VIEW_CORNER=$(1) VIEW_LIB_SET=$(2)_NLDM_LIB_FILES VIEW_SOURCE=$(CURDIR)/$(ECO) VIEW_DIR=$(CURDIR)/$(3) \
+	VIEW_SDC=$(CURDIR)/$(3)/dms_no_drivers.sdc VIEW_SPEF=$(4) \
+	$(FLOW) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+
+$(VIEW_FILES) &: $(ECO)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/raw
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/raw/dms_no_drivers.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/raw/views_$${corner%%:*}.log; \
+	  $(call view_run,$${corner%%:*},$${corner##*:},$(VIEWS)/raw,$(CURDIR)/$(ECO)/6_final.spef) > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
 	done
-	cp $(ECO)/6_final.gds $(VIEWS)/dms.gds
-	cp $(ECO)/6_final.v $(VIEWS)/dms.v
-	cp $(ECO)/6_final.spef $(VIEWS)/dms.spef
-	rm $(VIEWS)/dms_no_drivers.sdc
+	head -n 1 $(VIEWS)/raw/dms.lef | grep -q '^#' || { echo "no comment line to replace in dms.lef"; exit 1; }
+	{ echo '# $(VIEW_NOTE)'; tail -n +2 $(VIEWS)/raw/dms.lef; } > $(VIEWS)/dms.lef
+	for corner in $(VIEW_CORNERS); do \
+	  lib=dms_$${corner%%:*}.lib; \
+	  head -n 1 $(VIEWS)/raw/$$lib | grep -q '^/\*.*\*/$$' || { echo "no comment line to replace in $$lib"; exit 1; }; \
+	  { echo '/* $(VIEW_NOTE) */'; tail -n +2 $(VIEWS)/raw/$$lib; } > $(VIEWS)/$$lib; \
+	done
+	mv $(VIEWS)/raw/dms.sdc $(VIEWS)/dms.sdc
+
+views: $(VIEW_FILES)
+
+# VIEWS AGAINST SIGN-OFF
+# The views are timed on the flow's extraction, sign-off on its own. This
+# writes each corner's view again on sign-off's SPEF of that corner, and
+# times the port paths on both, for the comparison in the hand-off record.
+# It needs a sign-off run in SIGNOFF_RUN and is not part of the bundle.
+
+VIEWS_COMPARE = build/views_compare
+port_slack = SLACK_LIB_SET=$(2)_NLDM_LIB_FILES SLACK_SOURCE=$(CURDIR)/$(ECO) SLACK_SPEF=$(3) \
+	SLACK_SDC=$(CURDIR)/$(FLOW_SDC) SLACK_REPORT=$(CURDIR)/$(VIEWS_COMPARE)/$(1)_$(4).txt \
+	$(FLOW) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/port_slack.tcl RUN_LOG_NAME_STEM=port_slack_$(1)_$(4)
+
+.PHONY: views-compare
+views-compare: $(VIEW_FILES)
+	rm -rf $(VIEWS_COMPARE)
+	mkdir -p $(VIEWS_COMPARE)/views
+	cp $(VIEWS)/raw/dms_no_drivers.sdc $(VIEWS_COMPARE)/views/
+	for corner in $(VIEW_CORNERS); do \
+	  name=$${corner%%:*}; libs=$${corner##*:}; upper=$$(echo $$name | tr a-z A-Z); \
+	  spef=$(CURDIR)/$(SIGNOFF_RUN)/parasitics/$$upper.spef; \
+	  test -f $$spef || { echo "no $$spef"; exit 1; }; \
+	  $(call view_run,$${name},$${libs},$(VIEWS_COMPARE)/views,$$spef) > $(VIEWS_COMPARE)/views_$$name.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_COMPARE)/views_$$name.log; exit 1; }; \
+	  $(call port_slack,$${name},$${libs},$$spef,signoff_spef) > $(VIEWS_COMPARE)/slack_$$name.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_COMPARE)/slack_$$name.log; exit 1; }; \
+	  $(call port_slack,$${name},$${libs},$(CURDIR)/$(ECO)/6_final.spef,flow_spef) >> $(VIEWS_COMPARE)/slack_$$name.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_COMPARE)/slack_$$name.log; exit 1; }; \
+	done
+	python3 scripts/compare_views.py --views $(VIEWS) --signoff-views $(VIEWS_COMPARE)/views \
+	  --slack $(VIEWS_COMPARE) --signoff $(SIGNOFF_RUN) > $(VIEWS_COMPARE)/comparison.txt \
+	  || { cat $(VIEWS_COMPARE)/comparison.txt; exit 1; }
+	cat $(VIEWS_COMPARE)/comparison.txt
+
+# HAND-OFF
+# The bundle for chip integration, from the signed-off layout: its GDS,
+# netlist and views as built here, sign-off's parasitics and reports as
+# that run wrote them, and a manifest. HANDOFF_ITEMS lists what must be
+# there, and each handoff-* target in HANDOFF_TARGETS makes its own items.
+# The manifest fails on a missing item, on a sign-off verdict other than
+# PASS, and on a GDS other than the one that sign-off read.
+
+HANDOFF = build/handoff
+SIGNOFF_RUN = build/signoff/dms
+HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.lib lib/dms_ff.lib \
+	spef/dms_ss.spef spef/dms_tt.spef spef/dms_ff.spef reports/layout reports/timing reports/grid reports/ir
+HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports
+HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
+
+.PHONY: handoff $(HANDOFF_TARGETS)
+
+handoff: $(HANDOFF_TARGETS)
+	python3 scripts/handoff.py manifest --bundle $(HANDOFF) --signoff $(SIGNOFF_RUN) --items "$(HANDOFF_ITEMS)" \
+	  --gds dms.gds --signed-gds $(FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff)
+
+handoff-layout: $(FINAL)/dms.gds
+	rm -rf $(HANDOFF)/reports/layout
+	mkdir -p $(HANDOFF)/reports/layout
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL)/dms.gds $(KIT_LAYERS) 7 > $(HANDOFF)/reports/layout/gds_layers.txt \
+	  || { cat $(HANDOFF)/reports/layout/gds_layers.txt; exit 1; }
+	cp $(FINAL)/dms.gds $(HANDOFF)/dms.gds
+	cp $(ECO)/6_final.v $(HANDOFF)/dms.v
+	cp $(SCAN_RECORD) $(HANDOFF)/scan_chains.txt
+
+handoff-views: $(VIEW_FILES)
+	rm -rf $(HANDOFF)/lib
+	mkdir -p $(HANDOFF)/lib
+	cp $(VIEWS)/dms.lef $(HANDOFF)/dms.lef
+	cp $(filter %.lib,$(VIEW_FILES)) $(HANDOFF)/lib/
+
+handoff-parasitics:
+	rm -rf $(HANDOFF)/spef
+	mkdir -p $(HANDOFF)/spef
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/spef/dms_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	done
+
+# The grid folder of a sign-off run holds only its connectivity logs, so
+# the straps and vias are listed here from the routed database.
+handoff-reports: $(FINAL)/dms.gds
+	rm -rf $(HANDOFF)/reports/timing $(HANDOFF)/reports/ir $(HANDOFF)/reports/grid
+	mkdir -p $(HANDOFF)/reports/grid
+	python3 scripts/handoff.py timing --signoff $(SIGNOFF_RUN) --out $(HANDOFF)/reports/timing
+	python3 scripts/handoff.py ir --signoff $(SIGNOFF_RUN) --netlist $(ECO)/6_final.v --out $(HANDOFF)/reports/ir
+	cp $(SIGNOFF_RUN)/grid/VDD.log $(SIGNOFF_RUN)/grid/VSS.log $(HANDOFF)/reports/grid/
+	GRID_LAYOUT=$(CURDIR)/$(ECO)/6_final.odb GRID_REPORT=$(CURDIR)/$(HANDOFF)/reports/grid/straps.txt \
+	  $(call flow_run,scripts/grid_report.tcl,grid_report) NUM_CORES=4 > $(HANDOFF)/reports/grid/straps.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/reports/grid/straps.log; exit 1; }
+	rm $(HANDOFF)/reports/grid/straps.log
 
 # SIGN-OFF
 # The flow to GDS, the whole sign-off run in both modes at every corner,
@@ -168,7 +272,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/dms.def \
 	CHECK_DEF=$(FINAL)/dms.def XRESET_NETLIST=$(CHECKS)/netlists/dms.def.v
 
-signoff: $(FINAL)/dms.gds
+signoff: $(FINAL)/dms.gds $(VIEW_FILES)
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 $(SIGNOFF_RECORD) > build/signoff/dms.log 2>&1 || status=1; \
@@ -231,7 +335,7 @@ build/pictures/route.png: $(FINAL)/dms.gds $(call content,scripts/pictures.tcl)
 	  $(call flow_run,scripts/pictures.tcl,pictures_route) OPENROAD_EXE=$(OPENROAD)
 
 clean:
-	rm -rf build/flow build/pictures
+	rm -rf build/flow build/pictures $(VIEWS) $(VIEWS_COMPARE) $(HANDOFF)
 
 # OWN CHECKS
 # Checks that the sign-off command does not make, listed in doc/checks.rst.
