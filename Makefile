@@ -441,3 +441,74 @@ check-clock-skew-selftest:
 	$(call clock_skew,$(CLOCK_TRIAL)/early_banks.def,slow) > $(CLOCK_TRIAL)/early_banks.log 2>&1 \
 	  || { grep '^FAIL' $(CLOCK_TRIAL)/early_banks.log; echo "clock-skew check failed the tree with early banks"; exit 1; }
 	echo "clock-skew check passed the tree with early banks"
+
+# INTEGRATION CONSTRAINTS
+# The SDC of each mode with its port budgets resolved to plain delays, one
+# file a mode and corner, each written in a session of its own from the
+# routed layout and sign-off's parasitics of that corner. Each file is then
+# timed port by port against the project SDC, and the target fails where a
+# port's slack differs by more than RESOLVE_TOLERANCE ps.
+
+HANDOFF_SDC = build/handoff/constraints
+RESOLVE_WORK = build/integration/constraints
+SIGNOFF_PARASITICS ?= build/signoff/dms/parasitics
+RESOLVE_TOLERANCE ?= 0.5
+RESOLVE_CORNERS = SS:WC TT:TC FF:BC
+RESOLVE_MODES = func shift
+
+resolve_env = RESOLVE_LIB_SET=$(1)_NLDM_LIB_FILES RESOLVE_LAYOUT=$(CURDIR)/$(FINAL)/dms.odb \
+	RESOLVE_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$(2).spef
+port_slacks = $(call resolve_env,$(1),$(2)) SLACK_SDC=$(abspath $(3)) SLACK_OUT=$(abspath $(4)) \
+	$(call flow_run,scripts/port_slacks.tcl,$(5)) NUM_CORES=4 > $(4:.tsv=.log) 2>&1 \
+	|| { tail -n 5 $(4:.tsv=.log); exit 1; }
+
+.PHONY: handoff-constraints handoff-constraints-selftest
+
+handoff-constraints:
+	test -f $(FINAL)/dms.odb || { echo "no routed layout $(FINAL)/dms.odb"; exit 1; }
+	rm -rf $(HANDOFF_SDC) $(RESOLVE_WORK)
+	mkdir -p $(HANDOFF_SDC) $(RESOLVE_WORK)
+	status=0; \
+	for corner in $(RESOLVE_CORNERS); do \
+	  name=$${corner%%:*}; libs=$${corner##*:}; lower=$$(echo $$name | tr A-Z a-z); \
+	  test -f $(SIGNOFF_PARASITICS)/$$name.spef || { echo "no parasitics $(SIGNOFF_PARASITICS)/$$name.spef"; exit 1; }; \
+	  for mode in $(RESOLVE_MODES); do \
+	    stem=$${mode}_$$lower; \
+	    $(call resolve_env,$${libs},$$name) RESOLVE_CORNER=$$name RESOLVE_MODE=$$mode \
+	      RESOLVE_SDC=$(CURDIR)/constraints/dms_$$mode.sdc RESOLVE_OUT=$(CURDIR)/$(RESOLVE_WORK) \
+	      $(call flow_run,scripts/integration_sdc.tcl,resolve_$$stem) NUM_CORES=4 > $(RESOLVE_WORK)/resolve_$$stem.log 2>&1 \
+	      || { tail -n 5 $(RESOLVE_WORK)/resolve_$$stem.log; exit 1; }; \
+	    $(call port_slacks,$${libs},$$name,constraints/dms_$$mode.sdc,$(RESOLVE_WORK)/project_$$stem.tsv,slacks_project_$$stem); \
+	    $(call port_slacks,$${libs},$$name,$(RESOLVE_WORK)/dms_$$stem.sdc,$(RESOLVE_WORK)/resolved_$$stem.tsv,slacks_resolved_$$stem); \
+	    python3 scripts/compare_port_slacks.py $(RESOLVE_WORK)/project_$$stem.tsv $(RESOLVE_WORK)/resolved_$$stem.tsv \
+	      --tolerance $(RESOLVE_TOLERANCE) --label "$$mode $$name" >> $(HANDOFF_SDC)/port_slacks.txt || status=1; \
+	    cp $(RESOLVE_WORK)/dms_$$stem.sdc $(HANDOFF_SDC)/; \
+	  done; \
+	done; \
+	( echo "corner,mode,clock,clock_pins,mean_ps,lowest_ps,highest_ps,early_ps,late_ps,reference"; \
+	  for corner in $(RESOLVE_CORNERS); do for mode in $(RESOLVE_MODES); do \
+	    cat $(RESOLVE_WORK)/insertion_$${mode}_$$(echo $${corner%%:*} | tr A-Z a-z).csv; \
+	  done; done ) > $(HANDOFF_SDC)/insertion.csv; \
+	cat $(HANDOFF_SDC)/insertion.csv; \
+	grep -E '^(PASS|FAIL)' $(HANDOFF_SDC)/port_slacks.txt; \
+	exit $$status
+
+# One wrong number: the fill inputs' minimum delay at FF raised by 1 ps. Only
+# the hold of those inputs may fail.
+handoff-constraints-selftest:
+	test -f $(RESOLVE_WORK)/dms_func_ff.sdc || { echo "run make handoff-constraints first"; exit 1; }
+	mkdir -p $(RESOLVE_WORK)/selftest
+	awk '/^set_input_delay -clock clk -min [0-9.]+ \$$fill_inputs$$/ { $$5 = sprintf("%.2f", $$5 + 1); found = 1 } { print } \
+	  END { exit !found }' $(RESOLVE_WORK)/dms_func_ff.sdc > $(RESOLVE_WORK)/selftest/wrong_fill_min.sdc \
+	  || { echo "no minimum delay of the fill inputs found to change"; exit 1; }
+	$(call port_slacks,BC,FF,$(RESOLVE_WORK)/selftest/wrong_fill_min.sdc,$(RESOLVE_WORK)/selftest/wrong_fill_min.tsv,slacks_selftest)
+	if python3 scripts/compare_port_slacks.py $(RESOLVE_WORK)/project_func_ff.tsv $(RESOLVE_WORK)/selftest/wrong_fill_min.tsv \
+	    --tolerance $(RESOLVE_TOLERANCE) --label "func FF, wrong fill minimum" > $(RESOLVE_WORK)/selftest/compare.log; then \
+	  echo "port slack comparison passed the wrong fill minimum"; exit 1; \
+	fi
+	grep -E '^FAIL' $(RESOLVE_WORK)/selftest/compare.log | head -n 3
+	items=$$(grep -E '^FAIL ' $(RESOLVE_WORK)/selftest/compare.log | grep -v -c '^FAIL port slacks'); \
+	fill=$$(grep -c -E '^FAIL fill_(req_ready|rsp_valid|rsp_data\[[0-9]+\]) hold:' $(RESOLVE_WORK)/selftest/compare.log); \
+	[ $$fill -gt 0 ] && [ $$fill = $$items ] || { echo "port slack comparison failed elsewhere than the hold of the fill inputs"; exit 1; }; \
+	echo "$$fill items failed"
+	echo "port slack comparison failed the wrong fill minimum on the fill inputs' hold alone"
