@@ -512,3 +512,43 @@ handoff-constraints-selftest:
 	[ $$fill -gt 0 ] && [ $$fill = $$items ] || { echo "port slack comparison failed elsewhere than the hold of the fill inputs"; exit 1; }; \
 	echo "$$fill items failed"
 	echo "port slack comparison failed the wrong fill minimum on the fill inputs' hold alone"
+
+# PIN TABLE
+# doc/pin_order.rst is generated from the routed DEF and committed. The
+# table is written afresh into the hand-off folder, and the target fails
+# where the DEF breaks the pin order or the Pin plan, or where the committed
+# copy differs.
+
+PIN_TABLE_DEF ?= $(FINAL)/dms.def
+PIN_TABLE_WORK = build/integration/pins
+pin_table = python3 scripts/pin_table.py --def $(1) --order flow/pin_order.txt --spec doc/specification.rst --out $(2)
+
+.PHONY: handoff-pins handoff-pins-selftest
+
+handoff-pins:
+	test -f $(PIN_TABLE_DEF) || { echo "no routed DEF $(PIN_TABLE_DEF)"; exit 1; }
+	mkdir -p build/handoff
+	$(call pin_table,$(PIN_TABLE_DEF),build/handoff/pin_order.rst)
+	cmp -s build/handoff/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst build/handoff/pin_order.rst | head; \
+	  echo "doc/pin_order.rst differs from the table of $(PIN_TABLE_DEF)"; exit 1; }
+	echo "doc/pin_order.rst equals the table of $(PIN_TABLE_DEF)"
+
+# fill_rsp_data[10] and fill_rsp_data[12] swap places, on the same layer, so
+# the order alone may fail, and at those two pins.
+handoff-pins-selftest:
+	test -f $(PIN_TABLE_DEF) || { echo "no routed DEF $(PIN_TABLE_DEF)"; exit 1; }
+	mkdir -p $(PIN_TABLE_WORK)
+	sed -E -e 's/^( +- )fill_rsp_data\[10\] \+ NET /\1swapped + NET /' \
+	  -e 's/^( +- )fill_rsp_data\[12\] \+ NET /\1fill_rsp_data[10] + NET /' \
+	  -e 's/^( +- )swapped \+ NET /\1fill_rsp_data[12] + NET /' $(PIN_TABLE_DEF) > $(PIN_TABLE_WORK)/swapped.def
+	[ "$$(cmp -l $(PIN_TABLE_DEF) $(PIN_TABLE_WORK)/swapped.def | wc -l)" -gt 0 ] || { echo "no pins found to swap"; exit 1; }
+	if $(call pin_table,$(PIN_TABLE_WORK)/swapped.def,$(PIN_TABLE_WORK)/swapped.rst) > $(PIN_TABLE_WORK)/swapped.log; then \
+	  echo "pin table passed the DEF with two pins swapped"; exit 1; \
+	fi
+	cat $(PIN_TABLE_WORK)/swapped.log
+	[ "$$(grep -c '^FAIL' $(PIN_TABLE_WORK)/swapped.log)" = 3 ] \
+	  && grep -q '^FAIL fill_rsp_data\[10\]: pin [0-9]* of the south edge .* fill_rsp_data\[12\] is there' $(PIN_TABLE_WORK)/swapped.log \
+	  && grep -q '^FAIL fill_rsp_data\[12\]: pin [0-9]* of the south edge .* fill_rsp_data\[10\] is there' $(PIN_TABLE_WORK)/swapped.log \
+	  && [ ! -e $(PIN_TABLE_WORK)/swapped.rst ] \
+	  || { echo "pin table failed the swapped DEF for another reason"; exit 1; }
+	echo "pin table failed the DEF with fill_rsp_data[10] and [12] swapped, at those two pins alone"

@@ -11,6 +11,7 @@ bit-identical along edges that patches share.
    interface
    specification
    integration
+   pin_order
    verification
    checks
    design_review
@@ -26,6 +27,8 @@ bit-identical along edges that patches share.
      - the design, its pipeline, clocks, floorplan, grid and budgets
    * - :doc:`integration`
      - what the chip top, the tessellator and the fill responder provide
+   * - :doc:`pin_order`
+     - every signal pin's edge, layer and position in the routed layout
    * - :doc:`verification`
      - the testbench, its runs and what they cover
    * - :doc:`checks`

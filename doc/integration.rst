@@ -192,7 +192,12 @@ Physical
      - M7
 
 The south order follows the cluster bus, so the top's buses reach the block
-without crossing. The exact pin order is in :doc:`specification` (Pin plan).
+without crossing. The exact pin order is in :doc:`specification` (Pin plan),
+and :doc:`pin_order` gives each pin's edge, layer and position as the routed
+layout places them. That table is generated from the routed DEF by
+``scripts/pin_table.py``, which fails where the DEF departs from the pin order
+or the Pin plan. ``make handoff-pins`` writes it into ``build/handoff/`` and
+fails where the committed copy differs.
 
 The block uses M1 to M7 throughout, and its GDS holds no shape above M7. M8
 and M9 are not in the stack, so the top plans no routing over the block. The
