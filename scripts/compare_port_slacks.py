@@ -98,8 +98,8 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"{verdict} port slacks {options.label}: {len(project)} ports, {len(failures)} differences "
-          f"over {options.tolerance} ps")
+    print(f"{verdict} port slacks {options.label}: {len(project)} ports, {len(failures)} "
+          f"difference{'' if len(failures) == 1 else 's'} over {options.tolerance} ps")
     return 1 if failures else 0
 
 
