@@ -86,6 +86,134 @@ block's port registers are balanced to the mean arrival of its clock tree, so
 the top balances its ``clk`` to the one insertion delay given in the block's
 timing views.
 
+The port budgets count from that mean arrival at the block's registers. The
+table gives it at each corner, from the clock's ideal edge ahead of the SDC's
+``BUFx4`` driver on the pin, with the early and late arrival of the register
+nearest the mean, from which the constraints below count. Both modes give
+the same figures. They come from W6's routed layout and W6's sign-off
+parasitics, resolved by ``make handoff-constraints``. Sign-off's own W6 run,
+which leaves out the macros' ten clock pins, reads 220.8, 163.7 and 131.7 ps
+for ``clk``.
+
+.. list-table:: Clock insertion delay (ps, W6)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` early, late
+     - ``pclk`` mean
+     - ``pclk`` early, late
+   * - SS
+     - 220.7
+     - 201.7, 239.7
+     - 233.8
+     - 218.1, 249.4
+   * - TT
+     - 163.6
+     - 150.3, 176.9
+     - 171.0
+     - 159.3, 182.7
+   * - FF
+     - 131.7
+     - 121.6, 141.8
+     - 134.5
+     - 125.8, 143.1
+
+The means are taken over 8,692 clock pins of ``clk``, the ten macros' among
+them, and 84 of ``pclk``. At SS the registers of ``clk`` lie between 212.8
+and 241.4 ps, and those of ``pclk`` between 230.5 and 236.6 ps (W6).
+
+Constraints for integration
+---------------------------
+
+The project's SDC takes its port budgets from sign-off's helper
+(``at_mean_arrival``), which a top does not have. ``make
+handoff-constraints`` writes them as plain delays into
+``build/handoff/constraints/``, with one SDC for each mode and corner
+(``dms_func_ss.sdc`` to ``dms_shift_ff.sdc``) and the insertion delays in
+``insertion.csv``. Each session reads the routed layout with sign-off's
+parasitics of its corner (``SIGNOFF_PARASITICS``, by default those of the last
+``make signoff``), times the tree in the mode's clocks, case analysis,
+drivers and derates, and finds the register nearest the mean arrival, as the
+helper does. Each file states these figures in its header.
+
+We write a file for each corner because the insertion delay moves by 89 ps
+between SS and FF, ten times the hold margin, so that one set of numbers
+would serve one corner only. A top's analysis reads each corner's file with
+that corner's libraries and parasitics. The budgets become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - resolved value
+   * - input, ``-max``
+     - budget plus the reference register's late arrival
+   * - input, ``-min``
+     - budget plus its early arrival
+   * - output, ``-max``
+     - budget less its early arrival
+   * - output, ``-min``
+     - budget less its late arrival
+
+Everything else (clocks, uncertainty, derates, case analysis, drivers, loads
+and exceptions) is the project's SDC unchanged.
+
+The target then times the layout with each resolved file and with the
+project's SDC, port by port, and fails where a port's setup or hold slack
+differs by more than 0.5 ps. On W6 all 752 timed ports agreed within
+0.005 ps in both modes at every corner, after one difference that plain
+delays can't carry. With the helper's reference pin, the timer credits an
+output path with the clock path that its register shares with the reference
+register (clock reconvergence pessimism removal), up to 31.3 ps at SS on
+``apb_prdata[10]``, whose register is the reference itself. The top has no
+such credit to give, because its capturing register is not clocked through
+the block's tree, so the resolved files leave it out and read the outputs'
+slack lower by it. Inputs get no credit and agree as timed.
+
+.. list-table:: Worst port slack, functional mode (ps, W6, make handoff-constraints)
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup, project / resolved
+     - output hold, project / resolved
+   * - SS
+     - 152.0
+     - 15.6
+     - 154.6 / 141.4
+     - 72.3 / 53.4
+   * - TT
+     - 236.8
+     - 11.4
+     - 237.3 / 232.2
+     - 44.6 / 34.0
+   * - FF
+     - 282.6
+     - 8.7
+     - 284.2 / 280.4
+     - 30.8 / 23.1
+
+The worst input hold is ``fill_rsp_data[19]`` at every corner, and the worst
+output hold ``apb_prdata[31]``. ``make handoff-constraints-selftest`` raises
+the fill inputs' minimum delay in the FF file by 1 ps and passes only where
+the comparison then fails on the hold of those 258 inputs alone, as it did.
+
+Hold margin at the top
+----------------------
+
+W6 met hold at FF by 8.0 ps, worst over both modes, on a scan path (QN to SI)
+inside ``u_tile_loader``, and by 8.8 ps on the worst port path, from
+``fill_rsp_data[19]`` to ``u_tile_loader.port_data[19]`` (10.9 ps at TT,
+16.2 ps at SS). Hold inside a block reads about 4 to 6 ps worse in flat
+timing at a top than alone, which we take as an allowance and have not
+measured on this block. That leaves 2.0 to 4.0 ps at FF inside the block and
+2.8 to 4.8 ps on the fill inputs. The top should therefore time the block
+flat at FF in both modes and repair hold under its own margin there. The
+minimum input delay of 0 assumes that the top's launching registers are
+clocked no earlier than the insertion delay above.
+
 Resets and their ordering
 -------------------------
 
@@ -201,12 +329,104 @@ fails where the committed copy differs.
 
 The block uses M1 to M7 throughout, and its GDS holds no shape above M7. M8
 and M9 are not in the stack, so the top plans no routing over the block. The
-supply pins are the block's M7 straps, and the top joins them on M7. The
-block's static IR budget is 2.5% of the supply on each rail for its own drop,
-and the drop in the top's grid comes on top of it.
+supply pins are the block's M7 straps, and the top joins them on M7.
 
-The block holds eight ``fakeram_256x64`` and two ``fakeregfile_128x64``
-macros.
+The specification's static IR limit, 2.5% of the supply on each rail, holds
+from the cluster's supply to the block's cells, and the block's grid and the
+cluster grid share it. Sign-off feeds the block at its M7 strap pins, so its
+figure is the block's own share. The cluster grid may take the rest at those
+pins, with the block drawing its load.
+
+.. list-table:: Static IR drop at 0.70 V (W6)
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block grid, measured
+     - cluster grid, left (derived)
+   * - VDD
+     - 2.5% (17.5 mV)
+     - 1.44% (10.1 mV)
+     - 1.06% (7.4 mV)
+   * - VSS
+     - 2.5% (17.5 mV)
+     - 1.40% (9.8 mV)
+     - 1.10% (7.7 mV)
+
+The block's analysis takes the macros at 3.5 mW a bank and 2 mW a register
+file, and the block drew 80.0 mW at TT on the bench workload (W6), about
+114 mA (derived).
+
+SRAM views
+----------
+
+The block holds eight ``fakeram_256x64`` banks and two
+``fakeregfile_128x64`` register files. Their only Liberty view is typical,
+and it is used at every corner, with a 10% derate on the macros' own delays in
+place of the 5% of the cells. So the following rest on estimates at SS and
+FF, in sign-off as in the block's timing views for the top:
+
+* the macros' own arcs (clock to read data, setup and hold at their pins), and
+  the paths into and out of them
+* the banks' clock lead over their pin registers, which relies on the banks'
+  hold times
+* the macros' power, taken as above, and the drop near the bank row
+
+In W6 the least slack at a macro's input pin was 246.0 ps of setup at SS
+(bank 0's ``ce_in``, from ``u_tile_loader.wr_valid``) and 14.7 ps of hold at
+FF (bank 2's ``wd_in[46]``, from ``u_tile_loader.wr_data[110]``). Slow and fast views of
+the macros would replace the estimates, and the block would then be timed
+again.
+
+Seven-layer technology
+----------------------
+
+``flow/tech/asap7_m7.tcl`` derives the seven-layer technology from the
+installed kit, and the top uses the same one. It copies the kit and removes
+V7, M8, V8, M9, V9 and Pad from the files that the flow and KLayout read.
+Run on a copy under ``build/`` from the kit in ``$FLOW_HOME``, it removed
+exactly these (the counts of ``derived.txt``, equal to those of the layout's
+own platform):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - removed
+   * - ``lef/asap7_tech_1x_201209.lef``
+     - 12 blocks: the layers V7, M8, V8, M9, V9 and Pad, the vias VIA78,
+       VIA89 and VIA9Pad, and the via rules M8_M7, M9_M8 and Pad_M9
+   * - ``setRC.tcl``
+     - 2 lines, the via resistance of V7 and V8
+   * - ``rcx_patterns.rules``
+     - 202 of 368 sections: all those of metals 8, 9 and 10 (39, 33 and 24),
+       the 24 of M7 against a layer above it and its OVERUNDER section, and
+       81 of M1 to M6 against metals 8 to 10. ``LayerCount`` becomes 7, and
+       M7 keeps empty UNDER and DIAGUNDER tables, as the kit's top metal does.
+   * - ``openRoad/make_tracks.tcl``
+     - 3 lines, the tracks of M8, M9 and Pad
+   * - ``KLayout/asap7.lyt``
+     - 17 entries: the LEF/DEF layer map of M8 and M9 (each with its label
+       and pin layers), V7, V8 and V9, the connections M7-V7-M8, M8-V8-M9 and
+       M9-V9-Pad, and the symbols of V7, M8, V8, M9 and V9
+   * - ``KLayout/asap7.lyp``
+     - 19 of 108 layer property blocks, those naming a removed layer
+   * - ``openlane/config.tcl``
+     - 5 entries, the via resistance of V7, V8 and V9 and the layer RC of M8
+       and M9
+
+The DRC deck and the GDS files stay as the kit ships them. To run it, give
+the kit and a new folder outside it::
+
+  tclsh flow/tech/asap7_m7.tcl $FLOW_HOME/platforms/asap7 OUT
+  make tech-check TECH_CHECK_DIR=OUT
+
+The script builds the copy in ``OUT.partial``, exits 1 where an edited file
+still names a removed layer, and only then renames it to ``OUT``, with the
+counts in ``OUT/derived.txt``. It refuses a folder inside the kit.
+``make tech`` does the same into ``build/platform/asap7_m7``, and
+``tech-check`` passes only where no removed layer is left in the edited
+files. The copy on ``build/`` passed it.
 
 Hand-off views
 --------------

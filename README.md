@@ -88,7 +88,7 @@ Runs are listed in `runs/README.rst`, each with its record.
 | `tb/` | the self-checking testbench, its reference model, and our own models of the kit's macros and clock-gate cell |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan and placement hooks, and the pin order |
-| `scripts/` | CI, the floorplan and placement checks, pictures |
+| `scripts/` | CI, the floorplan and placement checks, pictures, the integration constraints and pin table |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
@@ -116,7 +116,11 @@ record check compares the main figures with `runs/signoff.csv`), and then
 the own checks on the routed layout (`make own-checks` with the final DEF).
 `make record` is the same run with `--record`. Other targets: `make synth`,
 `make place`, `make final` (routed GDS), `make own-checks`,
-`make own-checks-selftest`, `make pictures`, `make tech`.
+`make own-checks-selftest`, `make pictures`, `make tech`, and for the chip
+top `make handoff-constraints` (the SDC of each mode and corner with plain
+port budgets, checked against the project SDC) and `make handoff-pins` (the
+pin table `doc/pin_order.rst`, checked against the pin plan), each with a
+`-selftest` target (`doc/integration.rst`).
 Results go to `build/`, which is never committed. A stage runs again when the
 content of its inputs changes, not their dates: it depends on stamps of its
 scripts, settings, constraints and RTL under `build/stamps`, which are
