@@ -126,16 +126,16 @@ and 241.4 ps, and those of ``pclk`` between 230.5 and 236.6 ps (W6).
 Constraints for integration
 ---------------------------
 
-The project's SDC takes its port budgets from sign-off's helper
-(``at_mean_arrival``), which a top does not have. ``make
+The project's SDC takes its port budgets from sign-off's procedure
+``at_mean_arrival``, which a top does not have. ``make
 handoff-constraints`` writes them as plain delays into
 ``build/handoff/constraints/``, with one SDC for each mode and corner
 (``dms_func_ss.sdc`` to ``dms_shift_ff.sdc``) and the insertion delays in
-``insertion.csv``. Each session reads the routed layout with sign-off's
+``insertion.csv``. Each corner's run reads the routed layout with sign-off's
 parasitics of its corner (``SIGNOFF_PARASITICS``, by default those of the last
 ``make signoff``), times the tree in the mode's clocks, case analysis,
 drivers and derates, and finds the register nearest the mean arrival, as the
-helper does. Each file states these figures in its header.
+procedure does. Each file states these figures in its header.
 
 We write a file for each corner because the insertion delay moves by 89 ps
 between SS and FF, ten times the hold margin, so that one set of numbers
@@ -163,9 +163,10 @@ The target then times the layout with each resolved file and with the
 project's SDC, port by port, and fails where a port's setup or hold slack
 differs by more than 0.5 ps. On W6 all 752 timed ports agreed within
 0.005 ps in both modes at every corner, after one difference that plain
-delays can't carry. With the helper's reference pin, the timer credits an
-output path with the clock path that its register shares with the reference
-register (clock reconvergence pessimism removal), up to 31.3 ps at SS on
+delays can't carry. With the reference pin that ``at_mean_arrival`` sets, the
+timer credits an output path with the clock path that its register shares
+with the reference register (clock reconvergence pessimism removal), up to
+31.3 ps at SS on
 ``apb_prdata[10]``, whose register is the reference itself. The top has no
 such credit to give, because its capturing register is not clocked through
 the block's tree, so the resolved files leave it out and read the outputs'

@@ -14,19 +14,19 @@ set lines [split [read $channel] "\n"]
 close $channel
 
 # CLOCKS, DRIVERS AND DERATES
-# The project SDC is read up to the line that sources sign-off's helper, so
+# The project SDC is read up to the line that sources sign-off's procedures, so
 # the tree is timed with the mode's clocks, case analysis, driving cells and
-# derates, as the helper times it.
+# derates, as at_mean_arrival times it.
 
 set cut [lsearch -regexp $lines {^\s*source\s+\S*/signoff/sdc\.tcl\s*$}]
 if { $cut < 0 } {
-  utl::error FLW 990 "$sdc_path does not source sign-off's helper, so there are no port budgets to resolve."
+  utl::error FLW 990 "$sdc_path does not source sign-off's procedures, so there are no port budgets to resolve."
 }
 uplevel #0 [join [lrange $lines 0 [expr { $cut - 1 }]] "\n"]
 set_propagated_clock [all_clocks]
 
 # BUDGET CLOCKS
-# Each budget variable is set from the helper for one clock.
+# Each budget variable is set by at_mean_arrival for one clock.
 
 set budget_clock [dict create]
 foreach line [lrange $lines $cut end] {
@@ -40,10 +40,10 @@ if { [dict size $budget_clock] == 0 } {
 
 # INSERTION DELAY
 # Late and early arrival at every register clock pin of the clock, in ps,
-# the macros' clock pins included, as the helper takes them in a session of
-# this kind. As the helper does, the budgets count from the register nearest
-# the mean of the two arrivals, from its late arrival where the block
-# launches late (input maximum, output minimum) and its early one elsewhere.
+# the macros' clock pins included, as at_mean_arrival takes them in the
+# router. As it does, the budgets count from the register nearest the mean
+# of the two arrivals, from its late arrival where the block launches late
+# (input maximum, output minimum) and its early one elsewhere.
 
 proc arrival { pin min_max } {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
@@ -90,7 +90,8 @@ foreach clock [lsort -unique [dict values $budget_clock]] {
 }
 
 # RESOLVED CONSTRAINTS
-# The helper's lines go, and each budget becomes a plain delay on its clock.
+# The lines of sign-off's procedures go, and each budget becomes a plain
+# delay on its clock.
 
 proc delay_value { command bound budget clock } {
   set times [dict get $::insertion $clock]
@@ -147,7 +148,7 @@ foreach line $lines {
     continue
   }
   if { [regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|/signoff/} $line] } {
-    utl::error FLW 995 "$sdc_name:$index: line still needs sign-off's helper: $line"
+    utl::error FLW 995 "$sdc_name:$index: line still needs sign-off's procedures: $line"
   }
   foreach variable [dict keys $budget_clock] {
     if { [regexp "\\\$$variable\\M" $line] } {
