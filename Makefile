@@ -214,8 +214,10 @@ views-compare: $(VIEW_FILES)
 HANDOFF = build/handoff
 SIGNOFF_RUN = build/signoff/dms
 HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.lib lib/dms_ff.lib \
-	spef/dms_ss.spef spef/dms_tt.spef spef/dms_ff.spef reports/layout reports/timing reports/grid reports/ir
-HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports
+	spef/dms_ss.spef spef/dms_tt.spef spef/dms_ff.spef reports/layout reports/timing reports/grid reports/ir \
+	$(foreach mode,func shift,$(foreach corner,ss tt ff,constraints/dms_$(mode)_$(corner).sdc)) \
+	constraints/insertion.csv constraints/port_slacks.txt pin_order.rst
+HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports handoff-constraints handoff-pins
 HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
 
 .PHONY: handoff $(HANDOFF_TARGETS)
@@ -555,7 +557,7 @@ check-clock-skew-selftest:
 
 HANDOFF_SDC = build/handoff/constraints
 RESOLVE_WORK = build/integration/constraints
-SIGNOFF_PARASITICS ?= build/signoff/dms/parasitics
+SIGNOFF_PARASITICS ?= $(SIGNOFF_RUN)/parasitics
 RESOLVE_TOLERANCE ?= 0.5
 RESOLVE_CORNERS = SS:WC TT:TC FF:BC
 RESOLVE_MODES = func shift

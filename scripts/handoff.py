@@ -127,6 +127,7 @@ KINDS = [
     ("*.txt", "report"),
     ("*.log", "log"),
     ("*.csv", "table"),
+    ("pin_order.rst", "pin table, each pin's edge, layer, position and interface in the cluster bus order"),
 ]
 
 
