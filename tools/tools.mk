@@ -106,3 +106,9 @@ FLOW += CTS_ARGS='-max_skew 20 -apply_ndr none' ROUTER_SETTINGS_TCL=$(CURDIR)/$(
 SIM_TIMEOUT ?= 600
 SIMULATE = timeout $(SIM_TIMEOUT) poppy sim --threads 4 --timescale 1ns/1ps
 simulate = $(SIMULATE) -f $(1) --top $(2) > $(3) 2>&1 || { grep -v '^ *Time:' $(3) | tail -n 20; exit 1; }
+
+# A random start runs the design in two states, every variable of module
+# $(3) and the modules below it drawn from seed $(4), which seeds the
+# bench's random stimulus too. The bench stays in four states. Plusargs go
+# after the call.
+simulate_random = $(SIMULATE) -f $(1) --top $(2) --two-state=random:$(4) --two-state-module $(3) --seed $(4)
