@@ -252,7 +252,7 @@ CLOCK_LAYOUT ?= $(CHECK_LAYOUT)
 SELFTEST_DEF ?= $(RESULTS)/3_5_place_dp.def
 PYTHON_EXE ?= python3
 
-.PHONY: own-checks own-checks-selftest check-scan-shift check-scan-shift-selftest \
+.PHONY: bench-random own-checks own-checks-selftest check-scan-shift check-scan-shift-selftest \
 	check-x-after-reset check-x-after-reset-selftest check-slvt-share check-slvt-share-selftest \
 	check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest gds-cases \
 	check-clock-skew check-clock-skew-selftest
@@ -346,6 +346,38 @@ check-x-after-reset-selftest:
 	grep -q 'unknown core output.*res_valid x' $(XRESET_WORK)/selftest/rtl.log \
 	  || { echo "x-after-reset check failed, but not on res_valid"; exit 1; }
 	echo "x-after-reset check failed the RTL without the reset of res_valid"
+
+# BENCH FROM A RANDOM START
+# Bench runs with every variable of the design started at random values,
+# each test at each seed. A run passes on exit 0 with BENCH PASS as its last
+# line. Files and tops come from design.json.
+
+BENCH_RANDOM = build/bench_random
+BENCH_RANDOM_TESTS ?= workload core_reset apb_reset flush reset_stream
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+design_field = python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else "\n".join(v))'
+
+bench-random: SIM_TIMEOUT = 60
+bench-random:
+	mkdir -p $(BENCH_RANDOM)
+	{ $(call design_field,["files"]); printf '%s\n' $(TB_MODELS); $(call design_field,["bench"]["files"]); } \
+	  > $(BENCH_RANDOM)/files.f
+	dut=$$($(call design_field,["top"])); top=$$($(call design_field,["bench"]["top"])); runs=0; failed=0; \
+	for test in $(BENCH_RANDOM_TESTS); do \
+	  for seed in $(BENCH_RANDOM_SEEDS); do \
+	    log=$(BENCH_RANDOM)/$$test.seed$$seed.log; runs=$$((runs + 1)); \
+	    if $(call simulate_random,$(BENCH_RANDOM)/files.f,$$top,$$dut,$$seed) +test=$$test > $$log 2>&1 \
+	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "PASS $$test seed $$seed"; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      echo "FAIL $$test seed $$seed, $$(grep -c '^ERROR' $$log) errors:" \
+	        "$$(grep -m 1 -A 1 '^ERROR' $$log | tr -s ' \n' ' ' || tail -n 1 $$log)"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench-random: $$((runs - failed)) of $$runs runs passed ($(BENCH_RANDOM))"; \
+	test $$failed -eq 0
 
 # SLVT SHARE
 

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Landing checks: the flow through global placement with the floorplan
-# check, equivalence and the early sign-off, then the flow to GDS, the whole
-# sign-off run with the own checks on the routed layout, and the own
-# checks' self-tests.
+# Landing checks: the bench from random starts, the flow through global
+# placement with the floorplan check, equivalence and the early sign-off,
+# then the flow to GDS, the whole sign-off run with the own checks on the
+# routed layout, and the own checks' self-tests.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,6 +25,7 @@ step() {
     fi
 }
 
+step bench-random make bench-random
 step synthesis make synth
 step placement make gpl
 step floorplan make check-floorplan
