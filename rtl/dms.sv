@@ -513,7 +513,16 @@ module dms
     .height(height)
   );
 
-  sideband_matches_filter : assert property (@(posedge clk) disable iff (!core_rst_n)
+  // Judged only after an edge in reset, as in dms_row_lane.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sideband_matches_filter : assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
     filter_out_valid == (result_valid && !result_data[R_NO_SLOT]));
 
   // RESULTS

@@ -182,8 +182,15 @@ module dms_row_lane
   end
 
   // SIGN-FREE TOP DIGIT
+  // Judged from the edge after the first one in reset, since a run started
+  // from random values has random valids until then. Only the assertion
+  // reads reset_seen, so synthesis removes it with its start value.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && stage_valid[0]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && stage_valid[0]) begin
       for (int j = 0; j < TAPS; j++) begin
         assert (!weight[j][DIGITS-1][2]);
       end

@@ -169,8 +169,13 @@ module dms_vert_filter
   end
 
   // SIGN-FREE TOP DIGIT
+  // Judged only after an edge in reset, as in dms_row_lane.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && in_valid) begin
       for (int k = 0; k < TAPS; k++) begin
         assert (!weight[k][DIGITS-1][2]);
       end
