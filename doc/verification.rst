@@ -235,17 +235,6 @@ The bench was seen to fail on bad input. Four altered copies of the model,
 with one weight constant, the footprint origin, the ``lost`` flag or the
 block order changed, each made ``workload`` or ``malformed`` fail.
 
-A build that starts every variable, the bench's included, at random values
-(``--x-initial unique``, ``+verilator+rand+reset+2``) passed all twelve runs
-with seven of ten seeds. With the other three, the design's own assertions
-(``sideband_matches_filter`` in ``dms`` and one in ``dms_row_lane``) fired at
-time 0, before the reset, and ended the runs. The same build started at all
-ones (``+verilator+rand+reset+1``, as the sign-off mutant check runs) passed
-all twelve runs with ten seeds. The fill-burst case, added later, passed
-seeds 2 to 31 inside the ``flush`` run, and was run alone the same way as
-above: seven of ten seeds pass at random values, the other three stop at
-the same assertions at time 0, and all ten pass at all ones.
-
 The checks below were each seen to fail on a copy of the RTL with one
 change, built under ``build/`` and never committed.
 
@@ -317,6 +306,91 @@ could have been taken before the core received the bias. The APB side now
 counts the bias as pending until a later snapshot has arrived, and the
 ``STATUS`` check allows no bit to fall back. With the old APB side that check
 failed 5 of 8 seeds of ``apb_regs``; with the fix 20 of 20 pass.
+
+Runs from random initial values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI starts the design from random values in its first step, ``make
+bench-random``. The simulator runs the design in two states, with every
+variable drawn from the seed, while the bench runs in four states with its
+stimulus seeded by the same number. The target runs ``workload``,
+``core_reset``, ``apb_reset``, ``flush`` and ``reset_stream`` at seeds 1 to
+10 and fails if any of the 50 runs fails. A run passes on exit 0 with
+``BENCH PASS`` as its last line, and is stopped after 60 s. The whole target
+takes about 10 s.
+
+.. code-block:: sh
+
+   make bench-random
+   make bench-random BENCH_RANDOM_SEEDS="$(seq -s ' ' 1 30)" \
+     BENCH_RANDOM_TESTS="workload shared_edge slot_churn core_reset apb_reset \
+       malformed flush backpressure apb_regs lost_patches reset_stream \
+       bias_stream fill_burst"
+
+The assertions in ``dms_row_lane`` and ``dms_vert_filter`` that the top
+Booth digit carries no sign, and ``sideband_matches_filter`` in ``dms``,
+used to take the core reset synchronizer's output as their only qualifier.
+That output starts at a random value, so at the first clock edge, while the
+bench still holds ``rst_n`` low, they judged random valids and weights. Each
+of the three modules now holds a flag, ``reset_seen``, which starts at 0 and
+is set at an edge with its reset asserted, and the assertions judge only once
+it is set (commit ceb8e71). Only the assertions read the flags, so synthesis
+removes them. The netlist was synthesized again to the same text (compared
+with ``cmp`` against a copy kept from before), the equivalence job proved
+both the placed netlist and the routed one after the ECO equal to the new
+RTL, and sign-off's RTL and bench checks passed on it. Its design, coverage
+and mutants checks passed as well, the mutants with the same draw, 29 of 30
+and 19 of 20 caught and the same two survivors as above. These were the
+commands.
+
+.. code-block:: sh
+
+   make synth
+   make equivalence
+   signoff run signoff/dms.toml --only rtl,bench --out build/signoff/random_check
+   signoff run signoff/dms.toml --only design,coverage,mutants --out build/signoff/random_more
+
+For the routed netlist, ``make equivalence`` was run again with its netlist
+variable set to ``build/flow/results/asap7/dms/eco/6_final.v`` and a work
+folder of its own (both variables are in ``tools/tools.mk``). A copy with the three assertions inverted still failed after the reset, at
+10.9 ns (``sideband_matches_filter``) and at 234 ns (both digit checks).
+
+The Verilator rows come from the build line under Runs with
+``--x-initial unique`` added, each of the twelve runs at
+``+verilator+seed+1`` to ``+10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - start
+     - RTL of 9ae81b5
+     - RTL of ceb8e71
+   * - ``make bench-random``, 50 runs
+     - random
+     - 20 passed. Seeds 2, 3, 4, 6, 9 and 10 fail in every test at 0.476 ns
+       on ``dms_row_lane`` line 188, and at seeds 2, 4, 9 and 10 also on
+       ``dms_vert_filter`` line 175
+     - 50 passed
+   * - ``make bench-random``, the twelve tests and ``fill_burst`` at seeds
+       1 to 30
+     - random
+     -
+     - 390 of 390 passed
+   * - Verilator, 120 runs
+     - random (``+verilator+rand+reset+2``)
+     - 84 passed. Seeds 4 and 5 stop at time 0 on ``dms_row_lane`` line 188
+       and seed 10 on ``sideband_matches_filter``, in all twelve runs
+     - 120 passed
+   * - Verilator, 120 runs
+     - all ones (``+verilator+rand+reset+1``, as the sign-off mutant check
+       runs)
+     - 120 passed
+     - 120 passed
+
+The failing runs of ``make bench-random`` still ended with ``BENCH PASS``,
+since only the design's assertions fired, and the simulator exits 1 on
+those. Verilator stopped its failing runs at time 0.
 
 Readings of the interface
 -------------------------

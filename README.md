@@ -58,12 +58,16 @@ Open:
   malformed patches reach) and 93 (one extra fill request in the cycle a
   stop takes effect, for which the interface gives no reference cycle).
   `doc/verification.rst` argues both, and no test kills them.
-- Started from random initial values (`+verilator+rand+reset+2`), 3 of 10
-  seeds of the bench stop at time 0, before the bench's reset, on the RTL's
-  own assertions (`sideband_matches_filter` in `dms` and one in
-  `dms_row_lane`), whose reset qualifier comes from a register that starts
-  at a random value. All ten pass started at all ones, as sign-off runs
-  them (`doc/verification.rst`).
+- CI's first step, `make bench-random`, runs five of the twelve bench tests
+  at seeds 1 to 10 with the design started from random values, in a
+  two-state mode that the simulator's release marks as a trial. All 50 runs
+  pass since commit ceb8e71, which lets the sign-free digit assertions of
+  `dms_row_lane` and `dms_vert_filter` and `sideband_matches_filter` in
+  `dms` judge only after a clock edge in reset. Before it, 20 of 50 passed,
+  and in Verilator 3 of 10 seeds stopped at time 0 on those assertions. The
+  other seven tests run from random values only by hand, where all twelve
+  pass at ten seeds in Verilator, at random values and at all ones
+  (`doc/verification.rst`).
 - Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
   traces metal to cell pins with no device extraction, since the kit has no
   LVS deck. The SRAM macros have typical timing views only, so their paths,
@@ -101,8 +105,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
-The test command is `bash .ci/run`, which runs `make ci`: synthesis, the
-flow through global placement with its checks, the floorplan check and its
+The test command is `bash .ci/run`, which runs `make ci`: the bench from
+random initial values (`make bench-random`), synthesis, the flow through
+global placement with its checks, the floorplan check and its
 self-test, equivalence of the placed netlist with the RTL and its self-test,
 sign-off's early checks on the placed DEF, then the flow to GDS
 (`make final`), `make signoff` and the own checks' self-tests. CI therefore
@@ -114,9 +119,9 @@ SIGNOFF PASS with the record compared).
 `signoff run signoff/dms.toml` whole in both modes at every corner (its
 record check compares the main figures with `runs/signoff.csv`), and then
 the own checks on the routed layout (`make own-checks` with the final DEF).
-`make record` is the same run with `--record`. Other targets: `make synth`,
-`make place`, `make final` (routed GDS), `make own-checks`,
-`make own-checks-selftest`, `make pictures`, `make tech`.
+`make record` is the same run with `--record`. Other targets:
+`make bench-random`, `make synth`, `make place`, `make final` (routed GDS),
+`make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`.
 Results go to `build/`, which is never committed. A stage runs again when the
 content of its inputs changes, not their dates: it depends on stamps of its
 scripts, settings, constraints and RTL under `build/stamps`, which are
