@@ -2,7 +2,7 @@
 # Landing checks: the bench from random starts, the flow through global
 # placement with the floorplan check, equivalence and the early sign-off,
 # then the flow to GDS, the whole sign-off run with the own checks on the
-# routed layout, and the own checks' self-tests.
+# routed layout, the hand-off bundle from that run, and the self-tests.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,7 +35,9 @@ step equivalence-selftest make equivalence-selftest
 step early make early
 step layout make final
 step signoff make signoff
+step handoff make handoff
 step own-checks-selftest make -k own-checks-selftest
+step handoff-selftest make -k handoff-constraints-selftest handoff-pins-selftest
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"
