@@ -441,3 +441,32 @@ check-clock-skew-selftest:
 	$(call clock_skew,$(CLOCK_TRIAL)/early_banks.def,slow) > $(CLOCK_TRIAL)/early_banks.log 2>&1 \
 	  || { grep '^FAIL' $(CLOCK_TRIAL)/early_banks.log; echo "clock-skew check failed the tree with early banks"; exit 1; }
 	echo "clock-skew check passed the tree with early banks"
+
+# PATH CLASSES
+# The worst setup paths at SS and hold paths at FF of each path class, in
+# both modes, on the final layout with the parasitics that sign-off
+# extracted for the corner, one session each. A class that matches no path
+# fails the target. PATH_CLASS_EXTRA adds a class, in the script's own form.
+# Not part of CI or of the own checks.
+
+PATH_CLASSES = $(CHECKS)/path_classes
+PATH_CLASSES_LAYOUT ?= $(FINAL)/dms.odb
+PATH_CLASSES_SPEF ?= build/signoff/dms/parasitics
+PATH_CLASSES_RUNS ?= slow:func slow:shift fast:func fast:shift
+PATH_CLASS_EXTRA ?=
+
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(PATH_CLASSES)
+	status=0; \
+	for run in $(PATH_CLASSES_RUNS); do \
+	  corner=$${run%%:*}; mode=$${run##*:}; log=$(PATH_CLASSES)/$${mode}_$$corner.log; \
+	  case $$corner in slow) spef=SS ;; fast) spef=FF ;; *) echo "no corner $$corner"; exit 1 ;; esac; \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_SDC=$(CURDIR)/constraints/dms_$$mode.sdc \
+	    PATHS_LAYOUT=$(abspath $(PATH_CLASSES_LAYOUT)) PATHS_SPEF=$(abspath $(PATH_CLASSES_SPEF))/$$spef.spef \
+	    PATHS_OUT=$(CURDIR)/$(PATH_CLASSES) PATHS_EXTRA_CLASS='$(PATH_CLASS_EXTRA)' \
+	    $(call flow_run,scripts/report_path_classes.tcl,path_classes_$${mode}_$$corner) NUM_CORES=4 \
+	    > $$log 2>&1 || { status=1; tail -n 5 $$log; }; \
+	  grep -E '^(CLASS|FAIL|WORST|path classes)' $$log; \
+	done; \
+	exit $$status

@@ -116,7 +116,11 @@ record check compares the main figures with `runs/signoff.csv`), and then
 the own checks on the routed layout (`make own-checks` with the final DEF).
 `make record` is the same run with `--record`. Other targets: `make synth`,
 `make place`, `make final` (routed GDS), `make own-checks`,
-`make own-checks-selftest`, `make pictures`, `make tech`.
+`make own-checks-selftest`, `make pictures`, `make tech`. `make path-classes`
+reports the worst setup paths at SS and hold paths at FF of each path class
+(bank reads, multiplies, ports, crossings and so on) in both modes, on the
+final layout with the parasitics of a sign-off run in
+`build/signoff/dms/parasitics`. It is not part of CI.
 Results go to `build/`, which is never committed. A stage runs again when the
 content of its inputs changes, not their dates: it depends on stamps of its
 scripts, settings, constraints and RTL under `build/stamps`, which are
