@@ -78,6 +78,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,286 and 4,862 taps
      - 7,522
+   * - :doc:`r4_path_classes`
+     - 134c4e0
+     - the W6 layout timed by path class in the router, SS setup and FF hold
+     - +50.9
+     - 0
+     - +8.0
+     - W6's layout
+     - not run
+     - W6's
+     - W6's
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``); the file holds
