@@ -131,6 +131,11 @@ top `make handoff-constraints` (the SDC of each mode and corner with plain
 port budgets, checked against the project SDC) and `make handoff-pins` (the
 pin table `doc/pin_order.rst`, checked against the pin plan), each with a
 `-selftest` target (`doc/integration.rst`).
+`make path-classes`
+reports the worst setup paths at SS and hold paths at FF of each path class
+(bank reads, multiplies, ports, crossings and so on) in both modes, on the
+final layout with the parasitics of a sign-off run in
+`build/signoff/dms/parasitics`. It is not part of CI.
 Results go to `build/`, which is never committed. A stage runs again when the
 content of its inputs changes, not their dates: it depends on stamps of its
 scripts, settings, constraints and RTL under `build/stamps`, which are
