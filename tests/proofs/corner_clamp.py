@@ -64,6 +64,21 @@ def add_equal_start(rtlil):
     return text, len(gold), len(pairs), len(registers)
 
 
+# A cover on the corner levels that leave dms_lod, which differ in the two
+# copies once the fault is reached.
+def add_fault_cover(rtlil):
+    module = re.search(r"^module \\corner_clamp_miter\n", rtlil, re.M)
+    end = rtlil.index("\nend\n", module.end())
+    cover = ("  wire \\fault_reached\n"
+             "  cell $ne \\fault_compare\n    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+             "    parameter \\A_WIDTH 16\n    parameter \\B_WIDTH 16\n    parameter \\Y_WIDTH 1\n"
+             "    connect \\A \\gold.u_desc_in.u_lod.corner_level_out\n"
+             "    connect \\B \\gate.u_desc_in.u_lod.corner_level_out\n"
+             "    connect \\Y \\fault_reached\n  end\n"
+             "  cell $cover \\fault_cover\n    connect \\A \\fault_reached\n    connect \\EN 1'1\n  end\n")
+    return rtlil[:end + 1] + cover + rtlil[end + 1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Proves dms_desc_in, dms_slot_table and dms_addr_gen equal at "
                                      "their outputs to a copy whose corner-level clamp holds one bit of the sum at 0.")
@@ -119,6 +134,19 @@ def main():
     if registers == 0 or paired != registers or total != 2 * registers + 1:
         sys.exit("corner_clamp: registers left unpaired")
     (work / "miter_start.il").write_text(text)
+
+    # FAULT REACHED
+    # A proof is only worth something if the copies can differ inside.
+    (work / "cover.il").write_text(add_fault_cover(text))
+    (work / "cover.sby").write_text("[options]\nmode cover\ndepth 12\n\n[engines]\nsmtbmc yices\n\n[script]\n"
+                                    "read_rtlil cover.il\nprep -top corner_clamp_miter\n\n[files]\ncover.il\n")
+    result = subprocess.run(["sby", "-f", "cover.sby"], cwd=work, capture_output=True, text=True)
+    (work / "cover.log").write_text(result.stdout + result.stderr)
+    reached = re.search(r"Reached cover statement in step (\d+)", result.stdout)
+    if result.returncode != 0 or not reached:
+        print("corner_clamp: the fault was not reached inside the miter in 12 steps, see %s" % (work / "cover.log"))
+        return 2
+    print("corner_clamp: corner levels of the two copies differ in step %s" % reached.group(1))
 
     # AIGER
     # One bad state, the miter's assert. Inputs are free at every step, and
