@@ -384,6 +384,31 @@ old fills, and once all its outstanding ones have been written it requests all
 Vertices issued before the flush finish with the old data. Vertices that wait
 for the slot read the new data.
 
+Stopping a fill sequence
+------------------------
+
+A retire or a flush ends the slot's sequence in progress. The slot makes no
+request of the old sequence after a stop edge S, defined below, but up to two
+requests made before S can still wait behind ``fill_req_valid``, because the
+request port has an output register and a one-entry skid.
+
+* Retire. A retire takes effect when the retiring vertex reaches the head of
+  the queue. Let E be the edge that accepted it. If the result of every vertex
+  accepted before it had been presented on the result port by edge E, the
+  vertex reaches the head at edge E+3 and S is edge E+4. Otherwise it reaches
+  the head later, at an edge that the ports do not show.
+* Flush. The core takes the mask several ``clk`` cycles before the ``FLUSH``
+  write completes, with the clocks at their stated frequencies. S is the last
+  ``clk`` edge before the ``pclk`` edge that completes the write.
+
+After edge S, at most one request of the old sequence transfers if
+``fill_req_ready`` was high at edge S, and at most two if it was low. These
+requests leave ahead of any other, so once an edge after S has
+``fill_req_ready`` high and transfers no request of the old sequence, no
+further one follows. While ``fill_req_ready`` stays high from edge S on, the
+last request of a retired slot's sequence transfers at edge E+5 at the
+latest.
+
 LOD bias
 --------
 

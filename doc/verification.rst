@@ -59,6 +59,13 @@ bench also checks the following at every cycle.
 * Fill requests follow the stated order: 64 blocks at L by row, then 16 at
   L+1, slots in allocation order. A slot may cut its sequence short only when
   retired, flushed or reset.
+* A retired or flushed slot stops at the edge S that :doc:`interface`
+  (Stopping a fill sequence) gives. After S at most one request of the old
+  sequence transfers, two if ``fill_req_ready`` was low at S, and none after an
+  edge with ``fill_req_ready`` high that carried none. The model holds the
+  rule. A retire is checked this way only when every earlier result had been
+  presented as the retiring vertex was accepted. The COVER line counts the
+  stops checked and the retires that could not be placed.
 * No more than 32 requests are outstanding, counted as requests transferred
   less responses transferred.
 * While the core is in reset, ``vtx_ready``, ``desc_ready``,
@@ -102,7 +109,7 @@ on this machine, from the project root, with the bench built by this line.
        back-to-back burst of all their other vertices with ``res_ready`` high
        and no fill in flight; then 16 more patches
      - filter, windows, fill order, the latency and throughput figures
-     - 0.36 s
+     - 0.24 s
    * - ``+test=shared_edge``
      - a pair at L 2 and L 3 sharing an edge of factor 8 with opposite order
        bits; a bias of 1 written mid-stream and applied at the next
@@ -111,27 +118,27 @@ on this machine, from the project root, with the bench built by this line.
        texels; a descriptor whose levels span three levels
      - edge canonical order, shared-edge identity checked directly, L+1
        window, map clamping, level spread
-     - 0.06 s
+     - 0.04 s
    * - ``+test=slot_churn``
      - seven descriptors with their vertices held (six slots live, one
        descriptor waiting), then 40 short patches with a descriptor waiting at
        every boundary
      - allocation, ``STATUS.live``, pairing at slot turnover
-     - 0.19 s
+     - 0.08 s
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-fill, then in mid-patch with a bias write still
        pending; leftover vertices and a new descriptor are offered from the
        first cycle after each reset
      - reset outputs, ``no_slot`` after reset, bias resend, ``FLUSH`` error,
        ``STATUS.core_reset``, sticky flags cleared
-     - 0.10 s
+     - 0.08 s
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic with an access held against it, an
        access in the first ``pclk`` cycle after it, the rest of the stream,
        the next stream, then a new bias
      - ``apb_pready`` low in reset, the core keeps its bias to the end of the
        stream, the reset value pending and then applied
-     - 0.08 s
+     - 0.05 s
    * - ``+test=malformed``
      - three-beat and one-beat descriptors, a factor above 64, origins off the
        grid in x and y, corners 2 texels from the origin and past the inner
@@ -139,7 +146,7 @@ on this machine, from the project root, with the bench built by this line.
        older slot, two that match nothing; an orphan fill response
      - malformed checks and results, window limits, ``lost``, ``no_slot``,
        ``orphan_fill``
-     - 0.14 s
+     - 0.06 s
    * - ``+test=flush``
      - flushes of FREE, RESIDENT, FILLING, REFILL and DRAINING slots, one
        after a last vertex has returned, one racing a last vertex, one racing
@@ -148,14 +155,14 @@ on this machine, from the project root, with the bench built by this line.
        low; each of the six slots flushed alone while RESIDENT; new content
        before each flush that should show
      - flush rules, every mask bit, a refill started over, the old sequence
-       stopped, old and new content, refill order
-     - 0.26 s
+       stopped at the write's completion, old and new content, refill order
+     - 0.23 s
    * - ``+test=backpressure``
      - 22 patches, first with the responses held for 200 cycles after 32
        requests are outstanding, then ``res_ready`` low for 3000 cycles,
        ``fill_req_ready`` low for 2000, and alternating bursts
      - nothing lost, order kept, the outstanding limit
-     - 0.25 s
+     - 0.11 s
    * - ``+test=apb_regs``
      - every register, writes to read-only registers, unmapped reads and
        writes, ``LOD_BIAS`` width, two bias writes before one is applied, each
@@ -166,20 +173,23 @@ on this machine, from the project root, with the bench built by this line.
        it
      - register map, ``apb_pslverr``, ``FLUSH`` reads, ``STATUS`` following
        the core
-     - 0.20 s
+     - 0.16 s
    * - ``+test=lost_patches``
      - culled descriptors (one with a factor of 100, one flagged ``first``);
        two patches whose vertices are all lost, then four more; a slot retired
        while filling whose responses arrive late, then eight patches that
-       reuse its slot; a slot retired while ``fill_req_ready`` is held low
-     - culling, retiring, stale responses, the old sequence stopped
+       reuse its slot; a slot retired in mid-sequence with ``fill_req_ready``
+       high, the head free and short response latencies; a slot retired while
+       ``fill_req_ready`` is held low
+     - culling, retiring, stale responses, the old sequence stopped at edge
+       E+4 of the retiring vertex
      - 0.11 s
    * - ``+test=reset_stream``
      - a patch of factors 64 (1,500 vertices) with ``rst_n`` after 1,000;
        the rest return ``no_slot`` and the next descriptor follows the last of
        them
      - reset within a stream
-     - 0.07 s
+     - 0.05 s
    * - ``+test=bias_stream``
      - a bias written while patch A is sampled stays pending across 400 idle
        cycles and patch B of the same stream; A and B share an edge; the next
@@ -187,7 +197,7 @@ on this machine, from the project root, with the bench built by this line.
        one at L 12 with a corner level of 15, and one at L 13 whose corner
        levels of 14 to 22 clamp to 14
      - bias pending, shared edge across a gap, the top of the level range
-     - 0.07 s
+     - 0.06 s
 
 The ``flush`` run ends with the fill-burst case (``test_fill_burst``), since
 sign-off allows twelve runs. Three patches are sent, the first at L 2 with a
@@ -200,7 +210,7 @@ fill FIFO whose next response opens another slot at a block of the other
 parity, and the bench fails if no response was refused. ``+test=fill_burst``
 runs the case alone.
 
-All twelve runs take about 1.5 s together, and the build about 40 s with
+All twelve runs take about 1.3 s together, and the build about 40 s with
 four jobs. The workload run gives these figures.
 
 .. list-table::
@@ -229,7 +239,8 @@ Results
 -------
 
 All twelve runs pass on the RTL of this revision, and so do thirty further
-seeds of each run (``+verilator+seed+2`` to ``+31``).
+seeds of each run (``+verilator+seed+2`` to ``+31``). The fill-burst case
+alone (``+test=fill_burst``) passes the same 31 seeds.
 
 The bench was seen to fail on bad input. Four altered copies of the model,
 with one weight constant, the footprint origin, the ``lost`` flag or the
@@ -244,7 +255,10 @@ ones (``+verilator+rand+reset+1``, as the sign-off mutant check runs) passed
 all twelve runs with ten seeds. The fill-burst case, added later, passed
 seeds 2 to 31 inside the ``flush`` run, and was run alone the same way as
 above: seven of ten seeds pass at random values, the other three stop at
-the same assertions at time 0, and all ten pass at all ones.
+the same assertions at time 0, and all ten pass at all ones. With the
+checks of the stop edge in the bench, all thirteen runs gave the same picture
+again: seeds 4, 5 and 10 stop at time 0 on those assertions at random values,
+and all ten seeds pass at all ones.
 
 The checks below were each seen to fail on a copy of the RTL with one
 change, built under ``build/`` and never committed.
@@ -269,6 +283,11 @@ change, built under ``build/`` and never committed.
    * - ``current_fetchable`` tied high at both its uses (``dms_tile_loader``)
      - ``flush`` and ``lost_patches``: a stopped slot runs its old sequence
        to 80
+   * - ``current_fetchable`` tied high in the request enable only
+       (``dms_tile_loader`` line 166, sign-off mutant 93)
+     - ``lost_patches`` (31 of 31 seeds) and ``flush`` (26 of 31): a second
+       request of the old sequence after the stop edge with
+       ``fill_req_ready`` high at it
 
 The sign-off mutant check (``signoff run signoff/dms.toml --only mutants``),
 run with the fill-burst case in the bench, caught 29 of the 30 mutants drawn over
@@ -281,35 +300,95 @@ response is a block of the other parity. The head entry then takes that
 parity and is written to the wrong bank half. The next response is normally
 four blocks after the head, of the same parity, and no other run made the
 case. The fill-burst case builds it by cutting a sequence at an odd length, and
-catches the mutant with wrong heights at the first slot's corner at L+1. Two
-mutants survive.
+catches the mutant with wrong heights at the first slot's corner at L+1.
+
+Two mutants survived that run, and the table gives what became of each.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port test catches it
-   * - ``dms_pkg.sv`` line 99: bit 2 of corner level plus bias stuck at 0 in
-       the compare of ``clamp_level`` against 14, for corner levels only
-     - It changes a sum of 15 to a level of 15 instead of 14. Edge levels
-       are at most 13 (factor 1, bias 7), so L is at most 13 and L+1 at most
-       14. A corner level of 14 or 15 is then sampled at L+1 either way, and
-       is above L+1 either way unless L is 13. A patch at L 13 is malformed
-       in any case, since its origin must be a multiple of 65536, and with
-       a zero origin every corner has d = c >> 13, at most 7, below the
-       inner area. The mutant is therefore equivalent at the ports. ``malformed`` and ``bias_stream``
-       now sample corner levels clamped from 15 and above, and pass with it.
-   * - ``dms_tile_loader.sv`` line 166: ``current_fetchable`` stuck at 1 in
-       the request enable only
-     - The loader still drops the slot one cycle later, so the mutant adds
-       one request of the old sequence in the cycle in which a retire or a
-       flush takes effect (one more request in ``flush`` and two in
-       ``lost_patches``). The interface does not say in which cycle a retire
-       or flush stops the requests, so the bench cannot tell that request
-       from one made a cycle earlier. The checks that the old sequence stops
-       catch a loader that keeps requesting.
+     - outcome
+   * - 93 (control): ``dms_tile_loader.sv`` line 166, ``current_fetchable``
+       stuck at 1 in the request enable only
+     - Killed by ``lost_patches``. The loader still drops the slot one cycle
+       later, so the mutant makes one request of the old sequence in the
+       cycle after the stop edge. :doc:`interface` now states that edge, and
+       the bench counts the requests after it. The case of ``lost_patches``
+       that retires a slot with ``fill_req_ready`` high and the head free
+       sees two requests of the old sequence after edge E+4, where one is
+       allowed.
+   * - 15 (all): ``dms_pkg.sv`` line 99, bit 2 of corner level plus bias
+       stuck at 0 in the compare of ``clamp_level`` against 14, for corner
+       levels only
+     - Unkillable, proved equal to the RTL at the ports (below).
 
-One design fault was found this way. After a ``LOD_BIAS`` write,
+With the stop-edge checks in the bench (commit 9c89a58), the sign-off mutant
+check (``signoff run signoff/dms.toml --only mutants --out
+build/signoff/mutants``) caught 29 of 30 mutants over all modules (96.7 %,
+limit 85 %) and 20 of 20 in control logic (100 %, limit 70 %), with four
+others proved equivalent, and listed mutant 93 as caught by
+``test=lost_patches``. Mutant 15 is its one survivor. The bench and coverage
+checks of the same commit (``--only bench,coverage``) passed, 16 of 16 and 3
+of 3 items.
+
+Mutant 15 changes a corner sum of 15 to a level of 15 instead of 14, and
+nothing else. Edge levels are at most 13 (factor 1, bias 7), so L is at most
+13 and L+1 at most 14. A corner level of 14 or 15 is then sampled at L+1
+either way, and is above L+1 either way unless L is 13. A patch at L 13 is
+malformed in any case, since its origin must be a multiple of 65536, and with
+a zero origin every corner has d = c >> 13, at most 7, below the inner area.
+``malformed`` and ``bias_stream`` reach the fault. In ``bias_stream`` the
+patches at L 12 and L 13 with a raw corner level of 8 and a bias of 7 load a
+corner level of 15 into the mutated copy (seen on ``corner_level_q`` of
+``dms_lod`` in a probe), and their results, which the bench checks at level
+L+1 and with ``malformed`` set, are the same as the RTL's.
+
+``tests/proofs/corner_clamp.py`` proves it. It builds a miter of two copies
+of ``dms_desc_in`` (with ``dms_lod``), ``dms_slot_table`` and
+``dms_addr_gen``, wired as ``dms`` wires them (``corner_clamp_side.sv``), the
+second with the fault, and compares all 1,544 bits that leave the three units.
+The fault lies inside them, and the rest of ``dms`` is the same in both
+designs and sees the three units only through those bits, so equal outputs
+for every input sequence give equal ports.
+
+* Every input of the three units is free in every cycle.
+* Both copies start from the same arbitrary register values, and the core is
+  reset in the first cycle. The script pairs all 331 registers by name and
+  fails if one is left over.
+* The clock gates of the slot fields become clock enables on ``clk``, which
+  is what the gate's latch gives at the rising edge.
+* Undefined values that the front end leaves in multiplexer branches are
+  resolved the same way in both copies.
+* Signal correspondence merges the registers that the copies share (5,172
+  latches down to 1,479), and property-directed reachability (ABC ``pdr``)
+  decides the rest. Its answer is unbounded: a proof holds for every cycle,
+  and anything else is a failure.
+* A cover run on the same miter first shows that the fault is reached: the
+  corner levels that leave ``dms_lod`` differ between the copies in step 7.
+  The script fails if they never do within 12 steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``python3 tests/proofs/corner_clamp.py --stuck-bit 2``
+     - ``Property proved``, exit 0, 21 s
+   * - ``python3 tests/proofs/corner_clamp.py --stuck-bit 3``
+     - ``Property proved``, exit 0
+   * - ``python3 tests/proofs/corner_clamp.py --stuck-bit 4``
+     - ``Output 0 of miter "miter" was asserted in frame 9``, exit 1, 26 s
+
+Bit 4 held at 0 turns a corner sum of 16 to 22 into a level of 0 to 6, which
+the ports show. The proof fails on it, and ``bias_stream`` fails on the same
+change with a corner of the patch at L 13 sampled at level 13 instead of 14.
+Bit 3 held at 0 is equal at the ports for the same reason as bit 2. The
+script exits 1 for a counterexample and 2 for an undecided run, and writes
+its work files under ``build/proof/corner_clamp/``. It needs Yosys with
+``read_slang``, ``yosys-abc``, SymbiYosys and Yices.
+
+The seed runs found one design fault. After a ``LOD_BIAS`` write,
 ``STATUS.bias_pending`` read 1 and then, in 22 of 31 seeds of ``apb_regs``,
 0 in one read about 6 ``pclk`` cycles after the write completed, before it
 read 1 until the bias was applied. The first snapshot after the handshake
@@ -351,8 +430,6 @@ Where :doc:`interface` leaves a case open, the bench accepts one reading only.
   one change in the core, each ``STATUS`` bit reads its old or its new value,
   the new value shows within 40 cycles and then stays. After a core reset longer than that, no flag or
   live slot from before the reset may show.
-* A slot that is retired or flushed may still transfer up to four requests
-  of its old sequence that were on their way.
 * The first pair of ``shared_edge`` uses factors 16, 8, 16, 16 against 8, 8,
   8, 8. Factors 64, 64, 64, 8 would make the first patch malformed, since
   its edge of factor 8 lies three levels above L.
@@ -371,8 +448,12 @@ Not covered
 * Tags reused within eight patches, which the upstream rules exclude.
 * That ``desc_ready`` is low while a complete descriptor is held, which the
   ports do not show apart from a slow allocation.
-* The cycle in which a retire or a flush stops a slot's fill requests, which
-  the interface does not state.
+* The stop edge of a retire whose vertex was accepted while an earlier
+  result was still to be presented. Only the order of the requests is checked
+  then.
+* A flush is checked from the edge before the write completes, which comes
+  several cycles after the core takes the mask, so a design that went on
+  requesting for those cycles would pass the flush checks.
 * That the fill requests reach 32 outstanding. ``backpressure`` holds the
   responses until they do and prints the count, but a design with a lower
   limit would pass.
