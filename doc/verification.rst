@@ -240,7 +240,10 @@ Results
 
 All twelve runs pass on the RTL of this revision, and so do thirty further
 seeds of each run (``+verilator+seed+2`` to ``+31``). The fill-burst case
-alone (``+test=fill_burst``) passes the same 31 seeds.
+alone (``+test=fill_burst``) passes the same 31 seeds. The thirteen runs also
+pass in the team's simulator (``tools/README.rst``), where the copy with
+sign-off mutant 93 fails ``lost_patches`` and ``flush`` as it does in
+Verilator.
 
 The bench was seen to fail on bad input. Four altered copies of the model,
 with one weight constant, the footprint origin, the ``lost`` flag or the
