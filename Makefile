@@ -719,3 +719,19 @@ path-classes:
 	  grep -E '^(CLASS|FAIL|WORST|path classes)' $$log; \
 	done; \
 	exit $$status
+
+# PROOF OF MUTANT 15
+# The corner-clamp fault of mutant 15 is proved equal to the RTL at the
+# units' outputs, and the same proof must find the fault one bit higher.
+
+.PHONY: proof-corner-clamp proof-corner-clamp-selftest
+
+proof-corner-clamp:
+	python3 tests/proofs/corner_clamp.py --stuck-bit 2 --out build/proof/corner_clamp
+
+proof-corner-clamp-selftest:
+	mkdir -p build/proof
+	python3 tests/proofs/corner_clamp.py --stuck-bit 4 --out build/proof/corner_clamp_bit4 \
+	  > build/proof/corner_clamp_bit4.log 2>&1; status=$$?; tail -n 3 build/proof/corner_clamp_bit4.log; \
+	  if [ $$status -ne 1 ]; then echo "corner-clamp proof gave exit $$status on the fault at bit 4, not 1"; exit 1; fi
+	echo "corner-clamp proof found the fault at bit 4"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: the bench from random starts, the flow through global
+# Landing checks: the bench from random starts, the proof of mutant 15, the flow through global
 # placement with the floorplan check, equivalence and the early sign-off,
 # then the flow to GDS, the whole sign-off run with the own checks on the
 # routed layout, the hand-off bundle from that run, and the self-tests.
@@ -26,6 +26,8 @@ step() {
 }
 
 step bench-random make bench-random
+step proof make proof-corner-clamp
+step proof-selftest make proof-corner-clamp-selftest
 step synthesis make synth
 step placement make gpl
 step floorplan make check-floorplan
