@@ -122,9 +122,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 # ECO
 # Margins that the ECO on the routed database repairs to, in ps. A setup miss
-# starts a repair; so does hold slack under its margin. The flow's fast
-# corner read hold up to 0.8 ps above sign-off's FF on the port paths of run
-# W5, so 8 ps in the flow leaves about 7 at sign-off.
+# starts a repair; so does hold slack under its margin. The router reads the
+# scan paths of u_tile_loader about 1.2 ps above sign-off at FF (run R4), and
+# a cluster top's flat timing reads hold inside the block 4 to 6 ps worse
+# than the block alone, so 12 ps here keeps about 10.8 at sign-off.
 
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 12
