@@ -88,10 +88,20 @@ One line for each run that decided something. Slack is at the slow corner
      - not run
      - W6's
      - W6's
+   * - :doc:`r6_hold_margin_12` (W7)
+     - 3559d79
+     - hold ECO to 12 ps on the routed database, whole sign-off, SIGNOFF PASS
+     - +51.5
+     - 0
+     - +10.8
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,629 and 4,862 taps
+     - 7,542
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``); the file holds
-the latest recorded run, now W6, and ``make signoff`` and CI compare with
+the latest recorded run, now W7, and ``make signoff`` and CI compare with
 it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
