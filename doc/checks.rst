@@ -123,9 +123,10 @@ Checks
 Results
 -------
 
-The routed column is from ``make record`` on commit f361963 (run W6), on
-``build/flow/final/dms.def`` with the stitching record of its own flow run;
-run W4 (commit c97dd76) gave the same figures with one cell fewer.
+The routed column is from ``make record`` on commit 3559d79 (run W7), on
+``build/flow/final/dms.def`` with the stitching record of its own flow run.
+Run W6 (commit f361963) gave the same figures with 343 cells fewer, before
+the hold ECO's buffers, and 55.78% routed.
 The placed column is from ``make own-checks`` on ``3_place.odb`` of the same
 flow run, with the floorplan check on the global placement's DEF.
 
@@ -134,10 +135,10 @@ flow run, with the floorplan check on the global placement's DEF.
 
    * - target
      - placed design
-     - routed design (W6)
+     - routed design (W7)
    * - ``check-floorplan``
      - pass, 52 items, 52.03% at the start, 53.10% placed
-     - pass, 53 items, 52.05% at the start, 55.78% routed, ratio 2.004
+     - pass, 53 items, 52.05% at the start, 55.86% routed, ratio 2.004
    * - ``check-scan-shift``
      - pass, 16 chains
      - pass, 16 chains (14 of 579 flops, one of 568 and one of 74)
@@ -146,7 +147,7 @@ flow run, with the floorplan check on the global placement's DEF.
      - pass on the RTL and the netlist of ``dms.def``
    * - ``check-slvt-share``
      - pass, 6.2%
-     - pass, 6.1% (2,889 of 47,286)
+     - pass, 6.1% (2,889 of 47,629)
    * - ``check-grid-share``
      - pass, 16.0% on M6 and 12.9% on M7
      - pass, 16.0% on M6 and 12.9% on M7

@@ -90,12 +90,12 @@ The port budgets count from that mean arrival at the block's registers. The
 table gives it at each corner, from the clock's ideal edge ahead of the SDC's
 ``BUFx4`` driver on the pin, with the early and late arrival of the register
 nearest the mean, from which the constraints below count. Both modes give
-the same figures. They come from W6's routed layout and W6's sign-off
-parasitics, resolved by ``make handoff-constraints``. Sign-off's own W6 run,
+the same figures. They come from W7's routed layout and W7's sign-off
+parasitics, resolved by ``make handoff-constraints``. Sign-off's own W7 run,
 which leaves out the macros' ten clock pins, reads 220.8, 163.7 and 131.7 ps
 for ``clk``.
 
-.. list-table:: Clock insertion delay (ps, W6)
+.. list-table:: Clock insertion delay (ps, W7)
    :header-rows: 1
 
    * - corner
@@ -105,23 +105,24 @@ for ``clk``.
      - ``pclk`` early, late
    * - SS
      - 220.7
-     - 201.7, 239.7
+     - 204.2, 237.1
      - 233.8
      - 218.1, 249.4
    * - TT
      - 163.6
-     - 150.3, 176.9
+     - 150.1, 177.2
      - 171.0
      - 159.3, 182.7
    * - FF
      - 131.7
-     - 121.6, 141.8
+     - 121.0, 142.3
      - 134.5
      - 125.8, 143.1
 
 The means are taken over 8,692 clock pins of ``clk``, the ten macros' among
 them, and 84 of ``pclk``. At SS the registers of ``clk`` lie between 212.8
-and 241.4 ps, and those of ``pclk`` between 230.5 and 236.6 ps (W6).
+and 241.4 ps, and those of ``pclk`` between 230.5 and 236.6 ps (W6, whose
+clock trees W7 keeps unchanged).
 
 Constraints for integration
 ---------------------------
@@ -161,8 +162,8 @@ and exceptions) is the project's SDC unchanged.
 
 The target then times the layout with each resolved file and with the
 project's SDC, port by port, and fails where a port's setup or hold slack
-differs by more than 0.5 ps. On W6 all 752 timed ports agreed within
-0.005 ps in both modes at every corner, after one difference that plain
+differs by more than 0.5 ps. On W7 none of the 752 timed ports differed by
+more than that in either mode at any corner, after one difference that plain
 delays can't carry. With the reference pin that ``at_mean_arrival`` sets, the
 timer credits an output path with the clock path that its register shares
 with the reference register (clock reconvergence pessimism removal), up to
@@ -172,7 +173,7 @@ such credit to give, because its capturing register is not clocked through
 the block's tree, so the resolved files leave it out and read the outputs'
 slack lower by it. Inputs get no credit and agree as timed.
 
-.. list-table:: Worst port slack, functional mode (ps, W6, make handoff-constraints)
+.. list-table:: Worst port slack, functional mode (ps, W7, make handoff-constraints)
    :header-rows: 1
 
    * - corner
@@ -181,36 +182,37 @@ slack lower by it. Inputs get no credit and agree as timed.
      - output setup, project / resolved
      - output hold, project / resolved
    * - SS
-     - 152.0
-     - 15.6
-     - 154.6 / 141.4
-     - 72.3 / 53.4
+     - 154.5
+     - 21.2
+     - 151.4 / 144.2
+     - 70.0 / 53.4
    * - TT
-     - 236.8
-     - 11.4
-     - 237.3 / 232.2
+     - 236.5
+     - 13.9
+     - 242.1 / 232.1
      - 44.6 / 34.0
    * - FF
-     - 282.6
-     - 8.7
-     - 284.2 / 280.4
-     - 30.8 / 23.1
+     - 282.1
+     - 10.6
+     - 287.9 / 280.0
+     - 32.7 / 23.1
 
-The worst input hold is ``fill_rsp_data[19]`` at every corner, and the worst
-output hold ``apb_prdata[31]``. ``make handoff-constraints-selftest`` raises
+These are the router's figures. The worst input hold is ``fill_rsp_data[33]``
+at SS and TT and ``scan_in[2]`` at FF, and the worst output hold
+``apb_prdata[31]``. ``make handoff-constraints-selftest`` raises
 the fill inputs' minimum delay in the FF file by 1 ps and passes only where
 the comparison then fails on the hold of those 258 inputs alone, as it did.
 
 Hold margin at the top
 ----------------------
 
-W6 met hold at FF by 8.0 ps, worst over both modes, on a scan path (QN to SI)
-inside ``u_tile_loader``, and by 8.8 ps on the worst port path, from
-``fill_rsp_data[19]`` to ``u_tile_loader.port_data[19]`` (10.9 ps at TT,
-16.2 ps at SS). Hold inside a block reads about 4 to 6 ps worse in flat
-timing at a top than alone, which we take as an allowance and have not
-measured on this block. That leaves 2.0 to 4.0 ps at FF inside the block and
-2.8 to 4.8 ps on the fill inputs. The top should therefore time the block
+W7 meets hold at FF by 10.8 ps, worst over both modes, from ``scan_in[2]``
+to ``u_vertex_queue.skid[93]``, and the fill inputs by 15.0 ps at TT and
+19.0 ps at SS (``fill_rsp_data[33]``). The ECO repairs hold under 12 ps in
+the router for this reason (``runs/r6_hold_margin_12.rst``). Hold inside a
+block reads about 4 to 6 ps worse in flat timing at a top than alone, which
+we take as an allowance and have not measured on this block. That leaves
+4.8 to 6.8 ps at FF. The top should therefore time the block
 flat at FF in both modes and repair hold under its own margin there. The
 minimum input delay of 0 assumes that the top's launching registers are
 clocked no earlier than the insertion delay above.
@@ -338,7 +340,7 @@ cluster grid share it. Sign-off feeds the block at its M7 strap pins, so its
 figure is the block's own share. The cluster grid may take the rest at those
 pins, with the block drawing its load.
 
-.. list-table:: Static IR drop at 0.70 V (W6)
+.. list-table:: Static IR drop at 0.70 V (W7)
    :header-rows: 1
 
    * - rail
@@ -354,9 +356,10 @@ pins, with the block drawing its load.
      - 1.40% (9.8 mV)
      - 1.10% (7.7 mV)
 
-The block's analysis takes the macros at 3.5 mW a bank and 2 mW a register
-file, and the block drew 80.0 mW at TT on the bench workload (W6), about
-114 mA (derived).
+The block drew 80.0 mW at TT on the bench workload (W7), about 114 mA
+(derived). Sign-off's analysis gave each bank 6.48 to 6.49 mW and each
+register file 7.79 to 7.80 mW, 67.5 mW in all, above the specification's
+floor of 3.5 mW a bank and 2.0 mW a register file.
 
 SRAM views
 ----------
@@ -485,10 +488,17 @@ the verdict is not PASS, or when its GDS is not the one that sign-off read.
      - worst paths and summary for each mode and corner, supply straps and
        via arrays, IR drop for each rail with the macro powers used
    * - constraints
-     - not yet in the bundle
-     - 
-     - the block's SDC for the functional and scan-shift modes
-       (``constraints/`` in the repository)
+     - ``constraints/dms_func_ss.sdc`` to ``constraints/dms_shift_ff.sdc``,
+       ``constraints/insertion.csv``, ``constraints/port_slacks.txt``
+     - ``make handoff-constraints`` (``scripts/integration_sdc.tcl``)
+     - the SDC of each mode and corner with the port budgets as plain
+       delays, the clock insertion delays, and the port-by-port comparison
+       with the project's SDC (Constraints for integration, above)
+   * - pin table
+     - ``pin_order.rst``, committed as ``doc/pin_order.rst``
+     - ``make handoff-pins`` (``scripts/pin_table.py``)
+     - each pin's edge, layer, position and interface in the cluster bus
+       order, checked against the Pin plan
    * - technology
      - not in the bundle
      - ``flow/tech/asap7_m7.tcl`` at build time
@@ -496,5 +506,5 @@ the verdict is not PASS, or when its GDS is not the one that sign-off read.
        the top uses as well
    * - simulation
      - not in the bundle
-     - 
+     - none, kept in the repository
      - the RTL in ``rtl/`` and our macro models in ``tb/models/``

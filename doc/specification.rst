@@ -635,7 +635,7 @@ Hold is judged at every corner, FF included, with 8 ps of uncertainty.
 The layout takes the first way. Each bank pair's clock branch leaves the
 tree ahead of its pin registers, and the clock-skew check measured the banks
 24 to 33 ps ahead of them at FF and 48 to 57 ps at SS on the layouts of runs
-W4 and W6. The design is one level with no hardened sub-block, so sign-off times it
+W4, W6 and W7. The design is one level with no hardened sub-block, so sign-off times it
 flat, as one netlist with its own extracted parasitics at each corner.
 
 Timing budgets at the ports
