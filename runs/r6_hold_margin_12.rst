@@ -106,6 +106,52 @@ items passed and 0 failed.
      - 96.7% / 95.0%
      - 96.7% / 100% (mutant 93 caught by the bench's stop-edge check)
 
+Path classes on W7
+------------------
+
+``make path-classes`` (:doc:`r4_path_classes`) on the W7 layout and W7's
+sign-off parasitics gave these functional-mode figures for the classes
+nearest the hold target, in the router's timer. Setup at SS did not move:
+the edge canonicalizer stays the worst class (+51.2 ps, W6 +50.9 ps), then
+the weight generator (+55.7 ps).
+
+.. list-table:: Hold at FF, functional mode (ps, router)
+   :header-rows: 1
+
+   * - class
+     - W6 (R4)
+     - W7
+   * - ``scan_chain``
+     - +8.0
+     - +10.6 (``scan_in[2]`` to ``u_vertex_queue.skid[93]``)
+   * - ``control_in``
+     - +8.9
+     - +10.6 (the same path)
+   * - ``fill_response_in``
+     - +8.7
+     - +11.3
+   * - ``apb_in``
+     - +9.6
+     - +11.7
+   * - ``vertical_sum``
+     - +11.7
+     - +11.7 (sign-off reads the same path +28.1, see R4)
+   * - ``descriptor_in``
+     - +12.5
+     - +12.0
+   * - ``vertex_in``
+     - +12.8
+     - +12.3
+   * - ``weight_generator``
+     - +10.8
+     - +12.5
+   * - ``fill_to_banks``
+     - +14.7
+     - +14.7
+
+The descriptor and vertex inputs lost 0.5 ps, since the repair took only the
+ends under 12 ps, and those lay above it.
+
 The clock trees are W6's: the ECO moves no standing cell and touches no
 clock net, and sign-off's mean ``clk`` arrival moved by under 0.01 ps.
 
