@@ -98,6 +98,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,629 and 4,862 taps
      - 7,542
+   * - :doc:`r7_release_1_0` (W8)
+     - 33ffc97
+     - release 1.0: clean checkout, CI with make signoff and make handoff, SIGNOFF PASS
+     - +51.5
+     - 0
+     - +10.8
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,629 and 4,862 taps
+     - 7,542
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``); the file holds

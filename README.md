@@ -107,6 +107,32 @@ which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
 
+## Release 1.0
+
+Release 1.0 is commit 33ffc97, tagged `v1.0`. Its figures come from run W8
+(`runs/r7_release_1_0.rst`): a clean clone of that commit with an empty
+`build/`, where `bash .ci/run` passed all 15 steps in 18.7 minutes,
+`make signoff` gave `SIGNOFF PASS dms: 29 passed` with the record check
+against W7's figures, the own checks passed 134 items, and `make handoff`
+built the bundle of 59 files. The layout is W7's, byte for byte in the DEF.
+
+Closed in the release: every target in the table above, the outline goal,
+the hand-off views held to the layout by sign-off, the integration
+constraints and the pin table, mutant 93, the random-start runs, and the
+worst paths by class. Open in the release, each with its figure and cause in
+the Open list above: mutant 15, which sign-off still lists though it is
+proved equal at the ports; the loose stop-edge check for a flush; random
+starts on five of twelve tests in CI; DRC on a sample of windows and LVS
+without devices; typical-only SRAM views and SRAM macros without layout; the
+views' extraction (up to 8.0 ps against sign-off's); the integration SDC's
+output budgets without the reconvergence credit; and the 4.8 to 6.8 ps of
+hold left for flat timing at the top, on an allowance not measured here.
+
+To build the hand-off bundle from a checkout:
+
+    make signoff     # layout, views, the whole sign-off run, own checks
+    make handoff     # build/handoff with its MANIFEST
+
 ## Layout of the repository
 
 | folder | contents |
@@ -138,9 +164,9 @@ its self-test, sign-off's early checks on the placed DEF, then the flow to
 GDS (`make final`), `make signoff`, `make handoff`, and the self-tests of
 the own checks, the integration constraints and the pin table. CI therefore
 fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN, every own
-check passes and the hand-off bundle is complete. It took 16.2 minutes on a
-clean clone of commit 6a8c911, before the hand-off and proof steps were
-added.
+check passes and the hand-off bundle is complete. It took 18.7 minutes on a
+clean clone of commit 33ffc97 (15 steps passed, SIGNOFF PASS with the record
+compared, run W8).
 
 `make signoff` rebuilds the layout where its inputs changed, writes the
 timing views and abstract (`make views`), runs
