@@ -115,6 +115,9 @@ Release 1.0 is commit 33ffc97, tagged `v1.0`. Its figures come from run W8
 `make signoff` gave `SIGNOFF PASS dms: 29 passed` with the record check
 against W7's figures, the own checks passed 134 items, and `make handoff`
 built the bundle of 59 files. The layout is W7's, byte for byte in the DEF.
+Judged with the release bars (`signoff run signoff/dms.toml --release`) in
+the project's checkout, the same layout gave `SIGNOFF PASS dms: 30 passed`,
+the lock check among them.
 
 Closed in the release: every target in the table above, the outline goal,
 the hand-off views held to the layout by sign-off, the integration
