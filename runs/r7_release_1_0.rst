@@ -62,8 +62,7 @@ The record check compared 21 figures with ``runs/signoff.csv`` (W7), and
 the own checks gave ``own checks: 134 items passed, 0 failed``.
 
 The same layout was then judged with the release bars, in the project's own
-checkout at commit 60f6da6 (whose changes from 33ffc97 are records and the
-README only), by ``signoff run signoff/dms.toml --release --out
+checkout at commit 33ffc97, by ``signoff run signoff/dms.toml --release --out
 build/signoff/release``. It gave ``SIGNOFF PASS dms: 30 passed; not
 applicable: frozen, antenna, levels, faults``, with ``lock`` passed and the
 DRC deck on the same 56 of 276 windows.
