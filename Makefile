@@ -456,12 +456,12 @@ check-x-after-reset-selftest:
 # BENCH FROM A RANDOM START
 # Bench runs with every variable of the design started at random values,
 # each test at each seed. A run passes on exit 0 with BENCH PASS as its last
-# line. Files and tops come from design.json.
+# line. Files, tops and tests come from design.json.
 
 BENCH_RANDOM = build/bench_random
-BENCH_RANDOM_TESTS ?= workload core_reset apb_reset flush reset_stream
-BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 design_field = python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else "\n".join(v))'
+BENCH_RANDOM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(shell $(call design_field,["bench"]["plusargs"]))))
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 
 bench-random: SIM_TIMEOUT = 60
 bench-random:

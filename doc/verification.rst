@@ -392,11 +392,12 @@ Runs from random initial values
 CI starts the design from random values in its first step, ``make
 bench-random``. The simulator runs the design in two states, with every
 variable drawn from the seed, while the bench runs in four states with its
-stimulus seeded by the same number. The target runs ``workload``,
-``core_reset``, ``apb_reset``, ``flush`` and ``reset_stream`` at seeds 1 to
-10 and fails if any of the 50 runs fails. A run passes on exit 0 with
-``BENCH PASS`` as its last line, and is stopped after 60 s. The whole target
-takes about 10 s.
+stimulus seeded by the same number. The target runs the twelve tests that
+``design.json`` lists at seeds 1 to 10 and fails if any of the 120 runs
+fails. A run passes on exit 0 with ``BENCH PASS`` as its last line, and is
+stopped after 60 s. The whole target takes about 30 s. Its first version ran
+five of the tests (``workload``, ``core_reset``, ``apb_reset``, ``flush``
+and ``reset_stream``), 50 runs, which the table below names.
 
 .. code-block:: sh
 
@@ -451,6 +452,11 @@ The Verilator rows come from the build line under Runs with
        on ``dms_row_lane`` line 188, and at seeds 2, 4, 9 and 10 also on
        ``dms_vert_filter`` line 175
      - 50 passed
+   * - ``make bench-random``, the twelve tests at seeds 1 to 10, as CI
+       runs it now
+     - random
+     -
+     - 120 of 120 passed
    * - ``make bench-random``, the twelve tests and ``fill_burst`` at seeds
        1 to 30
      - random

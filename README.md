@@ -72,10 +72,10 @@ Open:
   the `FLUSH` write, several `clk` cycles after the core takes the mask),
   and checks the retire limit only when the retiring vertex reaches a free
   head (`doc/verification.rst`, Not covered).
-- CI runs five of the twelve bench tests at seeds 1 to 10 from random
-  initial values, in a two-state mode that the simulator's release marks as
-  a trial. All twelve and the fill-burst case passed at seeds 1 to 30 by
-  hand (390 runs).
+- CI runs the twelve bench tests at seeds 1 to 10 from random initial
+  values (120 runs), in a two-state mode that the simulator's release marks
+  as a trial, in which the bench's own variables are not drawn at random.
+  Runs in Verilator, where they are, were made by hand only.
 - Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
   traces metal to cell pins with no device extraction, since the kit has no
   LVS deck. The SRAM macros have typical timing views only, so their paths,
@@ -125,7 +125,7 @@ constraints and the pin table, mutant 93, the random-start runs, and the
 worst paths by class. Open in the release, each with its figure and cause in
 the Open list above: mutant 15, which sign-off still lists though it is
 proved equal at the ports; the loose stop-edge check for a flush; random
-starts on five of twelve tests in CI; DRC on a sample of windows and LVS
+starts in the simulator's trial two-state mode; DRC on a sample of windows and LVS
 without devices; typical-only SRAM views and SRAM macros without layout; the
 views' extraction (up to 8.0 ps against sign-off's); the integration SDC's
 output budgets without the reconvergence credit; and the 4.8 to 6.8 ps of
