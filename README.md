@@ -169,7 +169,8 @@ the own checks, the integration constraints and the pin table. CI therefore
 fails unless the whole sign-off run ends in SIGNOFF PASS or OPEN, every own
 check passes and the hand-off bundle is complete. It took 18.7 minutes on a
 clean clone of commit 33ffc97 (15 steps passed, SIGNOFF PASS with the record
-compared, run W8).
+compared, run W8), and 17.8 minutes on a clean clone of d9fb049, where
+`make bench-random` ran all twelve tests (120 runs in 28 s).
 
 `make signoff` rebuilds the layout where its inputs changed, writes the
 timing views and abstract (`make views`), runs
