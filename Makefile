@@ -24,6 +24,7 @@ FORCE: ;
 
 include flow/tech/tech.mk
 include tools/tools.mk
+include eco/eco1/eco1.mk
 
 NETLIST = $(SYNTH_NETLIST)
 FLOW_SDC = constraints/dms_func.sdc
@@ -459,7 +460,8 @@ check-x-after-reset-selftest:
 # line. Files, tops and tests come from design.json.
 
 BENCH_RANDOM = build/bench_random
-design_field = python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else "\n".join(v))'
+BENCH_DESIGN ?= design.json
+design_field = python3 -c 'import json; v = json.load(open("$(BENCH_DESIGN)"))$(1); print(v if isinstance(v, str) else "\n".join(v))'
 BENCH_RANDOM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(shell $(call design_field,["bench"]["plusargs"]))))
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 

@@ -426,8 +426,9 @@ APB registers
 -------------
 
 Reads and writes complete with no wait state, except a write to ``FLUSH``,
-which completes once the core has taken the mask. An unmapped address returns
-0 with ``apb_pslverr``.
+which completes once the core has taken the mask, and in release 1.1 a write to
+``STATUS``, which completes once the core has cleared the flags that it names.
+An unmapped address returns 0 with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +451,7 @@ which completes once the core has taken the mask. An unmapped address returns
      - 5:0 slot mask
    * - 0x00C
      - ``STATUS``
-     - read
+     - read (1.0), read and write-one-to-clear (1.1)
      - see below
 
 .. list-table:: STATUS
@@ -484,8 +485,76 @@ which completes once the core has taken the mask. An unmapped address returns
      - ``bias``
      - the bias applied in the core
 
-The sticky flags clear only with a core reset. ``STATUS`` is a snapshot that
+In release 1.0 the sticky flags clear only with a core reset, and a write to
+``STATUS`` completes at once and changes nothing. ``STATUS`` is a snapshot that
 crosses from the core and can be a few ``pclk`` cycles old.
+
+Clearing the status flags (release 1.1)
+---------------------------------------
+
+In release 1.1 a write to ``STATUS`` clears each flag of bits 5:2 whose write
+bit is 1. The other bits of the write are ignored. A core reset still clears
+all four flags.
+
+Each flag is set by an event at a port, on one ``clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - event edge
+     - flag set
+   * - ``lost``
+     - a result with ``lost`` set transfers on the result port
+     - on the event edge
+   * - ``orphan_fill``
+     - a fill response transfers while no request is outstanding
+     - one edge after the event edge
+   * - ``malformed``
+     - the last beat of a malformed descriptor is accepted
+     - when the descriptor takes its slot, which can be any number of cycles
+       later
+   * - ``no_slot``
+     - a result with ``no_slot`` set transfers on the result port
+     - on the event edge
+
+In release 1.0, ``lost`` and ``no_slot`` are set as the vertex issues, which
+can be any number of cycles ahead of its result's transfer.
+
+Let A be the ``pclk`` edge that ends the write's setup phase (the first edge
+with ``apb_psel`` high), and W the ``pclk`` edge that completes the write
+(``apb_pready`` high). The core clears the named flags on one ``clk`` edge C,
+the clear edge, with A < C < W. At the stated clock frequencies C is at least
+four ``clk`` edges after A and W at least two ``pclk`` edges after C.
+
+* A flag whose event edge is no later than A reads 0 in every ``STATUS`` read
+  that starts after W, until a later event of that flag.
+* A flag whose event edge is later than W is set after the write. It reads 1
+  once a snapshot taken after the flag was set has arrived, as any change of
+  ``STATUS`` does.
+* For an event edge after A and no later than W, either outcome is allowed.
+* A flag that is set on the clear edge itself stays set, so no event is lost.
+* A ``malformed`` descriptor accepted no later than A and still waiting for
+  its slot at C sets nothing when it takes the slot. One accepted after C sets
+  the flag.
+
+The first read that starts after W returns the snapshot that completed the
+write or a newer one, so it already shows the cleared flags.
+
+While the core is in reset a ``STATUS`` write completes with ``apb_pslverr``
+and no wait state, and clears nothing, as a ``FLUSH`` write does. A core
+reset that begins during the write ends it: either with ``apb_pslverr``, once
+``STATUS.core_reset`` would read 1, or normally, after the core has left reset
+and sent a new snapshot, when the reset was too short to be seen on the APB
+side. Either way the write never hangs, and the core reset clears every flag.
+
+``presetn`` cuts off a write in progress. A write cut off after its setup phase
+may or may not clear the flags that it names, and never clears another. The
+APB reset itself issues no clear. A write that follows an APB reset waits until
+the first snapshot after the reset has arrived before it sends its mask.
+
+A write to ``STATUS`` and a following ``FLUSH`` write, or the reverse, are
+handled one after the other, each with its own wait.
 
 Resets
 ------
@@ -537,3 +606,15 @@ Where requests meet
      - older slots retired, result has ``lost``
    * - head tag matches nothing
      - result with ``no_slot`` at once
+   * - (1.1) flag event and the ``STATUS`` write that clears it
+     - event edge no later than A: cleared; later than W: set; between: either
+   * - (1.1) flag event on the clear edge
+     - the flag stays set
+   * - (1.1) ``STATUS`` write while the core is in reset
+     - ``apb_pslverr``, nothing cleared
+   * - (1.1) core reset during a ``STATUS`` write
+     - the write ends, with or without ``apb_pslverr``, and every flag is 0
+   * - (1.1) ``presetn`` during a ``STATUS`` write
+     - the named flags may or may not clear, the others stay
+   * - (1.1) ``STATUS`` write with bits 5:2 all 0
+     - completes after the handshake and clears nothing
