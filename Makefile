@@ -22,9 +22,12 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE: ;
 
+# ECO 1 works on copies of the sources under ECO1_SRC (eco/eco1/eco1.mk).
+ECO1 = build/eco1
+ECO1_SRC = $(ECO1)/src
+
 include flow/tech/tech.mk
 include tools/tools.mk
-include eco/eco1/eco1.mk
 
 NETLIST = $(SYNTH_NETLIST)
 FLOW_SDC = constraints/dms_func.sdc
@@ -36,6 +39,8 @@ FINAL = build/flow/final
 VIEWS = build/views
 SIGNOFF_CONFIG = signoff/dms.toml
 OPENROAD = $(shell command -v openroad)
+
+include eco/eco1/eco1.mk
 
 .PHONY: floorplan gpl place cts route final eco views signoff record layout-check gds-check gds-check-selftest \
 	pictures check-floorplan check-floorplan-selftest early clean ci
@@ -532,19 +537,24 @@ KIT_LAYERS = $(PLATFORM_KIT)/KLayout/asap7.lyp
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECK_GDS) $(KIT_LAYERS) 7
 
-# The bad case adds a V7 and an M8 shape to the good one.
-check-gds-layers-selftest:
-	mkdir -p $(CHECKS)
-	$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_good.gds $(KIT_LAYERS) 7
-	if $(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_bad.gds $(KIT_LAYERS) 7 > $(CHECKS)/gds_bad.log; then \
-	  echo "gds-layers check passed tests/cases/gds_bad.gds"; exit 1; \
+# The bad case adds a V7 and an M8 shape to the good one. Both are written
+# into the build folder by tests/cases/gds_cases.py.
+
+GDS_CASES = $(CHECKS)/gds_cases
+
+check-gds-layers-selftest: gds-cases
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS_CASES)/gds_good.gds $(KIT_LAYERS) 7
+	if $(PYTHON_EXE) scripts/check_gds_layers.py $(GDS_CASES)/gds_bad.gds $(KIT_LAYERS) 7 > $(CHECKS)/gds_bad.log; then \
+	  echo "gds-layers check passed gds_bad.gds"; exit 1; \
 	fi
 	[ "$$(grep -c '^FAIL' $(CHECKS)/gds_bad.log)" = 2 ] && grep -q '^FAIL layer 75/0' $(CHECKS)/gds_bad.log \
 	  && grep -q '^FAIL layer 80/0' $(CHECKS)/gds_bad.log || { echo "gds-layers check failed on other layers"; exit 1; }
-	echo "gds-layers check failed tests/cases/gds_bad.gds on V7 and M8 alone"
+	echo "gds-layers check failed gds_bad.gds on V7 and M8 alone"
 
 gds-cases:
-	$(PYTHON_EXE) tests/cases/gds_cases.py tests/cases
+	rm -rf $(GDS_CASES)
+	mkdir -p $(GDS_CASES)
+	$(PYTHON_EXE) tests/cases/gds_cases.py $(GDS_CASES)
 
 # CLOCK SKEW
 # Judged one corner a session. A tree's nets drive at most

@@ -104,9 +104,9 @@ Checks
      - No shape in the GDS lies on a layer above M7 (V7, M8, V8, M9, V9), by
        the layer names of the kit's full layer properties. A layer that the
        kit does not name also fails.
-     - ``tests/cases/gds_bad.gds``, which adds a V7 and an M8 shape to
-       ``tests/cases/gds_good.gds``. Both are written by
-       ``tests/cases/gds_cases.py`` (``make gds-cases``).
+     - ``gds_bad.gds``, which adds a V7 and an M8 shape to ``gds_good.gds``.
+       ``tests/cases/gds_cases.py`` writes both into
+       ``build/checks/gds_cases`` each time the self-test runs.
    * - ``check-clock-skew``
      - With one corner loaded at a time, slow and then fast, it first
        requires a clock tree, in which the clock ports drive only buffers and

@@ -22,7 +22,7 @@ Sign-off
 
 Sign-off's summary lines (excerpt of build/signoff/dms.log)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (not applicable in a clone without the locked copy)
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      4 of 4 items passed, 2 s
   N/A   antenna      the kit has no antenna rules

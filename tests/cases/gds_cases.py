@@ -2,7 +2,8 @@ import sys
 
 import klayout.db as db
 
-# gds_good.gds and gds_bad.gds are written by this script. Both hold one
+# gds_good.gds and gds_bad.gds are written by this script into the folder
+# that its argument names. Both hold one
 # cell with a wire on each layer from M1 to M7 and the vias between them,
 # and the bad one adds a V7 and an M8 shape.
 
