@@ -112,3 +112,55 @@ simulate = $(SIMULATE) -f $(1) --top $(2) > $(3) 2>&1 || { grep -v '^ *Time:' $(
 # bench's random stimulus too. The bench stays in four states. Plusargs go
 # after the call.
 simulate_random = $(SIMULATE) -f $(1) --top $(2) --two-state=random:$(4) --two-state-module $(3) --seed $(4)
+
+# ECO 1 SYNTHESIS
+# The patched RTL of eco/eco1, synthesized by the same script as the
+# release. Needs ECO1_SRC and ECO1_RTL_FILES from eco/eco1/eco1.mk.
+
+ECO1_SYNTH_DIR := build/eco1/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/dms.v
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SRC)/applied $(call content,tools/synth.tcl constraints/dms_func.sdc) $(PLATFORM_M7)/derived.txt
+	rm -f $@
+	mkdir -p $(ECO1_SYNTH_DIR)
+	gatesyn tools/synth.tcl $(ECO1_SYNTH_DIR) $(PLATFORM_M7) dms constraints/dms_func.sdc $(ECO1_RTL_FILES) \
+	    > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO1_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(ECO1_SYNTH_DIR)/summary.txt
+
+# ECO 1 EQUIVALENCE
+# The ECO's routed netlist against the synthesis of the patched RTL, with
+# scan held off and scan_out taken off both. ECO1_NETLIST comes from
+# eco/eco1/eco1.mk. The self-test inverts one gate of the ECO's netlist.
+
+ECO1_EQCHECK_DIR := build/eco1/eqcheck
+ECO1_EQCHECK_REFERENCE := $(ECO1_EQCHECK_DIR)/reference/dms.ref.v
+
+.PHONY: eco1-equivalence eco1-equivalence-selftest
+
+$(ECO1_EQCHECK_REFERENCE): $(ECO1_SRC)/applied $(PLATFORM_M7)/derived.txt
+	rm -f $@
+	mkdir -p $(@D)
+	gatesyn ref --top dms $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	    --findings $@.found -o $@ $(ECO1_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; rm -f $@; exit 1; }
+
+define eco1_eqcheck_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	tclsh tools/eqcheck/prepare_netlist.tcl $(ECO1_SYNTH_NETLIST) $(1)/in/ref.v scan_out
+	cp $(ECO1_EQCHECK_REFERENCE).boxes $(1)/in/ref.v.boxes
+	cp -r $(ECO1_SYNTH_DIR)/hints $(1)/in/hints
+	sed -e "s|@LIBERTY_FILES@|$(EQCHECK_LIBERTY)|" -e "s|@GOLDEN_X@|free|" tools/eqcheck/job.yaml > $(1)/job.yaml
+endef
+
+eco1-equivalence: $(ECO1_EQCHECK_REFERENCE) $(ECO1_SYNTH_NETLIST) $(ECO1_NETLIST)
+	$(call eco1_eqcheck_inputs,$(ECO1_EQCHECK_DIR)/proof)
+	tclsh tools/eqcheck/prepare_netlist.tcl $(ECO1_NETLIST) $(ECO1_EQCHECK_DIR)/proof/in/net.v scan_out
+	cd "$$(realpath $(ECO1_EQCHECK_DIR)/proof)" && eqcheck --config job.yaml > run.log 2>&1; \
+	status=$$?; grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; test $$status -eq 0
+
+eco1-equivalence-selftest: $(ECO1_EQCHECK_REFERENCE) $(ECO1_SYNTH_NETLIST) $(ECO1_NETLIST)
+	$(call eco1_eqcheck_inputs,$(ECO1_EQCHECK_DIR)/selftest)
+	tclsh tools/eqcheck/mutate_netlist.tcl $(ECO1_NETLIST) $(ECO1_EQCHECK_DIR)/selftest/mutant.v
+	tclsh tools/eqcheck/prepare_netlist.tcl $(ECO1_EQCHECK_DIR)/selftest/mutant.v $(ECO1_EQCHECK_DIR)/selftest/in/net.v scan_out
+	cd "$$(realpath $(ECO1_EQCHECK_DIR)/selftest)" && eqcheck --config job.yaml > run.log 2>&1; \
+	status=$$?; grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; test $$status -eq 1
