@@ -40,9 +40,8 @@ VIEWS = build/views
 SIGNOFF_CONFIG = signoff/dms.toml
 OPENROAD = $(shell command -v openroad)
 
-include eco/eco1/eco1.mk
 
-.PHONY: floorplan gpl place cts route final eco views signoff record layout-check gds-check gds-check-selftest \
+.PHONY: floorplan gpl place cts route final eco views signoff signoff-release record layout-check gds-check gds-check-selftest \
 	pictures check-floorplan check-floorplan-selftest early clean ci
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -152,28 +151,35 @@ VIEW_CORNERS = ss:WC tt:TC ff:BC
 VIEW_FILES = $(VIEWS)/dms.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dms_$(firstword $(subst :, ,$(corner))).lib)
 VIEW_NOTE = Written by make views (flow/views.tcl) from the routed database; do not edit.
 
-# view_run: corner name, its library set, the output folder and the SPEF.
-view_run = VIEW_CORNER=$(1) VIEW_LIB_SET=$(2)_NLDM_LIB_FILES VIEW_SOURCE=$(CURDIR)/$(ECO) VIEW_DIR=$(CURDIR)/$(3) \
+# view_run: corner name, its library set, the output folder, the SPEF, and
+# the results folder and variant of the layout (the release's by default).
+view_run = VIEW_CORNER=$(1) VIEW_LIB_SET=$(2)_NLDM_LIB_FILES VIEW_SOURCE=$(CURDIR)/$(or $(5),$(ECO)) VIEW_DIR=$(CURDIR)/$(3) \
 	VIEW_SDC=$(CURDIR)/$(3)/dms_no_drivers.sdc VIEW_SPEF=$(4) \
-	$(FLOW) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+	$(FLOW) FLOW_VARIANT=$(or $(6),eco) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
 
-$(VIEW_FILES) &: $(ECO)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/raw
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/raw/dms_no_drivers.sdc
+# write_views: the views folder, the results folder and variant of the
+# layout, and the note on the files' first line (VIEW_NOTE by default).
+define write_views
+	rm -rf $(1)
+	mkdir -p $(1)/raw
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(1)/raw/dms_no_drivers.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  log=$(VIEWS)/raw/views_$${corner%%:*}.log; \
-	  $(call view_run,$${corner%%:*},$${corner##*:},$(VIEWS)/raw,$(CURDIR)/$(ECO)/6_final.spef) > $$log 2>&1 \
+	  log=$(1)/raw/views_$${corner%%:*}.log; \
+	  $(call view_run,$${corner%%:*},$${corner##*:},$(1)/raw,$(CURDIR)/$(2)/6_final.spef,$(2),$(3)) > $$log 2>&1 \
 	    || { tail -n 20 $$log; exit 1; }; \
 	done
-	head -n 1 $(VIEWS)/raw/dms.lef | grep -q '^#' || { echo "no comment line to replace in dms.lef"; exit 1; }
-	{ echo '# $(VIEW_NOTE)'; tail -n +2 $(VIEWS)/raw/dms.lef; } > $(VIEWS)/dms.lef
+	head -n 1 $(1)/raw/dms.lef | grep -q '^#' || { echo "no comment line to replace in dms.lef"; exit 1; }
+	{ echo '# $(or $(4),$(VIEW_NOTE))'; tail -n +2 $(1)/raw/dms.lef; } > $(1)/dms.lef
 	for corner in $(VIEW_CORNERS); do \
 	  lib=dms_$${corner%%:*}.lib; \
-	  head -n 1 $(VIEWS)/raw/$$lib | grep -q '^/\*.*\*/$$' || { echo "no comment line to replace in $$lib"; exit 1; }; \
-	  { echo '/* $(VIEW_NOTE) */'; tail -n +2 $(VIEWS)/raw/$$lib; } > $(VIEWS)/$$lib; \
+	  head -n 1 $(1)/raw/$$lib | grep -q '^/\*.*\*/$$' || { echo "no comment line to replace in $$lib"; exit 1; }; \
+	  { echo '/* $(or $(4),$(VIEW_NOTE)) */'; tail -n +2 $(1)/raw/$$lib; } > $(1)/$$lib; \
 	done
-	mv $(VIEWS)/raw/dms.sdc $(VIEWS)/dms.sdc
+	mv $(1)/raw/dms.sdc $(1)/dms.sdc
+endef
+
+$(VIEW_FILES) &: $(ECO)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
+	$(call write_views,$(VIEWS),$(ECO),eco)
 
 views: $(VIEW_FILES)
 
@@ -268,9 +274,10 @@ handoff-reports: $(FINAL)/dms.gds
 	rm $(HANDOFF)/reports/grid/straps.log
 
 # SIGN-OFF
-# The flow to GDS, the whole sign-off run in both modes at every corner,
+# For the release and then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk):
+# the flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
-# then the own checks on the routed layout. It fails where either fails.
+# then the own checks on the routed layout. It fails where any fails.
 # After a change that moves the figures, make record runs the same with
 # --record, which rewrites runs/signoff.csv to be committed; CI can't record. The whole run takes 10 to
 # 40 minutes and up to 36 GB: start it alone. The layout check times the
@@ -280,7 +287,13 @@ SIGNOFF_RECORD ?=
 SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/dms.def \
 	CHECK_DEF=$(FINAL)/dms.def XRESET_NETLIST=$(CHECKS)/netlists/dms.def.v
 
-signoff: $(FINAL)/dms.gds $(VIEW_FILES)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: $(FINAL)/dms.gds $(VIEW_FILES)
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 $(SIGNOFF_RECORD) > build/signoff/dms.log 2>&1 || status=1; \
@@ -430,12 +443,13 @@ check-scan-shift-selftest: $(CHECKS)/cells.v $(filter $(LAYOUT_NETLIST),$(CHECK_
 # Physical cells have no model and are dropped from a layout netlist.
 
 XRESET_WORK = $(CHECKS)/x_after_reset
+XRESET_RTL ?= $(RTL_FILES)
 xreset_files = printf '%s\n' $(TB_MODELS) $(1) tests/cases/reset_x_tb.sv > $(2)
 
 check-x-after-reset: $(CHECKS)/cells.v $(filter $(LAYOUT_NETLIST),$(XRESET_NETLIST))
 	test -f $(XRESET_NETLIST) || { echo "no netlist $(XRESET_NETLIST)"; exit 1; }
 	mkdir -p $(XRESET_WORK)
-	$(call xreset_files,$(RTL_FILES),$(XRESET_WORK)/rtl.f)
+	$(call xreset_files,$(XRESET_RTL),$(XRESET_WORK)/rtl.f)
 	$(call simulate,$(XRESET_WORK)/rtl.f,reset_x_tb,$(XRESET_WORK)/rtl.log)
 	grep -q '^XRESET PASS' $(XRESET_WORK)/rtl.log || { echo "RTL run ended without its pass line"; exit 1; }
 	grep -v -E '^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;' $(XRESET_NETLIST) > $(XRESET_WORK)/netlist.v
@@ -747,3 +761,8 @@ proof-corner-clamp-selftest:
 	  > build/proof/corner_clamp_bit4.log 2>&1; status=$$?; tail -n 3 build/proof/corner_clamp_bit4.log; \
 	  if [ $$status -ne 1 ]; then echo "corner-clamp proof gave exit $$status on the fault at bit 4, not 1"; exit 1; fi
 	echo "corner-clamp proof found the fault at bit 4"
+
+# ECO 1
+# Its rules follow every variable that they name.
+
+include eco/eco1/eco1.mk

@@ -1,10 +1,9 @@
 # ECO 1: STATUS FLAGS CLEARED BY A WRITE
 # Release 1.0's RTL and bench stay in rtl/ and tb/. Their copies under
 # build/eco1/src take the patches of eco/eco1, and eco/eco1/design.json
-# names the copies. An empty patch is skipped.
+# names the copies. An empty patch is skipped. ECO1 and ECO1_SRC are set
+# in the Makefile, ahead of tools/tools.mk.
 
-ECO1 = build/eco1
-ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_DESIGN = eco/eco1/design.json
 ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
@@ -22,3 +21,93 @@ $(ECO1_SRC)/applied: $(call content,$(ECO1_PATCHES) $(RTL_FILES) $(TB_FILES))
 	  if [ -s $$patch ]; then patch -s -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; fi; \
 	done
 	touch $@
+
+# CHANGE LIST
+# The cones of the changed and added registers, from the patched synthesis,
+# with their leaves named as the release's synthesis names them.
+
+ECO1_CHANGES = $(ECO1)/changes.tcl
+ECO1_SCAN_EXCLUDE = $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk | tr -d '\\') u_cdc_core.u_clear_sync.*
+
+$(ECO1_CHANGES): $(ECO1_SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v $(call content,eco/eco1/cones.py eco/eco1/changed.txt)
+	python3 eco/eco1/cones.py --release $(RESULTS)/1_2_yosys.v --patched $(ECO1_SYNTH_NETLIST) \
+	  --changed eco/eco1/changed.txt --exclude "$(ECO1_SCAN_EXCLUDE)" --out $@
+
+# LAYOUT
+# From release 1.0's final database, as make rebuilds it, to the routed
+# database of the variant eco1 (eco/eco1/eco.tcl), then fill, reports and
+# GDS as for the release.
+
+ECO1_RESULTS = build/flow/results/asap7/dms/eco1
+ECO1_REPORTS = build/flow/reports/asap7/dms/eco1
+ECO1_FINAL = build/flow/final_eco1
+
+.PHONY: eco1-route eco1-final
+
+eco1-route: $(ECO1_RESULTS)/5_route.odb
+eco1-final: $(ECO1_FINAL)/dms.gds
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO)/6_final.odb $(ECO1_CHANGES) $(call content,$(SETTINGS) eco/eco1/eco.tcl \
+		flow/timing_report.tcl $(PNR_SETTINGS))
+	mkdir -p $(ECO1_RESULTS)
+	ECO1_START=$(CURDIR)/$(ECO)/6_final.odb ECO1_CHANGES=$(CURDIR)/$(ECO1_CHANGES) \
+	  SCAN_RECORD=$(CURDIR)/$(SCAN_RECORD) \
+	  $(FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb $(call content,$(SETTINGS) flow/final_report.tcl)
+	$(FLOW) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(FLOW) FLOW_VARIANT=eco1 do-gds
+
+$(ECO1_FINAL)/dms.gds: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/dms.def
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_FINAL)/dms.odb
+	cp $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL)/dms_synth.v
+	cp $(ECO1_REPORTS)/5_4_eco1_scan_chains.txt $(ECO1_FINAL)/scan_chains.txt
+	cp $< $@
+
+# The ECO's routed netlist, for the equivalence proof.
+ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
+$(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.odb ;
+
+# VIEWS
+# Written as the release's are, from the ECO's routed database. The
+# committed copies in views/eco1/ are held to these by sign-off's rebuilt
+# check of dms-eco1.
+
+VIEWS_ECO1 = build/views_eco1
+VIEW_FILES_ECO1 = $(patsubst $(VIEWS)/%,$(VIEWS_ECO1)/%,$(VIEW_FILES))
+VIEW_NOTE_ECO1 = Written by make views-eco1 (flow/views.tcl) from the routed database of ECO 1; do not edit.
+
+.PHONY: views-eco1
+
+$(VIEW_FILES_ECO1) &: $(ECO1_RESULTS)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
+	$(call write_views,$(VIEWS_ECO1),$(ECO1_RESULTS),eco1,$(VIEW_NOTE_ECO1))
+
+views-eco1: $(VIEW_FILES_ECO1)
+
+# SIGN-OFF
+# As the release's: the whole run of signoff/dms_eco1.toml, then the own
+# checks on the ECO's layout, its netlist and its scan chains.
+
+SIGNOFF_ECO1 = build/signoff/dms-eco1
+SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/checks_eco1 \
+	CHECK_LAYOUT=$(ECO1_FINAL)/dms.def CHECK_DEF=$(ECO1_FINAL)/dms.def \
+	XRESET_NETLIST=build/checks_eco1/netlists/dms.def.v XRESET_RTL="$(ECO1_RTL_FILES)" \
+	SCAN_RECORD=$(ECO1_FINAL)/scan_chains.txt CHECK_GDS=$(ECO1_FINAL)/dms.gds
+
+.PHONY: signoff-eco1
+
+signoff-eco1: $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/dms_eco1.toml --out $(SIGNOFF_ECO1) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_ECO1).log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_ECO1).log; \
+	tail -n 1 $(SIGNOFF_ECO1).log; \
+	$(SIGNOFF_OWN_ECO1) > build/signoff/own_checks_eco1.log 2>&1 || status=1; \
+	grep -h '^FAIL' build/signoff/own_checks_eco1.log; \
+	echo "own checks of the ECO: $$(grep -c '^PASS' build/signoff/own_checks_eco1.log) items passed," \
+	  "$$(grep -c '^FAIL' build/signoff/own_checks_eco1.log) failed (build/signoff/own_checks_eco1.log)"; \
+	exit $$status
