@@ -223,8 +223,12 @@ views-compare: $(VIEW_FILES)
 # The manifest fails on a missing item, on a sign-off verdict other than
 # PASS, and on a GDS other than the one that sign-off read.
 
-HANDOFF = build/handoff
-SIGNOFF_RUN = build/signoff/dms
+HANDOFF ?= build/handoff
+SIGNOFF_RUN ?= build/signoff/dms
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_RESULTS ?= $(ECO)
+HANDOFF_VIEW_FILES ?= $(VIEW_FILES)
+HANDOFF_SCAN ?= $(SCAN_RECORD)
 HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.lib lib/dms_ff.lib \
 	spef/dms_ss.spef spef/dms_tt.spef spef/dms_ff.spef reports/layout reports/timing reports/grid reports/ir \
 	$(foreach mode,func shift,$(foreach corner,ss tt ff,constraints/dms_$(mode)_$(corner).sdc)) \
@@ -232,26 +236,36 @@ HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.
 HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports handoff-constraints handoff-pins
 HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
 
-.PHONY: handoff $(HANDOFF_TARGETS)
+.PHONY: handoff handoff-1.0 handoff-bundle $(HANDOFF_TARGETS)
 
-handoff: $(HANDOFF_TARGETS)
+# make handoff builds the bundle of the newest release, 1.1, from the
+# layout of ECO 1 (HANDOFF_1_1 in eco/eco1/eco1.mk). Release 1.0's stays
+# buildable with make handoff-1.0.
+
+handoff:
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_1_1)
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-bundle
+
+handoff-bundle: $(HANDOFF_TARGETS)
 	python3 scripts/handoff.py manifest --bundle $(HANDOFF) --signoff $(SIGNOFF_RUN) --items "$(HANDOFF_ITEMS)" \
-	  --gds dms.gds --signed-gds $(FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff)
+	  --gds dms.gds --signed-gds $(HANDOFF_FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff)
 
-handoff-layout: $(FINAL)/dms.gds
+handoff-layout: $(HANDOFF_FINAL)/dms.gds
 	rm -rf $(HANDOFF)/reports/layout
 	mkdir -p $(HANDOFF)/reports/layout
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL)/dms.gds $(KIT_LAYERS) 7 > $(HANDOFF)/reports/layout/gds_layers.txt \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(HANDOFF_FINAL)/dms.gds $(KIT_LAYERS) 7 > $(HANDOFF)/reports/layout/gds_layers.txt \
 	  || { cat $(HANDOFF)/reports/layout/gds_layers.txt; exit 1; }
-	cp $(FINAL)/dms.gds $(HANDOFF)/dms.gds
-	cp $(ECO)/6_final.v $(HANDOFF)/dms.v
-	cp $(SCAN_RECORD) $(HANDOFF)/scan_chains.txt
+	cp $(HANDOFF_FINAL)/dms.gds $(HANDOFF)/dms.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/dms.v
+	cp $(HANDOFF_SCAN) $(HANDOFF)/scan_chains.txt
 
-handoff-views: $(VIEW_FILES)
+handoff-views: $(HANDOFF_VIEW_FILES)
 	rm -rf $(HANDOFF)/lib
 	mkdir -p $(HANDOFF)/lib
-	cp $(VIEWS)/dms.lef $(HANDOFF)/dms.lef
-	cp $(filter %.lib,$(VIEW_FILES)) $(HANDOFF)/lib/
+	cp $(filter %.lef,$(HANDOFF_VIEW_FILES)) $(HANDOFF)/dms.lef
+	cp $(filter %.lib,$(HANDOFF_VIEW_FILES)) $(HANDOFF)/lib/
 
 handoff-parasitics:
 	rm -rf $(HANDOFF)/spef
@@ -262,13 +276,13 @@ handoff-parasitics:
 
 # The grid folder of a sign-off run holds only its connectivity logs, so
 # the straps and vias are listed here from the routed database.
-handoff-reports: $(FINAL)/dms.gds
+handoff-reports: $(HANDOFF_FINAL)/dms.gds
 	rm -rf $(HANDOFF)/reports/timing $(HANDOFF)/reports/ir $(HANDOFF)/reports/grid
 	mkdir -p $(HANDOFF)/reports/grid
 	python3 scripts/handoff.py timing --signoff $(SIGNOFF_RUN) --out $(HANDOFF)/reports/timing
-	python3 scripts/handoff.py ir --signoff $(SIGNOFF_RUN) --netlist $(ECO)/6_final.v --out $(HANDOFF)/reports/ir
+	python3 scripts/handoff.py ir --signoff $(SIGNOFF_RUN) --netlist $(HANDOFF_RESULTS)/6_final.v --out $(HANDOFF)/reports/ir
 	cp $(SIGNOFF_RUN)/grid/VDD.log $(SIGNOFF_RUN)/grid/VSS.log $(HANDOFF)/reports/grid/
-	GRID_LAYOUT=$(CURDIR)/$(ECO)/6_final.odb GRID_REPORT=$(CURDIR)/$(HANDOFF)/reports/grid/straps.txt \
+	GRID_LAYOUT=$(CURDIR)/$(HANDOFF_RESULTS)/6_final.odb GRID_REPORT=$(CURDIR)/$(HANDOFF)/reports/grid/straps.txt \
 	  $(call flow_run,scripts/grid_report.tcl,grid_report) NUM_CORES=4 > $(HANDOFF)/reports/grid/straps.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/reports/grid/straps.log; exit 1; }
 	rm $(HANDOFF)/reports/grid/straps.log
@@ -613,14 +627,14 @@ check-clock-skew-selftest:
 # timed port by port against the project SDC, and the target fails where a
 # port's slack differs by more than RESOLVE_TOLERANCE ps.
 
-HANDOFF_SDC = build/handoff/constraints
-RESOLVE_WORK = build/integration/constraints
+HANDOFF_SDC = $(HANDOFF)/constraints
+RESOLVE_WORK ?= build/integration/constraints
 SIGNOFF_PARASITICS ?= $(SIGNOFF_RUN)/parasitics
 RESOLVE_TOLERANCE ?= 0.5
 RESOLVE_CORNERS = SS:WC TT:TC FF:BC
 RESOLVE_MODES = func shift
 
-resolve_env = RESOLVE_LIB_SET=$(1)_NLDM_LIB_FILES RESOLVE_LAYOUT=$(CURDIR)/$(FINAL)/dms.odb \
+resolve_env = RESOLVE_LIB_SET=$(1)_NLDM_LIB_FILES RESOLVE_LAYOUT=$(CURDIR)/$(HANDOFF_FINAL)/dms.odb \
 	RESOLVE_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$(2).spef
 port_slacks = $(call resolve_env,$(1),$(2)) SLACK_SDC=$(abspath $(3)) SLACK_OUT=$(abspath $(4)) \
 	$(call flow_run,scripts/port_slacks.tcl,$(5)) NUM_CORES=4 > $(4:.tsv=.log) 2>&1 \
@@ -629,7 +643,7 @@ port_slacks = $(call resolve_env,$(1),$(2)) SLACK_SDC=$(abspath $(3)) SLACK_OUT=
 .PHONY: handoff-constraints handoff-constraints-selftest
 
 handoff-constraints:
-	test -f $(FINAL)/dms.odb || { echo "no routed layout $(FINAL)/dms.odb"; exit 1; }
+	test -f $(HANDOFF_FINAL)/dms.odb || { echo "no routed layout $(HANDOFF_FINAL)/dms.odb"; exit 1; }
 	rm -rf $(HANDOFF_SDC) $(RESOLVE_WORK)
 	mkdir -p $(HANDOFF_SDC) $(RESOLVE_WORK)
 	status=0; \
@@ -683,17 +697,17 @@ handoff-constraints-selftest:
 # where the DEF breaks the pin order or the Pin plan, or where the committed
 # copy differs.
 
-PIN_TABLE_DEF ?= $(FINAL)/dms.def
-PIN_TABLE_WORK = build/integration/pins
+PIN_TABLE_DEF ?= $(HANDOFF_FINAL)/dms.def
+PIN_TABLE_WORK ?= build/integration/pins
 pin_table = python3 scripts/pin_table.py --def $(1) --order flow/pin_order.txt --spec doc/specification.rst --out $(2)
 
 .PHONY: handoff-pins handoff-pins-selftest
 
 handoff-pins:
 	test -f $(PIN_TABLE_DEF) || { echo "no routed DEF $(PIN_TABLE_DEF)"; exit 1; }
-	mkdir -p build/handoff
-	$(call pin_table,$(PIN_TABLE_DEF),build/handoff/pin_order.rst)
-	cmp -s build/handoff/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst build/handoff/pin_order.rst | head; \
+	mkdir -p $(HANDOFF)
+	$(call pin_table,$(PIN_TABLE_DEF),$(HANDOFF)/pin_order.rst)
+	cmp -s $(HANDOFF)/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst $(HANDOFF)/pin_order.rst | head; \
 	  echo "doc/pin_order.rst differs from the table of $(PIN_TABLE_DEF)"; exit 1; }
 	echo "doc/pin_order.rst equals the table of $(PIN_TABLE_DEF)"
 

@@ -15,6 +15,7 @@ bit-identical along edges that patches share.
    verification
    checks
    design_review
+   eco1
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +36,6 @@ bit-identical along edges that patches share.
      - the project's own checks beside sign-off
    * - :doc:`design_review`
      - the failing cases found in the plan and their fixes
+   * - :doc:`eco1`
+     - ECO 1 of release 1.1, the status flags cleared by a write, on the
+       routed database of release 1.0

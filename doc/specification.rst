@@ -374,8 +374,11 @@ Clocks, resets and modes
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - the APB registers only
 
-Three values cross between the clocks, each as a held bus with a request and
-acknowledge handshake through two-flop synchronizers. A fourth synchronizer
+Three values cross between the clocks in release 1.0, and four in release
+1.1, each as a held bus with a request toggle through two-flop synchronizers.
+The bias and flush requests have acknowledge toggles of their own. The clear
+mask of release 1.1 is acknowledged by the status snapshot, which carries the
+toggle of the last clear that the core applied. A further synchronizer
 carries the core's reset state to ``pclk``.
 
 .. list-table:: Crossings
@@ -390,15 +393,19 @@ carries the core's reset state to ``pclk``.
    * - flush mask
      - ``pclk`` to ``clk``
      - 6
+   * - clear mask (1.1)
+     - ``pclk`` to ``clk``
+     - 4
    * - status snapshot
      - ``clk`` to ``pclk``
-     - 16
+     - 16 (17 in 1.1, with the applied clear toggle)
    * - core reset state
      - ``clk`` to ``pclk``
      - 1
 
 Sign-off's crossings check takes each scheme from the ``[[crossing]]``
-entries of ``signoff/dms.toml``, which list the toggles and the core reset
+entries of ``signoff/dms.toml`` (``signoff/dms_eco1.toml`` for release 1.1),
+which list the toggles and the core reset
 state as synchronizers, the held buses as qualified, and each reset at its
 own synchronizer.
 

@@ -133,7 +133,20 @@ except = [
 reason = "the removed cells are the old cones of the changed registers, which drive nothing once those registers take their new cones; the added flops are the new registers of the patched RTL, hung on leaf nets of the release's clock tree"
 
 # GOALS OF THE ECO
+# No start cell moves. The first ECO run (E1) added 252 cells (166 of the
+# new cones, 19 flops, and the buffers and hold cells of its repair) and
+# removed 37. The bounds leave about a fifth more, for a repair that reads
+# the routed wires a little differently, and fail a change that grows
+# beyond the function's cones.
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 45

@@ -22,6 +22,7 @@ set standing [dict create]
 foreach inst [$block getInsts] {
   dict set standing [$inst getName] [$inst getPlacementStatus]
 }
+set start_cells $standing
 
 proc lock_standing { } {
   foreach { name status } $::standing {
@@ -558,6 +559,17 @@ if { $chained != $scan_count } {
   utl::error FLW 1015 "$chained of $scan_count scan flops are on the chains."
 }
 utl::info FLW 1016 "$chained scan flops on $::env(SCAN_CHAINS) chains."
+
+# CELLS OF THE ECO
+# Every cell that the release lacks, for the picture and the records.
+
+set record [open $::env(REPORTS_DIR)/5_4_eco1_added.txt w]
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_cells [$inst getName]] } {
+    puts $record "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $record
 
 # FILL
 

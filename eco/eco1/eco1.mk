@@ -111,3 +111,44 @@ signoff-eco1: $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied
 	echo "own checks of the ECO: $$(grep -c '^PASS' build/signoff/own_checks_eco1.log) items passed," \
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_eco1.log) failed (build/signoff/own_checks_eco1.log)"; \
 	exit $$status
+
+# PICTURE
+# The ECO's cells in red over the placement of its layout.
+
+ECO1_PICTURE = build/pictures/eco1_cells.png
+PICTURE_LEFS = $(addprefix $(PLATFORM_M7)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x64.lef fakeregfile_128x64.lef)
+
+$(ECO1_PICTURE): $(ECO1_FINAL)/dms.gds $(call content,eco/eco1/picture.py)
+	mkdir -p build/pictures
+	$(PYTHON_EXE) eco/eco1/picture.py --def $(ECO1_FINAL)/dms.def --lef $(PICTURE_LEFS) \
+	  --cells $(ECO1_REPORTS)/5_4_eco1_added.txt --out $@
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PICTURE)
+
+# HAND-OFF OF RELEASE 1.1
+# The variables with which make handoff builds the bundle from the ECO's
+# layout, views and sign-off run, into build/handoff_1.1.
+
+HANDOFF_1_1 = HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(SIGNOFF_ECO1) HANDOFF_FINAL=$(ECO1_FINAL) \
+	HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_VIEW_FILES="$(VIEW_FILES_ECO1)" \
+	HANDOFF_SCAN=$(ECO1_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_1.1/constraints \
+	PIN_TABLE_WORK=build/integration_1.1/pins
+
+# CHECKS IN CI
+# The patched bench from random starts, each of its tests at ten seeds,
+# and sign-off's lock, design and bench checks of dms-eco1.
+
+.PHONY: eco1-synth eco1-bench-random eco1-signoff-ci
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+eco1-bench-random: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory bench-random BENCH_DESIGN=$(ECO1_DESIGN) BENCH_RANDOM=$(ECO1)/bench_random
+
+eco1-signoff-ci: $(ECO1_SRC)/applied
+	mkdir -p build/signoff
+	signoff run signoff/dms_eco1.toml --only lock,design,bench --out build/signoff/dms-eco1-ci -j 8 \
+	  > build/signoff/dms-eco1-ci.log 2>&1; status=$$?; \
+	cat build/signoff/dms-eco1-ci.log; exit $$status
