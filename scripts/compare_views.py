@@ -203,31 +203,36 @@ def router_ports(report):
     return worst
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--views", required=True, help="views on the flow's extraction")
-parser.add_argument("--signoff-views", required=True, help="views on sign-off's extraction")
-parser.add_argument("--slack", required=True, help="folder of the router's port slack reports")
-parser.add_argument("--signoff", required=True, help="sign-off run folder")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="views on the flow's extraction")
+    parser.add_argument("--signoff-views", required=True, help="views on sign-off's extraction")
+    parser.add_argument("--slack", required=True, help="folder of the router's port slack reports")
+    parser.add_argument("--signoff", required=True, help="sign-off run folder")
+    args = parser.parse_args()
 
-print(f"Arcs read at a clock transition of {CLOCK_SLEW:g} ps, a data transition of {DATA_SLEW:g} ps "
-      f"and an output load of {OUTPUT_LOAD:g} fF; values in ps.")
-print("flow: the view as built, on the flow's extraction; sign-off: the same view written on sign-off's SPEF.")
-for corner in ("ss", "tt", "ff"):
-    rows = compare(Path(args.views) / f"dms_{corner}.lib", Path(args.signoff_views) / f"dms_{corner}.lib")
-    print()
-    print(f"{corner.upper()} arcs")
-    print(f"  {'arc':<24} {'worst pin':<22} {'flow':>8} {'sign-off':>9} {'diff':>7}   largest diff")
-    for text, pin, flow, signoff, diff, far_pin, far_diff in rows:
-        print(f"  {text:<24} {pin:<22} {flow:8.2f} {signoff:9.2f} {diff:+7.2f}   {far_diff:+.2f} at {far_pin}")
+    print(f"Arcs read at a clock transition of {CLOCK_SLEW:g} ps, a data transition of {DATA_SLEW:g} ps "
+          f"and an output load of {OUTPUT_LOAD:g} fF; values in ps.")
+    print("flow: the view as built, on the flow's extraction; sign-off: the same view written on sign-off's SPEF.")
+    for corner in ("ss", "tt", "ff"):
+        rows = compare(Path(args.views) / f"dms_{corner}.lib", Path(args.signoff_views) / f"dms_{corner}.lib")
+        print()
+        print(f"{corner.upper()} arcs")
+        print(f"  {'arc':<24} {'worst pin':<22} {'flow':>8} {'sign-off':>9} {'diff':>7}   largest diff")
+        for text, pin, flow, signoff, diff, far_pin, far_diff in rows:
+            print(f"  {text:<24} {pin:<22} {flow:8.2f} {signoff:9.2f} {diff:+7.2f}   {far_diff:+.2f} at {far_pin}")
 
-    signoff = signoff_ports(Path(args.signoff) / "timing" / "func" / corner.upper() / "sta.tsv")
-    on_signoff = router_ports(Path(args.slack) / f"{corner}_signoff_spef.txt")
-    on_flow = router_ports(Path(args.slack) / f"{corner}_flow_spef.txt")
-    print(f"{corner.upper()} worst port slack, functional mode")
-    print(f"  {'paths':<13} {'sign-off':>9} {'router, sign-off SPEF':>22} {'router, flow SPEF':>18} {'diff':>7}   path")
-    for kind in ("input_setup", "input_hold", "output_setup", "output_hold"):
-        if kind not in signoff or kind not in on_signoff or kind not in on_flow:
-            fail(f"no {kind} slack at {corner}")
-        print(f"  {kind:<13} {signoff[kind][0]:9.2f} {on_signoff[kind][0]:22.2f} {on_flow[kind][0]:18.2f} "
-              f"{on_flow[kind][0] - on_signoff[kind][0]:+7.2f}   {on_flow[kind][1]} to {on_flow[kind][2]}")
+        signoff = signoff_ports(Path(args.signoff) / "timing" / "func" / corner.upper() / "sta.tsv")
+        on_signoff = router_ports(Path(args.slack) / f"{corner}_signoff_spef.txt")
+        on_flow = router_ports(Path(args.slack) / f"{corner}_flow_spef.txt")
+        print(f"{corner.upper()} worst port slack, functional mode")
+        print(f"  {'paths':<13} {'sign-off':>9} {'router, sign-off SPEF':>22} {'router, flow SPEF':>18} {'diff':>7}   path")
+        for kind in ("input_setup", "input_hold", "output_setup", "output_hold"):
+            if kind not in signoff or kind not in on_signoff or kind not in on_flow:
+                fail(f"no {kind} slack at {corner}")
+            print(f"  {kind:<13} {signoff[kind][0]:9.2f} {on_signoff[kind][0]:22.2f} {on_flow[kind][0]:18.2f} "
+                  f"{on_flow[kind][0] - on_signoff[kind][0]:+7.2f}   {on_flow[kind][1]} to {on_flow[kind][2]}")
+
+
+if __name__ == "__main__":
+    main()

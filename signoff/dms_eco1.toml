@@ -111,13 +111,14 @@ built = "build/views_eco1/dms_*.lib"
 [frozen]
 start = "build/flow/final/dms.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# BEGIN EXCEPT (eco/eco1/frozen_except.py)
 except = [
-  # removed cells (the ECO's removal record)
-  "_42565_", "_42566_", "_42567_", "_42803_", "_42804_", "_42806_", "_42808_", "_42809_",
-  "_42810_", "_42811_", "_42813_", "_42815_", "_42817_", "_42819_", "_45592_", "_45593_",
-  "_45894_", "_45895_", "_45896_", "_45897_", "_45898_", "_45899_", "_45900_", "_45901_",
-  "_45902_", "_45903_", "_45904_", "_45905_", "_45915_", "_45926_", "_45928_", "_45930_",
-  "_45931_", "_46152_", "_46153_", "_46555_", "hold10821",
+  # removed cells
+  "_42565_", "_42567_", "_42803_", "_42804_", "_42806_", "_42809_", "_42810_", "_42811_",
+  "_42813_", "_42815_", "_42817_", "_42819_", "_45592_", "_45593_", "_45894_", "_45895_",
+  "_45896_", "_45897_", "_45898_", "_45900_", "_45901_", "_45902_", "_45903_", "_45904_",
+  "_45905_", "_45915_", "_45926_", "_45928_", "_45930_", "_45931_", "_46152_", "_46153_",
+  "_46555_", "hold10821",
   # added flops
   "u_apb_regs.clear_mask\\[0\\]$_DFFE_PP_", "u_apb_regs.clear_mask\\[1\\]$_DFFE_PP_",
   "u_apb_regs.clear_mask\\[2\\]$_DFFE_PP_", "u_apb_regs.clear_mask\\[3\\]$_DFFE_PP_",
@@ -130,6 +131,7 @@ except = [
   "u_cdc_core.u_clear_sync.q$_DFF_P_", "u_cdc_core.u_clear_sync.stage1$_DFF_P_",
   "u_desc_in.held_cleared$_DFFE_PP_"
 ]
+# END EXCEPT
 reason = "the removed cells are the old cones of the changed registers, which drive nothing once those registers take their new cones; the added flops are the new registers of the patched RTL, hung on leaf nets of the release's clock tree"
 
 # GOALS OF THE ECO

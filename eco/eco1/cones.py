@@ -6,13 +6,14 @@ registers, ports and constants, named so that the router finds them in the
 routed database of the release.
 """
 import argparse
+import hashlib
 import re
 import sys
 from collections import defaultdict
 
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'CON', 'SN', 'GCLK', 'H', 'L'}
-INST_RE = re.compile(r'^\s*(\S+)\s+(\\\S+|\S+)\s*\(\s*$')
-PIN_RE = re.compile(r'^\s*\.(\w+)\((.*)\)\s*,?\s*$')
+STATEMENT_RE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_]\S*)\s*\((.*)\)\s*$', re.S)
+PIN_RE = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
 
 
 def is_sequential(cell):
@@ -33,26 +34,21 @@ class Netlist:
     def __init__(self, path):
         self.insts = {}
         self.ports = set()
-        current = None
         with open(path) as handle:
-            for line in handle:
-                if current is not None:
-                    match = PIN_RE.match(line)
-                    if match:
-                        current[1][match.group(1)] = match.group(2).strip()
-                        continue
-                    if line.strip().startswith(');'):
-                        current = None
-                        continue
-                words = line.strip().rstrip(';').split()
-                if words and words[0] in ('input', 'output'):
-                    self.ports.add(words[-1])
-                    continue
-                match = INST_RE.match(line)
-                if match and match.group(1) not in ('module', 'wire', 'input', 'output'):
-                    name = match.group(2).lstrip('\\')
-                    current = (match.group(1), {})
-                    self.insts[name] = current
+            text = re.sub(r'/\*.*?\*/', ' ', handle.read(), flags=re.S)
+        for statement in text.split(';'):
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] in ('input', 'output'):
+                self.ports.add(words[-1])
+                continue
+            if words[0] in ('module', 'wire', 'assign', 'endmodule'):
+                continue
+            match = STATEMENT_RE.match(statement)
+            if match:
+                pins = {pin: net.strip() for pin, net in PIN_RE.findall(match.group(3))}
+                self.insts[match.group(2).strip().lstrip('\\')] = (match.group(1), pins)
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (cell, pins) in self.insts.items():
@@ -69,6 +65,45 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.registers = {base_name(name): name for name, (cell, _) in self.insts.items()
                           if is_sequential(cell) and not cell.startswith(('ICG', 'fake'))}
+
+    def signatures(self):
+        """A signature of each net's function: its gates by kind, up to
+        registers (by name), ports and ties. Buffers are transparent."""
+        memo = {}
+
+        def signature(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                driver = self.driver.get(current)
+                if driver is None:
+                    memo[current] = 'port:' + current
+                    stack.pop()
+                    continue
+                name, pin = driver
+                cell, pins = self.insts[name]
+                if is_sequential(cell):
+                    memo[current] = 'reg:%s:%s' % (base_name(name), pin)
+                    stack.pop()
+                    continue
+                inputs = [(p, v) for p, v in sorted(pins.items()) if not is_output(cell, p)]
+                missing = [v for _, v in inputs if v not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                kind = re.sub(r'x\d+(p\d+)?f?_ASAP7.*$', '', cell)
+                if kind == 'BUF':
+                    memo[current] = memo[inputs[0][1]]
+                else:
+                    text = repr((kind, pin, [(p, memo[v]) for p, v in inputs]))
+                    memo[current] = hashlib.sha1(text.encode()).hexdigest()
+                stack.pop()
+            return memo[net]
+
+        return signature
 
     def gate_of(self, register):
         """The clock gate whose output clocks a register, by base name."""
@@ -87,6 +122,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--release', required=True, help='synthesis of release 1.0')
     parser.add_argument('--patched', required=True, help='synthesis of the patched RTL')
+    parser.add_argument('--layout', required=True, help='netlist of the release\'s routed layout')
     parser.add_argument('--changed', required=True)
     parser.add_argument('--exclude', default='', help='name patterns of flops that stay out of scan')
     parser.add_argument('--out', required=True)
@@ -94,6 +130,7 @@ def main():
 
     old = Netlist(args.release)
     new = Netlist(args.patched)
+    layout = Netlist(args.layout)
     exclude = [re.compile(re.escape(p).replace(r'\*', '.*') + '$') for p in args.exclude.split()]
 
     # CHANGE POINTS
@@ -119,14 +156,29 @@ def main():
     if removed:
         sys.exit('registers removed by the patch are not handled: %s' % ' '.join(removed))
 
+    # UNCHANGED LOGIC
+    # A net of the patched netlist whose gates and leaves equal those of a
+    # net of the release's routed layout is taken from the layout, not
+    # copied. Buffers count for nothing.
+    old_signature = layout.signatures()
+    new_signature = new.signatures()
+    release_nets = {}
+    for net, (name, pin) in layout.driver.items():
+        cell = layout.insts[name][0]
+        if not is_sequential(cell) and not cell.startswith(('TIE', 'BUF')):
+            release_nets.setdefault(old_signature(net), (name, pin))
+    kept = {}
+    root_nets = set()
+
     # CONES
     # Gates behind the change points and the added registers' inputs, up to
-    # registers, clock gates, macros, ports and ties.
+    # registers, clock gates, macros, ports, ties and kept logic.
     cone = set()
     roots = [new.insts[name][1][pin] for name, pin, _ in points]
     for register in added:
         cell, pins = new.insts[new.registers[register]]
         roots.extend(net for pin, net in pins.items() if pin != 'CLK' and not is_output(cell, pin))
+    root_nets = set(roots)
     stack = list(roots)
     while stack:
         net = stack.pop()
@@ -136,6 +188,11 @@ def main():
         cell, pins = new.insts[name]
         if is_sequential(cell) or name in cone:
             continue
+        if net not in root_nets and not cell.startswith('TIE'):
+            match = release_nets.get(new_signature(net))
+            if match:
+                kept[net] = match
+                continue
         cone.add(name)
         stack.extend(net for pin, net in pins.items() if not is_output(cell, pin))
 
@@ -152,6 +209,8 @@ def main():
             if net not in new.ports and net.split('[')[0] not in new.ports:
                 sys.exit('net %s has no driver and is no port' % net)
             return 'port:' + net
+        if net in kept:
+            return 'pin:%s:%s' % kept[net]
         name, pin = driver
         if name in cone or name in added_names:
             return 'new:eco1_net' + re.sub(r'[^A-Za-z0-9]', '_', net).strip('_')
@@ -213,8 +272,8 @@ def main():
         handle.write('set eco_cells {\n%s\n}\n' % '\n'.join('  ' + cell for cell in cells))
         handle.write('set eco_flops {\n%s\n}\n' % '\n'.join('  ' + flop for flop in flops))
         handle.write('set eco_rewire {\n%s\n}\n' % '\n'.join('  ' + item for item in rewire))
-    print('%d change points, %d added registers (%d scan), %d cone cells'
-          % (len(points), len(added), sum(int(flop.split()[4]) for flop in flops), len(cells)))
+    print('%d change points, %d added registers (%d scan), %d cone cells, %d nets kept from the release'
+          % (len(points), len(added), sum(int(flop.split()[4]) for flop in flops), len(cells), len(kept)))
 
 
 def sibling_clock(netlist, net):

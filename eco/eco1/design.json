@@ -62,13 +62,13 @@
     "plusargs": [
       "+test=workload",
       "+test=shared_edge",
-      "+test=slot_churn",
-      "+test=core_reset",
+      "+test=slot_churn,status_traffic",
+      "+test=core_reset,status_reset",
       "+test=apb_reset",
-      "+test=malformed",
+      "+test=malformed,status_race",
       "+test=flush",
       "+test=backpressure",
-      "+test=apb_regs",
+      "+test=apb_regs,status_phase",
       "+test=lost_patches",
       "+test=reset_stream",
       "+test=bias_stream"

@@ -59,8 +59,9 @@ proc find_inst { name } {
 
 # NET REFERENCES
 # new:NAME is made here, reg:INSTANCE:PIN is a register output of the
-# release, and port:NAME is the net that a port drives, behind its input
-# buffer where the flow gave it one.
+# release, pin:INSTANCE:PIN a gate output of the release whose logic the
+# patched netlist repeats, and port:NAME is the net that a port drives,
+# behind its input buffer where the flow gave it one.
 
 proc master { name } {
   set found [$::db findMaster $name]
@@ -96,7 +97,7 @@ proc reference_net { reference } {
       }
       return $net
     }
-    reg {
+    reg - pin {
       regexp {^(.*):([A-Z]+)$} $name -> inst_name pin
       set inst [find_inst $inst_name]
       set iterm [$inst findITerm $pin]
@@ -295,6 +296,82 @@ set positions [dict create]
 lock_standing
 detailed_placement
 release_standing
+
+# TAPS ON BUFFER TREES
+# A new cell that reads a net of the release which the release's repair
+# split into a buffer tree reads it from the net of that tree whose driver
+# lies nearest, through buffers and pairs of inverters alike, so that no
+# long wire loads the tree's root.
+
+proc tree_nets { net } {
+  set found [list $net]
+  set pending [list $net 0]
+  while { [llength $pending] } {
+    lassign [lrange $pending end-1 end] current inverted
+    set pending [lrange $pending 0 end-2]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![dict exists $::standing [$inst getName]] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { [regexp {^BUF} $master] } {
+        set next_inverted $inverted
+      } elseif { [regexp {^INV} $master] } {
+        set next_inverted [expr { !$inverted }]
+      } else {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend pending $output $next_inverted
+      if { !$next_inverted } {
+        lappend found $output
+      }
+    }
+  }
+  return $found
+}
+
+set retapped 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![dict exists $standing [$driver getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach candidate [tree_nets $net] {
+      set found 0
+      foreach pin [$candidate getITerms] {
+        if { [$pin isOutputSignal] } {
+          lassign [$pin getAvgXY] found dx dy
+        }
+      }
+      if { !$found } {
+        continue
+      }
+      set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+      if { $best == "" || $distance < $best } {
+        set best $distance
+        set chosen $candidate
+      }
+    }
+    if { $best != "" && $chosen != $net } {
+      $iterm disconnect
+      $iterm connect $chosen
+      incr retapped
+    }
+  }
+}
+utl::info FLW 1018 "$retapped inputs of new cells moved to a nearer net of a buffer tree."
 
 # CLOCKS
 # A new flop joins the leaf clock net of the nearest register of the release

@@ -24,13 +24,16 @@ $(ECO1_SRC)/applied: $(call content,$(ECO1_PATCHES) $(RTL_FILES) $(TB_FILES))
 
 # CHANGE LIST
 # The cones of the changed and added registers, from the patched synthesis,
-# with their leaves named as the release's synthesis names them.
+# with their leaves named as the release's synthesis names them, and the
+# logic that the release's routed layout already holds taken from it.
 
 ECO1_CHANGES = $(ECO1)/changes.tcl
 ECO1_SCAN_EXCLUDE = $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk | tr -d '\\') u_cdc_core.u_clear_sync.*
 
-$(ECO1_CHANGES): $(ECO1_SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v $(call content,eco/eco1/cones.py eco/eco1/changed.txt)
+$(ECO1_CHANGES): $(ECO1_SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v $(ECO)/6_final.odb \
+		$(call content,eco/eco1/cones.py eco/eco1/changed.txt)
 	python3 eco/eco1/cones.py --release $(RESULTS)/1_2_yosys.v --patched $(ECO1_SYNTH_NETLIST) \
+	  --layout $(ECO)/6_final.v \
 	  --changed eco/eco1/changed.txt --exclude "$(ECO1_SCAN_EXCLUDE)" --out $@
 
 # LAYOUT
