@@ -140,3 +140,72 @@ bench run named above.
        applied only when such a descriptor is waiting and no slot is live or
        draining.
      - fixed in the interface (LOD bias), covered by ``bias_stream``
+
+Review of ECO 1
+---------------
+
+The plan's section on ECO 1 (the status flags cleared by a write) was
+reviewed in the same way, with only the requirements, the plan and the
+released interface and crossing RTL, before the change was written. It found
+five failing cases, each fixed in the plan and then in :doc:`interface` and
+:doc:`eco1`. The bench runs named here are the new tests of
+``eco/eco1/tb.patch`` (:doc:`verification`, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - The acknowledge and the status snapshot crossed on separate
+       synchronizers, so a write completed on "acknowledge, then the next
+       snapshot" could load a snapshot taken before the clear, and the next
+       read showed a flag whose event was older than the clear. A core reset
+       too short for ``pclk`` to see failed the same way.
+     - high
+     - The snapshot carries the toggle of the last clear applied, and the
+       write completes only on a snapshot that carries its own toggle.
+     - ``status_phase`` (a read at once after each clear, with A in 24
+       phase bins), ``status_reset`` (core resets during the write, then a
+       read)
+   * - EC-2
+     - The ECO's steps ran neither scan swap nor stitching, so the new
+       flops were left out of every chain, and replaced flag flops broke
+       their chains.
+     - high
+     - Changed flops keep their scan connections, each new flop outside the
+       synchronizer becomes a scan flop in a chain of its own clock, the new
+       synchronizer stays out of scan, and the changes are listed.
+     - the own scan shift check through all sixteen chains of the ECO's
+       netlist and the floorplan check's scan coverage, on the layout of
+       ``make signoff``
+   * - EC-3
+     - ``presetn`` asserted after the toggle and mask were sent let the core
+       clear a flag that the interface said a cut-off write would not clear.
+     - medium
+     - A write cut off after its setup phase may or may not clear the flags
+       it names, never others, and the APB reset issues no clear.
+     - ``status_reset`` (``presetn`` at each ``pclk`` cycle of a write)
+   * - EC-4
+     - The clear edge and the flags' event edges were internal, so a
+       ``no_slot`` vertex waiting behind a filling slot could set the flag
+       long after the clear, and a bench written from the interface could
+       not decide the outcome.
+     - medium
+     - The clear edge is given in port terms, each flag's event is tied to a
+       port edge, and the outcome is free only between A and W.
+     - ``status_race`` (events on every edge from A - 3 to W + 3),
+       ``status_traffic``
+   * - EC-5
+     - The release's post-route repair used only the functional
+       constraints, where hold between ``clk`` and ``pclk`` is false, so new
+       paths between the domains would first fail hold in shift mode at
+       sign-off.
+     - medium
+     - The ECO's repair adds the scan paths and the hold between the clocks,
+       as the release's tree stage does.
+     - sign-off of ``dms-eco1`` in the shift mode at FF

@@ -289,8 +289,9 @@ result credits are in use, and the vertex queue fills behind it. The limit of
 ``res_ready`` high.
 
 APB reads and writes complete without wait states, except a write to
-``FLUSH``, which completes once the core has taken the mask. ``STATUS`` is a
-snapshot a few ``pclk`` cycles old.
+``FLUSH``, which completes once the core has taken the mask, and in release
+1.1 a write to ``STATUS``, which completes once the core has cleared the
+flags that it names. ``STATUS`` is a snapshot a few ``pclk`` cycles old.
 
 Test
 ----
@@ -508,3 +509,35 @@ the verdict is not PASS, or when its GDS is not the one that sign-off read.
      - not in the bundle
      - none, kept in the repository
      - the RTL in ``rtl/`` and our macro models in ``tb/models/``
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 (:doc:`eco1`): a write to ``STATUS``
+clears the sticky flags of bits 5:2 whose write bits are 1. For the top:
+
+* Nothing changes at the pins. Ports, pin shapes, pin order and outline are
+  those of release 1.0, which sign-off's frozen check of ``dms-eco1`` holds,
+  and ``doc/pin_order.rst`` serves both releases. So do the port budgets,
+  the clocks, the grid and the test interface.
+* Software sees the new ``STATUS`` write and its wait states. ``lost`` and
+  ``no_slot`` are now set when the result that carries them transfers, not
+  when the vertex issues (:doc:`interface`, Clearing the status flags).
+* Scan keeps sixteen chains of the same clocks. Chains 4, 5, 6 and 15 are
+  longer by 2, 1, 6 and 8 flops (run E2), and the hand-off's ``scan_chains.txt``
+  gives the new order.
+* The views are written as for release 1.0, from the ECO's layout, and are
+  committed in ``views/eco1/``. ``make views-diff-1.1`` gives the largest
+  change of each kind of arc. On the views of run E2 no output arc moved by
+  more than 5.5 ps (``res_valid``, 5.4 ps later at SS). The APB inputs'
+  constraints moved most, since ``apb_psel``, ``apb_penable`` and
+  ``apb_pwrite`` now feed the longer start logic of a transfer: the setup
+  constraint of ``apb_penable`` at SS rose from -8.8 to 57.6 ps and its hold
+  constraint fell from 173.1 to 92.5 ps, both far inside the APB budget of
+  2.5 ns.
+* ``make handoff`` builds the 1.1 bundle in ``build/handoff_1.1`` from the
+  ECO's layout and the sign-off run in ``build/signoff/dms-eco1``, and
+  ``make handoff-1.0`` the release's in ``build/handoff``. The simulation
+  model of 1.1 is the patched RTL that ``make eco1-sources`` writes into
+  ``build/eco1/src``.
+

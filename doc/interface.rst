@@ -541,17 +541,37 @@ four ``clk`` edges after A and W at least two ``pclk`` edges after C.
 The first read that starts after W returns the snapshot that completed the
 write or a newer one, so it already shows the cleared flags.
 
-While the core is in reset a ``STATUS`` write completes with ``apb_pslverr``
-and no wait state, and clears nothing, as a ``FLUSH`` write does. A core
-reset that begins during the write ends it: either with ``apb_pslverr``, once
-``STATUS.core_reset`` would read 1, or normally, after the core has left reset
-and sent a new snapshot, when the reset was too short to be seen on the APB
-side. Either way the write never hangs, and the core reset clears every flag.
+The core takes each snapshot as it sends it and holds it while it crosses.
+A flag set on a ``clk`` edge therefore shows in ``STATUS`` only in a read
+that starts at least two ``pclk`` periods after that edge, and a read that
+starts earlier returns its old value.
 
-``presetn`` cuts off a write in progress. A write cut off after its setup phase
-may or may not clear the flags that it names, and never clears another. The
-APB reset itself issues no clear. A write that follows an APB reset waits until
-the first snapshot after the reset has arrived before it sends its mask.
+While the core is in reset a ``STATUS`` write completes with ``apb_pslverr``
+and no wait state, and clears nothing, as a ``FLUSH`` write does. The APB side
+sees a core reset within three ``pclk`` edges of ``rst_n`` asserting, and
+``STATUS.core_reset`` then reads 1.
+
+A core reset that begins during the write ends it, and the core reset clears
+every flag. The write ends in one of two ways:
+
+* with ``apb_pslverr``, once the APB side has seen the reset;
+* normally, when the reset was too short to be seen there, on the first
+  snapshot that carries the write's toggle. That snapshot can have been taken
+  before the reset. The named flags then read 0, and the others can read their
+  values from before the reset until a snapshot taken after it arrives, as
+  ``STATUS`` lags after any core reset.
+
+Either way the write never hangs.
+
+``presetn`` cuts off a write in progress. A write cut off in its setup phase
+clears nothing. A write cut off after its setup phase may or may not clear the
+flags that it names, and never clears another. The APB reset itself issues no
+clear. Until the APB side has seen the core's reset state again after an APB
+reset, at most four ``pclk`` edges after ``presetn`` is released,
+``STATUS.core_reset`` reads 1, and a ``FLUSH`` or ``STATUS`` write completes
+with ``apb_pslverr`` and clears nothing. A ``STATUS`` write that follows an
+APB reset waits until the first snapshot after the reset has arrived before it
+sends its mask.
 
 A write to ``STATUS`` and a following ``FLUSH`` write, or the reverse, are
 handled one after the other, each with its own wait.

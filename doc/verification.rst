@@ -477,6 +477,93 @@ The failing runs of ``make bench-random`` still ended with ``BENCH PASS``,
 since only the design's assertions fired, and the simulator exits 1 on
 those. Verilator stopped its failing runs at time 0.
 
+Release 1.1: the bench of ECO 1
+-------------------------------
+
+``eco/eco1/tb.patch`` carries the bench to the 1.1 behaviour of ``STATUS``
+(:doc:`interface`, Clearing the status flags), and ``eco/eco1/design.json``
+runs it on the patched RTL. It was written from the interface, with the RTL
+patch unread. ``lost`` and ``no_slot`` are set in the model on the result
+transfer that carries them, and ``apb_regs`` expects the handshake of a
+``STATUS`` write and ``apb_pslverr`` for one in core reset.
+
+The model keeps each flag's last event edge against the edges A (end of the
+setup phase) and W (completion) of every ``STATUS`` write, and judges every
+read. An event no later than A plus three ``clk`` edges (plus two for
+``orphan_fill``, which is set one edge after its event) must read 0 from the
+first read after W. One after the ``pclk`` edge before W must read 1. One in
+between may read either value, but never 1 and then 0. This leans on the
+interface's bound that the clear edge C is at least four ``clk`` edges after
+A.
+
+Sign-off allows twelve runs, so each new test follows an old one in the same
+run (``+test=OLD,NEW``). Each new test starts with a long core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - new test
+     - what it checks
+   * - ``slot_churn,status_traffic``
+     - ``status_traffic``
+     - Patches stream with fills while all four flags are set by their
+       events, and a second thread writes random clears, empty masks among
+       them, and reads. Every result is still checked, and each flag must be
+       read as 1 and then as 0 after a clear at least once.
+   * - ``apb_regs,status_phase``
+     - ``status_phase``
+     - A read at once after each clear, with A in each of 24 ``clk`` phase
+       bins, twice, over all 15 masks: the named flags read 0 and the others
+       1. Writes with bits 5:2 all 0 and every other bit 1. A clear and a
+       ``FLUSH`` back to back, both orders, with the refill's data checked. A
+       malformed descriptor held while all six slots are live: accepted before
+       the clear it sets nothing when it takes its slot, and accepted after
+       it sets the flag.
+   * - ``malformed,status_race``
+     - ``status_race``
+     - 162 trials that place a ``lost`` or ``no_slot`` result, an orphan
+       response and a malformed last beat on every ``clk`` edge from A - 3 to
+       about W + 3, at a fixed phase so that some land on the clear edge. A
+       result flag and ``orphan_fill`` set on one edge must read alike. 82
+       trials hold a malformed descriptor accepted before A behind a pending
+       bias while its slot drains at each offset: it must never set the flag.
+   * - ``core_reset,status_reset``
+     - ``status_reset``
+     - ``STATUS`` writes in core reset. A ``STATUS`` write as the first access
+       after a core reset. Core resets that start 2, 14 or 32 ``clk`` edges
+       after A and last 1 to 261 cycles: the write ends, within six ``pclk``
+       cycles when the reset is longer, and every flag reads 0 afterwards.
+       ``presetn`` at each of ``pclk`` cycles 0 to 11 of a write, at two
+       offsets within the cycle: the named flags may read either value and
+       the others keep theirs, and the first access afterwards is checked.
+
+All twelve runs passed at seeds 1 to 10 from random initial values in the
+simulator (``make eco1-bench-random``, 120 of 120, 34.6 s) and in Verilator,
+also with ``--x-initial unique`` and at random starts of seeds 1 to 3. The
+workload run still measured a throughput of 1.00 and a latency of 18 cycles.
+
+Faults placed by hand in copies of the patched RTL, each run through all
+twelve runs at seeds 1 and 2: 29 of 34 were caught, among them every fault
+of the clear mask, a flag left uncleared, a clear sent to the wrong flag, a
+clear that beats the set of ``lost``, ``no_slot`` or ``orphan_fill``, a set
+of ``malformed`` that beats its mark, a write that completes before the
+clear, and ``lost`` or ``no_slot`` set without ``res_ready``. Five survived:
+
+* a mark of a held malformed descriptor one edge late, which only changes
+  descriptors accepted between A and C, where either outcome is allowed;
+* a clear sent without the core's reset state, which differs only for an
+  event within a few edges after W;
+* a busy test without the snapshot's valid, which needs an APB reset shorter
+  than the core's synchronizer;
+* the snapshot reporting the clear one or two edges early, which looks
+  unreachable from the ports, since the clear request and the snapshot's
+  acknowledge cross through like synchronizers.
+
+A clear that beats the set of all four flags at once looks at the ports like
+a clear edge one cycle later, so no port check can find it. The RTL patch
+asserts nothing about it either.
+
 Readings of the interface
 -------------------------
 
@@ -490,7 +577,8 @@ Where :doc:`interface` leaves a case open, the bench accepts one reading only.
   do not advance it.
 * After a core reset alone, the core takes the value that ``LOD_BIAS`` holds,
   even if that write had not yet been applied before the reset.
-* Writes to ``ID`` and ``STATUS`` complete without error and change nothing.
+* Writes to ``ID`` complete without error and change nothing, and in
+  release 1.0 so do writes to ``STATUS``.
   ``FLUSH`` reads 0 without error, and ``STATUS`` bits 31:16 read 0.
 * An access that starts in the first ``pclk`` cycle after ``presetn`` rises
   may wait up to two cycles for the reset synchronizer.
