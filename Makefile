@@ -334,8 +334,11 @@ $(RESULTS)/3_3_place_gp.checked: $(RESULTS)/3_3_place_gp.odb $(call content,$(FL
 
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
 
+# CHECK_SCAN_EXCLUDE, where given, replaces the flow's list of the flops that
+# stay out of scan.
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	CHECK_DEF=$(abspath $(CHECK_DEF)) $(call flow_run,scripts/check_floorplan.tcl,check_floorplan)
+	CHECK_DEF=$(abspath $(CHECK_DEF)) $(call flow_run,scripts/check_floorplan.tcl,check_floorplan) \
+	  $(if $(CHECK_SCAN_EXCLUDE),SCAN_EXCLUDE='$(CHECK_SCAN_EXCLUDE)')
 
 # The floorplan check must fail on each damaged copy of the placed design,
 # and for the damage done to it.

@@ -18,3 +18,22 @@ dms,setup_slack_ns,0.051484
 dms,synth_cells,36889
 dms,timed_endpoints,46344
 dms,wire_length_um,326925
+dms-eco1,bench_cycles,11948
+dms-eco1,bench_resident_cycles,1698
+dms-eco1,bench_resident_latency_cycles,18
+dms-eco1,bench_resident_vertices,1698
+dms-eco1,bench_row_passes,1
+dms-eco1,cell_area_um2,7560.88
+dms-eco1,core_area_um2,24562.8
+dms-eco1,die_area_um2,26018.2
+dms-eco1,excepted_endpoints,92
+dms-eco1,exceptions,9
+dms-eco1,hold_slack_ns,0.010943
+dms-eco1,max_delays_ns,0.952
+dms-eco1,period_ns,0.952
+dms-eco1,power_mw,80.0399
+dms-eco1,resident_throughput,1
+dms-eco1,setup_slack_ns,0.051977
+dms-eco1,synth_cells,36938
+dms-eco1,timed_endpoints,46433
+dms-eco1,wire_length_um,329582

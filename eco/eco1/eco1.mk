@@ -28,7 +28,9 @@ $(ECO1_SRC)/applied: $(call content,$(ECO1_PATCHES) $(RTL_FILES) $(TB_FILES))
 # logic that the release's routed layout already holds taken from it.
 
 ECO1_CHANGES = $(ECO1)/changes.tcl
-ECO1_SCAN_EXCLUDE = $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk | tr -d '\\') u_cdc_core.u_clear_sync.*
+# The release's SCAN_EXCLUDE of flow/config.mk and the ECO's synchronizer.
+ECO1_SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* u_apb_regs.u_core_reset_sync.* u_apb_regs.u_sync.* \
+	u_cdc_core.u_sync.* u_cdc_core.u_clear_sync.*
 
 $(ECO1_CHANGES): $(ECO1_SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v $(ECO)/6_final.odb \
 		$(call content,eco/eco1/cones.py eco/eco1/changed.txt)
@@ -99,7 +101,8 @@ SIGNOFF_ECO1 = build/signoff/dms-eco1
 SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/checks_eco1 \
 	CHECK_LAYOUT=$(ECO1_FINAL)/dms.def CHECK_DEF=$(ECO1_FINAL)/dms.def \
 	XRESET_NETLIST=build/checks_eco1/netlists/dms.def.v XRESET_RTL="$(ECO1_RTL_FILES)" \
-	SCAN_RECORD=$(ECO1_FINAL)/scan_chains.txt CHECK_GDS=$(ECO1_FINAL)/dms.gds
+	SCAN_RECORD=$(ECO1_FINAL)/scan_chains.txt CHECK_GDS=$(ECO1_FINAL)/dms.gds \
+	CHECK_SCAN_EXCLUDE="$(ECO1_SCAN_EXCLUDE)"
 
 .PHONY: signoff-eco1
 
@@ -155,3 +158,11 @@ eco1-signoff-ci: $(ECO1_SRC)/applied
 	signoff run signoff/dms_eco1.toml --only lock,design,bench --out build/signoff/dms-eco1-ci -j 8 \
 	  > build/signoff/dms-eco1-ci.log 2>&1; status=$$?; \
 	cat build/signoff/dms-eco1-ci.log; exit $$status
+
+# VIEWS AGAINST RELEASE 1.0
+# The largest change of each kind of port arc from the committed views of
+# release 1.0 to those of 1.1, for the integration notes.
+
+.PHONY: views-diff-1.1
+views-diff-1.1:
+	python3 scripts/diff_views.py --before views --after views/eco1
