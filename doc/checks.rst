@@ -16,6 +16,9 @@ them on the routed layout after sign-off's whole run, and CI runs both. Add ``-k
 verdict past the first failure. The inputs are make variables, so the same
 targets run on the routed design once it exists, for example with
 ``CHECK_LAYOUT=build/flow/final/dms.def``. Work files go to ``build/checks``.
+``make signoff-eco1`` runs them on the layout of ECO 1 with its netlist, its
+patched RTL, its traced scan chains and its synchronizer, into
+``build/checks_eco1``.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +48,12 @@ targets run on the routed design once it exists, for example with
    * - ``CLOCK_LAYOUT``
      - ``CHECK_LAYOUT``
      - clock skew
+   * - ``XRESET_RTL``
+     - the RTL files of ``rtl/``
+     - x after reset
+   * - ``CHECK_SCAN_EXCLUDE``
+     - the flow's ``SCAN_EXCLUDE``
+     - floorplan (scan coverage)
 
 Checks
 ------
