@@ -496,6 +496,21 @@ between may read either value, but never 1 and then 0. This leans on the
 interface's bound that the clear edge C is at least four ``clk`` edges after
 A.
 
+The model also holds every flag that rises from a known 0 to the least age of
+a snapshot. A read that starts less than two ``pclk`` periods after the edge
+that set the flag must return 0. That edge is the result transfer for
+``lost`` and ``no_slot`` and one edge after the orphan response for
+``orphan_fill``. For ``malformed`` the bench takes the edge that accepted the
+last beat, which is no later than the set. A rise that raced a clear, or came
+while the flag was loose after a reset, is not held to it.
+
+The APB side is held to the reset bounds of the interface. A ``STATUS`` read
+that starts more than three ``pclk`` periods after ``rst_n`` fell, with
+``rst_n`` still low, must show ``core_reset``. After an APB reset with the core
+already running, a read that starts more than four ``pclk`` periods after
+``presetn`` rose must not show it, and a ``FLUSH`` or ``STATUS`` write that
+starts then must not end in ``apb_pslverr``.
+
 Sign-off allows twelve runs, so each new test follows an old one in the same
 run (``+test=OLD,NEW``). Each new test starts with a long core reset.
 
@@ -510,7 +525,10 @@ run (``+test=OLD,NEW``). Each new test starts with a long core reset.
      - Patches stream with fills while all four flags are set by their
        events, and a second thread writes random clears, empty masks among
        them, and reads. Every result is still checked, and each flag must be
-       read as 1 and then as 0 after a clear at least once.
+       read as 1 and then as 0 after a clear at least once. Then 24 rounds
+       clear all four flags and set them again under back-to-back reads, one
+       every two ``pclk`` cycles, and each flag must see at least one read
+       that starts one to two ``pclk`` periods after it rose.
    * - ``apb_regs,status_phase``
      - ``status_phase``
      - A read at once after each clear, with A in each of 24 ``clk`` phase
@@ -534,17 +552,34 @@ run (``+test=OLD,NEW``). Each new test starts with a long core reset.
        after a core reset. Core resets that start 2, 14 or 32 ``clk`` edges
        after A and last 1 to 261 cycles: the write ends, within six ``pclk``
        cycles when the reset is longer, and every flag reads 0 afterwards.
-       ``presetn`` at each of ``pclk`` cycles 0 to 11 of a write, at two
-       offsets within the cycle: the named flags may read either value and
-       the others keep theirs, and the first access afterwards is checked.
+       A reset longer than three ``pclk`` periods must end the write in
+       ``apb_pslverr`` unless it completed within four ``pclk`` periods of
+       the reset's start. ``presetn`` at each of ``pclk`` cycles 0 to 11 of a
+       write, at two offsets within the cycle: a write cut off in its setup
+       phase clears nothing, after it the named flags may read either value,
+       and the others keep theirs. The first access afterwards is checked, and
+       a write that ends in ``apb_pslverr`` within four ``pclk`` edges of
+       ``presetn`` rising is repeated.
 
 All twelve runs passed at seeds 1 to 10 from random initial values in the
-simulator (``make eco1-bench-random``, 120 of 120, 34.6 s) and in Verilator,
-also with ``--x-initial unique`` and at random starts of seeds 1 to 3. The
-workload run still measured a throughput of 1.00 and a latency of 18 cycles.
+simulator (``make eco1-bench-random``, 120 of 120 in each of three runs of 35 to 46 s) and in Verilator
+5.046 at its default initial values. The runs in Verilator with
+``--x-initial unique`` and at random starts were not repeated after the
+snapshot age and reset bound checks were added.
+
+The sign-off mutant that holds ``status_load`` at 1 as the condition of the
+snapshot load in ``dms_cdc_core`` survived the earlier bench, which only
+tripped its own check that a ``STATUS`` write was still open when the core
+reset came (2 of 120 runs). With the age check it fails 30 of 120 runs, every
+seed of ``status_traffic``, ``status_reset`` and ``status_phase``, for
+example::
+
+   ERROR 16143.9 ns cycle 16958: STATUS 0000003c: orphan_fill reads 1 in a read that started 7.706 ns after the edge that set it
 
 Faults placed by hand in copies of the patched RTL, each run through all
-twelve runs at seeds 1 and 2: 29 of 34 were caught, among them every fault
+twelve runs at seeds 1 and 2: 32 of 37 were caught, among them the snapshot
+load above, ``core_reset`` on the APB side held at 0 or seen three ``pclk``
+cycles late, every fault
 of the clear mask, a flag left uncleared, a clear sent to the wrong flag, a
 clear that beats the set of ``lost``, ``no_slot`` or ``orphan_fill``, a set
 of ``malformed`` that beats its mark, a write that completes before the
@@ -580,8 +615,8 @@ Where :doc:`interface` leaves a case open, the bench accepts one reading only.
 * Writes to ``ID`` complete without error and change nothing, and in
   release 1.0 so do writes to ``STATUS``.
   ``FLUSH`` reads 0 without error, and ``STATUS`` bits 31:16 read 0.
-* An access that starts in the first ``pclk`` cycle after ``presetn`` rises
-  may wait up to two cycles for the reset synchronizer.
+* An access whose setup phase ends within four ``pclk`` edges after
+  ``presetn`` rises may wait up to two cycles for the reset synchronizer.
 * A vertex offered from the first cycle after ``rst_n`` rises is accepted
   within 8 cycles, and a descriptor within 400 cycles, once the bias has
   crossed.
