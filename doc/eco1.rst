@@ -104,6 +104,32 @@ Scan chains
 Every added flop outside the synchronizer became a scan flop. The ECO writes
 each insertion to ``5_4_eco1_scan.txt`` and the traced chains to
 ``build/flow/final_eco1/scan_chains.txt``, which the scan shift check reads.
+No flop of the release left its chain or changed its neighbours other than
+by these insertions. In run E2:
+
+.. list-table:: Scan insertions of run E2
+   :header-rows: 1
+
+   * - chain
+     - flops inserted
+     - each just ahead of
+   * - 4 (``clk``)
+     - ``u_cdc_core.clear[2]``, ``u_cdc_core.clear_reported``
+     - ``u_desc_in.bias_pending``, ``u_cdc_core.bias_valid``
+   * - 5 (``clk``)
+     - ``u_cdc_core.status_value[16]``
+     - ``u_cdc_core.flush_valid``
+   * - 6 (``clk``)
+     - ``u_cdc_core.clear[0]``, ``clear[1]``, ``clear[3]``, ``clear_applied``,
+       ``clear_seen``, ``u_desc_in.held_cleared``
+     - ``u_issue.lost_seen``, ``u_issue.no_slot_seen``, ``u_issue.head_lost``
+   * - 15 (``pclk``)
+     - ``u_apb_regs.clear_mask[3:0]``, ``clear_sent``, ``clear_toggle``,
+       ``clear_wait``, ``snapshot[16]``
+     - ``u_apb_regs.status_seen``, ``u_apb_regs.status_arrived``
+
+The chains now hold 581, 580, 585 and 82 flops (4, 5, 6 and 15), and 8,765
+in all.
 
 Equivalence
 -----------
@@ -122,3 +148,28 @@ limits, the outline among them, and adds the clear toggle and mask to the
 crossings. Its ``[frozen]`` table holds the ECO's layout to release 1.0's
 routed DEF: ports, pins, pin order, outline, placement and clock tree. The
 removed cells and the added flops are listed under ``except``.
+
+Goals: no start cell moves, and at most 300 cells are added and 45 removed.
+The first run (E1) added 252 and removed 37, and the bounds leave about a
+fifth more. Run E2 added 219 cells (123 of the cones, 19 flops, and the
+repair's buffers and hold cells), removed 34 and resized 15
+(``runs/r8_eco1.rst``).
+
+The margins of release 1.0 hold. Sign-off of E2 gave setup +52.0 ps at SS
+and hold +10.9 ps at FF in both modes, against +51.5 and +10.8 ps for
+release 1.0.
+
+Cones and taps
+--------------
+
+Two steps keep the ECO from loading the release's logic with long wires.
+``cones.py`` compares the function of each net in the new cones, gate by gate
+up to named registers and ports, with the nets of the release's routed
+netlist, and takes a net from the layout wherever they match, so the core
+reset and 35 other nets are not copied. After placement, each new input on a
+net that the release's repair split into a buffer tree moves to the net of
+that tree whose driver lies nearest. Without them (run E1) a copy of the
+core reset logic hung on the weak reset synchronizer flop, and the
+clock-to-output of ``vtx_ready`` rose by 78 ps at SS. With them (run E2) no
+output arc of the views moved by more than 5.5 ps.
+
