@@ -109,10 +109,32 @@ One line for each run that decided something. Slack is at the slow corner
      - 47,629 and 4,862 taps
      - 7,542
 
+   * - :doc:`r8_eco1` (E1)
+     - 8b2b948
+     - ECO 1 routed from release 1.0's database; sign-off without the bench checks
+     - +53.7
+     - 0
+     - +10.9
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,844 and 4,862 taps
+     - 7,562
+   * - :doc:`r8_eco1` (E2)
+     - 5a2a541
+     - ECO 1 with the release's logic kept; whole sign-off of dms-eco1 recorded, SIGNOFF PASS
+     - +52.0
+     - 0
+     - +10.9
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,814 and 4,862 taps
+     - 7,561
+
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
-``make record`` (``signoff run signoff/dms.toml --record``); the file holds
-the latest recorded run, now W7, and ``make signoff`` and CI compare with
-it.
+``make record`` (``signoff run signoff/dms.toml --record``, and
+``signoff/dms_eco1.toml`` for ECO 1); the file holds the latest recorded
+run of each configuration, now W7 for ``dms`` and E2 for ``dms-eco1``, and
+``make signoff`` and CI compare with it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
 new layout, so it has no line above.
