@@ -189,28 +189,32 @@ views: $(VIEW_FILES)
 # times the port paths on both, for the comparison in the hand-off record.
 # It needs a sign-off run in SIGNOFF_RUN and is not part of the bundle.
 
-VIEWS_COMPARE = build/views_compare
-port_slack = SLACK_LIB_SET=$(2)_NLDM_LIB_FILES SLACK_SOURCE=$(CURDIR)/$(ECO) SLACK_SPEF=$(3) \
+VIEWS_COMPARE ?= build/views_compare
+COMPARE_RESULTS ?= $(ECO)
+COMPARE_VARIANT ?= eco
+COMPARE_VIEW_FILES ?= $(VIEW_FILES)
+COMPARE_VIEWS = $(patsubst %/,%,$(dir $(firstword $(COMPARE_VIEW_FILES))))
+port_slack = SLACK_LIB_SET=$(2)_NLDM_LIB_FILES SLACK_SOURCE=$(CURDIR)/$(COMPARE_RESULTS) SLACK_SPEF=$(3) \
 	SLACK_SDC=$(CURDIR)/$(FLOW_SDC) SLACK_REPORT=$(CURDIR)/$(VIEWS_COMPARE)/$(1)_$(4).txt \
-	$(FLOW) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/port_slack.tcl RUN_LOG_NAME_STEM=port_slack_$(1)_$(4)
+	$(FLOW) FLOW_VARIANT=$(COMPARE_VARIANT) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/port_slack.tcl RUN_LOG_NAME_STEM=port_slack_$(1)_$(4)
 
 .PHONY: views-compare
-views-compare: $(VIEW_FILES)
+views-compare: $(COMPARE_VIEW_FILES)
 	rm -rf $(VIEWS_COMPARE)
 	mkdir -p $(VIEWS_COMPARE)/views
-	cp $(VIEWS)/raw/dms_no_drivers.sdc $(VIEWS_COMPARE)/views/
+	cp $(COMPARE_VIEWS)/raw/dms_no_drivers.sdc $(VIEWS_COMPARE)/views/
 	for corner in $(VIEW_CORNERS); do \
 	  name=$${corner%%:*}; libs=$${corner##*:}; upper=$$(echo $$name | tr a-z A-Z); \
 	  spef=$(CURDIR)/$(SIGNOFF_RUN)/parasitics/$$upper.spef; \
 	  test -f $$spef || { echo "no $$spef"; exit 1; }; \
-	  $(call view_run,$${name},$${libs},$(VIEWS_COMPARE)/views,$$spef) > $(VIEWS_COMPARE)/views_$$name.log 2>&1 \
-	    || { tail -n 20 $(VIEWS_COMPARE)/views_$$name.log; exit 1; }; \
+	  $(call view_run,$${name},$${libs},$(VIEWS_COMPARE)/views,$$spef,$(COMPARE_RESULTS),$(COMPARE_VARIANT)) \
+	    > $(VIEWS_COMPARE)/views_$$name.log 2>&1 || { tail -n 20 $(VIEWS_COMPARE)/views_$$name.log; exit 1; }; \
 	  $(call port_slack,$${name},$${libs},$$spef,signoff_spef) > $(VIEWS_COMPARE)/slack_$$name.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_COMPARE)/slack_$$name.log; exit 1; }; \
-	  $(call port_slack,$${name},$${libs},$(CURDIR)/$(ECO)/6_final.spef,flow_spef) >> $(VIEWS_COMPARE)/slack_$$name.log 2>&1 \
+	  $(call port_slack,$${name},$${libs},$(CURDIR)/$(COMPARE_RESULTS)/6_final.spef,flow_spef) >> $(VIEWS_COMPARE)/slack_$$name.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_COMPARE)/slack_$$name.log; exit 1; }; \
 	done
-	python3 scripts/compare_views.py --views $(VIEWS) --signoff-views $(VIEWS_COMPARE)/views \
+	python3 scripts/compare_views.py --views $(COMPARE_VIEWS) --signoff-views $(VIEWS_COMPARE)/views \
 	  --slack $(VIEWS_COMPARE) --signoff $(SIGNOFF_RUN) > $(VIEWS_COMPARE)/comparison.txt \
 	  || { cat $(VIEWS_COMPARE)/comparison.txt; exit 1; }
 	cat $(VIEWS_COMPARE)/comparison.txt

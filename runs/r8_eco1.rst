@@ -88,3 +88,17 @@ With the floorplan check given the ECO's synchronizers, ``make signoff-eco1
 SIGNOFF_RECORD=--record`` on commit 5a2a541 (the same layout) gave
 ``SIGNOFF PASS dms-eco1: 30 passed`` and wrote the 19 main figures of
 ``dms-eco1`` to ``runs/signoff.csv``. The own checks passed all 134 items.
+
+``make views-compare-1.1`` wrote E2's views again on the parasitics of that
+sign-off run and compared the port arcs. The views on the flow's extraction
+differ by at most 7.8 ps (the early clock-to-output of ``fill_rsp_ready`` at
+SS, 3.3 ps at FF), against 8.0 ps for release 1.0. Excerpt of
+``build/views_compare_1.1/comparison.txt``::
+
+  SS arcs
+    arc                      worst pin                  flow  sign-off    diff   largest diff
+    setup constraint         apb_psel                  67.50     64.00   +3.50   +3.84 at fill_req_ready
+    hold constraint          apb_pwrite               161.66    161.30   +0.36   +2.14 at desc_last
+    clock to output, late    vtx_ready                478.88    473.48   +5.40   +5.40 at vtx_ready
+    clock to output, early   apb_pslverr              335.59    334.59   +1.00   +7.75 at fill_rsp_ready
+

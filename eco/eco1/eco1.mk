@@ -166,3 +166,12 @@ eco1-signoff-ci: $(ECO1_SRC)/applied
 .PHONY: views-diff-1.1
 views-diff-1.1:
 	python3 scripts/diff_views.py --before views --after views/eco1
+
+# The views of 1.1 against sign-off's extraction, as make views-compare
+# does for release 1.0, into build/views_compare_1.1.
+
+.PHONY: views-compare-1.1
+views-compare-1.1:
+	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE=build/views_compare_1.1 \
+	  COMPARE_RESULTS=$(ECO1_RESULTS) COMPARE_VARIANT=eco1 COMPARE_VIEW_FILES="$(VIEW_FILES_ECO1)" \
+	  SIGNOFF_RUN=$(SIGNOFF_ECO1)

@@ -105,9 +105,11 @@ Open:
 - The kit has no layout for the SRAM macros, so the hand-off GDS holds them
   as empty cells of their names, for the top to merge.
 - The Liberty views are timed on the flow's extraction, not sign-off's, and
-  cover the functional mode only. For release 1.0 their arcs differ from
-  sign-off's extraction by at most 8.0 ps (W7, `make views-compare`); this
-  comparison was not run on the views of 1.1.
+  cover the functional mode only. Their arcs differ from sign-off's
+  extraction by at most 8.0 ps for release 1.0 (W7, `make views-compare`)
+  and 7.8 ps for 1.1 (E2, `make views-compare-1.1`). In both, the early
+  clock-to-output of `fill_rsp_ready` reads later than on sign-off's
+  extraction (3.3 ps at FF in 1.1), which is optimistic for hold at the top.
 - The integration SDC gives output budgets without the clock reconvergence
   credit that the project's SDC gets from its reference register (up to
   31.3 ps at SS), so output slack reads lower with it.
