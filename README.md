@@ -24,9 +24,10 @@ is a script on release 1.0's routed database, which make rebuilds from the
 unchanged RTL and scripts. Both layouts are **signed off** at the
 specification's targets.
 
-- Release 1.1, `dms-eco1`: `make signoff-eco1 SIGNOFF_RECORD=--record` on
-  commit 5a2a541 (run E2, record `runs/r8_eco1.rst`) gave
+- Release 1.1, `dms-eco1`: on a clean clone of commit da2595f (run E3,
+  record `runs/r9_release_1_1.rst`), `make signoff` gave
   `SIGNOFF PASS dms-eco1: 30 passed` over both modes at SS, TT and FF, with
+  the record check at 21 of 21 against run E2 (`runs/r8_eco1.rst`), with
   the frozen check holding the ECO to release 1.0's ports, pins, pin order,
   outline, placement and clock tree, the goals at 6 of 6 (no start cell
   moved, 219 cells added and 34 removed against bounds of 300 and 45, and
@@ -35,18 +36,21 @@ specification's targets.
   `make eco1-equivalence` proved its netlist equal to the synthesis of the
   patched RTL.
 - Release 1.0, `dms`: `make record` on commit 3559d79 (run W7,
-  `runs/r6_hold_margin_12.rst`) gave `SIGNOFF PASS dms: 29 passed`, and a
-  clean clone of 33ffc97 repeated it (run W8, `runs/r7_release_1_0.rst`).
+  `runs/r6_hold_margin_12.rst`) gave `SIGNOFF PASS dms: 29 passed`, a
+  clean clone of 33ffc97 repeated it (run W8, `runs/r7_release_1_0.rst`),
+  and so did the same run E3, with a DEF byte-identical to W7's and the own
+  checks at 134 of 134.
 
 `signoff/pending` is empty. The RTL of release 1.0 is frozen at commit b3ccbe4
 with one later change, commit ceb8e71, which lets three assertions judge only
 after a reset and leaves the synthesized netlist the same text. ECO 1's RTL
 and bench changes are the patches in `eco/eco1/`, which make applies to
 copies under `build/eco1/src`. Sign-off's timing is flat timing, because the
-design is one level. Figures are from E2 unless a row says otherwise, and
-from W7 in the column for 1.0.
+design is one level. Figures are from E3 unless a row says otherwise, and
+from W7 in the column for 1.0. E3 repeated E2's layout byte for byte and its
+recorded figures.
 
-| target | specification | release 1.1 (E2) | release 1.0 (W7) |
+| target | specification | release 1.1 (E3) | release 1.0 (W7) |
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0; ECO: >= +40 ps | +52.0 ps, worst over modes and corners | +51.5 ps |
 | hold and removal at every corner | >= 0; ECO: >= +10 ps at FF in both modes | +10.9 ps at FF in both modes (scan path into `u_tile_loader`); +21.3 ps at SS, +14.0 ps at TT | +10.8 ps |
@@ -62,7 +66,7 @@ from W7 in the column for 1.0.
 | M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | the same |
 | GDS above M7 | none | none | none |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | the same |
-| mutants | survivors get better tests | 29 of 30 caught over all modules, 19 of 20 in control logic (run E2, see Open) | 29 of 30, 20 of 20 |
+| mutants | survivors get better tests | 29 of 30 caught over all modules, 20 of 20 in control logic; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
 | cells as placed | about 50,000 | 47,814 standard cells and 4,862 taps, without fill | 47,629 |
 
 Closed: the RTL and bench of both releases, the flow to GDS and ECO 1 on
@@ -72,16 +76,13 @@ LVS as sign-off runs them, gate-level simulation, equivalence of both
 layouts' netlists, parasitics, electrical limits, power, IR drop, the
 outline goal, the ECO's goals and frozen check, every own check
 (`doc/checks.rst`) on both layouts, the benches from random initial values
-in CI, the ECO review's five cases (`doc/design_review.rst`), and the
+in CI, mutant 103 of the ECO's sign-off run E2 (killed in E3 by the bench's
+check of the least age of a snapshot), the ECO review's five cases (`doc/design_review.rst`), and the
 hand-off bundles of both releases (`make handoff`, `make handoff-1.0`,
 `doc/integration.rst`) with their committed views.
 
 Open:
 
-- Mutant 103 of sign-off's run E2 (the status bus reloaded on every cycle
-  while it crosses) survived the bench of E2. The bench now checks the least
-  age of a snapshot, which the interface of 1.1 states; see
-  `runs/r8_eco1.rst` for the run that judges it.
 - Sign-off's mutants check still lists mutant 15 (a corner-level clamp bit)
   as a survivor, on both releases. It is equal to the RTL at the ports: `make
   proof-corner-clamp` proves the faulted units equal to the originals at
