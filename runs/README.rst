@@ -129,6 +129,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,814 and 4,862 taps
      - 7,561
+   * - :doc:`r9_release_1_1` (E3)
+     - da2595f
+     - release 1.1: clean checkout, make signoff for dms and dms-eco1 and make handoff, SIGNOFF PASS for both
+     - +52.0
+     - 0
+     - +10.9
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 47,814 and 4,862 taps
+     - 7,561
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``, and

@@ -24,6 +24,11 @@ sign-off run, then the patched sources, their synthesis, ECO 1 on release
   log files lay untracked at the clone's root; with them moved out, the same
   target gave the clean manifest.
 
+Judged with the release bars (``signoff run ... --release``) in a
+checkout of da2595f beside the locked limits, on E3's build, the layouts
+gave ``SIGNOFF PASS dms: 30 passed`` and ``SIGNOFF PASS dms-eco1: 31
+passed``, the lock check passing 2 of 2 and 1 of 1. Nothing was open.
+
 The new bench check of the snapshot's age killed mutant 103, which had
 survived E2's bench: sign-off's mutants check caught 20 of 20 in the control
 logic and 29 of 30 over all modules. The survivor is mutant 15, the release's

@@ -134,10 +134,27 @@ Runs are listed in `runs/README.rst`, each with its record.
 
 ## Release 1.1
 
-Release 1.1 adds ECO 1. Its layout is run E2's (`runs/r8_eco1.rst`), built
-by `make eco1-final` from release 1.0's routed database and signed off by
-`signoff/dms_eco1.toml`. The release run on a clean clone is still to be
-made and recorded.
+Release 1.1 is commit da2595f, tagged `v1.1`: release 1.0 with ECO 1. Its
+figures come from run E3 (`runs/r9_release_1_1.rst`): a clean clone of that
+commit with an empty `build/`, where `make signoff` gave
+`SIGNOFF PASS dms: 29 passed` and `SIGNOFF PASS dms-eco1: 30 passed`, each
+with its record check, the own checks passed 134 items on each layout, and
+`make handoff` built the 1.1 bundle of 59 files with the verdict PASS. The
+ECO's layout is E2's, byte for byte in the DEF, and release 1.0's is W7's.
+Judged with the release bars in a checkout of the same commit beside the
+locked limits, with E3's build, the layouts gave
+`SIGNOFF PASS dms: 30 passed` and `SIGNOFF PASS dms-eco1: 31 passed`, the
+lock check among them.
+
+Closed in the release: ECO 1 as a script on release 1.0's routed database
+(`doc/eco1.rst`), with no start cell moved, full scan kept, hold repaired for
+scan shift, and the netlist proved equal to the patched synthesis; the
+specification of the clear, its review cases EC-1 to EC-5 and their tests;
+the margins of release 1.0 (setup +52.0 ps, hold +10.9 ps at FF in both
+modes); the views of 1.1 held to the layout, and the bundle of 1.1. Open in
+the release: the items of the Open list above, which are release 1.0's
+except the five hand-placed faults of the 1.1 bench that no port check can
+reach.
 
 To build release 1.1's hand-off bundle from a checkout:
 
