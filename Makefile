@@ -691,7 +691,7 @@ handoff-constraints-selftest:
 	    --tolerance $(RESOLVE_TOLERANCE) --label "func FF, wrong fill minimum" > $(RESOLVE_WORK)/selftest/compare.log; then \
 	  echo "port slack comparison passed the wrong fill minimum"; exit 1; \
 	fi
-	grep -E '^FAIL' $(RESOLVE_WORK)/selftest/compare.log | head -n 3
+	grep -m 3 -E '^FAIL' $(RESOLVE_WORK)/selftest/compare.log
 	items=$$(grep -E '^FAIL ' $(RESOLVE_WORK)/selftest/compare.log | grep -v -c '^FAIL port slacks'); \
 	fill=$$(grep -c -E '^FAIL fill_(req_ready|rsp_valid|rsp_data\[[0-9]+\]) hold:' $(RESOLVE_WORK)/selftest/compare.log); \
 	[ $$fill -gt 0 ] && [ $$fill = $$items ] || { echo "port slack comparison failed elsewhere than the hold of the fill inputs"; exit 1; }; \
