@@ -157,7 +157,13 @@ repair's buffers and hold cells), removed 34 and resized 15
 
 The margins of release 1.0 hold. Sign-off of E2 gave setup +52.0 ps at SS
 and hold +10.9 ps at FF in both modes, against +51.5 and +10.8 ps for
-release 1.0.
+release 1.0. The release run E3 on a clean clone rebuilt E2's layout byte for
+byte and gave ``SIGNOFF PASS dms-eco1: 30 passed`` (``runs/r9_release_1_1.rst``).
+
+In CI, the whole sign-off of ``dms-eco1`` does not fit beside release 1.0's,
+so CI runs the patched bench from random starts, the patched synthesis, the
+ECO itself, its equivalence proof with the self-test, and sign-off's lock,
+design and bench checks of ``dms-eco1``. The rest runs in ``make signoff``.
 
 Cones and taps
 --------------
