@@ -215,8 +215,13 @@ and sign-off's lock, design and bench checks of `dms-eco1`
 minutes, so the whole run of `dms-eco1`, its own checks and the bundle of
 1.1 run in `make signoff` and `make handoff`, outside CI. CI fails unless
 release 1.0's whole sign-off run ends in SIGNOFF PASS or OPEN, every own
-check passes, its bundle is complete and every ECO step passes. Before ECO 1
-it took 18.7 minutes on a clean clone of commit 33ffc97 (15 steps, run W8).
+check passes, its bundle is complete and every ECO step passes. On a clean
+clone of commit d18ba1e it passed all 21 steps in 21.8 minutes, the whole
+sign-off run of release 1.0 taking 12.2 of them. On 097a0d9 it had failed
+one step, the self-test of the integration constraints, on a broken pipe
+(exit 141) when `head` closed the output of `grep` under `pipefail`; the
+self-test now reads with `grep -m`. Before ECO 1 it took 18.7 minutes on a
+clean clone of commit 33ffc97 (15 steps, run W8).
 
 `make signoff` does the following for release 1.0 (`make signoff-release`)
 and then for release 1.1 (`make signoff-eco1`). It rebuilds the layout where
