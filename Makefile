@@ -743,13 +743,16 @@ handoff-pins-selftest:
 # both modes, on the final layout with the parasitics that sign-off
 # extracted for the corner, one session each. A class that matches no path
 # fails the target. PATH_CLASS_EXTRA adds a class, in the script's own form.
-# Not part of CI or of the own checks.
+# PATH_CLASSES_SPEF = placement times a placed design with estimated wires
+# and ideal clocks. Not part of CI or of the own checks.
 
 PATH_CLASSES = $(CHECKS)/path_classes
 PATH_CLASSES_LAYOUT ?= $(FINAL)/dms.odb
 PATH_CLASSES_SPEF ?= build/signoff/dms/parasitics
 PATH_CLASSES_RUNS ?= slow:func slow:shift fast:func fast:shift
+PATH_CLASSES_FUNC_SDC ?= constraints/dms_func.sdc
 PATH_CLASS_EXTRA ?=
+path_classes_spef = $(if $(filter placement,$(PATH_CLASSES_SPEF)),placement,$(abspath $(PATH_CLASSES_SPEF))/$(1).spef)
 
 .PHONY: path-classes
 path-classes:
@@ -758,8 +761,9 @@ path-classes:
 	for run in $(PATH_CLASSES_RUNS); do \
 	  corner=$${run%%:*}; mode=$${run##*:}; log=$(PATH_CLASSES)/$${mode}_$$corner.log; \
 	  case $$corner in slow) spef=SS ;; fast) spef=FF ;; *) echo "no corner $$corner"; exit 1 ;; esac; \
-	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_SDC=$(CURDIR)/constraints/dms_$$mode.sdc \
-	    PATHS_LAYOUT=$(abspath $(PATH_CLASSES_LAYOUT)) PATHS_SPEF=$(abspath $(PATH_CLASSES_SPEF))/$$spef.spef \
+	  sdc=constraints/dms_$$mode.sdc; [ $$mode = shift ] || sdc=$(PATH_CLASSES_FUNC_SDC); \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_SDC=$(CURDIR)/$$sdc \
+	    PATHS_LAYOUT=$(abspath $(PATH_CLASSES_LAYOUT)) PATHS_SPEF=$(call path_classes_spef,$$spef) \
 	    PATHS_OUT=$(CURDIR)/$(PATH_CLASSES) PATHS_EXTRA_CLASS='$(PATH_CLASS_EXTRA)' \
 	    $(call flow_run,scripts/report_path_classes.tcl,path_classes_$${mode}_$$corner) NUM_CORES=4 \
 	    > $$log 2>&1 || { status=1; tail -n 5 $$log; }; \
@@ -787,3 +791,8 @@ proof-corner-clamp-selftest:
 # Its rules follow every variable that they name.
 
 include eco/eco1/eco1.mk
+
+# THE 1.2 GHZ GRADE
+# Its rules follow ECO 1's, whose patches it applies first.
+
+include grade/g12/g12.mk

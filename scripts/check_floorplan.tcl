@@ -67,9 +67,16 @@ while { [gets $netlist line] >= 0 } {
 }
 close $netlist
 set utilization [expr { 100.0 * $start_area / ($core_width * $core_height) }]
-verdict utilization [expr { abs($utilization - $::env(START_UTILIZATION)) <= 0.5 }] \
-  [format "%.2f%% at the start (%.1f um2 of cells and macros), %s%% wanted" \
-    $utilization $start_area $::env(START_UTILIZATION)]
+# A design on a frozen outline is held to a ceiling instead of the target.
+if { [info exists ::env(START_UTILIZATION_LIMIT)] } {
+  verdict utilization [expr { $utilization <= $::env(START_UTILIZATION_LIMIT) }] \
+    [format "%.2f%% at the start (%.1f um2 of cells and macros), at most %s%%" \
+      $utilization $start_area $::env(START_UTILIZATION_LIMIT)]
+} else {
+  verdict utilization [expr { abs($utilization - $::env(START_UTILIZATION)) <= 0.5 }] \
+    [format "%.2f%% at the start (%.1f um2 of cells and macros), %s%% wanted" \
+      $utilization $start_area $::env(START_UTILIZATION)]
+}
 
 # UTILIZATION OF THE LAYOUT
 # The cells that the layout holds now, taps, fill and decaps aside, and the

@@ -21,20 +21,34 @@ if { [file extension $::env(PATHS_LAYOUT)] == ".odb" } {
   }
   read_def $::env(PATHS_LAYOUT)
 }
-read_spef $::env(PATHS_SPEF)
+
+# A placed design, named by PATHS_SPEF = placement, has no tree and no
+# extraction: its clocks stay ideal and its wires are estimated.
+set placed [expr { $::env(PATHS_SPEF) == "placement" }]
+proc read_parasitics { } {
+  if { $::placed } {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(PATHS_SPEF)
+  }
+}
+read_parasitics
 
 # CONSTRAINTS
 # The port budgets ask for the routed tree's mean arrival, so the SDC is
 # sourced after the parasitics. Its set_load then reaches the timer only
 # once the SPEF is read again.
 
-set ::clock_tree_built 1
+set ::clock_tree_built [expr { !$placed }]
 source $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
+if { !$placed } {
+  set_propagated_clock [all_clocks]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-read_spef $::env(PATHS_SPEF)
+read_parasitics
 
 # CLASSES
 # Each class names the modes where it has setup and hold paths, and its

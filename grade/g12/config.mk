@@ -1,0 +1,22 @@
+# The grade's flow settings are release 1.0's, on the grade's netlist and
+# constraints. Settings below override the release's.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/config.mk
+
+GRADE_ROOT := $(PROJECT_ROOT)/build/g12
+
+# DESIGN
+
+export SYNTH_NETLIST_FILES = $(GRADE_ROOT)/synth/dms.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dms_g12_func.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/dms_g12_func.sdc
+
+# FLOORPLAN
+# The outline is release 1.0's, so the starting utilization is a ceiling
+# here, not a target.
+
+export START_UTILIZATION_LIMIT = 55
+
+# The release's synchronizers and the clear synchronizer of ECO 1.
+export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* u_apb_regs.u_core_reset_sync.* \
+	u_apb_regs.u_sync.* u_cdc_core.u_sync.* u_cdc_core.u_clear_sync.*

@@ -1,0 +1,162 @@
+# THE 1.2 GHZ GRADE
+# Release 1.1's RTL and bench, as ECO 1 patches them, with the grade's own
+# patches on top, in copies under build/g12/src. rtl/, tb/ and ECO 1's
+# patches keep their text. grade/g12/design.json names the copies.
+
+G12 = build/g12
+G12_SRC = $(G12)/src
+G12_PATCHES = $(ECO1_PATCHES) grade/g12/rtl.patch grade/g12/tb.patch
+G12_DESIGN = grade/g12/design.json
+G12_RTL_FILES = $(addprefix $(G12_SRC)/,$(RTL_FILES))
+G12_SDC = constraints/dms_g12_func.sdc
+G12_SETTINGS = $(SETTINGS) grade/g12/config.mk
+
+.PHONY: g12-sources
+
+g12-sources: $(G12_SRC)/applied
+
+$(G12_SRC)/applied: $(call content,$(G12_PATCHES) $(RTL_FILES) $(TB_FILES))
+	rm -rf $(G12_SRC)
+	mkdir -p $(G12_SRC)
+	cp -r rtl tb $(G12_SRC)/
+	for patch in $(G12_PATCHES); do \
+	  if [ -s $$patch ]; then patch -s -p1 --no-backup-if-mismatch -d $(G12_SRC) < $$patch || exit 1; fi; \
+	done
+	touch $@
+
+include tools/grade.mk
+
+# FLOW STAGES
+# The release's stages and hooks in the variant g12, with the grade's
+# settings, which read the release's and override some.
+
+G12_RESULTS = build/flow/results/asap7/dms/g12
+G12_REPORTS = build/flow/reports/asap7/dms/g12
+G12_ECO = build/flow/results/asap7/dms/g12_eco
+G12_FINAL = build/flow/final_g12
+G12_SCAN_RECORD = $(G12_REPORTS)/3_1_scan_chains.txt
+G12_FLOW_CONFIG = DESIGN_CONFIG=$(CURDIR)/grade/g12/config.mk
+FLOW_G12 = $(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12
+g12_run = $(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12 run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: g12-synth g12-floorplan g12-gpl g12-place g12-cts g12-route g12-final
+
+g12-synth: $(G12_SYNTH_NETLIST)
+g12-floorplan: $(G12_RESULTS)/2_floorplan.odb
+g12-gpl: $(G12_RESULTS)/3_3_place_gp.checked
+g12-place: $(G12_RESULTS)/3_place.odb
+g12-cts: $(G12_RESULTS)/4_cts.odb
+g12-route: $(G12_RESULTS)/5_route.odb
+g12-final: $(G12_FINAL)/dms.gds
+
+$(G12_RESULTS)/1_2_yosys.v: $(call content,$(G12_SYNTH_NETLIST))
+	mkdir -p $(G12_RESULTS)
+	cp $(G12_SYNTH_NETLIST) $@
+
+$(G12_RESULTS)/1_2_yosys.sdc: $(call content,$(G12_SDC))
+	mkdir -p $(G12_RESULTS)
+	cp $(G12_SDC) $@
+
+$(G12_RESULTS)/1_synth.odb: $(G12_RESULTS)/1_2_yosys.v $(G12_RESULTS)/1_2_yosys.sdc $(call content,$(G12_SETTINGS))
+	$(FLOW_G12) do-1_synth
+
+$(G12_RESULTS)/2_1_floorplan.odb: $(G12_RESULTS)/1_synth.odb $(call content,$(G12_SETTINGS) flow/floorplan.tcl \
+		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl)
+	$(FLOW_G12) do-2_1_floorplan
+
+$(G12_RESULTS)/2_2_floorplan_macro.odb: $(G12_RESULTS)/2_1_floorplan.odb $(call content,$(G12_SETTINGS) flow/macros.tcl flow/regions.tcl)
+	$(FLOW_G12) do-2_2_floorplan_macro
+
+$(G12_RESULTS)/2_3_floorplan_tapcell.odb: $(G12_RESULTS)/2_2_floorplan_macro.odb $(call content,$(G12_SETTINGS) flow/taps.tcl)
+	$(FLOW_G12) do-2_3_floorplan_tapcell
+
+$(G12_RESULTS)/2_floorplan.odb: $(G12_RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(G12_SETTINGS) flow/pdn.tcl)
+	$(FLOW_G12) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(G12_RESULTS)/3_2_place_iop.odb: $(G12_RESULTS)/2_floorplan.odb $(call content,$(G12_SETTINGS) flow/scan_stitch.tcl)
+	$(FLOW_G12) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(G12_RESULTS)/3_3_place_gp.odb: $(G12_RESULTS)/3_2_place_iop.odb $(call content,$(G12_SETTINGS) flow/global_place.tcl)
+	$(FLOW_G12) do-3_3_place_gp
+
+$(G12_RESULTS)/3_3_place_gp.v $(G12_RESULTS)/3_3_place_gp.def: $(G12_RESULTS)/3_3_place_gp.odb ;
+
+$(G12_RESULTS)/3_4_place_resized.odb: $(G12_RESULTS)/3_3_place_gp.odb $(call content,$(G12_SETTINGS))
+	$(FLOW_G12) do-3_4_place_resized
+
+$(G12_RESULTS)/3_place.odb: $(G12_RESULTS)/3_4_place_resized.odb $(call content,$(G12_SETTINGS) flow/detail_place.tcl)
+	$(FLOW_G12) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(G12_RESULTS)/4_cts.odb: $(G12_RESULTS)/3_place.odb $(call content,$(G12_SETTINGS) $(G12_SDC) flow/cts.tcl flow/post_cts.tcl \
+		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS))
+	$(FLOW_G12) do-4_1_cts do-4_cts
+
+$(G12_RESULTS)/5_1_grt.odb: $(G12_RESULTS)/4_cts.odb $(call content,$(G12_SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl)
+	$(FLOW_G12) do-5_1_grt
+
+$(G12_RESULTS)/5_route.odb: $(G12_RESULTS)/5_1_grt.odb $(call content,$(G12_SETTINGS) flow/detail_route.tcl flow/route_report.tcl)
+	$(FLOW_G12) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# CLOSING ECO AND FINAL STAGES
+# As the release's: the routed database is repaired in the variant g12_eco,
+# where fill, reports and GDS follow.
+
+
+$(G12_ECO)/5_route.odb: $(G12_RESULTS)/5_route.odb $(call content,$(G12_SETTINGS) flow/eco.tcl flow/timing_report.tcl \
+		$(PNR_SETTINGS))
+	mkdir -p $(G12_ECO)
+	ECO_SOURCE=$(CURDIR)/$(G12_RESULTS) ECO_SPEF="$(ECO_SPEF)" \
+	  $(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(G12_ECO)/6_final.odb: $(G12_ECO)/5_route.odb $(call content,$(G12_SETTINGS) flow/final_report.tcl)
+	$(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(G12_ECO)/6_final.gds: $(G12_ECO)/6_final.odb
+	$(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco do-gds
+
+$(G12_FINAL)/dms.gds: $(G12_ECO)/6_final.gds
+	mkdir -p $(G12_FINAL)
+	cp $(G12_ECO)/6_final.def $(G12_FINAL)/dms.def
+	cp $(G12_ECO)/6_final.odb $(G12_FINAL)/dms.odb
+	cp $(G12_RESULTS)/1_2_yosys.v $(G12_FINAL)/dms_synth.v
+	cp $(G12_SCAN_RECORD) $(G12_FINAL)/scan_chains.txt
+	cp $< $@
+
+# LANDING CHECKS
+# The placement check, the floorplan check with the grade's ceiling, the
+# equivalence of the placed netlist and sign-off's early run, as CI runs
+# them for the grade.
+
+.PHONY: g12-check-floorplan g12-early
+
+$(G12_RESULTS)/3_3_place_gp.checked: $(G12_RESULTS)/3_3_place_gp.odb $(call content,$(G12_SDC) scripts/check_global_place.tcl)
+	$(call g12_run,scripts/check_global_place.tcl,3_3_checks)
+	touch $@
+
+g12-check-floorplan: $(G12_RESULTS)/3_3_place_gp.odb
+	CHECK_DEF=$(abspath $(G12_RESULTS)/3_3_place_gp.def) $(call g12_run,scripts/check_floorplan.tcl,check_floorplan)
+
+G12_EQCHECK_NETLIST ?= $(G12_RESULTS)/3_3_place_gp.v
+
+g12-early: $(G12_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dms_g12.toml --early $(G12_RESULTS)/3_3_place_gp.def
+
+# PATH CLASSES
+# The release's classes, and the result port into the lost flag of ECO 1,
+# on the grade's placed design at SS in the functional mode, or on its
+# final layout with sign-off's parasitics in both modes at SS and FF.
+
+G12_CLASS_EXTRA = name result_in_lost from "ports res_ready" to "pins u_issue.lost_seen*/D"
+G12_CHECKS = build/checks_g12
+
+.PHONY: g12-path-classes-placed g12-path-classes
+
+g12-path-classes-placed: $(G12_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES=$(G12_CHECKS)/path_classes_placed \
+	  PATH_CLASSES_LAYOUT=$(G12_RESULTS)/3_place.odb PATH_CLASSES_SPEF=placement PATH_CLASSES_RUNS=slow:func \
+	  PATH_CLASSES_FUNC_SDC=$(G12_SDC) PATH_CLASS_EXTRA='$(G12_CLASS_EXTRA)'
+
+g12-path-classes:
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES=$(G12_CHECKS)/path_classes \
+	  PATH_CLASSES_LAYOUT=$(G12_FINAL)/dms.odb PATH_CLASSES_SPEF=$(SIGNOFF_G12)/parasitics \
+	  PATH_CLASSES_FUNC_SDC=$(G12_SDC) PATH_CLASS_EXTRA='$(G12_CLASS_EXTRA)'
