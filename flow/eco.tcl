@@ -42,10 +42,27 @@ report_stage_timing $::env(REPORTS_DIR)/5_4_eco_before.txt
 # locked while the rows are legalized. Moved and new nets are routed again
 # from the incremental global route.
 
+# SCAN SHIFT
+# The functional constraints hold scan_en at 0 and drop hold between the
+# clocks. With ECO_SHIFT_HOLD set, both are freed as the tree stage frees
+# them, so that the repair also sees the shift paths.
+
+if { [info exists ::env(ECO_SHIFT_HOLD)] && $::env(ECO_SHIFT_HOLD) } {
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
+
+# A setup slack under ECO_SETUP_FLOOR (0 unless set) counts as a miss.
+set setup_floor 0
+if { [info exists ::env(ECO_SETUP_FLOOR)] } {
+  set setup_floor $::env(ECO_SETUP_FLOOR)
+}
+
 set hold [worst_slack -min]
 set setup [worst_slack -max]
 utl::info FLW 980 [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps." $setup $hold]
-if { $hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 } {
+if { $hold < $::env(ECO_HOLD_MARGIN) || $setup < $setup_floor } {
   set block [ord::get_db_block]
   remove_fillers
   set standing {}
@@ -56,7 +73,7 @@ if { $hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 } {
   }
 
   global_route -start_incremental
-  if { $setup < 0 } {
+  if { $setup < $setup_floor } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size buffer}
   }
   # The router's settings may give the hold repair options of their own
