@@ -29,6 +29,11 @@ ECO1_SRC = $(ECO1)/src
 include flow/tech/tech.mk
 include tools/tools.mk
 
+# FLOW_EXTRA adds settings to every flow call, so that a sub-make can run
+# the checks with another design's flow settings.
+FLOW_EXTRA ?=
+FLOW += $(FLOW_EXTRA)
+
 NETLIST = $(SYNTH_NETLIST)
 FLOW_SDC = constraints/dms_func.sdc
 SETTINGS = flow/config.mk
@@ -158,11 +163,12 @@ view_run = VIEW_CORNER=$(1) VIEW_LIB_SET=$(2)_NLDM_LIB_FILES VIEW_SOURCE=$(CURDI
 	$(FLOW) FLOW_VARIANT=$(or $(6),eco) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
 
 # write_views: the views folder, the results folder and variant of the
-# layout, and the note on the files' first line (VIEW_NOTE by default).
+# layout, the note on the files' first line (VIEW_NOTE by default), and the
+# functional SDC (FLOW_SDC by default).
 define write_views
 	rm -rf $(1)
 	mkdir -p $(1)/raw
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(1)/raw/dms_no_drivers.sdc
+	grep -v '^set_driving_cell' $(or $(5),$(FLOW_SDC)) > $(1)/raw/dms_no_drivers.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(1)/raw/views_$${corner%%:*}.log; \
 	  $(call view_run,$${corner%%:*},$${corner##*:},$(1)/raw,$(CURDIR)/$(2)/6_final.spef,$(2),$(3)) > $$log 2>&1 \
@@ -497,13 +503,15 @@ check-x-after-reset-selftest:
 # BENCH FROM A RANDOM START
 # Bench runs with every variable of the design started at random values,
 # each test at each seed. A run passes on exit 0 with BENCH PASS as its last
-# line. Files, tops and tests come from design.json.
+# line. Files, tops, tests and the core clock's period come from design.json,
+# as sign-off takes them.
 
 BENCH_RANDOM = build/bench_random
 BENCH_DESIGN ?= design.json
-design_field = python3 -c 'import json; v = json.load(open("$(BENCH_DESIGN)"))$(1); print(v if isinstance(v, str) else "\n".join(v))'
+design_field = python3 -c 'import json; v = json.load(open("$(BENCH_DESIGN)"))$(1); print(v if isinstance(v, (str, int, float)) else "\n".join(v))'
 BENCH_RANDOM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(shell $(call design_field,["bench"]["plusargs"]))))
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+BENCH_PERIOD = $(shell $(call design_field,["clocks"][0]["period_ns"]))
 
 bench-random: SIM_TIMEOUT = 60
 bench-random:
@@ -514,7 +522,8 @@ bench-random:
 	for test in $(BENCH_RANDOM_TESTS); do \
 	  for seed in $(BENCH_RANDOM_SEEDS); do \
 	    log=$(BENCH_RANDOM)/$$test.seed$$seed.log; runs=$$((runs + 1)); \
-	    if $(call simulate_random,$(BENCH_RANDOM)/files.f,$$top,$$dut,$$seed) +test=$$test > $$log 2>&1 \
+	    if $(call simulate_random,$(BENCH_RANDOM)/files.f,$$top,$$dut,$$seed) +test=$$test +period_ns=$(BENCH_PERIOD) \
+	        > $$log 2>&1 \
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	      echo "PASS $$test seed $$seed"; \
 	    else \

@@ -45,10 +45,12 @@ report_stage_timing $::env(REPORTS_DIR)/5_4_eco_before.txt
 # SCAN SHIFT
 # The functional constraints hold scan_en at 0 and drop hold between the
 # clocks. With ECO_SHIFT_HOLD set, both are freed as the tree stage frees
-# them, so that the repair also sees the shift paths.
+# them, so that the repair also sees the shift paths. scan_en then takes
+# the shift mode's least input delay, without which its paths go untimed.
 
 if { [info exists ::env(ECO_SHIFT_HOLD)] && $::env(ECO_SHIFT_HOLD) } {
   unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
   unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 }

@@ -20,3 +20,14 @@ export START_UTILIZATION_LIMIT = 55
 # The release's synchronizers and the clear synchronizer of ECO 1.
 export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* u_apb_regs.u_core_reset_sync.* \
 	u_apb_regs.u_sync.* u_cdc_core.u_sync.* u_cdc_core.u_clear_sync.*
+
+# CLOSING ECO
+# The grade's margins are +15 ps of setup at SS and +10 ps of hold at FF in
+# both modes at sign-off. Trial run G1 read hold 2 ps lower at sign-off than
+# the ECO's margin of 12 ps, on inputs of the fill port and on scan_en in
+# the shift mode, which the release's ECO does not see.
+
+export ECO_SHIFT_HOLD = 1
+export ECO_HOLD_MARGIN = 14
+export ECO_SETUP_FLOOR = 20
+export ECO_SETUP_MARGIN = 25

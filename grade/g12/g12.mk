@@ -160,3 +160,59 @@ g12-path-classes:
 	$(MAKE) --no-print-directory path-classes PATH_CLASSES=$(G12_CHECKS)/path_classes \
 	  PATH_CLASSES_LAYOUT=$(G12_FINAL)/dms.odb PATH_CLASSES_SPEF=$(SIGNOFF_G12)/parasitics \
 	  PATH_CLASSES_FUNC_SDC=$(G12_SDC) PATH_CLASS_EXTRA='$(G12_CLASS_EXTRA)'
+
+# VIEWS
+# Written as the release's are, from the grade's routed database and its
+# own SDC. The committed copies in views/g12/ are held to these by
+# sign-off's rebuilt check of dms-g12.
+
+VIEWS_G12 = build/views_g12
+VIEW_FILES_G12 = $(patsubst $(VIEWS)/%,$(VIEWS_G12)/%,$(VIEW_FILES))
+VIEW_NOTE_G12 = Written by make views-g12 (flow/views.tcl) from the routed database of the 1.2 GHz grade; do not edit.
+
+.PHONY: views-g12
+
+$(VIEW_FILES_G12) &: $(G12_ECO)/6_final.odb $(call content,$(G12_SDC) flow/views.tcl)
+	$(call write_views,$(VIEWS_G12),$(G12_ECO),g12_eco,$(VIEW_NOTE_G12),$(G12_SDC))
+
+views-g12: $(VIEW_FILES_G12)
+
+# SIGN-OFF
+# The whole run of signoff/dms_g12.toml, then the own checks on the grade's
+# layout, netlist and scan chains, with the grade's flow settings.
+
+SIGNOFF_G12 = build/signoff/dms-g12
+SIGNOFF_OWN_G12 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(G12_CHECKS) \
+	FLOW_EXTRA="$(G12_FLOW_CONFIG)" FLOW_SDC=$(G12_SDC) \
+	CHECK_LAYOUT=$(G12_FINAL)/dms.def CHECK_DEF=$(G12_FINAL)/dms.def \
+	XRESET_NETLIST=$(G12_CHECKS)/netlists/dms.def.v XRESET_RTL="$(G12_RTL_FILES)" \
+	SCAN_RECORD=$(G12_FINAL)/scan_chains.txt CHECK_GDS=$(G12_FINAL)/dms.gds
+
+.PHONY: signoff-g12
+
+signoff-g12: $(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/dms_g12.toml --out $(SIGNOFF_G12) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_G12).log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_G12).log; \
+	tail -n 1 $(SIGNOFF_G12).log; \
+	$(SIGNOFF_OWN_G12) > build/signoff/own_checks_g12.log 2>&1 || status=1; \
+	grep -h '^FAIL' build/signoff/own_checks_g12.log; \
+	echo "own checks of the grade: $$(grep -c '^PASS' build/signoff/own_checks_g12.log) items passed," \
+	  "$$(grep -c '^FAIL' build/signoff/own_checks_g12.log) failed (build/signoff/own_checks_g12.log)"; \
+	exit $$status
+
+# CHECKS IN CI
+# The grade's bench from random starts, each test at ten seeds, and
+# sign-off's lock, design and bench checks of dms-g12.
+
+.PHONY: g12-bench-random g12-signoff-ci
+
+g12-bench-random: $(G12_SRC)/applied
+	$(MAKE) --no-print-directory bench-random BENCH_DESIGN=$(G12_DESIGN) BENCH_RANDOM=$(G12)/bench_random
+
+g12-signoff-ci: $(G12_SRC)/applied
+	mkdir -p build/signoff
+	signoff run signoff/dms_g12.toml --only lock,design,bench --out build/signoff/dms-g12-ci -j 8 \
+	  > build/signoff/dms-g12-ci.log 2>&1; status=$$?; \
+	cat build/signoff/dms-g12-ci.log; exit $$status
