@@ -332,6 +332,17 @@ signoff-release: $(FINAL)/dms.gds $(VIEW_FILES)
 record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
 
+# Sign-off's checks that need only the sources, as CI runs them for each
+# level (SIGNOFF_CI_CHECKS in eco/eco1/eco1.mk and grade/g12/g12.mk too).
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-ci
+signoff-ci:
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dms-ci -j 8 \
+	  > build/signoff/dms-ci.log 2>&1; status=$$?; \
+	cat build/signoff/dms-ci.log; exit $$status
+
 layout-check: $(FINAL)/dms.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/layout_check \
 	    > build/signoff/layout_check.log 2>&1
@@ -345,8 +356,11 @@ $(RESULTS)/3_3_place_gp.checked: $(RESULTS)/3_3_place_gp.odb $(call content,$(FL
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
 
 # CHECK_SCAN_EXCLUDE, where given, replaces the flow's list of the flops that
-# stay out of scan.
-check-floorplan: $(RESULTS)/3_3_place_gp.odb
+# stay out of scan. CHECK_FLOORPLAN_NEEDS names what the check waits for, so
+# that a check of another design's layout starts none of this design's stages.
+CHECK_FLOORPLAN_NEEDS ?= $(RESULTS)/3_3_place_gp.odb
+
+check-floorplan: $(CHECK_FLOORPLAN_NEEDS)
 	CHECK_DEF=$(abspath $(CHECK_DEF)) $(call flow_run,scripts/check_floorplan.tcl,check_floorplan) \
 	  $(if $(CHECK_SCAN_EXCLUDE),SCAN_EXCLUDE='$(CHECK_SCAN_EXCLUDE)')
 
@@ -608,8 +622,9 @@ CLOCK_FANOUT_LIMIT ?= 64
 BANK_LEAD_MIN ?= 0
 CLOCK_TRIAL = $(CHECKS)/clock_trial
 CLOCK_TRIAL_START ?= $(RESULTS)/3_place.odb
+CLOCK_SDC ?= $(FLOW_SDC)
 clock_skew = mkdir -p $(CHECKS)/clock_skew && SKEW_WORK=$(CURDIR)/$(CHECKS)/clock_skew \
-	SKEW_LAYOUT=$$(realpath $(1)) SKEW_CORNER=$(2) SKEW_SDC=$(CURDIR)/$(FLOW_SDC) \
+	SKEW_LAYOUT=$$(realpath $(1)) SKEW_CORNER=$(2) SKEW_SDC=$(CURDIR)/$(CLOCK_SDC) \
 	SKEW_FANOUT=$(CLOCK_FANOUT_LIMIT) SKEW_BANK_LEAD=$(BANK_LEAD_MIN) \
 	$(call flow_run,scripts/check_clock_skew.tcl,check_clock_skew_$(2)) NUM_CORES=4
 

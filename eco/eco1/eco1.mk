@@ -155,7 +155,7 @@ eco1-bench-random: $(ECO1_SRC)/applied
 
 eco1-signoff-ci: $(ECO1_SRC)/applied
 	mkdir -p build/signoff
-	signoff run signoff/dms_eco1.toml --only lock,design,bench --out build/signoff/dms-eco1-ci -j 8 \
+	signoff run signoff/dms_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dms-eco1-ci -j 8 \
 	  > build/signoff/dms-eco1-ci.log 2>&1; status=$$?; \
 	cat build/signoff/dms-eco1-ci.log; exit $$status
 

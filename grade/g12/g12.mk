@@ -183,7 +183,7 @@ views-g12: $(VIEW_FILES_G12)
 
 SIGNOFF_G12 = build/signoff/dms-g12
 SIGNOFF_OWN_G12 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(G12_CHECKS) \
-	FLOW_EXTRA="$(G12_FLOW_CONFIG)" FLOW_SDC=$(G12_SDC) \
+	FLOW_EXTRA="$(G12_FLOW_CONFIG)" CLOCK_SDC=$(G12_SDC) CHECK_FLOORPLAN_NEEDS=$(G12_FINAL)/dms.gds \
 	CHECK_LAYOUT=$(G12_FINAL)/dms.def CHECK_DEF=$(G12_FINAL)/dms.def \
 	XRESET_NETLIST=$(G12_CHECKS)/netlists/dms.def.v XRESET_RTL="$(G12_RTL_FILES)" \
 	SCAN_RECORD=$(G12_FINAL)/scan_chains.txt CHECK_GDS=$(G12_FINAL)/dms.gds
@@ -213,6 +213,6 @@ g12-bench-random: $(G12_SRC)/applied
 
 g12-signoff-ci: $(G12_SRC)/applied
 	mkdir -p build/signoff
-	signoff run signoff/dms_g12.toml --only lock,design,bench --out build/signoff/dms-g12-ci -j 8 \
+	signoff run signoff/dms_g12.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dms-g12-ci -j 8 \
 	  > build/signoff/dms-g12-ci.log 2>&1; status=$$?; \
 	cat build/signoff/dms-g12-ci.log; exit $$status
