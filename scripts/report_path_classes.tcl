@@ -64,6 +64,7 @@ set queue u_vertex_queue.u_ram_*.u_ram
 set classes [list \
   [list name edge_canonicalizer to "pins u_edge_canon.*/D" cells 1] \
   [list name weight_generator to "pins u_weight_gen.*/D" cells 1] \
+  [list name address_generator to "pins u_addr_gen.*/D" cells 1] \
   [list name bank_read through "pins $banks/rd_out*" to "pins g_lane*.u_row_lane.texel*/D" cells 1] \
   [list name lane_products to "pins g_lane*.u_row_lane.partial*/D" cells 1] \
   [list name lane_sum from "cells g_lane*.u_row_lane.partial*" to "pins g_lane*.u_row_lane.row*/D" cells 1] \
