@@ -246,17 +246,20 @@ HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.
 HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports handoff-constraints handoff-pins
 HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
 
-.PHONY: handoff handoff-1.0 handoff-bundle $(HANDOFF_TARGETS)
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-bundle $(HANDOFF_TARGETS)
 
-# make handoff builds the bundle of the newest release, 1.1, from the
-# layout of ECO 1 (HANDOFF_1_1 in eco/eco1/eco1.mk). Release 1.0's stays
-# buildable with make handoff-1.0.
+# make handoff (or handoff-1.1) builds the bundle of release 1.1 from the
+# layout of ECO 1 (HANDOFF_1_1 in eco/eco1/eco1.mk), make handoff-1.0 that
+# of release 1.0, and make handoff-2.0 that of the 1.2 GHz grade
+# (grade/g12/g12.mk).
 
 handoff:
 	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_1_1)
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff-bundle
+
+handoff-1.1: handoff
 
 handoff-bundle: $(HANDOFF_TARGETS)
 	python3 scripts/handoff.py manifest --bundle $(HANDOFF) --signoff $(SIGNOFF_RUN) --items "$(HANDOFF_ITEMS)" \
@@ -664,6 +667,7 @@ SIGNOFF_PARASITICS ?= $(SIGNOFF_RUN)/parasitics
 RESOLVE_TOLERANCE ?= 0.5
 RESOLVE_CORNERS = SS:WC TT:TC FF:BC
 RESOLVE_MODES = func shift
+RESOLVE_FUNC_SDC ?= $(FLOW_SDC)
 
 resolve_env = RESOLVE_LIB_SET=$(1)_NLDM_LIB_FILES RESOLVE_LAYOUT=$(CURDIR)/$(HANDOFF_FINAL)/dms.odb \
 	RESOLVE_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$(2).spef
@@ -682,12 +686,12 @@ handoff-constraints:
 	  name=$${corner%%:*}; libs=$${corner##*:}; lower=$$(echo $$name | tr A-Z a-z); \
 	  test -f $(SIGNOFF_PARASITICS)/$$name.spef || { echo "no parasitics $(SIGNOFF_PARASITICS)/$$name.spef"; exit 1; }; \
 	  for mode in $(RESOLVE_MODES); do \
-	    stem=$${mode}_$$lower; \
+	    stem=$${mode}_$$lower; sdc=constraints/dms_$$mode.sdc; [ $$mode = shift ] || sdc=$(RESOLVE_FUNC_SDC); \
 	    $(call resolve_env,$${libs},$$name) RESOLVE_CORNER=$$name RESOLVE_MODE=$$mode \
-	      RESOLVE_SDC=$(CURDIR)/constraints/dms_$$mode.sdc RESOLVE_OUT=$(CURDIR)/$(RESOLVE_WORK) \
+	      RESOLVE_SDC=$(CURDIR)/$$sdc RESOLVE_OUT=$(CURDIR)/$(RESOLVE_WORK) \
 	      $(call flow_run,scripts/integration_sdc.tcl,resolve_$$stem) NUM_CORES=4 > $(RESOLVE_WORK)/resolve_$$stem.log 2>&1 \
 	      || { tail -n 5 $(RESOLVE_WORK)/resolve_$$stem.log; exit 1; }; \
-	    $(call port_slacks,$${libs},$$name,constraints/dms_$$mode.sdc,$(RESOLVE_WORK)/project_$$stem.tsv,slacks_project_$$stem); \
+	    $(call port_slacks,$${libs},$$name,$$sdc,$(RESOLVE_WORK)/project_$$stem.tsv,slacks_project_$$stem); \
 	    $(call port_slacks,$${libs},$$name,$(RESOLVE_WORK)/dms_$$stem.sdc,$(RESOLVE_WORK)/resolved_$$stem.tsv,slacks_resolved_$$stem); \
 	    python3 scripts/compare_port_slacks.py $(RESOLVE_WORK)/project_$$stem.tsv $(RESOLVE_WORK)/resolved_$$stem.tsv \
 	      --tolerance $(RESOLVE_TOLERANCE) --label "$$mode $$name" >> $(HANDOFF_SDC)/port_slacks.txt || status=1; \

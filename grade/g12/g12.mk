@@ -216,3 +216,33 @@ g12-signoff-ci: $(G12_SRC)/applied
 	signoff run signoff/dms_g12.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dms-g12-ci -j 8 \
 	  > build/signoff/dms-g12-ci.log 2>&1; status=$$?; \
 	cat build/signoff/dms-g12-ci.log; exit $$status
+
+# HAND-OFF OF RELEASE 2.0
+# The bundle of the grade, from its layout, views and sign-off run, into
+# build/handoff_2.0, with the grade's functional SDC behind the integration
+# constraints. The self-tests of the integration constraints and the pin
+# table run on this bundle's inputs.
+
+HANDOFF_2_0 = HANDOFF=build/handoff_2.0 SIGNOFF_RUN=$(SIGNOFF_G12) HANDOFF_FINAL=$(G12_FINAL) \
+	HANDOFF_RESULTS=$(G12_ECO) HANDOFF_VIEW_FILES="$(VIEW_FILES_G12)" \
+	HANDOFF_SCAN=$(G12_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_2.0/constraints \
+	RESOLVE_FUNC_SDC=$(G12_SDC) PIN_TABLE_WORK=build/integration_2.0/pins
+
+.PHONY: handoff-2.0
+
+handoff-2.0:
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_0)
+	$(MAKE) --no-print-directory -k handoff-constraints-selftest handoff-pins-selftest $(HANDOFF_2_0)
+
+# PICTURE
+# The grade's routed layout, as the release's route picture is drawn.
+
+G12_PICTURE = build/pictures/g12_route.png
+
+$(G12_PICTURE): $(G12_FINAL)/dms.gds $(call content,scripts/pictures.tcl)
+	mkdir -p build/pictures
+	PICTURE_DEF=$(CURDIR)/$(G12_FINAL)/dms.def PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(call flow_run,scripts/pictures.tcl,pictures_g12) OPENROAD_EXE=$(OPENROAD)
+
+.PHONY: g12-picture
+g12-picture: $(G12_PICTURE)
