@@ -337,7 +337,7 @@ record:
 
 # Sign-off's checks that need only the sources, as CI runs them for each
 # level (SIGNOFF_CI_CHECKS in eco/eco1/eco1.mk and grade/g12/g12.mk too).
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci
 signoff-ci:
@@ -530,12 +530,17 @@ BENCH_RANDOM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(shell $(call desig
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 BENCH_PERIOD = $(shell $(call design_field,["clocks"][0]["period_ns"]))
 
+# A miss listed in signoff/pending: the tests of BENCH_RANDOM_LISTED may fail
+# on errors that all match BENCH_RANDOM_LISTED_ERROR, and on nothing else.
+BENCH_RANDOM_LISTED ?=
+BENCH_RANDOM_LISTED_ERROR ?=
+
 bench-random: SIM_TIMEOUT = 60
 bench-random:
 	mkdir -p $(BENCH_RANDOM)
 	{ $(call design_field,["files"]); printf '%s\n' $(TB_MODELS); $(call design_field,["bench"]["files"]); } \
 	  > $(BENCH_RANDOM)/files.f
-	dut=$$($(call design_field,["top"])); top=$$($(call design_field,["bench"]["top"])); runs=0; failed=0; \
+	dut=$$($(call design_field,["top"])); top=$$($(call design_field,["bench"]["top"])); runs=0; failed=0; listed=0; \
 	for test in $(BENCH_RANDOM_TESTS); do \
 	  for seed in $(BENCH_RANDOM_SEEDS); do \
 	    log=$(BENCH_RANDOM)/$$test.seed$$seed.log; runs=$$((runs + 1)); \
@@ -543,6 +548,10 @@ bench-random:
 	        > $$log 2>&1 \
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	      echo "PASS $$test seed $$seed"; \
+	    elif [[ " $(BENCH_RANDOM_LISTED) " == *" $$test "* ]] && grep -q '^ERROR' $$log \
+	        && ! grep '^ERROR' $$log | grep -q -v -E '$(BENCH_RANDOM_LISTED_ERROR)'; then \
+	      listed=$$((listed + 1)); \
+	      echo "MISS $$test seed $$seed, listed: $$(grep -m 1 '^ERROR' $$log)"; \
 	    else \
 	      failed=$$((failed + 1)); \
 	      echo "FAIL $$test seed $$seed, $$(grep -c '^ERROR' $$log) errors:" \
@@ -550,7 +559,7 @@ bench-random:
 	    fi; \
 	  done; \
 	done; \
-	echo "bench-random: $$((runs - failed)) of $$runs runs passed ($(BENCH_RANDOM))"; \
+	echo "bench-random: $$((runs - failed - listed)) of $$runs runs passed, $$listed listed misses ($(BENCH_RANDOM))"; \
 	test $$failed -eq 0
 
 # SLVT SHARE

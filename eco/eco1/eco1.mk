@@ -144,7 +144,7 @@ HANDOFF_1_1 = HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(SIGNOFF_ECO1) HANDOFF_FINA
 
 # CHECKS IN CI
 # The patched bench from random starts, each of its tests at ten seeds,
-# and sign-off's lock, design and bench checks of dms-eco1.
+# and sign-off's source checks of dms-eco1 (SIGNOFF_CI_CHECKS).
 
 .PHONY: eco1-synth eco1-bench-random eco1-signoff-ci
 
