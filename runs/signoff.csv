@@ -37,3 +37,22 @@ dms-eco1,setup_slack_ns,0.051977
 dms-eco1,synth_cells,36938
 dms-eco1,timed_endpoints,46433
 dms-eco1,wire_length_um,329582
+dms-g12,bench_cycles,11973
+dms-g12,bench_resident_cycles,1697
+dms-g12,bench_resident_latency_cycles,18
+dms-g12,bench_resident_vertices,1697
+dms-g12,bench_row_passes,1
+dms-g12,cell_area_um2,7613.44
+dms-g12,core_area_um2,24562.8
+dms-g12,die_area_um2,26018.2
+dms-g12,excepted_endpoints,92
+dms-g12,exceptions,9
+dms-g12,hold_slack_ns,0.012168
+dms-g12,max_delays_ns,0.833
+dms-g12,period_ns,0.833
+dms-g12,power_mw,91.2553
+dms-g12,resident_throughput,1
+dms-g12,setup_slack_ns,0.043511
+dms-g12,synth_cells,36630
+dms-g12,timed_endpoints,47583
+dms-g12,wire_length_um,334229
