@@ -245,6 +245,7 @@ HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.
 	constraints/insertion.csv constraints/port_slacks.txt pin_order.rst
 HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports handoff-constraints handoff-pins
 HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
+HANDOFF_ACCEPT ?=
 
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-bundle $(HANDOFF_TARGETS)
 
@@ -263,7 +264,8 @@ handoff-1.1: handoff
 
 handoff-bundle: $(HANDOFF_TARGETS)
 	python3 scripts/handoff.py manifest --bundle $(HANDOFF) --signoff $(SIGNOFF_RUN) --items "$(HANDOFF_ITEMS)" \
-	  --gds dms.gds --signed-gds $(HANDOFF_FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff)
+	  --gds dms.gds --signed-gds $(HANDOFF_FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff) \
+	  $(HANDOFF_ACCEPT)
 
 handoff-layout: $(HANDOFF_FINAL)/dms.gds
 	rm -rf $(HANDOFF)/reports/layout
@@ -301,7 +303,8 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 	rm $(HANDOFF)/reports/grid/straps.log
 
 # SIGN-OFF
-# For the release and then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk):
+# For release 1.0, then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk) and
+# the 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk):
 # the flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
 # then the own checks on the routed layout. It fails where any fails.
@@ -318,6 +321,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-g12 || status=1; \
 	exit $$status
 
 signoff-release: $(FINAL)/dms.gds $(VIEW_FILES)

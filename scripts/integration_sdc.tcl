@@ -160,7 +160,7 @@ foreach line $lines {
 
 set out $::env(RESOLVE_OUT)
 file mkdir $out
-set name [file rootname $sdc_name]_[string tolower $corner].sdc
+set name dms_${mode}_[string tolower $corner].sdc
 set channel [open $out/$name w]
 puts -nonewline $channel [join $written "\n"]
 close $channel

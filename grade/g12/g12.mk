@@ -230,13 +230,14 @@ g12-signoff-ci: $(G12_SRC)/applied
 # HAND-OFF OF RELEASE 2.0
 # The bundle of the grade, from its layout, views and sign-off run, into
 # build/handoff_2.0, with the grade's functional SDC behind the integration
-# constraints. The self-tests of the integration constraints and the pin
-# table run on this bundle's inputs.
+# constraints. Its sign-off verdict may be OPEN, on the locked bench's listed
+# miss, and the manifest names the open checks. The self-tests of the
+# integration constraints and the pin table run on this bundle's inputs.
 
 HANDOFF_2_0 = HANDOFF=build/handoff_2.0 SIGNOFF_RUN=$(SIGNOFF_G12) HANDOFF_FINAL=$(G12_FINAL) \
 	HANDOFF_RESULTS=$(G12_ECO) HANDOFF_VIEW_FILES="$(VIEW_FILES_G12)" \
 	HANDOFF_SCAN=$(G12_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_2.0/constraints \
-	RESOLVE_FUNC_SDC=$(G12_SDC) PIN_TABLE_WORK=build/integration_2.0/pins
+	RESOLVE_FUNC_SDC=$(G12_SDC) PIN_TABLE_WORK=build/integration_2.0/pins HANDOFF_ACCEPT=--accept-open
 
 .PHONY: handoff-2.0
 
