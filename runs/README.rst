@@ -139,12 +139,33 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 47,814 and 4,862 taps
      - 7,561
+   * - :doc:`g1_grade_trial` (G1)
+     - b99b1ab
+     - 1.2 GHz grade, release 1.1's RTL at 0.833 ns to GDS; whole sign-off, SIGNOFF FAIL on the locked bench's status_race run
+     - +37.0
+     - 0
+     - +12.2
+     - 2 tracks on 2 gcell edges
+     - 0 router violations; DRC deck passed on its sample
+     - 50,768 and 4,862 taps
+     - 7,838
+   * - :doc:`g2_grade_retimed` (G2)
+     - e4e7b85
+     - 1.2 GHz grade with its retiming patch, whole sign-off of dms-g12 recorded, SIGNOFF OPEN on the locked bench's status_race run
+     - +43.5
+     - 0
+     - +12.2
+     - 1 track on 1 gcell edge
+     - 0 router violations; DRC deck passed on its sample
+     - 48,259 and 4,862 taps
+     - 7,613
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
-``make record`` (``signoff run signoff/dms.toml --record``, and
-``signoff/dms_eco1.toml`` for ECO 1); the file holds the latest recorded
-run of each configuration, now W7 for ``dms`` and E2 for ``dms-eco1``, and
-``make signoff`` and CI compare with it.
+``make record`` (``signoff run signoff/dms.toml --record``,
+``signoff/dms_eco1.toml`` for ECO 1 and ``signoff/dms_g12.toml`` for the
+grade); the file holds the latest recorded run of each configuration, now W7
+for ``dms``, E2 for ``dms-eco1`` and G2 for ``dms-g12``, and ``make signoff``
+compares with it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
 new layout, so it has no line above.

@@ -24,6 +24,9 @@ $(G12_SRC)/applied: $(call content,$(G12_PATCHES) $(RTL_FILES) $(TB_FILES))
 	done
 	touch $@
 
+# The netlist that the grade's equivalence proves, the placed one unless given.
+G12_EQCHECK_NETLIST ?= build/flow/results/asap7/dms/g12/3_3_place_gp.v
+
 include tools/grade.mk
 
 # FLOW STAGES
@@ -136,8 +139,6 @@ $(G12_RESULTS)/3_3_place_gp.checked: $(G12_RESULTS)/3_3_place_gp.odb $(call cont
 g12-check-floorplan: $(G12_RESULTS)/3_3_place_gp.odb
 	CHECK_DEF=$(abspath $(G12_RESULTS)/3_3_place_gp.def) $(call g12_run,scripts/check_floorplan.tcl,check_floorplan)
 
-G12_EQCHECK_NETLIST ?= $(G12_RESULTS)/3_3_place_gp.v
-
 g12-early: $(G12_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dms_g12.toml --early $(G12_RESULTS)/3_3_place_gp.def
 
@@ -179,7 +180,8 @@ views-g12: $(VIEW_FILES_G12)
 
 # SIGN-OFF
 # The whole run of signoff/dms_g12.toml, then the own checks on the grade's
-# layout, netlist and scan chains, with the grade's flow settings.
+# layout, netlist and scan chains, with the grade's flow settings, and the
+# equivalence of its final netlist with its RTL.
 
 SIGNOFF_G12 = build/signoff/dms-g12
 SIGNOFF_OWN_G12 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(G12_CHECKS) \
@@ -200,7 +202,14 @@ signoff-g12: $(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied
 	grep -h '^FAIL' build/signoff/own_checks_g12.log; \
 	echo "own checks of the grade: $$(grep -c '^PASS' build/signoff/own_checks_g12.log) items passed," \
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_g12.log) failed (build/signoff/own_checks_g12.log)"; \
+	$(MAKE) --no-print-directory g12-equivalence-final > build/signoff/equivalence_g12.log 2>&1 || status=1; \
+	echo "equivalence of the grade's final netlist: $$(grep -h 'eqcheck exit' build/signoff/equivalence_g12.log)"; \
 	exit $$status
+
+# The grade's final netlist against its RTL, as CI proves the placed one.
+.PHONY: g12-equivalence-final
+g12-equivalence-final: $(G12_FINAL)/dms.gds
+	$(MAKE) --no-print-directory g12-equivalence G12_EQCHECK_NETLIST=$(G12_ECO)/6_final.v
 
 # CHECKS IN CI
 # The grade's bench from random starts, each test at ten seeds, sign-off's
