@@ -5,9 +5,10 @@ The plan of Procyon-DMS was reviewed once before design work, which found
 seven failing cases (DR-1 to DR-7). A second review of the plan found six more
 (SR-1 to SR-6). Each fix is now part of :doc:`interface` or
 :doc:`specification`. Every case names the bench run (``dms_tb`` with the
-given ``+test=``) or the check that covers it. Every bench run named here
-passed in ``signoff run signoff/dms.toml --only lock,design,bench`` at commit
-78c553f, and the floorplan check passed in run P1 (``runs/``).
+given ``+test=``) or the check that covers it. Every bench run named in the
+first two reviews passed in
+``signoff run signoff/dms.toml --only lock,design,bench`` at commit 78c553f,
+and the floorplan check passed in run P1 (``runs/``).
 
 First review
 ------------
@@ -209,3 +210,105 @@ five failing cases, each fixed in the plan and then in :doc:`interface` and
      - The ECO's repair adds the scan paths and the hold between the clocks,
        as the release's tree stage does.
      - sign-off of ``dms-eco1`` in the shift mode at FF
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the grade (:doc:`specification`, The 1.2 GHz grade) was reviewed
+as well, against the requirements, release 1.1 and the path-class record of
+run W6. The review found five failing cases and one weakness of the locked
+bench, and each fix is now part of the plan and of the grade's patches. The
+checks in the last column ran on run G2 (``runs/g2_grade_retimed.rst``): the
+floorplan check read 52.14% at the start, the placed path classes stand
+there beside trial G1's, the latency stayed at 18 cycles, the assertion of
+GR-4 held in every bench run, and CI ran the early check of ``dms-g12``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - The outline is fixed, and the floorplan check allowed 52% within
+       0.5% at the start, which leaves 122 um2 over the 6,594 um2 of cells of
+       release 1.0. The flops of ECO 1 (about 7 um2) and one more carry-save
+       register level in four lanes (336 flops, 122.5 um2) already reach
+       52.53%, and synthesis at 0.833 ns takes area back on every path that
+       had slack. The plan gave no area budget.
+     - high
+     - The netlist of the grade after the scan swap, ECO 1 included, starts
+       at no more than 55% of the core, that is 7,330 um2 of cells beside
+       the 6,180 um2 of macros. The floorplan check reads this ceiling for
+       the grade and runs in CI. Means that add no area come before those
+       that do.
+     - the floorplan check on the grade's synthesis in CI
+       (``make g12-check-floorplan``, item ``utilization``), and the
+       utilization in the grade's placement record
+   * - GR-2
+     - The Booth rows and compressor trees of the lanes and the vertical
+       filter are written by hand, so synthesis cannot restructure them,
+       and the full adder has one size. From the 9.1% that four adders
+       gained in the what-if of R4, SLVT on all of these adders is estimated
+       to reach only +8 to +14 ps against the +15 ps margin, with more cells
+       than the cap leaves (about 9,085 on the layout of release 1.1).
+     - high
+     - Retiming in the RTL at the same latency comes first. Tree levels move
+       into stages with slack (the vertical sum keeps +456 ps at 0.833 ns),
+       each move with its path report and its cost in flops.
+     - the grade's placed path-class report at SS before and after each
+       retime (``make g12-path-classes-placed``)
+   * - GR-3
+     - The plan counted three spare cycles, but the result port register is
+       loaded at edge 18. Extra stages in the lane and the vertical filter
+       give 20 cycles, and one more in the canonicalizer gives 21, which
+       fails the locked bench and the latency goal.
+     - medium
+     - 18 cycles are measured and two are spare. Retiming inside the stages
+       comes first, at most two stages are added, each in a named unit, and
+       a latency change goes into :doc:`integration`.
+     - the latency figure of the locked bench
+       (``bench_resident_latency_cycles``) against the latency goal of
+       ``dms-g12``
+   * - GR-4
+     - One extra stage in the canonicalizer alone delays the bank read of a
+       vertex by a cycle, while the taps of the issue pipeline, among them
+       ``pipe_fill[8]``, stay where they are. A fill issued in the next
+       cycle then writes in the cycle of the vertex read, and the bank takes
+       the address of the fill. The height is wrong and not flagged, on a
+       common sequence.
+     - medium
+     - A stage ahead of the banks moves the issue taps behind it, the fill
+       write's included, together from one constant of ``dms_pkg``. An
+       assertion in the RTL holds that a fill write and a vertex read never
+       meet at a bank.
+     - the assertion in ``dms_texel_store`` of the grade's RTL patch, in
+       each bench run, and the ``workload`` run and the fill-burst case of
+       the ``flush`` run on the grade's RTL and netlists
+   * - GR-5
+     - CI took 21.8 minutes against an aim of 20, and the plan ran no
+       floorplan check, placement or reading of the SDC for the grade in
+       CI. A netlist over the area ceiling, or a reset ``set_max_delay``
+       left at 0.952 ns, would have passed CI.
+     - medium
+     - The whole sign-off runs and the routing of releases 1.0 and 1.1 move
+       to ``make signoff``. CI runs the grade's synthesis, the floorplan
+       check, the flow through global placement with its equivalence proof,
+       and sign-off's early run of ``dms-g12``. Every ``set_max_delay`` of
+       the grade is at most 0.833 ns.
+     - the steps and time of CI in the README, and sign-off's early run of
+       ``dms-g12`` in CI (``make g12-early``)
+   * - GR-6
+     - The clear-edge check of ECO 1's locked bench patch counts on the
+       interface's bound of four ``clk`` edges from A to the clear edge only
+       when the period is near 0.952 ns. At any other period it takes one
+       edge, so at 0.833 ns it holds to the clear only the events no later
+       than A. It is a weakness, not a failure.
+     - medium
+     - The locked bench stays as it is and the weakness is listed. The
+       grade's bench patch may add a clear-edge check at the grade's clock.
+     - the weaknesses of the grade listed in :doc:`verification`; the
+       grade's bench patch adds no clear-edge check

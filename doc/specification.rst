@@ -688,3 +688,191 @@ leaves 5,970 ps (derived).
 
 The fill channel has the tightest budget in both directions. Its ready
 outputs, like the others, never depend on a valid input in the same cycle.
+
+The 1.2 GHz grade
+-----------------
+
+The high-end part of the GPU runs its graphics clusters at 1.2 GHz, and the
+grade ``dms-g12`` is the block for that clock. It is a new implementation of
+the RTL of release 1.1, released as 2.0. It drops into the place of release
+1.1 in the cluster with the same function, ports, pins, pin order and
+outline, and with a latency inside the same launch window of 20 cycles.
+Releases 1.0 and 1.1 are still built from the same checkout, with DEFs
+byte-identical to those of runs W7 and E2.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+* The function of release 1.1, ECO 1 included, and its heights bit for bit.
+* The ports, pins, pin order and outline of release 1.0 (die 226.206 x
+  115.020 um, core 221.886 x 110.700 um). Sign-off's frozen check holds
+  them against the routed layout of release 1.1. Cells, placement and the
+  clock tree are new.
+* The floorplan, macro places, grid and pin hooks of release 1.0, changed
+  only with a reason from a congestion map, a path report or an IR map.
+* The grid and stack limits, static IR drop within 2.5% per rail, SLVT on
+  at most 25% of the cells, the crossings of release 1.1 with their schemes,
+  full scan, and one vertex a cycle while the slot is resident.
+
+RTL changes are the patch ``grade/g12/rtl.patch``. Make applies it after the
+patches of ECO 1, to copies under ``build/g12/src``, and ``rtl/`` and
+``eco/eco1/`` keep their text. The bench is that of release 1.1 and is not
+changed. The grade is judged by the same twelve bench runs, measured in
+cycles. Runs or checks that the grade adds go in ``grade/g12/tb.patch``, and
+a bench miss that the grade cannot avoid is listed in :doc:`verification`.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+.. csv-table:: Clocks of the grade
+   :header: clock, period, drives
+
+   ``clk``, 0.833 ns (1.2 GHz), the datapath and the core registers
+   ``pclk``, "5.0 ns (200 MHz), asynchronous to ``clk``", the APB registers
+   "``clk``, ``pclk`` in scan shift", 10 ns (100 MHz), the scan chains
+
+Setup is judged at SS, 0.63 V, 100 C, with 5% OCV (10% on the macros) and
+30 ps of uncertainty, and hold at every corner with 8 ps. On sign-off's
+figures the grade must keep at least +15 ps of setup at SS and +10 ps of
+hold at FF, in both modes. Every ``set_max_delay`` of the functional
+constraints, on the crossings and the reset assertions alike, is at most
+0.833 ns, one core period. The IR figures of the macros scale with the
+clock to 4.0 mW a bank and 2.3 mW a register file.
+
+Setup budget at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each path loses 119 ps against 0.952 ns. We derive the budget of each
+binding class from its worst path in the path-class record of run W6
+(``runs/r4_path_classes.rst``). The fixed part is 952 ps less the
+uncertainty, the logic and the router's slack in W6. It holds the capture
+clock's early arrival (29 to 40 ps ahead of the launch clock on these
+paths), the flop times, under 10 ps of wire and the reconvergence credit.
+Logic includes the 5% late derate.
+
+.. csv-table:: Setup budget of the binding classes (derived from run W6, ps)
+   :header: item, edge canonicalizer, weight generator, vertical products, lane products, lane sum
+
+   period, 833, 833, 833, 833, 833
+   setup uncertainty, -30, -30, -30, -30, -30
+   "early capture clock, flop times and wire", -127, -98, -135, -141, -139
+   margin of the grade, -15, -15, -15, -15, -15
+   logic that fits, 661, 690, 653, 647, 649
+   "of which OCV, about", 31, 33, 31, 31, 31
+   logic in W6, 744, 768, 719, 698, 712
+   logic to remove, 83, 78, 66, 51, 63
+   slack at 0.833 ns (sign-off in W6 less 119), -68, -63, -51, -36, -35
+
+The router reads the adder tree of the lane sum 13.3 ps below sign-off, and
+that column is pessimistic by as much. The other classes keep slack at
+0.833 ns on the same terms.
+
+.. csv-table:: Other classes at 0.833 ns (derived from run W6)
+   :header: class, slack (ps), binding stage
+
+   fill_response_in, +33, 480 ps budget
+   fill_request_in, +36, "480 ps budget, 48 ps gating setup"
+   fill_request_out, +55, 480 ps budget
+   vertical_round, +118, final add and round
+   queue_read, +165, "macro clock to output 240 ps, then the tag compare"
+   fill_to_banks, +448, bank clocked 102 ps ahead of the register
+   vertical_sum, +456, four levels
+   "crossing_to_pclk, crossing_to_clk, reset_clear", +650 to +705, 0.833 ns maximum delay
+
+The port budgets stay in picoseconds, because the wires of the cluster are
+no faster. The last column is taken as in Timing budgets at the ports.
+
+.. csv-table:: Port budgets of the grade, functional mode
+   :header: ports, input, output, left in the cycle (derived)
+
+   "``vtx_``, ``desc_``", 380 ps, 380 ps, 423 ps
+   "``fill_rsp_``, ``fill_req_``", 480 ps, 480 ps, 323 ps
+   ``res_``, 430 ps, 430 ps, 373 ps
+   ``apb_``, 2.5 ns, 2.5 ns, "2,470 ps of ``pclk``"
+   other ports, 380 ps, 430 ps,
+
+Area and latency
+~~~~~~~~~~~~~~~~
+
+The outline is fixed, and the starting utilization of the grade is
+therefore a ceiling, not a target. The netlist after the scan swap, with the
+logic of ECO 1, must start at no more than 55%, and the floorplan check
+reads that ceiling for the grade.
+
+* core area = 221.886 x 110.700 = 24,563 um2
+* cells and macros at 55% = 13,510 um2
+* standard cells after the scan swap = 13,510 - 6,180 = 7,330 um2
+
+Release 1.0 started at 52.00% with 6,594 um2 of cells. A scan flop takes
+about 0.36 um2, and a register level of 336 flops costs about 122 um2, or
+0.5% of the core.
+
+The locked bench measures 18 cycles for a resident slot in release 1.1
+(run E3), against the limit of 20, which leaves two cycles. Retiming keeps
+18, and each added stage costs one cycle. Stages in the row lane and the
+vertical filter would reach 20, and one more in the canonicalizer would
+reach 21 and fail. A latency change is given in :doc:`integration`.
+
+Means of closing
+~~~~~~~~~~~~~~~~
+
+The binding paths have 16 to 24 logic levels on LVT cells. The row lanes
+and the vertical filter build their Booth rows and compressor trees by hand
+from recoded digit registers, which synthesis cannot restructure, and the
+kit has one size of full adder. SLVT on all of their adders is estimated to
+reach only +8 to +14 ps, with more cells than the cap allows. We take the
+means in this order.
+
+#. Retiming inside the pipeline at the same latency. Tree levels move
+   across existing registers into stages with slack, such as the vertical
+   sum. Each move has its reason in a path report and its cost in flops,
+   counted against the area ceiling.
+#. Synthesis at 0.833 ns with timing-driven adder structure, which turns
+   the ripple chains that the canonicalizer and the weight generator write
+   as operators into parallel-prefix adders where the reports show them.
+   This takes area on paths that had slack.
+#. SLVT by slack on the binding cones only, counted against the 25% cap by
+   the project's own check, then sizing. An SLVT cell has the footprint of
+   its LVT twin, and the swap costs no area.
+#. Last, one more pipeline stage in a named unit, at most two in all, each
+   at a cycle of latency and a register level of flops.
+
+We took the means in this order on the layout. Trial run G1 took the RTL of
+release 1.1 unchanged through synthesis at 0.833 ns and the release's flow.
+It placed at -53.5 ps, bound by the address generator's level select, and
+its repair reached +37.0 ps at sign-off by swapping cells to SLVT (17.3% of
+the cells). The retiming of ``grade/g12/rtl.patch`` (means 1) took the
+weight generator's cubes from tables, chose the address generator's window
+after its adds, and moved one 3:2 level and the upper row add of each lane
+and one 3:2 level of the vertical filter into the next cycle, for 228 flops.
+Synthesis at the grade's clock chose its adder structures (means 2), and the
+flow's repair swapped thresholds and sized by slack (means 3). No stage was
+added (means 4), and the latency stays at 18 cycles.
+
+.. csv-table:: Means of closing, runs G1 and G2 against release 1.1
+   :header: figure, "release 1.1 (E2, 0.952 ns)", "G1, release 1.1's RTL", "G2, retimed"
+
+   flops after synthesis, "8,785", "8,785", "9,013"
+   starting utilization, 52.00% (release 1.0), 52.58%, 52.14%
+   "setup at placement, ideal clocks", , -53.5 ps, +0.7 ps
+   "setup at SS, sign-off", +52.0 ps, +37.0 ps, +43.5 ps
+   "hold at FF, both modes, sign-off", +10.9 ps, +12.2 ps, +12.2 ps
+   SLVT share of the final cells, 6.0%, 17.3%, 12.6%
+   "power at TT, workload", 80.0 mW, 91.7 mW, 91.3 mW
+
+The run records give the path classes before and after
+(``runs/g1_grade_trial.rst``, ``runs/g2_grade_retimed.rst``).
+
+Fills and vertex reads at the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Issue sends at most one fill or vertex a cycle, and both reach the bank pins
+in cycle 9. The fill write is timed by its tap of the sideband pipeline in
+``dms_issue`` (``pipe_fill[8]``). If a stage ahead of the banks delayed the
+vertex alone, a fill issued one cycle later would write in the cycle of the
+vertex read. The bank would take the address of the fill, and the vertex
+would return a wrong height with no flag. A stage ahead of the banks
+therefore moves all taps of the issue pipeline behind it, the fill write's
+included, together from one constant of ``dms_pkg``. An assertion in
+``dms_texel_store`` of the grade holds that a fill write and a vertex read
+never meet at a bank, and each bench run checks it.
