@@ -20,6 +20,15 @@ targets run on the routed design once it exists, for example with
 patched RTL, its traced scan chains and its synchronizer, into
 ``build/checks_eco1``.
 
+``make signoff-g12`` runs them on the routed layout of the 1.2 GHz grade
+(``build/flow/final_g12``) with the netlist written from it, the grade's RTL
+copies and the stitching record of its own flow run, into
+``build/checks_g12``, after sign-off's whole run of ``dms-g12``. It passes
+the grade's flow settings through ``FLOW_EXTRA``, the grade's SDC as
+``CLOCK_SDC`` and the grade's GDS as ``CHECK_FLOORPLAN_NEEDS``, so that no
+stage of release 1.0 starts. The verdicts go to
+``build/signoff/own_checks_g12.log``.
+
 .. list-table::
    :header-rows: 1
 
@@ -54,6 +63,16 @@ patched RTL, its traced scan chains and its synchronizer, into
    * - ``CHECK_SCAN_EXCLUDE``
      - the flow's ``SCAN_EXCLUDE``
      - floorplan (scan coverage)
+   * - ``CHECK_FLOORPLAN_NEEDS``
+     - the global placement's ``3_3_place_gp.odb``
+     - floorplan, as the file that make builds before it
+   * - ``CLOCK_SDC``
+     - ``constraints/dms_func.sdc``
+     - clock skew
+   * - ``FLOW_EXTRA``
+     - empty
+     - every check that runs through the flow, which takes these settings
+       last (the grade's ``DESIGN_CONFIG``, for example)
 
 Checks
 ------
@@ -66,8 +85,11 @@ Checks
      - seen to fail on
    * - ``check-floorplan``
      - The starting utilization of the synthesized netlist (flops at their
-       scan twins' size) and macros, within 0.5 of 52%, and the layout's own
-       utilization as a figure. The core's width over height within 2% of 2.
+       scan twins' size) and macros, within 0.5 of ``START_UTILIZATION``
+       (52%), or at most ``START_UTILIZATION_LIMIT`` where the flow settings
+       set it (55% for the grade, whose outline is fixed), and the layout's
+       own utilization as a figure. The core's width over height within 2%
+       of 2.
        Macro count, orientation, keep-outs and places, pin sides, layers and
        order against ``flow/pin_order.txt``, the 16 chains traced from
        ``scan_in`` to ``scan_out`` on one clock each, every other flop
@@ -137,7 +159,9 @@ The routed column is from ``make record`` on commit 3559d79 (run W7), on
 Run W6 (commit f361963) gave the same figures with 343 cells fewer, before
 the hold ECO's buffers, and 55.78% routed.
 The placed column is from ``make own-checks`` on ``3_place.odb`` of the same
-flow run, with the floorplan check on the global placement's DEF.
+flow run, with the floorplan check on the global placement's DEF. The
+grade's column is from ``make signoff-g12`` on the routed layout of run G2,
+where the checks passed 134 of 134 items.
 
 .. list-table::
    :header-rows: 1
@@ -145,26 +169,35 @@ flow run, with the floorplan check on the global placement's DEF.
    * - target
      - placed design
      - routed design (W7)
+     - grade, routed (G2)
    * - ``check-floorplan``
      - pass, 52 items, 52.03% at the start, 53.10% placed
      - pass, 53 items, 52.05% at the start, 55.86% routed, ratio 2.004
+     - pass, 53 items, 52.14% at the start against the ceiling of 55%,
+       56.15% routed, ratio 2.004
    * - ``check-scan-shift``
      - pass, 16 chains
      - pass, 16 chains (14 of 579 flops, one of 568 and one of 74)
+     - pass, 16 chains (14 of 595 flops, one of 581 and one of 82)
    * - ``check-x-after-reset``
      - pass on the RTL and ``build/synth/dms.v``
      - pass on the RTL and the netlist of ``dms.def``
+     - pass on the grade's RTL and the netlist of its ``dms.def``
    * - ``check-slvt-share``
      - pass, 6.2%
      - pass, 6.1% (2,889 of 47,629)
+     - pass, 12.6% (6,074 of 48,259)
    * - ``check-grid-share``
+     - pass, 16.0% on M6 and 12.9% on M7
      - pass, 16.0% on M6 and 12.9% on M7
      - pass, 16.0% on M6 and 12.9% on M7
    * - ``check-gds-layers``
      - not run, no GDS
      - pass, no layer above M7
+     - pass, no layer above M7
    * - ``check-clock-skew``
      - fail, no clock tree
+     - pass, see below
      - pass, see below
 
 On the routed design the clock-skew check reported a ``clk`` insertion
@@ -174,6 +207,14 @@ of that mean at the slow corner and -5.1 to +6.1 ps at the fast one. The
 banks' clocks arrived 48 to 57 ps ahead of their pin registers at the slow
 corner and 24 to 33 ps ahead at the fast one. ``pclk`` had 5.9 ps of skew
 over its 84 registers. Every self-test passed on the same flow run.
+
+On the grade's layout (G2) the same check read 257.7 ps at the slow corner
+and 150.0 ps at the fast one. The 622 port registers lay within -5.9 ps to
++8.6 ps of the mean at the slow corner and -6.6 to +7.1 ps at the fast one,
+and the banks' clocks arrived 59 to 89 ps and 32 to 47 ps ahead of their
+pin registers. ``pclk`` had 4.6 ps of skew over its 92 registers at the slow
+corner. ``make signoff-g12`` runs no self-test, and none has been run on the
+grade's layout.
 
 Limits and open items
 ---------------------
@@ -195,7 +236,19 @@ mean arrival by sign-off's clocks check, so this check only reports them. Both
 corners use the platform's one set of extraction rules.
 
 The floorplan check's layout utilization is a figure with no limit, and
-fails only when it finds no cells.
+fails only when it finds no cells. Its ceiling on the starting utilization,
+read for the grade, has passed on G1 and G2 but has not yet been seen to
+fail, since the self-test damages a pin and a bank and not the
+utilization. A damaged input for the ceiling is still to be added.
+
+On the grade, the x-after-reset check still runs ``clk`` at 0.952 ns, the
+period of its own bench. Its simulation has no delays.
+
+The checks of ``make signoff-g12`` that run through the flow write their
+logs into release 1.0's folder, ``build/flow/logs/asap7/dms/base``, where they
+replace those of release 1.0's checks, because ``FLOW_EXTRA`` names no
+flow variant. The verdicts themselves are in
+``build/signoff/own_checks_g12.log``.
 
 The latency and throughput bars of the workload run are judged by sign-off's
 goals check from the same figures, so no own check repeats them.

@@ -541,3 +541,111 @@ clears the sticky flags of bits 5:2 whose write bits are 1. For the top:
   model of 1.1 is the patched RTL that ``make eco1-sources`` writes into
   ``build/eco1/src``.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is the block's 1.2 GHz grade, ``dms-g12``: release 1.1 with
+``clk`` at 0.833 ns. Its RTL is release 1.1's with the retiming patch
+``grade/g12/rtl.patch``, which retimes logic within the existing pipeline
+stages at the cost of 228 flops and changes no height, APB register or
+latency. The simulation model is the patched RTL that ``make g12-sources``
+writes into ``build/g12/src``, and the layout is run G2
+(``runs/g2_grade_retimed.rst``).
+
+Sign-off of G2 ended ``SIGNOFF OPEN dms-g12`` with 26 checks passed, so
+release 2.0 is not signed off. The bench, coverage, mutants and gate-level
+checks are open on one run of the locked bench, ``malformed,status_race``.
+At 0.833 ns its trials place no ``lost``, ``orphan_fill`` or ``no_slot``
+event before the clear edge, and the bench's own stimulus check fails the
+run. It passes at 0.952 ns, fails in the same way on release 1.1's RTL at
+0.833 ns, and is listed in ``signoff/pending``. The locked bench therefore
+exercises a ``STATUS`` clear that races new events at 0.952 ns only.
+Coverage and mutants of the grade's RTL were taken with the bench at
+0.952 ns (100% of lines, 99.8% of branches, 29 of 30 mutants), and
+``make g12-equivalence-final`` proved G2's final netlist equal to the
+grade's RTL.
+
+Against release 1.1, the following change for the top:
+
+* ``clk`` runs at 0.833 ns in the functional mode. ``pclk``, the shift
+  clocks and the port budgets in picoseconds are unchanged. The integration
+  SDC is resolved from the grade's functional SDC, whose maximum delays from
+  ``rst_n`` and ``presetn`` and between the clocks are 0.833 ns.
+* A resident slot still returns its result 18 cycles after acceptance, now
+  15.0 ns (derived), and the block takes one vertex a cycle (1,697 vertices
+  in 1,697 cycles).
+* The timing views are written as for release 1.1, from G2's layout and the
+  grade's SDC, and are committed in ``views/g12/`` (``make views-g12``).
+  They hold the same arcs as those of 1.1, and
+  ``python3 scripts/diff_views.py --before views/eco1 --after views/g12``
+  gives the largest change of each kind. At SS the late clock-to-output of
+  ``vtx_ready`` fell from 478.9 to 412.4 ps. The early one of
+  ``fill_req_valid`` fell from 375.1 to 341.2 ps, which takes hold margin
+  from the top's capturing registers. The hold constraint of ``fill_rsp_valid``
+  rose from 94.8 to 158.8 ps, and the setup constraint of ``apb_penable``
+  fell from 57.6 to -11.0 ps. At FF the same arcs moved by 38.4, 23.1, 32.1
+  and 39.1 ps.
+* The clock trees arrive later. ``make handoff-2.0`` resolved the delays
+  below over 8,931 clock pins of ``clk`` and 92 of ``pclk``. Sign-off's run,
+  which leaves out the macros' ten clock pins, reads 240.4, 176.7 and
+  140.7 ps for ``clk``. The 629 port registers of ``clk`` lie within 8.0 ps
+  of the mean at SS, where sign-off allows 41.65 ps.
+
+  .. csv-table:: Clock insertion delay (ps, G2, and E2 for 1.1)
+     :header: corner, ``clk`` mean, "``clk`` early, late", ``pclk`` mean,
+        ``clk`` mean in 1.1
+
+     SS, 240.2, "220.7, 259.7", 249.9, 220.8
+     TT, 176.6, "163.3, 189.8", 183.7, 163.7
+     FF, 140.6, "129.8, 151.4", 144.9, 131.7
+
+* Hold at FF is met by 12.2 ps in both modes (``u_issue.pipe_info[220]`` to
+  ``u_issue.pipe_info[238]``), since the grade's ECO repairs the shift mode
+  as well. After the allowance of 4 to 6 ps (Hold margin at the top), 6.2
+  to 8.2 ps are left for flat timing at the top. At the ports the router's
+  timer reads 13.8 ps of input hold at FF in the functional mode
+  (``fill_rsp_data[141]``) and 11.7 ps in the shift mode (``rst_n``, whose
+  removal sign-off reads at 12.4 ps).
+* The block draws 91.3 mW at TT on the bench workload, about 130 mA
+  (derived), with ``clk`` at 0.834 ns in the bench. The macros take
+  76.9 mW of it as estimates, 7.38 to 7.39 mW a bank and 8.90 mW a register
+  file. Static IR drop is 1.64% on VDD (11.5 mV) and 1.60% on VSS
+  (11.2 mV), which leaves the cluster grid 0.86% and 0.90% (derived).
+* Scan keeps sixteen chains. Chains 0 to 13 hold 595 flops, chain 14 holds
+  581 and chain 15 the same 82 ``pclk`` flops.
+
+Ports, pin shapes, pin order, outline and the supply pins on the M7 straps
+are those of releases 1.0 and 1.1, and so are the resets, the test
+interface and what the tessellator and the fill responder guarantee.
+Sign-off's frozen check of ``dms-g12`` passed ports, pins, pin order and
+outline against 1.1's routed DEF, the abstracts of 1.1 and 2.0 have the
+same size and the same 756 pins shape for shape, and the pin table of
+``make handoff-2.0`` equals ``doc/pin_order.rst``.
+
+``make handoff-2.0`` builds the bundle of Hand-off views in
+``build/handoff_2.0`` from G2's layout, the views of ``build/views_g12`` and
+the sign-off run in ``build/signoff/dms-g12``. Sign-off gives OPEN only
+where every item that did not pass is on the pending list, so the target
+accepts that verdict, and its ``MANIFEST`` records it with the open checks
+(bench, coverage, gatesim and mutants). It still refuses a missing item, a
+FAIL, or a GDS other than the one that sign-off read. On G2 the port slacks
+of all 752 ports agreed with the project's SDC within 0.5 ps in both modes
+at every corner, once its reconvergence credit (up to 35.1 ps at SS, on
+``apb_prdata[19]``) is left out. The self-tests of the integration
+constraints and the pin table failed as intended, on the hold of the 258
+fill inputs and on the two swapped pins.
+
+    make signoff-g12     # layout, views, sign-off, own checks, equivalence
+    make handoff-2.0     # build/handoff_2.0 with its MANIFEST
+
+``make views-compare-2.0`` timed the views of 2.0 again on sign-off's
+extraction of G2. Their arcs differ by at most 4.5 ps (the setup constraint
+of ``res_ready`` at SS), against 7.8 ps in 1.1. The early clock-to-output
+of ``apb_pready`` reads up to 3.3 ps later in the views than on sign-off's
+extraction, which is optimistic for hold at the top by as much.
+
+The figures of 2.0 come from G2, that is sign-off's run in
+``build/signoff/dms-g12``, the views in ``views/g12/`` and the bundle in
+``build/handoff_2.0``. Those of 1.1 come from E2, its views in
+``views/eco1/`` and its bundle in ``build/handoff_1.1``.

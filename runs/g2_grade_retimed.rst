@@ -124,9 +124,9 @@ the ports.
    * - latency, throughput
      - 18 cycles, 1.00
      - 18 cycles, 1.00
-   * - port register skew, SS
-     - 14.8 ps
-     - 20.6 ps
+   * - port register skew of ``clk``, SS, functional mode
+     - 8.0 ps (limit 41.65 ps)
+     - 20.6 ps (limit 47.6 ps)
 
 The own checks passed 134 of 134 items on G2's layout, among them the
 floorplan check with the ceiling, SLVT share, grid tracks (M6 16.0%, M7

@@ -48,6 +48,7 @@ step g12-signoff-checks make g12-signoff-ci
 step g12-synthesis make g12-synth
 step g12-placement make g12-gpl
 step g12-floorplan make g12-check-floorplan
+step g12-floorplan-selftest make g12-check-floorplan-selftest
 step g12-equivalence make g12-equivalence
 step g12-equivalence-selftest make g12-equivalence-selftest
 step g12-early make g12-early

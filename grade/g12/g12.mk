@@ -130,7 +130,7 @@ $(G12_FINAL)/dms.gds: $(G12_ECO)/6_final.gds
 # equivalence of the placed netlist and sign-off's early run, as CI runs
 # them for the grade.
 
-.PHONY: g12-check-floorplan g12-early
+.PHONY: g12-check-floorplan g12-check-floorplan-selftest g12-early
 
 $(G12_RESULTS)/3_3_place_gp.checked: $(G12_RESULTS)/3_3_place_gp.odb $(call content,$(G12_SDC) scripts/check_global_place.tcl)
 	$(call g12_run,scripts/check_global_place.tcl,3_3_checks)
@@ -138,6 +138,19 @@ $(G12_RESULTS)/3_3_place_gp.checked: $(G12_RESULTS)/3_3_place_gp.odb $(call cont
 
 g12-check-floorplan: $(G12_RESULTS)/3_3_place_gp.odb
 	CHECK_DEF=$(abspath $(G12_RESULTS)/3_3_place_gp.def) $(call g12_run,scripts/check_floorplan.tcl,check_floorplan)
+
+# The same placement against a ceiling of 50%, under its start: the
+# utilization item alone must fail.
+g12-check-floorplan-selftest: $(G12_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(G12_CHECKS)
+	if CHECK_DEF=$(abspath $(G12_RESULTS)/3_3_place_gp.def) \
+	    $(call g12_run,scripts/check_floorplan.tcl,check_floorplan_selftest) START_UTILIZATION_LIMIT=50 \
+	    > $(G12_CHECKS)/floorplan_selftest.log 2>&1; then \
+	  echo "floorplan check passed the grade's placement under a 50% ceiling"; exit 1; \
+	fi
+	[ "$$(grep -c '^FAIL' $(G12_CHECKS)/floorplan_selftest.log)" = 1 ] && grep '^FAIL utilization:' $(G12_CHECKS)/floorplan_selftest.log \
+	  || { grep '^FAIL' $(G12_CHECKS)/floorplan_selftest.log; echo "floorplan check failed for another reason"; exit 1; }
+	echo "floorplan check failed the grade's placement under a 50% ceiling, on utilization alone"
 
 g12-early: $(G12_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dms_g12.toml --early $(G12_RESULTS)/3_3_place_gp.def
@@ -185,7 +198,7 @@ views-g12: $(VIEW_FILES_G12)
 
 SIGNOFF_G12 = build/signoff/dms-g12
 SIGNOFF_OWN_G12 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(G12_CHECKS) \
-	FLOW_EXTRA="$(G12_FLOW_CONFIG)" CLOCK_SDC=$(G12_SDC) CHECK_FLOORPLAN_NEEDS=$(G12_FINAL)/dms.gds \
+	FLOW_EXTRA="$(G12_FLOW_CONFIG) FLOW_VARIANT=g12_checks" CLOCK_SDC=$(G12_SDC) CHECK_FLOORPLAN_NEEDS=$(G12_FINAL)/dms.gds \
 	CHECK_LAYOUT=$(G12_FINAL)/dms.def CHECK_DEF=$(G12_FINAL)/dms.def \
 	XRESET_NETLIST=$(G12_CHECKS)/netlists/dms.def.v XRESET_RTL="$(G12_RTL_FILES)" \
 	SCAN_RECORD=$(G12_FINAL)/scan_chains.txt CHECK_GDS=$(G12_FINAL)/dms.gds
@@ -253,6 +266,14 @@ HANDOFF_2_0 = HANDOFF=build/handoff_2.0 SIGNOFF_RUN=$(SIGNOFF_G12) HANDOFF_FINAL
 handoff-2.0:
 	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_0)
 	$(MAKE) --no-print-directory -k handoff-constraints-selftest handoff-pins-selftest $(HANDOFF_2_0)
+
+# The views of 2.0 against sign-off's extraction, as for release 1.0, into
+# build/views_compare_2.0.
+.PHONY: views-compare-2.0
+views-compare-2.0:
+	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE=build/views_compare_2.0 \
+	  COMPARE_RESULTS=$(G12_ECO) COMPARE_VARIANT=g12_eco COMPARE_VIEW_FILES="$(VIEW_FILES_G12)" \
+	  SIGNOFF_RUN=$(SIGNOFF_G12) FLOW_SDC=$(G12_SDC)
 
 # PICTURE
 # The grade's routed layout, as the release's route picture is drawn.
