@@ -599,6 +599,71 @@ A clear that beats the set of all four flags at once looks at the ports like
 a clear edge one cycle later, so no port check can find it. The RTL patch
 asserts nothing about it either.
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The grade runs the bench of release 1.1 unchanged, ``tb/`` with
+``eco/eco1/tb.patch``, on its own RTL (``grade/g12/design.json``) with
+``clk`` at 0.833 ns. Its own bench patch, ``grade/g12/tb.patch``, may add
+runs or checks and never changes one of the locked bench. Its RTL patch
+moves logic between registers and keeps every cycle, so every result must
+stay the one release 1.1 gives.
+
+Results
+~~~~~~~
+
+* Eleven of the twelve runs pass in sign-off's bench check (Verilator) and
+  in the simulator. In runs made while the patch was written, which the
+  repository does not keep, their logs equalled release 1.1's line for line
+  at 0.833 ns and at 0.952 ns in both simulators, paths and run times aside:
+  the same heights, levels, flags and cycle counts. The workload run measures 18
+  cycles of latency and one vertex a cycle, as in release 1.1.
+* ``malformed,status_race`` fails on the bench's own stimulus check, not on a
+  result::
+
+    status_race: lost cleared before C 0, raced 44 (35 kept, 9 cleared), kept after C 5
+    ERROR 260437.8 ns cycle 312275: bench: lost events did not reach every part of the write
+
+  Its trials start events at ``clk`` offsets from the write's access phase
+  that were chosen at 0.952 ns, and at 0.833 ns none of the ``lost``,
+  ``orphan_fill`` or ``no_slot`` events falls before the clear edge. Release
+  1.1's unchanged RTL fails the same way at 0.833 ns (and at 0.85, 0.87, 0.90
+  and 0.92 ns), and both pass at 0.952 ns. The grade cannot avoid the miss,
+  so it stands in ``signoff/pending`` with the gate-level runs that repeat it.
+* ``make g12-bench-random`` runs the twelve tests at seeds 1 to 10 from
+  random values: 110 of 120 pass, and the ten ``status_race`` runs end on
+  that stimulus check alone. The target takes such a run as a listed miss
+  only where every error line is that check. With ``no_slot`` left out of the
+  allowed message it failed the run, as it must.
+* Coverage and mutants cannot run while a run fails, so sign-off lists them
+  as open for ``dms-g12``. With the bench at 0.952 ns
+  (``signoff run signoff/dms_g12.toml -D bench_clock=_0952 --only
+  design,bench,coverage,mutants``, run G2) all twelve runs pass on the
+  grade's RTL, coverage reaches 100% of lines and 99.8% of branches, and the
+  bench catches 29 of 30 mutants over all modules and 20 of 20 in control
+  logic. The survivor is mutant 15 of release 1.0 (above). CI runs the same
+  at every landing.
+* The assertion of the grade in ``dms_texel_store``, that a fill write and a
+  vertex read never meet at a bank, held in every run. In a scratch copy of
+  ``dms_issue`` whose vertex issue ignored a pending fill it fired at
+  205.6 ns, 7.5 ns before the first wrong height reached the checker.
+* A scratch copy of the lane with the carry of the low bits dropped gave 21
+  result mismatches in the workload run, the first at cycle 324.
+* ``make g12-equivalence`` proves the grade's placed netlist equal to its RTL
+  in CI, and ``make g12-equivalence-final`` the final netlist of run G2
+  (``EQUIVALENT``, exit 0), with ``scan_en`` at 0.
+
+Weaknesses
+~~~~~~~~~~
+
+* The clear-edge check of ECO 1's bench expects four ``clk`` edges between
+  A and the clear edge only for periods of 0.951 to 0.953 ns, and one edge
+  otherwise. At 0.833 ns it therefore judges only events no later than A
+  plus one edge as cleared, and is looser than at 0.952 ns.
+* The ``status_race`` trials do not reach the part of the write before the
+  clear edge at 0.833 ns, so a fault that only shows for such events is not
+  exercised in the grade's run.
+
 Readings of the interface
 -------------------------
 
