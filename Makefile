@@ -833,6 +833,11 @@ proof-corner-clamp-selftest:
 
 include eco/eco1/eco1.mk
 
+# PROOFS OF THE STATUS CLEAR
+# Its rules need ECO 1's sources.
+
+include tests/proofs/proofs.mk
+
 # THE 1.2 GHZ GRADE
 # Its rules follow ECO 1's, whose patches it applies first.
 

@@ -599,13 +599,201 @@ A clear that beats the set of all four flags at once looks at the ports like
 a clear edge one cycle later, so no port check can find it. The RTL patch
 asserts nothing about it either.
 
+Surviving faults of the 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We placed the three faults that looked unreachable from the ports again, in
+copies of the patched RTL that were never committed, each exactly as the
+list above gives it. The snapshot that reports the clear early was placed in
+both forms, one edge early and two edges early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - change to the RTL copy
+   * - busy-without-valid
+     - ``dms_apb_regs``: ``clear_busy`` is ``snapshot[16] ^ clear_toggle``,
+       without ``~snapshot_valid``
+   * - report-applied
+     - ``dms_cdc_core``: the snapshot takes ``clear_applied`` in place of
+       ``clear_reported``
+   * - report-seen
+     - ``dms_cdc_core``: the snapshot takes ``clear_seen`` in place of
+       ``clear_reported``
+   * - clear-wins
+     - ``dms_issue``, ``dms_tile_loader`` and ``dms_desc_in``: the clear
+       is tested before the set in ``lost_seen``, ``no_slot_seen``,
+       ``orphan_seen`` and ``malformed_seen``
+
+With the locked bench every copy still passed all twelve runs at seeds 1
+and 2, 24 of 24, in the simulator and in Verilator 5.046, and 120 of 120 at
+seeds 1 to 10 in the simulator at 0.952 ns. For ``malformed_seen`` the clear
+already wins over the set in the RTL, so clear-wins changes the other three
+flags only.
+
+Two checks in ``tests/proofs/status_faults.py`` judge the first three. Both
+build the crossing as ``dms`` connects it (``status_side.sv``): both reset
+synchronizers, ``dms_apb_regs`` and ``dms_cdc_core``. The model has one step
+for each instant, and in each step ``clk``, ``pclk``, both, or neither may
+have a rising edge. A register loads only in a step with an edge of its own
+clock, and the synchronizers' asynchronous resets act at once.
+
+* The equality check (``--check equal``, ``status_miter.sv``) compares all 51
+  bits that leave the units with those of the faulted copy, for every input
+  in every step, as the proof of mutant 15 does. Both copies start from one
+  arbitrary state. A register that the faulted copy no longer reads starts
+  from the register that it reads in its place, because its power-up value
+  reaches the ports only in the snapshot loaded at the first ``clk`` edge.
+* The clear check (``--check cleared``, ``status_cleared.sv``) holds one copy
+  to a rule of :doc:`interface`, Clearing the status flags. ``lost`` is
+  modelled as ``dms_issue`` holds it, set on its event edge, kept when set
+  on the clear edge, and reset with the core. ``STATUS`` carries it one
+  ``clk`` edge later, as ``dms`` does. If a ``STATUS`` write that names
+  ``lost`` ends at W without ``apb_pslverr`` and no ``lost`` event came
+  after A, every ``STATUS`` read whose setup phase ends after W and before
+  the next event must return ``lost`` as 0. The other inputs of the core
+  side are free. ``lost`` stands for all four flags, which share the
+  crossing.
+
+Both checks make these assumptions.
+
+* Every ``pclk`` period holds at least five rising edges of ``clk``. At the
+  stated periods it holds five or six at 0.952 ns and six or seven at
+  0.833 ns. The check of the original holds down to two edges and that of
+  busy-without-valid down to three.
+* The flip-flops are ideal. Where edges of both clocks fall in one step,
+  each register takes the value from before the step, and a synchronizer
+  never goes metastable.
+* Both resets are asserted at power-up. After that ``rst_n`` and ``presetn``
+  are free in every step, for any length. ``test_mode`` is 0.
+* In the clear check alone, the APB requester keeps to the protocol at each
+  ``pclk`` edge. A setup phase is followed by its access phase, which holds
+  its address, direction and data until ``apb_pready``. An APB reset ends
+  the claim of the write and of the read in progress.
+
+Each run first shows that its check is not empty. The equality check must
+reach a difference at the fault's own signal, and the clear check must judge
+a read after a clear. The proof is then decided by property-directed
+reachability, and its answer is unbounded. A tool failure, a missing file or
+an undecided run gives exit 2, a counterexample exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command (``python3 tests/proofs/status_faults.py``)
+     - result
+   * - ``--fault none --check cleared``
+     - ``Property proved``, exit 0, 16 s
+   * - ``--fault busy-without-valid --check cleared``
+     - ``Property proved``, exit 0, 10 s
+   * - ``--fault report-seen --check cleared``
+     - ``Output 0 of miter "steps" was asserted in frame 66``, exit 1, 4 s
+   * - ``--fault report-applied --check cleared``
+     - asserted in frame 71, exit 1, 6 s
+   * - ``--fault busy-without-valid --check equal``
+     - asserted in frame 65, exit 1, 3 s
+   * - ``--fault report-applied --check equal``
+     - asserted in frame 65, exit 1
+   * - ``--fault report-seen --check equal``
+     - asserted in frame 64, exit 1
+   * - ``--fault busy-without-valid --check cleared --clk-edges 3``
+     - ``Property proved``, exit 0
+   * - ``--fault busy-without-valid --check cleared --clk-edges 2``
+     - asserted in frame 68, exit 1
+   * - ``--fault none --check cleared --clk-edges 2``
+     - ``Property proved``, exit 0
+   * - ``--fault none --check cleared --clk-edges 1``
+     - asserted in frame 91, exit 1
+
+The grade's RTL of commit 4efaf0f leaves these units unchanged, and the first
+three rows gave the same results on it (``--rtl build/g12/src/rtl``). The make
+targets are in ``tests/proofs/proofs.mk``. ``make proof-status-clear`` runs
+the first two rows and ``make proof-status-clear-selftest`` the third, and it
+fails unless the check finds report-seen. ``make proof-status-reach`` needs
+the equality check to find all three faults.
+
+None of the three can be proved unreachable, since the equality check finds
+each of them at the outputs of the units.
+
+* report-applied and report-seen are reached after a core reset. The core
+  sends its first snapshot 31 cycles after the release, whatever the phase
+  of ``pclk``. A reset that ends between two ``pclk`` edges is not seen on
+  the APB side, so a ``STATUS`` write right after it sends its mask at once.
+  When that first snapshot is loaded one or two edges after the clear
+  register, it carries the new toggle with the flags from before the clear,
+  and the write ends on it. The new test below kills both.
+* busy-without-valid sends the mask of a ``STATUS`` write that starts after
+  power-up, an APB reset or a core reset seen on the APB side before the
+  first snapshot has arrived, so C and W come earlier. The clear check
+  proves that the write still never ends before its clear shows. Since C may
+  fall anywhere between A and W, we know of no port check that can find it,
+  and it stays listed with the two faults that change only free outcomes.
+* clear-wins is reached. In ``status_race`` with the locked bench it clears
+  two more trials than the RTL (26 against 24 at seed 1), all with their
+  events on the clear edge, where either outcome is allowed. By reasoning,
+  not by a proof, it gives for every port sequence what a design with its
+  clear edge one edge later would give. That edge still lies at least four ``clk`` edges after A and two
+  ``pclk`` edges before W, and a ``malformed`` descriptor marked at C is
+  marked at C + 1 too. No port check can kill it, and no proof can show it
+  unreachable. It stays listed as open, among the faults that change only
+  free outcomes.
+
+The grade's bench patch ``grade/g12/tb.patch`` adds ``status_hold``, which
+``+test=core_reset,status_reset`` runs after ``status_reset``, and
+``+test=status_hold`` runs alone. Each of its 48 trials holds ``rst_n`` low
+across at most one ``clk`` edge, placed so that the reset ends before the
+next ``pclk`` edge. An orphan response follows the reset. A ``STATUS`` write
+of all four flags then has A four or five ``pclk`` edges after the reset, at
+three reset leads and eight ``clk`` phases, and a read starts at W. The
+bench's flag model judges the read, and ``orphan_fill`` must read 0. The
+bench fails itself if the orphan response comes after A or if a write ends
+in ``apb_pslverr``. The patch moves the body of ``core_reset_assert`` into a
+task of its own, ``core_reset_now``, without changing it, and changes no
+other check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - twelve runs, seeds 1 and 2, 0.952 ns
+     - ``core_reset,status_reset`` and ``status_hold``, seeds 1 and 2,
+       0.833 ns, Verilator
+   * - release 1.1
+     - 24 of 24 passed, in the simulator and in Verilator
+     - 4 of 4 passed
+   * - report-applied
+     - 22 passed. ``core_reset,status_reset`` fails at both seeds with
+       ``ERROR 51963.9 ns cycle 54584: STATUS 0000000a: orphan_fill reads 1,
+       expected 0 (last event at edge 54521, 2 pclk cycles since the last
+       change)``, in both simulators
+     - 0 of 4, ``core_reset,status_reset`` first at ``ERROR 38753.9 ns cycle
+       46467``, the same message
+   * - report-seen
+     - 22 passed, ``core_reset,status_reset`` failing at ``ERROR 49283.9 ns
+       cycle 51769`` with the same message
+     - 0 of 4, first at ``ERROR 38753.9 ns cycle 46467``
+   * - busy-without-valid, clear-wins
+     - 24 of 24 passed, in the simulator
+     - not run
+
+In the simulator at 0.833 ns, ``core_reset,status_reset`` passed at seeds 1
+and 2 on release 1.1 and failed at both on report-applied and report-seen,
+with the same first errors. Alone at seed 1, ``status_hold`` gave 8 errors for report-applied and 17 for
+report-seen at 0.952 ns, and 7 for each at 0.833 ns. With the patch, release
+1.1 also passed 120 of 120 runs from random starts in the simulator, as
+``make eco1-bench-random`` runs them. The twelve runs took 5.1 s of wall time in
+Verilator at seed 1, against 4.5 s before, and ``core_reset,status_reset`` now runs to
+56 us instead of 41 us.
+
 Release 2.0: the 1.2 GHz grade
 ------------------------------
 
 The grade runs the bench of release 1.1 unchanged, ``tb/`` with
 ``eco/eco1/tb.patch``, on its own RTL (``grade/g12/design.json``) with
-``clk`` at 0.833 ns. Its own bench patch, ``grade/g12/tb.patch``, may add
-runs or checks and never changes one of the locked bench. Its RTL patch
+``clk`` at 0.833 ns. Its own bench patch, ``grade/g12/tb.patch``, adds the
+test ``status_hold`` (Surviving faults of the 1.1 bench, above) and changes
+no check of the locked bench. Its RTL patch
 moves logic between registers and keeps every cycle, so every result must
 stay the one release 1.1 gives.
 
@@ -653,6 +841,83 @@ Results
   in CI, and ``make g12-equivalence-final`` the final netlist of run G2
   (``EQUIVALENT``, exit 0), with ``scan_en`` at 0.
 
+Runs in Verilator from random initial values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We repeated the runs from random initial values in Verilator 5.046 with the
+build line under Runs and ``--x-initial unique``. Each of the twelve runs of
+``bench.plusargs`` ran at ``+verilator+seed+1`` to ``+10`` with
+``+verilator+rand+reset+2``. A run passes on exit 0 with ``BENCH PASS`` as
+the last bench line and no ``BENCH FAIL``.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --top-module dms_tb \
+     <the files of design.json> tb/models/*.sv <its bench files>
+   obj_dir/Vdms_tb +test=RUN +period_ns=P +verilator+seed+N +verilator+rand+reset+2
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - period
+     - result
+   * - release 1.1, ``eco/eco1/design.json`` (locked bench)
+     - 0.952 ns
+     - 120 of 120 passed
+   * - release 1.1 with ``grade/g12/tb.patch``
+     - 0.952 ns
+     - 120 of 120 passed
+   * - the grade, ``grade/g12/design.json``, RTL of commit 4efaf0f, locked
+       bench
+     - 0.833 ns
+     - 104 of 120 passed, 16 failed (below)
+   * - the same with ``grade/g12/tb.patch``
+     - 0.833 ns
+     - 104 of 120 passed, the same 16 failed. ``+test=status_hold`` alone
+       passed 10 of 10
+
+.. list-table:: Failing runs of the grade at 0.833 ns
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - first error line
+   * - ``malformed,status_race``
+     - 1, 3 to 7, 9, 10
+     - ``ERROR 260437.8 ns cycle 312275: bench: lost events did not reach
+       every part of the write`` (260439.4 ns and 260438.6 ns at some seeds)
+   * - ``malformed,status_race``
+     - 2, 8
+     - ``ERROR 2589.6 ns cycle 3105: after the malformed descriptors:
+       STATUS 00000012, expected 00000010 in bits 0000f03e``
+   * - ``slot_churn,status_traffic``
+     - 2, 8
+     - ``ERROR 6584.6 ns cycle 7895: after the churn: STATUS 00000002,
+       expected 00000000 in bits ffffffff`` (6574.6 ns at seed 8)
+   * - ``flush``
+     - 2, 8
+     - ``ERROR 384.6 ns cycle 461: after the flush of free slots: STATUS
+       00000002, expected 00000000 in bits ffffffff``
+   * - ``apb_regs,status_phase``
+     - 2, 8
+     - ``ERROR 129.6 ns cycle 155: after reset: STATUS 00000002, expected
+       00000000 in bits ffffffff``
+
+Neither failure comes from the grade's RTL.
+
+* ``status_race`` fails its own check that its events reached every part of
+  the write. At 0.833 ns none of its trials counts an event as cleared
+  before C for ``lost``, ``orphan_fill`` or ``no_slot``. It fails the same way
+  with release 1.1's RTL at 0.833 ns in the simulator, in four states, at
+  seeds 1 to 10, and passes at 0.952 ns.
+* At seeds 2 and 8, ``STATUS.bias_pending`` still reads 1 where the bench
+  expects 0. The same runs fail the same way with release 1.1's RTL at
+  0.833 ns, and pass with the grade's RTL at 0.952 ns and with
+  ``+verilator+rand+reset+0``. We have not found the cause.
+
+Both stay open for the grade. The runs were made by hand, not in CI.
+
 Weaknesses
 ~~~~~~~~~~
 
@@ -663,6 +928,12 @@ Weaknesses
 * The ``status_race`` trials do not reach the part of the write before the
   clear edge at 0.833 ns, so a fault that only shows for such events is not
   exercised in the grade's run.
+* Of the faults placed by hand in release 1.1's RTL, four still survive:
+  the two that change only free outcomes, busy-without-valid and clear-wins.
+  The grade keeps these units unchanged.
+* In Verilator from random initial values, ``STATUS.bias_pending`` reads 1
+  after reset at seeds 2 and 8 in four runs at 0.833 ns, on release 1.1's
+  RTL as on the grade's. The cause was not found.
 
 Readings of the interface
 -------------------------

@@ -39,6 +39,8 @@ step own-checks-selftest make -k own-checks-selftest
 # RELEASE 1.1
 
 step eco1-bench-random make eco1-bench-random
+step eco1-status-proofs make proof-status-clear proof-status-reach
+step eco1-status-proof-selftest make proof-status-clear-selftest
 step eco1-signoff-checks make eco1-signoff-ci
 
 # THE 1.2 GHZ GRADE
