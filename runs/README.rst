@@ -159,6 +159,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 48,259 and 4,862 taps
      - 7,613
+   * - :doc:`g3_release_2_0` (G3)
+     - 14a2775
+     - release 2.0: clean clone, make signoff for dms, dms-eco1 and dms-g12, the three bundles, --release; PASS, PASS and OPEN
+     - +43.5
+     - 0
+     - +12.2
+     - 1 track on 1 gcell edge
+     - 0 router violations; DRC deck passed on its sample
+     - 48,259 and 4,862 taps
+     - 7,613
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,

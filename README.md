@@ -4,127 +4,132 @@ Procyon-DMS is the displacement-map sampler of one graphics cluster. It takes
 patch descriptors and tessellated vertices, loads each patch's texel windows
 into eight SRAM banks over its fill channel, and returns one bicubic
 B-spline-filtered height for every vertex, so that patches that share an edge
-return bit-identical heights along it. It is built flat in ASAP7 at 1.05 GHz
-on a seven-layer stack (M1 to M7).
+return bit-identical heights along it. It is built flat in ASAP7 on a
+seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
+1.2 GHz in the grade of release 2.0.
 
-![cells of ECO 1 on the layout](doc/pictures/eco1_cells.png)
+![routed layout of release 2.0](doc/pictures/g12_route.png)
 
-The placement of release 1.1 (run E2), drawn by `eco/eco1/picture.py` from
-the final DEF (`make eco1-picture`): the eight banks in four mirrored pairs
-on the north edge and the two vertex-queue macros in the south-west (blue),
-the cells of release 1.0 (grey), and the 219 cells that ECO 1 added (red).
-`doc/pictures/route.png` shows the routed layout of release 1.0 (run W7) and
-`doc/pictures/place.png` the placement of run P1.
+The routed layout of release 2.0 (run G2), drawn by `scripts/pictures.tcl`
+from the final DEF (`make g12-picture`): the eight banks in four mirrored
+pairs on the north edge, the two vertex-queue macros in the south-west, and
+the wide ports on the south edge, in the floorplan, grid and pins of
+release 1.0. `doc/pictures/eco1_cells.png` shows the cells of ECO 1 on the
+layout of release 1.1 and `doc/pictures/route.png` release 1.0's routing.
 
 ## Status
 
-Release 1.1 is release 1.0 with ECO 1 (`doc/eco1.rst`): a write to `STATUS`
-clears the sticky flags that its bits 5:2 name, while traffic runs. The ECO
-is a script on release 1.0's routed database, which make rebuilds from the
-unchanged RTL and scripts. Both layouts are **signed off** at the
-specification's targets.
+| release | design | clock | sign-off | layout run |
+| --- | --- | --- | --- | --- |
+| 2.0 | `dms-g12`, the 1.2 GHz grade of 1.1 | 0.833 ns | **not signed off**: `SIGNOFF OPEN`, open only on a run of the locked bench | G2 |
+| 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
+| 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
 
-- Release 1.1, `dms-eco1`: on a clean clone of commit da2595f (run E3,
-  record `runs/r9_release_1_1.rst`), `make signoff` gave
-  `SIGNOFF PASS dms-eco1: 30 passed` over both modes at SS, TT and FF, with
-  the record check at 21 of 21 against run E2 (`runs/r8_eco1.rst`), with
-  the frozen check holding the ECO to release 1.0's ports, pins, pin order,
-  outline, placement and clock tree, the goals at 6 of 6 (no start cell
-  moved, 219 cells added and 34 removed against bounds of 300 and 45, and
-  the outline), and the committed views of `views/eco1/` held to the layout.
-  The own checks passed all 134 items on the ECO's layout, and
-  `make eco1-equivalence` proved its netlist equal to the synthesis of the
-  patched RTL.
-- Release 1.0, `dms`: `make record` on commit 3559d79 (run W7,
-  `runs/r6_hold_margin_12.rst`) gave `SIGNOFF PASS dms: 29 passed`, a
-  clean clone of 33ffc97 repeated it (run W8, `runs/r7_release_1_0.rst`),
-  and so did the same run E3, with a DEF byte-identical to W7's and the own
-  checks at 134 of 134.
+Release 2.0 is a new implementation of release 1.1's RTL at 1.2 GHz for the
+GPU's high-end part: the same function, ports, pins, pin order and outline,
+and the same latency of 18 cycles (`doc/specification.rst`, The 1.2 GHz
+grade). Its RTL changes are a retiming patch applied after ECO 1's
+(`grade/g12/rtl.patch`). It meets every timing, layout, power and deck
+target with the grade's margins, but sign-off gives `SIGNOFF OPEN`: the
+locked bench's `malformed,status_race` run fails its own stimulus check at
+0.833 ns, as it does on release 1.1's unchanged RTL, so the bench, coverage,
+mutants and gate-level checks stand in `signoff/pending`. Release 2.0 is
+therefore not signed off, and its hand-off bundle says so.
 
-`signoff/pending` is empty. The RTL of release 1.0 is frozen at commit b3ccbe4
-with one later change, commit ceb8e71, which lets three assertions judge only
-after a reset and leaves the synthesized netlist the same text. ECO 1's RTL
-and bench changes are the patches in `eco/eco1/`, which make applies to
-copies under `build/eco1/src`. Sign-off's timing is flat timing, because the
-design is one level. Figures are from E3 unless a row says otherwise, and
-from W7 in the column for 1.0. E3 repeated E2's layout byte for byte and its
-recorded figures.
+Figures are from run G3 for 2.0 (`runs/g3_release_2_0.rst`, a clean clone of commit 14a2775, equal to run G2's layout and figures) and from E3 for 1.1.
 
-| target | specification | release 1.1 (E3) | release 1.0 (W7) |
+| target | specification | release 2.0 (G3) | release 1.1 (E3) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0; ECO: >= +40 ps | +52.0 ps, worst over modes and corners | +51.5 ps |
-| hold and removal at every corner | >= 0; ECO: >= +10 ps at FF in both modes | +10.9 ps at FF in both modes (scan path into `u_tile_loader`); +21.3 ps at SS, +14.0 ps at TT | +10.8 ps |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1698 vertices in 1698 cycles (1.00) | 1.00 |
+| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.0) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
+| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
+| throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1.00 |
 | latency, resident slot | <= 20 cycles | 18 cycles | 18 |
-| outline | die area <= 26,019 um2 (goal), about 2:1 at 52% | die 226.206 x 115.020 um (26,018 um2), core 221.886 x 110.700 um, unchanged by the ECO | the same, fixed at RTL freeze |
-| ECO size | no start cell moved; cells added and removed within the ECO's goals | 0 moved, 219 added (<= 300), 34 removed (<= 45), 15 resized | not applicable |
-| routing | M1 to M7, no overflow, no violation | 0 violations, 0 opens and shorts, 330 mm of signal wire | 327 mm |
-| static IR drop | <= 2.5% per rail | 1.44% VDD (10.1 mV), 1.40% VSS | 1.44%, 1.40% |
-| power, workload at 0.952 ns | reported | 80.0 mW at TT (macros as estimates) | 80.0 mW |
-| port register skew | clk within 47.6 ps at each corner | 20.6 ps at SS | 20.7 ps |
-| SLVT share | <= 25% of cells | 6.0% | 6.1% |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | the same |
+| outline | die area <= 26,019 um2, release 1.0's | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
+| starting utilization | grade: <= 55% of the core | 52.14% | 52.00% (release 1.0) |
+| routing | M1 to M7, no overflow, no violation | 0 violations, 334 mm of signal wire; 1 track of overflow at global route | 0 violations, 330 mm |
+| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
+| power, workload | reported | 91.3 mW at TT (macros as estimates) | 80.0 mW |
+| port register skew | 5% of the period at each corner | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
+| SLVT share | <= 25% of cells | 12.6% | 6.0% |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | 16.0% / 12.9% |
 | GDS above M7 | none | none | none |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | the same |
-| mutants | survivors get better tests | 29 of 30 caught over all modules, 20 of 20 in control logic; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
-| cells as placed | about 50,000 | 47,814 standard cells and 4,862 taps, without fill | 47,629 |
+| bench | every run passes | 11 of 12; `malformed,status_race` misses its stimulus check at 0.833 ns (pending) | 12 of 12 |
+| coverage | 90% of lines and branches | 100% / 99.8% with the bench at 0.952 ns (pending at 0.833 ns) | 100% / 99.8% |
+| mutants | survivors get better tests | 29 of 30 and 20 of 20 with the bench at 0.952 ns; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
+| cells as placed | about 50,000 | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
 
-Closed: the RTL and bench of both releases, the flow to GDS and ECO 1 on
-its routed database, setup, hold and removal at every mode and corner,
-crossings with the clear request of 1.1, the clock trees, routing, DRC and
-LVS as sign-off runs them, gate-level simulation, equivalence of both
-layouts' netlists, parasitics, electrical limits, power, IR drop, the
-outline goal, the ECO's goals and frozen check, every own check
-(`doc/checks.rst`) on both layouts, the benches from random initial values
-in CI, mutant 103 of the ECO's sign-off run E2 (killed in E3 by the bench's
-check of the least age of a snapshot), the ECO review's five cases (`doc/design_review.rst`), and the
-hand-off bundles of both releases (`make handoff`, `make handoff-1.0`,
-`doc/integration.rst`) with their committed views.
+Closed in 2.0: the specification and review of the grade (GR-1 to GR-6 in
+`doc/design_review.rst`), the retiming patch at the same latency with the
+assertion that a fill write and a vertex read never meet at a bank, the
+flow at 0.833 ns on release 1.0's floorplan, grid and pins, setup and hold
+with the grade's margins at every mode and corner, crossings, clock trees,
+routing, DRC and LVS as sign-off runs them, equivalence of the placed and
+final netlists, power, IR drop, the frozen ports, pins, pin order and
+outline, every own check on the grade's layout (134 of 134), the views of 2.0
+under the rebuilt check and against sign-off's extraction (within 4.5 ps),
+and the bundle of 2.0 (`make handoff-2.0`). Releases 1.0 and 1.1 rebuild to
+their DEFs byte for byte.
 
 Open:
 
+- 2.0 is not signed off. The locked bench's `malformed,status_race` run
+  places no `lost`, `orphan_fill` or `no_slot` event before the clear edge
+  at 0.833 ns and fails on its own check; sign-off lists it, and coverage,
+  mutants and the gate-level runs that repeat it, in `signoff/pending`.
+  Coverage and mutants of the grade's RTL are measured with the bench at
+  0.952 ns instead (`-D bench_clock=_0952`), and a `STATUS` clear that races
+  new events is exercised only there.
+- The locked bench's clear-edge check is looser at 0.833 ns than at
+  0.952 ns (GR-6), and the grade's bench patch adds no check of its own for
+  it.
+- Of the five faults placed by hand in release 1.1's RTL that its bench
+  missed, the two whose snapshot reports the clear early are now killed by
+  the grade's bench test `status_hold`; the busy test without the
+  snapshot's valid and a clear that beats all four sets stay open. Both are
+  reachable, and both change only outcomes that the interface leaves free;
+  `make proof-status-clear` proves the clear rule on release 1.1 and on the
+  first of them, under the assumptions in `doc/verification.rst`.
+- In Verilator from random initial values (`--x-initial unique`), release
+  1.1 passes 120 of 120 runs, and the grade 104 of 120 at 0.833 ns: the ten
+  `status_race` runs, and four runs at seeds 2 and 8 where
+  `STATUS.bias_pending` reads 1 after reset, on release 1.1's RTL too at
+  that clock. The cause was not found. These runs were made by hand.
 - Sign-off's mutants check still lists mutant 15 (a corner-level clamp bit)
-  as a survivor, on both releases. It is equal to the RTL at the ports: `make
+  as a survivor in every release. It is equal to the RTL at the ports: `make
   proof-corner-clamp` proves the faulted units equal to the originals at
-  their outputs, under four assumptions written in `doc/verification.rst`,
-  and CI runs the proof and its self-test. No test can kill it.
-- The bench of 1.1 found five of 34 faults placed by hand alive; two change
-  only outcomes that the interface leaves free, and the others look
-  unreachable from the ports (`doc/verification.rst`, Release 1.1).
+  their outputs, under four assumptions written in `doc/verification.rst`.
+- Global routing of 2.0 ends with one track of overflow on one gcell edge,
+  which the detailed router clears; it was not traced.
 - The bench's stop-edge check is loose for a flush (its limit is the end of
-  the `FLUSH` write, several `clk` cycles after the core takes the mask),
-  and checks the retire limit only when the retiring vertex reaches a free
-  head (`doc/verification.rst`, Not covered).
-- CI runs the bench tests at seeds 1 to 10 from random initial values, for
-  each release, in a two-state mode that the simulator's release marks as a
-  trial, in which the bench's own variables are not drawn at random.
-  Runs in Verilator, where they are, were made by hand only.
+  the `FLUSH` write), and checks the retire limit only when the retiring
+  vertex reaches a free head (`doc/verification.rst`, Not covered).
+- CI runs the benches from random initial values in the simulator's
+  two-state mode, which its release marks as a trial, and the bench's own
+  variables are not drawn at random there.
 - Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
   traces metal to cell pins with no device extraction, since the kit has no
   LVS deck. The SRAM macros have typical timing views only, so their paths,
-  power and IR drop are estimates.
-- The kit has no layout for the SRAM macros, so the hand-off GDS holds them
-  as empty cells of their names, for the top to merge.
-- The Liberty views are timed on the flow's extraction, not sign-off's, and
-  cover the functional mode only. Their arcs differ from sign-off's
-  extraction by at most 8.0 ps for release 1.0 (W7, `make views-compare`)
-  and 7.8 ps for 1.1 (E2, `make views-compare-1.1`). In both, the early
-  clock-to-output of `fill_rsp_ready` reads later than on sign-off's
-  extraction (3.3 ps at FF in 1.1), which is optimistic for hold at the top.
+  power and IR drop are estimates, and the kit has no layout for them, so
+  the hand-off GDS holds them as empty cells of their names.
+- The Liberty views are timed on the flow's extraction and cover the
+  functional mode only. They differ from sign-off's extraction by at most
+  8.0 ps (1.0), 7.8 ps (1.1) and 4.5 ps (2.0, `make views-compare-2.0`), and some early
+  clock-to-output arcs read later than on sign-off's extraction, which is
+  optimistic for hold at the top.
 - The integration SDC gives output budgets without the clock reconvergence
   credit that the project's SDC gets from its reference register (up to
-  31.3 ps at SS), so output slack reads lower with it.
-- The block leaves 4.9 to 6.9 ps of hold at FF for flat timing at the top,
-  after an allowance of 4 to 6 ps that has not been measured on this block.
-- The router's timer reads output budgets 9 to 29 ps and some full-adder
-  arcs up to 16 ps lower than sign-off's (`runs/r4_path_classes.rst`).
-  Margins are judged on sign-off's figures.
+  35.1 ps at SS in 2.0), so output slack reads lower with it.
+- Each release leaves 4.9 to 8.2 ps of hold at FF for flat timing at the
+  top, after an allowance of 4 to 6 ps that has not been measured on this
+  block.
+- The router's timer reads output budgets and some full-adder arcs lower
+  than sign-off's (`runs/r4_path_classes.rst`). Margins are judged on
+  sign-off's figures.
 
-`runs/signoff.csv` holds the figures of W7 for `dms` and of E2 for
-`dms-eco1`. It is written by `make record` (`make signoff` with
+`runs/signoff.csv` holds the figures of W7 for `dms`, E2 for `dms-eco1` and
+G2 for `dms-g12`. It is written by `make record` (`make signoff` with
 `signoff run --record`) after a change that moves the figures, and
-committed; `make signoff` and CI only compare with it, since sign-off refuses
-to record in CI.
+committed; `make signoff` compares with it.
 
 Tools: synthesis, layout, simulation and equivalence tools are named in
 `tools/README.rst`; sign-off is the machine's `signoff` command (1.6d),
@@ -132,63 +137,74 @@ which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
 
+## Release 2.0
+
+Release 2.0 is commit 14a2775, tagged `v2.0`: release 1.1's RTL with the
+grade's retiming and bench patches (`grade/g12/`), signed off against
+`signoff/dms_g12.limits.toml` at 0.833 ns. It is **not signed off**. Its
+figures come from run G3 (`runs/g3_release_2_0.rst`): a clean clone of that
+commit with an empty `build/`, where `make signoff` gave
+`SIGNOFF PASS dms: 30 passed`, `SIGNOFF PASS dms-eco1: 31 passed` and
+`SIGNOFF OPEN dms-g12: 27 passed; open: bench, coverage, mutants, gatesim`,
+each with the lock and record checks, the own checks passed 134 items on
+each layout, and the grade's final netlist was proved equal to its RTL.
+`make handoff-1.0`, `make handoff` and `make handoff-2.0` built the three
+bundles of 59 files, the last with the verdict OPEN in its `MANIFEST`. With
+the release bars, releases 1.0 and 1.1 gave PASS with 30 and 31 checks (on a
+clean clone of 87e0d80, whose inputs for them are the same), and `dms-g12`
+gave `SIGNOFF FAIL` on the same four checks, since nothing may be open at a
+release. Its layout is G2's, byte for byte in the DEF.
+
+The open checks all come from one locked bench run at the grade's clock
+(Status, above). What an integrator needs of 2.0 is in `doc/integration.rst`,
+Release 2.0: the clock, the same pins and latency, the views, insertion
+delays, the hold left for flat timing, power and IR.
+
+To build release 2.0's bundle from a checkout:
+
+    make signoff       # all three layouts, views, whole sign-off runs, own checks
+    make handoff-2.0   # build/handoff_2.0 with its MANIFEST
+
 ## Release 1.1
 
-Release 1.1 is commit da2595f, tagged `v1.1`: release 1.0 with ECO 1. Its
-figures come from run E3 (`runs/r9_release_1_1.rst`): a clean clone of that
-commit with an empty `build/`, where `make signoff` gave
-`SIGNOFF PASS dms: 29 passed` and `SIGNOFF PASS dms-eco1: 30 passed`, each
-with its record check, the own checks passed 134 items on each layout, and
-`make handoff` built the 1.1 bundle of 59 files with the verdict PASS. The
-ECO's layout is E2's, byte for byte in the DEF, and release 1.0's is W7's.
-Judged with the release bars in a checkout of the same commit beside the
-locked limits, with E3's build, the layouts gave
-`SIGNOFF PASS dms: 30 passed` and `SIGNOFF PASS dms-eco1: 31 passed`, the
-lock check among them.
-
-Closed in the release: ECO 1 as a script on release 1.0's routed database
-(`doc/eco1.rst`), with no start cell moved, full scan kept, hold repaired for
-scan shift, and the netlist proved equal to the patched synthesis; the
-specification of the clear, its review cases EC-1 to EC-5 and their tests;
-the margins of release 1.0 (setup +52.0 ps, hold +10.9 ps at FF in both
-modes); the views of 1.1 held to the layout, and the bundle of 1.1. Open in
-the release: the items of the Open list above, which are release 1.0's
-except the five hand-placed faults of the 1.1 bench that no port check can
-reach.
-
-To build release 1.1's hand-off bundle from a checkout:
-
-    make signoff     # both layouts, views, both whole sign-off runs, own checks
-    make handoff     # build/handoff_1.1 with its MANIFEST
+Release 1.1 is commit da2595f, tagged `v1.1`: release 1.0 with ECO 1
+(`doc/eco1.rst`), a write to `STATUS` that clears the sticky flags of its
+bits 5:2 while traffic runs, made as a script on release 1.0's routed
+database. Its figures come from run E3 (`runs/r9_release_1_1.rst`): a clean
+clone of that commit with an empty `build/`, where `make signoff` gave
+`SIGNOFF PASS dms-eco1: 30 passed` with the record check against E2, the
+own checks passed 134 items, and `make handoff` built the bundle of 59
+files. With the release bars it gave `SIGNOFF PASS dms-eco1: 31 passed`.
+From later commits, make still rebuilds its layout byte for byte in the DEF,
+and `make handoff` (or `make handoff-1.1`) builds its bundle into
+`build/handoff_1.1`.
 
 ## Release 1.0
 
 Release 1.0 is commit 33ffc97, tagged `v1.0`. Its figures come from run W8
 (`runs/r7_release_1_0.rst`): a clean clone of that commit with an empty
-`build/`, where `bash .ci/run` passed all 15 steps in 18.7 minutes,
-`make signoff` gave `SIGNOFF PASS dms: 29 passed` with the record check
-against W7's figures, the own checks passed 134 items, and `make handoff`
-built the bundle of 59 files. The layout is W7's, byte for byte in the DEF.
-Judged with the release bars (`signoff run signoff/dms.toml --release`) in
-the project's checkout, the same layout gave `SIGNOFF PASS dms: 30 passed`,
-the lock check among them. From later commits, make still rebuilds this
-layout unchanged, and `make handoff-1.0` builds its bundle into
-`build/handoff`.
+`build/`, where `make signoff` gave `SIGNOFF PASS dms: 29 passed` with the
+record check against W7's figures, the own checks passed 134 items, and
+`make handoff` built the bundle of 59 files. With the release bars the same
+layout gave `SIGNOFF PASS dms: 30 passed`. From later commits, make still
+rebuilds this layout byte for byte in the DEF, and `make handoff-1.0` builds
+its bundle into `build/handoff`.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file, top `dms`, package `dms_pkg` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file, top `dms`, package `dms_pkg` |
 | `tb/` | the self-checking testbench, its reference model, and our own models of the kit's macros and clock-gate cell |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan and placement hooks, and the pin order |
+| `constraints/` | SDC for the functional and scan-shift modes, and the grade's functional SDC (`dms_g12_func.sdc`) |
+| `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
 | `scripts/` | CI, the own checks, pictures, the path-class report, the hand-off bundle, the integration constraints and the pin table |
-| `tests/` | cases for the own checks' self-tests, and the proof of mutant 15 (`tests/proofs/`) |
+| `tests/` | cases for the own checks' self-tests, and the proofs of mutant 15 and of the 1.1 faults (`tests/proofs/`) |
 | `eco/eco1/` | ECO 1 of release 1.1: the RTL and bench patches, the change list, the script on the routed database, its make include and picture |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0, generated by `make views`, and those of 1.1 in `views/eco1/` (`make views-eco1`), each held to its layout by sign-off |
+| `grade/g12/` | the 1.2 GHz grade of release 2.0: its RTL and bench patches, design file, flow settings and make include |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/` and of 2.0 in `views/g12/`, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `signoff/` | the sign-off configurations of both releases (`dms.toml`, `dms_eco1.toml`) and the specification's limits |
+| `signoff/` | the sign-off configurations of the three releases (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the table of runs and their records |
 
@@ -199,62 +215,64 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
-The test command is `bash .ci/run`, which runs `make ci`: the bench from
-random initial values (`make bench-random`), the proof of mutant 15 and its
-self-test, synthesis, the flow through global placement, the floorplan
-check and its self-test, equivalence of the placed netlist with the RTL and
-its self-test, sign-off's early checks on the placed DEF, then the flow to
-GDS (`make final`), the whole sign-off of release 1.0 with its own checks
-(`make signoff-release`), its bundle (`make handoff-1.0`), and the
-self-tests of the own checks, the integration constraints and the pin
-table. For ECO 1 it then runs the patched bench from random initial values
-(`make eco1-bench-random`), the patched synthesis, the ECO on the routed
-database (`make eco1-final`), the ECO's equivalence proof and its self-test,
-and sign-off's lock, design and bench checks of `dms-eco1`
-(`make eco1-signoff-ci`). Both whole sign-off runs do not fit CI's 20
-minutes, so the whole run of `dms-eco1`, its own checks and the bundle of
-1.1 run in `make signoff` and `make handoff`, outside CI. CI fails unless
-release 1.0's whole sign-off run ends in SIGNOFF PASS or OPEN, every own
-check passes, its bundle is complete and every ECO step passes. On a clean
-clone of commit d18ba1e it passed all 21 steps in 21.8 minutes, the whole
-sign-off run of release 1.0 taking 12.2 of them. On 097a0d9 it had failed
-one step, the self-test of the integration constraints, on a broken pipe
-(exit 141) when `head` closed the output of `grep` under `pipefail`; the
-self-test now reads with `grep -m`. Before ECO 1 it took 18.7 minutes on a
-clean clone of commit 33ffc97 (15 steps, run W8).
+The test command is `bash .ci/run`, which runs `make ci` (`scripts/ci.sh`).
+For release 1.0 it runs the bench from random initial values
+(`make bench-random`), the proof of mutant 15 and its self-test, sign-off's
+lock, design, bench, coverage and mutants checks (`make signoff-ci`),
+synthesis, the flow through detailed placement, the floorplan check and its
+self-test, equivalence of the placed netlist with the RTL and its
+self-test, sign-off's early run on the placed DEF, and the self-tests of the
+own checks. For release 1.1 it runs the patched bench from random initial
+values and the same sign-off checks of `dms-eco1`. For the grade it runs its
+bench from random initial values (`make g12-bench-random`, which takes the
+listed `status_race` miss only where every error is that stimulus check),
+sign-off's lock, design and bench checks of `dms-g12` with its coverage and
+mutants at 0.952 ns (`make g12-signoff-ci`), its synthesis, the flow through
+global placement, the floorplan check with the 55% ceiling and its
+self-test, equivalence of the placed netlist with the grade's RTL and its
+self-test, and sign-off's early run (`make g12-early`). The routing and
+whole sign-off runs of every release are in `make signoff`, outside CI.
+CI fails on any failed step. On a clean clone of commit 14a2775 it passed
+all 25 steps in 15.4 minutes, against 21.8 minutes for the CI of release
+1.1 on commit d18ba1e.
 
-`make signoff` does the following for release 1.0 (`make signoff-release`)
-and then for release 1.1 (`make signoff-eco1`). It rebuilds the layout where
-its inputs changed, writes the timing views and abstract (`make views`,
-`make views-eco1`), runs `signoff run signoff/dms.toml` or
-`signoff/dms_eco1.toml` whole in both modes at every corner (its record
+`make signoff` does the following for release 1.0 (`make signoff-release`),
+release 1.1 (`make signoff-eco1`) and 2.0 (`make signoff-g12`). It rebuilds
+the layout where its inputs changed, writes the timing views and abstract
+(`make views`, `make views-eco1`, `make views-g12`), runs the release's
+sign-off configuration whole in both modes at every corner (its record
 check compares the main figures with `runs/signoff.csv`, and its rebuilt
 check the committed views with the ones just written), and then the own
-checks on that routed layout. `make record` is the same run with
-`--record`. After a change of a layout, copy its built views into `views/`
-or `views/eco1/` and run `make record`.
+checks on that routed layout; for 2.0 it also proves the final netlist equal
+to the grade's RTL. It fails unless each run ends in SIGNOFF PASS or OPEN
+and every own check passes. `make record` is the same run with `--record`.
+After a change of a layout, copy its built views into `views/`,
+`views/eco1/` or `views/g12/` and run `make record`. The three whole runs
+take about 45 minutes on 8 threads; start them alone.
 
-`make handoff`, after `make signoff`, builds the bundle of release 1.1 for
-chip integration in `build/handoff_1.1`, and `make handoff-1.0` that of
-release 1.0 in `build/handoff`: GDS, abstract, timing views, netlist, scan chains,
-sign-off's parasitics and reports, the integration SDC of each mode and
-corner with plain port budgets (`make handoff-constraints`, checked port by
-port against the project's SDC), and the pin table (`make handoff-pins`,
-checked against the pin plan and the committed `doc/pin_order.rst`). Its
-`MANIFEST` names each file, where it comes from, the commit and the sign-off
-verdict, and the target fails when an item is missing or the sign-off run
-did not pass (`doc/integration.rst`, Hand-off views).
+`make handoff-1.0`, `make handoff` (release 1.1) and `make handoff-2.0`,
+after `make signoff`, build each release's bundle for chip integration in
+`build/handoff`, `build/handoff_1.1` and `build/handoff_2.0`: GDS, abstract,
+timing views, netlist, scan chains, sign-off's parasitics and reports, the
+integration SDC of each mode and corner with plain port budgets (checked
+port by port against the project's SDC), and the pin table (checked against
+the pin plan and the committed `doc/pin_order.rst`). Its `MANIFEST` names
+each file, where it comes from, the commit and the sign-off verdict. The
+target fails when an item is missing or the sign-off run did not pass;
+2.0's accepts OPEN and names the open checks (`doc/integration.rst`).
 
-ECO 1's own targets are `make eco1-sources`, `make eco1-synth`,
-`make eco1-final`, `make eco1-equivalence`, `make eco1-bench-random`,
-`make eco1-picture` and `make views-diff-1.1` (`doc/eco1.rst`).
+The grade's own targets are `make g12-sources`, `make g12-synth`,
+`make g12-gpl`, `make g12-final`, `make g12-path-classes-placed`,
+`make g12-path-classes`, `make g12-equivalence-final`,
+`make views-compare-2.0` and `make g12-picture`; ECO 1's are in
+`doc/eco1.rst`.
 
 Other targets: `make synth`, `make place`, `make final` (routed GDS),
 `make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`,
 `make views-compare` (the views timed again on sign-off's extraction), and
 `make path-classes`, which reports the worst setup paths at SS and hold
 paths at FF of each path class in both modes on the final layout with a
-sign-off run's parasitics (not part of CI).
+sign-off run's parasitics.
 
 Results go to `build/`, which is never committed. A stage runs again when the
 content of its inputs changes, not their dates: it depends on stamps of its
