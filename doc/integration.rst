@@ -224,7 +224,14 @@ Each reset is asserted asynchronously and released through the block's own
 synchronizer, so the top needs no synchronizer of its own. The registers reset
 on clock edges, so each clock must run for some cycles while its reset is low.
 
-* ``rst_n`` and ``presetn`` may be asserted and released in either order.
+* At power-up both resets are asserted together and held, with both clocks
+  running, for at least four ``pclk`` edges and at least 20 ``clk`` edges
+  during which both are asserted (about 20 ns). A cluster that holds both
+  resets until its clocks are stable and then counts 4 ``pclk`` cycles
+  keeps this order. A core released sooner can take a bias that software
+  never wrote (Erratum below).
+* After that hold, and at any later reset, ``rst_n`` and ``presetn`` may be
+  asserted and released in either order.
 * After a core reset the block accepts vertices at once, but holds
   ``desc_ready`` low until the APB side has sent the stored LOD bias. This
   needs ``pclk`` running and ``presetn`` released.
@@ -649,3 +656,43 @@ The figures of 2.0 come from G2, that is sign-off's run in
 ``build/signoff/dms-g12``, the views in ``views/g12/`` and the bundle in
 ``build/handoff_2.0``. Those of 1.1 come from E2, its views in
 ``views/eco1/`` and its bundle in ``build/handoff_1.1``.
+
+Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
+-------------------------------------------------------------
+
+Releases 1.0, 1.1 and 2.0 can take an unwritten LOD bias at power-up. They
+are not changed, and the power-up order of Resets and their ordering is the
+workaround. Release 2.1 has the same RTL and states that order.
+
+The APB side's ``bias_toggle`` powers up at any value and falls to 0 when
+the APB registers take their reset. The core passes the toggle through a
+two-flop synchronizer into ``bias_seen``, which has no reset, so that a
+request keeps moving through a core reset. A request seen in reset is
+dropped. The APB registers reset on a ``pclk`` edge while their reset is
+asserted, the second edge in simulation when ``presetn`` is low from time 0,
+since the synchronizer then sees no falling edge. If the toggle powered up
+at 1 and the core leaves reset within about three ``clk`` edges of that
+edge, the falling toggle arrives outside reset and the core takes it as a
+bias. In the traced simulation at 0.833 ns (Verilator seeds 2 and 8,
+:doc:`verification`) the toggle fell at 8.87 ns, the core left reset at
+9.59 ns and took the bias at 11.26 ns. At 0.952 ns the same start has the
+change arrive inside the core reset.
+
+* The bias taken is the APB side's reset value, 0.
+* ``desc_ready`` rises before the stored ``LOD_BIAS`` has reached the core.
+  Until then a completed first descriptor takes its level with bias 0, also
+  when software has written another bias after the APB reset. The interface
+  holds ``desc_ready`` low until the stored bias has arrived.
+* The stored bias, sent by the APB side once it sees the core running,
+  arrives as a second bias and waits as pending. ``STATUS.bias_pending``
+  reads 1 until the next descriptor with ``first`` set, whose level start
+  waits one cycle while the bias is applied. That descriptor and the later
+  ones take the stored bias.
+* In the bench runs from random starts that showed the case, no result
+  differed from the reference model. Only the ``STATUS`` reads failed,
+  because the first descriptors came after the stored bias had arrived.
+
+Holding both resets as Resets and their ordering states removes the case.
+``make proof-bias-powerup`` shows it on release 1.1's crossing, whose bias
+logic is release 1.0's, and on the grade's, which is release 1.1's.
+

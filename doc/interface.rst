@@ -524,8 +524,10 @@ can be any number of cycles ahead of its result's transfer.
 Let A be the ``pclk`` edge that ends the write's setup phase (the first edge
 with ``apb_psel`` high), and W the ``pclk`` edge that completes the write
 (``apb_pready`` high). The core clears the named flags on one ``clk`` edge C,
-the clear edge, with A < C < W. At the stated clock frequencies C is at least
-four ``clk`` edges after A and W at least two ``pclk`` edges after C.
+the clear edge, with A < C < W. At both stated ``clk`` periods, 0.952 ns and
+the 1.2 GHz grade's 0.833 ns, C is at least four ``clk`` edges after A and W
+at least two ``pclk`` edges after C. The bound holds wherever a ``pclk``
+period holds at least five ``clk`` edges.
 
 * A flag whose event edge is no later than A reads 0 in every ``STATUS`` read
   that starts after W, until a later event of that flag.
@@ -594,6 +596,15 @@ any bias write, so software writes the bias again after an APB reset.
 
 The first transfer offered after either reset ends is accepted by the normal
 rules: vertices at once, descriptors once the bias has been received.
+
+At power-up both resets must be asserted together and held, with both
+clocks running, for at least four ``pclk`` edges and at least 20 ``clk``
+edges during which both are asserted. After that either reset can be
+released first, at any time. The hold lets the change that the APB side's
+reset makes to the bias handshake pass the core's synchronizer while the
+core is still in reset, where it is dropped. A core that leaves reset
+sooner can take that change as a bias that software never wrote (see
+:doc:`integration`, Erratum).
 
 Vertices left over from before a core reset find no slot and return with
 ``no_slot`` set.
