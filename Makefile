@@ -251,7 +251,7 @@ HANDOFF_ACCEPT ?=
 
 # make handoff (or handoff-1.1) builds the bundle of release 1.1 from the
 # layout of ECO 1 (HANDOFF_1_1 in eco/eco1/eco1.mk), make handoff-1.0 that
-# of release 1.0, and make handoff-2.0 that of the 1.2 GHz grade
+# of release 1.0, and make handoff-2.1 that of the 1.2 GHz grade
 # (grade/g12/g12.mk).
 
 handoff:
@@ -307,7 +307,8 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 # the 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk):
 # the flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
-# then the own checks on the routed layout. It fails where any fails.
+# then the own checks on the routed layout. The bench runs from random
+# starts of all three levels come last. It fails where any fails.
 # After a change that moves the figures, make record runs the same with
 # --record, which rewrites runs/signoff.csv to be committed; CI can't record. The whole run takes 10 to
 # 40 minutes and up to 36 GB: start it alone. The layout check times the
@@ -322,6 +323,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-g12 || status=1; \
+	$(MAKE) --no-print-directory random-starts || status=1; \
 	exit $$status
 
 signoff-release: $(FINAL)/dms.gds $(VIEW_FILES)
@@ -534,17 +536,12 @@ BENCH_RANDOM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(shell $(call desig
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 BENCH_PERIOD = $(shell $(call design_field,["clocks"][0]["period_ns"]))
 
-# A miss listed in signoff/pending: the tests of BENCH_RANDOM_LISTED may fail
-# on errors that all match BENCH_RANDOM_LISTED_ERROR, and on nothing else.
-BENCH_RANDOM_LISTED ?=
-BENCH_RANDOM_LISTED_ERROR ?=
-
 bench-random: SIM_TIMEOUT = 60
 bench-random:
 	mkdir -p $(BENCH_RANDOM)
 	{ $(call design_field,["files"]); printf '%s\n' $(TB_MODELS); $(call design_field,["bench"]["files"]); } \
 	  > $(BENCH_RANDOM)/files.f
-	dut=$$($(call design_field,["top"])); top=$$($(call design_field,["bench"]["top"])); runs=0; failed=0; listed=0; \
+	dut=$$($(call design_field,["top"])); top=$$($(call design_field,["bench"]["top"])); runs=0; failed=0; \
 	for test in $(BENCH_RANDOM_TESTS); do \
 	  for seed in $(BENCH_RANDOM_SEEDS); do \
 	    log=$(BENCH_RANDOM)/$$test.seed$$seed.log; runs=$$((runs + 1)); \
@@ -552,10 +549,6 @@ bench-random:
 	        > $$log 2>&1 \
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	      echo "PASS $$test seed $$seed"; \
-	    elif [[ " $(BENCH_RANDOM_LISTED) " == *" $$test "* ]] && grep -q '^ERROR' $$log \
-	        && ! grep '^ERROR' $$log | grep -q -v -E '$(BENCH_RANDOM_LISTED_ERROR)'; then \
-	      listed=$$((listed + 1)); \
-	      echo "MISS $$test seed $$seed, listed: $$(grep -m 1 '^ERROR' $$log)"; \
 	    else \
 	      failed=$$((failed + 1)); \
 	      echo "FAIL $$test seed $$seed, $$(grep -c '^ERROR' $$log) errors:" \
@@ -563,7 +556,7 @@ bench-random:
 	    fi; \
 	  done; \
 	done; \
-	echo "bench-random: $$((runs - failed - listed)) of $$runs runs passed, $$listed listed misses ($(BENCH_RANDOM))"; \
+	echo "bench-random: $$((runs - failed)) of $$runs runs passed ($(BENCH_RANDOM))"; \
 	test $$failed -eq 0
 
 # SLVT SHARE
@@ -842,3 +835,26 @@ include tests/proofs/proofs.mk
 # Its rules follow ECO 1's, whose patches it applies first.
 
 include grade/g12/g12.mk
+
+# RANDOM STARTS
+# The twelve bench runs of each level from random starts at seeds 1 to 50,
+# each at its own clock: 0.952 ns for releases 1.0 and 1.1 and 0.833 ns for
+# the grade, as their design descriptions give it. Part of make signoff.
+
+RANDOM_STARTS = build/random_starts
+RANDOM_START_SEEDS = $(shell seq 1 50)
+RANDOM_START_LEVELS = dms:design.json dms-eco1:$(ECO1_DESIGN) dms-g12:$(G12_DESIGN)
+
+.PHONY: random-starts
+
+random-starts: $(ECO1_SRC)/applied $(G12_SRC)/applied
+	mkdir -p $(RANDOM_STARTS)
+	status=0; \
+	for level in $(RANDOM_START_LEVELS); do \
+	  name=$${level%%:*}; \
+	  $(MAKE) --no-print-directory bench-random BENCH_DESIGN=$${level#*:} BENCH_RANDOM=$(RANDOM_STARTS)/$$name \
+	    BENCH_RANDOM_SEEDS="$(RANDOM_START_SEEDS)" > $(RANDOM_STARTS)/$$name.log 2>&1 || status=1; \
+	  grep '^FAIL' $(RANDOM_STARTS)/$$name.log; \
+	  echo "$$name: $$(tail -n 1 $(RANDOM_STARTS)/$$name.log)"; \
+	done; \
+	exit $$status

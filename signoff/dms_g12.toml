@@ -1,12 +1,6 @@
 include = "signoff/dms_g12.limits.toml"
-name = "dms-g12$bench_clock"
-design = "grade/g12/design$bench_clock.json"
-
-# The locked bench misses its own stimulus check in one run at 0.833 ns, so
-# coverage and mutants of the grade's RTL are also measured with the bench
-# at release 1.1's clock: -D bench_clock=_0952, with --only coverage,mutants.
-[vars]
-bench_clock = ""
+name = "dms-g12"
+design = "grade/g12/design.json"
 
 [files]
 synth = "build/g12/synth/dms.v"

@@ -225,47 +225,63 @@ g12-equivalence-final: $(G12_FINAL)/dms.gds
 	$(MAKE) --no-print-directory g12-equivalence G12_EQCHECK_NETLIST=$(G12_ECO)/6_final.v
 
 # CHECKS IN CI
-# The grade's bench from random starts, each test at ten seeds, sign-off's
-# lock, design and bench checks of dms-g12, and its coverage and mutants
-# with the bench at 0.952 ns, since one locked run misses at 0.833 ns.
+# The grade's bench from random starts, each test at ten seeds, and
+# sign-off's lock, design, bench, coverage and mutants checks of dms-g12.
 
-.PHONY: g12-bench-random g12-signoff-ci
-
-# The status_race trials of the locked bench miss their own stimulus check
-# at 0.833 ns, a miss listed in signoff/pending.
-G12_BENCH_LISTED = malformed,status_race
-G12_BENCH_LISTED_ERROR = ^ERROR .*: bench: (lost|orphan_fill|no_slot) events did not reach every part of the write$$
+.PHONY: g12-bench-random g12-signoff-ci g12-bench-early-clear
 
 g12-bench-random: $(G12_SRC)/applied
-	$(MAKE) --no-print-directory bench-random BENCH_DESIGN=$(G12_DESIGN) BENCH_RANDOM=$(G12)/bench_random \
-	  BENCH_RANDOM_LISTED='$(G12_BENCH_LISTED)' BENCH_RANDOM_LISTED_ERROR='$(G12_BENCH_LISTED_ERROR)'
+	$(MAKE) --no-print-directory bench-random BENCH_DESIGN=$(G12_DESIGN) BENCH_RANDOM=$(G12)/bench_random
 
 g12-signoff-ci: $(G12_SRC)/applied
 	mkdir -p build/signoff
-	signoff run signoff/dms_g12.toml --only lock,design,bench --out build/signoff/dms-g12-ci -j 8 \
+	signoff run signoff/dms_g12.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dms-g12-ci -j 8 \
 	  > build/signoff/dms-g12-ci.log 2>&1; status=$$?; \
-	cat build/signoff/dms-g12-ci.log; \
-	signoff run signoff/dms_g12.toml -D bench_clock=_0952 --only coverage,mutants --out build/signoff/dms-g12_0952-ci -j 8 \
-	  > build/signoff/dms-g12_0952-ci.log 2>&1 || status=1; \
-	cat build/signoff/dms-g12_0952-ci.log; exit $$status
+	cat build/signoff/dms-g12-ci.log; exit $$status
 
-# HAND-OFF OF RELEASE 2.0
+# BENCH CLEAR BOUND SELF-TEST
+# The grade's RTL with tests/cases/early_clear.patch, which sends the STATUS
+# clear at A and takes it through one flop, so that the flags clear on the
+# third clk edge after A. The status_race run at 0.833 ns must fail on a flag
+# read that the interface's bound of four edges expects as 0, not only on
+# the trials' own stimulus check.
+
+G12_EARLY_CLEAR = $(G12)/early_clear
+
+g12-bench-early-clear: BENCH_DESIGN = $(G12_DESIGN)
+g12-bench-early-clear: SIM_TIMEOUT = 60
+g12-bench-early-clear: $(G12_SRC)/applied
+	rm -rf $(G12_EARLY_CLEAR)
+	mkdir -p $(G12_EARLY_CLEAR)
+	cp -r $(G12_SRC)/rtl $(G12_EARLY_CLEAR)/rtl
+	patch -s -p1 --no-backup-if-mismatch -d $(G12_EARLY_CLEAR) < tests/cases/early_clear.patch
+	{ $(call design_field,["files"]) | sed 's|^$(G12_SRC)/rtl/|$(G12_EARLY_CLEAR)/rtl/|'; printf '%s\n' $(TB_MODELS); \
+	  $(call design_field,["bench"]["files"]); } > $(G12_EARLY_CLEAR)/files.f
+	log=$(G12_EARLY_CLEAR)/status_race.log; \
+	$(SIMULATE) -f $(G12_EARLY_CLEAR)/files.f --top dms_tb --seed 1 +test=malformed,status_race +period_ns=$(BENCH_PERIOD) \
+	  > $$log 2>&1; \
+	grep -m 2 '^ERROR' $$log; \
+	if [ "$$(tail -n 1 $$log)" != "BENCH FAIL" ] || ! grep -q -E '^ERROR .*(lost|orphan_fill|no_slot) reads 1, expected 0' $$log; then \
+	  echo "the bench did not fail a flag read on the copy that clears on the third edge after A"; exit 1; \
+	fi
+	echo "the bench failed a flag read on the copy that clears on the third edge after A"
+
+# HAND-OFF OF RELEASE 2.1
 # The bundle of the grade, from its layout, views and sign-off run, into
-# build/handoff_2.0, with the grade's functional SDC behind the integration
-# constraints. Its sign-off verdict may be OPEN, on the locked bench's listed
-# miss, and the manifest names the open checks. The self-tests of the
-# integration constraints and the pin table run on this bundle's inputs.
+# build/handoff_2.1, with the grade's functional SDC behind the integration
+# constraints. The self-tests of the integration constraints and the pin
+# table run on this bundle's inputs.
 
-HANDOFF_2_0 = HANDOFF=build/handoff_2.0 SIGNOFF_RUN=$(SIGNOFF_G12) HANDOFF_FINAL=$(G12_FINAL) \
+HANDOFF_2_1 = HANDOFF=build/handoff_2.1 SIGNOFF_RUN=$(SIGNOFF_G12) HANDOFF_FINAL=$(G12_FINAL) \
 	HANDOFF_RESULTS=$(G12_ECO) HANDOFF_VIEW_FILES="$(VIEW_FILES_G12)" \
-	HANDOFF_SCAN=$(G12_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_2.0/constraints \
-	RESOLVE_FUNC_SDC=$(G12_SDC) PIN_TABLE_WORK=build/integration_2.0/pins HANDOFF_ACCEPT=--accept-open
+	HANDOFF_SCAN=$(G12_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_2.1/constraints \
+	RESOLVE_FUNC_SDC=$(G12_SDC) PIN_TABLE_WORK=build/integration_2.1/pins
 
-.PHONY: handoff-2.0
+.PHONY: handoff-2.1
 
-handoff-2.0:
-	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_0)
-	$(MAKE) --no-print-directory -k handoff-constraints-selftest handoff-pins-selftest $(HANDOFF_2_0)
+handoff-2.1:
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_1)
+	$(MAKE) --no-print-directory -k handoff-constraints-selftest handoff-pins-selftest $(HANDOFF_2_1)
 
 # The views of 2.0 against sign-off's extraction, as for release 1.0, into
 # build/views_compare_2.0.
