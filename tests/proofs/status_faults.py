@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import pathlib
 import re
 import shutil
@@ -11,28 +12,46 @@ UNITS = ["dms_reset_sync", "dms_cdc_sync", "dms_apb_regs", "dms_cdc_core"]
 RENAMED = UNITS + ["status_side"]
 MODEL_REGISTERS = 4                          # first, pclk_seen, clk_count and held of the miter
 
-# Each fault: its unit, the original line and the faulted one, an internal
-# signal at which the copies differ once the fault is reached, and the
-# registers of the original that the faulted copy no longer reads, each with
-# the register of the faulted copy whose power-up value it takes.
+# Each fault: its edits, each a unit with an original text and the faulted
+# one, an internal signal at which the copies differ once the fault is
+# reached, and the registers of the original that the faulted copy no
+# longer reads, each with the register of the faulted copy whose power-up
+# value it takes. A fault without the signal has no equality check.
 FAULTS = {
-    "none": ("dms_apb_regs", "", "", None, {}),
-    "busy-without-valid": (
-        "dms_apb_regs",
-        "assign clear_busy = ~snapshot_valid | (snapshot[16] ^ clear_toggle);",
-        "assign clear_busy = snapshot[16] ^ clear_toggle;",
-        "u_apb_regs.clear_busy", {}),
-    "report-applied": (
-        "dms_cdc_core",
-        "status_value <= {clear_reported, status[15:1], bias_needed};",
-        "status_value <= {clear_applied, status[15:1], bias_needed};",
-        "u_cdc_core.status_value", {"u_cdc_core.clear_reported": "u_cdc_core.clear_applied"}),
-    "report-seen": (
-        "dms_cdc_core",
-        "status_value <= {clear_reported, status[15:1], bias_needed};",
-        "status_value <= {clear_seen, status[15:1], bias_needed};",
-        "u_cdc_core.status_value",
-        {"u_cdc_core.clear_applied": "u_cdc_core.clear_seen", "u_cdc_core.clear_reported": "u_cdc_core.clear_seen"}),
+    "none": {"edits": []},
+    "busy-without-valid": {
+        "edits": [("dms_apb_regs",
+                   "assign clear_busy = ~snapshot_valid | (snapshot[16] ^ clear_toggle);",
+                   "assign clear_busy = snapshot[16] ^ clear_toggle;")],
+        "differs": "u_apb_regs.clear_busy",
+        "unread": {}},
+    "report-applied": {
+        "edits": [("dms_cdc_core",
+                   "status_value <= {clear_reported, status[15:1], bias_needed};",
+                   "status_value <= {clear_applied, status[15:1], bias_needed};")],
+        "differs": "u_cdc_core.status_value",
+        "unread": {"u_cdc_core.clear_reported": "u_cdc_core.clear_applied"}},
+    "report-seen": {
+        "edits": [("dms_cdc_core",
+                   "status_value <= {clear_reported, status[15:1], bias_needed};",
+                   "status_value <= {clear_seen, status[15:1], bias_needed};")],
+        "differs": "u_cdc_core.status_value",
+        "unread": {"u_cdc_core.clear_applied": "u_cdc_core.clear_seen",
+                   "u_cdc_core.clear_reported": "u_cdc_core.clear_seen"}},
+    # The mask is sent at A itself, and the core takes the toggle through one
+    # flop, so the flags clear on the third clk edge after A.
+    "clear-third-edge": {
+        "edits": [("dms_apb_regs",
+                   "      if (clear_write) begin\n        clear_sent <= 1'b0;\n",
+                   "      if (clear_write) begin\n        clear_sent <= ~clear_busy & core_up;\n"),
+                  ("dms_apb_regs",
+                   "      if (clear_send) begin\n        clear_toggle <= ~clear_toggle;\n",
+                   "      if (clear_send || (clear_write && !clear_busy && core_up)) begin\n"
+                   "        clear_toggle <= ~clear_toggle;\n"),
+                  ("dms_cdc_core",
+                   "  dms_cdc_sync u_clear_sync (\n    .clk(clk),\n    .rst_n(1'b1),\n    .d(clear_toggle),\n"
+                   "    .q(clear_toggle_sync)\n  );\n",
+                   "  always_ff @(posedge clk) begin\n    clear_toggle_sync <= clear_toggle;\n  end\n")]},
 }
 
 
@@ -43,18 +62,21 @@ def give_up(message):
     sys.exit(2)
 
 
-def run(command, work, log):
+def run(command, work, log, seconds=None):
     try:
-        result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+        result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=seconds)
     except OSError as error:
         give_up("%s could not run: %s" % (command[0], error))
+    except subprocess.TimeoutExpired:
+        give_up("%s ran out of time after %d s" % (command[0], seconds))
     (work / log).write_text(result.stdout + result.stderr)
     return result
 
 
 def gate_copy(text, unit, fault):
-    name, old, new = FAULTS[fault][:3]
-    if unit == name and old:
+    for name, old, new in FAULTS[fault]["edits"]:
+        if unit != name:
+            continue
         if text.count(old) != 1:
             give_up("the fault %s could not be placed in %s" % (fault, unit))
         text = text.replace(old, new)
@@ -190,15 +212,16 @@ def add_difference(rtlil, top, signal):
     return rtlil[:module.start(1)] + body + rtlil[module.end(1):]
 
 
-# The model's assert swapped for one that fails once `signal` is 1 under
+# The model's asserts swapped for one that fails once `signal` is 1 under
 # the same assumptions.
 def reach_check(rtlil, top, signal):
     module = module_body(rtlil, top)
     body = module.group(1)
-    check = re.search(r"^(?:  attribute [^\n]*\n)*  cell \$(?:assert|check) \S+\n.*?^  end\n", body, re.S | re.M)
-    if not check:
+    checks = re.findall(r"^(?:  attribute [^\n]*\n)*  cell \$(?:assert|check) \S+\n.*?^  end\n", body, re.S | re.M)
+    if not checks:
         give_up("no assert in %s" % top)
-    body = body.replace(check.group(0), "", 1)
+    for check in checks:
+        body = body.replace(check, "", 1)
     body += ("  wire \\reached\n  wire \\unreached\n" + gate2("$and", "\\reached_assumed", signal, "\\assumed", "\\reached")
              + "  cell $not \\reached_negated\n    parameter \\A_SIGNED 0\n    parameter \\A_WIDTH 1\n"
              "    parameter \\Y_WIDTH 1\n    connect \\A \\reached\n    connect \\Y \\unreached\n  end\n"
@@ -208,15 +231,16 @@ def reach_check(rtlil, top, signal):
 
 # PROOF ENGINE
 
-# One bad state, the model's assert. Inputs are free at every step, and
-# registers without a start value take an arbitrary one in the first step.
-def aiger(name, top, work):
+# One bad state for each of the model's asserts, in the order of the
+# witness map. Inputs are free at every step, and registers without a
+# start value take an arbitrary one in the first step.
+def aiger(name, top, work, asserts=1):
     (work / (name + ".aiger.ys")).write_text(
         "read_rtlil %s.il\n"
         "hierarchy -top %s\n"
         "chformal -lower\n"
         "delete t:$print t:$cover\n"
-        "select -assert-count 1 t:$assert\n"
+        "select -assert-count %d t:$assert\n"
         "select -assert-none t:$assume\n"
         "setundef -undriven -anyseq\n"
         "opt -keepdc -fast\n"
@@ -224,44 +248,86 @@ def aiger(name, top, work):
         "techmap\nopt -keepdc -fast\n"
         "simplemap\ndffunmap\naigmap\nopt_clean\n"
         "setundef -zero\n"
-        "write_aiger -zinit -map %s.aim %s.aig\n" % (name, top, name, name))
+        "write_aiger -zinit -map %s.aim -ywmap %s.ywmap.json %s.aig\n" % (name, top, asserts, name, name, name))
     if run(["yosys", "-q", "-s", name + ".aiger.ys"], work, name + ".aiger.log").returncode != 0:
         give_up("the AIGER model failed, see %s" % (work / (name + ".aiger.log")))
+    try:
+        names = json.loads((work / (name + ".ywmap.json")).read_text())["asserts"]
+    except (OSError, ValueError, KeyError) as error:
+        give_up("no assert names in the witness map of %s: %s" % (name, error))
+    if len(names) != asserts:
+        give_up("%d asserts in the witness map of %s, not %d" % (len(names), name, asserts))
+    return [path[-1].lstrip("\\") for path in names]
 
 
 # Signal correspondence merges what it can, and property-directed
-# reachability proves the rest or finds a trace.
+# reachability proves the rest or finds a trace. The time limit holds for
+# reachability alone, so the whole run is stopped at twice that and a
+# minute more.
 def decide(name, work, seconds):
     abc = ("read_aiger %s.aig; strash; print_stats; scorr -v; print_stats; pdr -v -T %d; write_cex -a %s.cex"
            % (name, seconds, name))
-    result = run(["yosys-abc", "-c", abc], work, name + ".abc.log")
+    result = run(["yosys-abc", "-c", abc], work, name + ".abc.log", 2 * seconds + 60)
     for line in result.stdout.splitlines():
         if ("Property proved" in line or "Networks are equivalent" in line) and result.returncode == 0:
             print(line.strip())
             return "proved", None
-        asserted = re.search(r"was asserted in frame (\d+)", line)
+        asserted = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", line)
         if asserted:
             print(line.strip())
-            return "asserted", int(asserted.group(1))
+            return "asserted", (int(asserted.group(1)), int(asserted.group(2)))
     return "undecided", None
+
+
+# Each check: its top, its parameters beside CLK_EDGES, the wire that shows
+# it judging a case with what that case is, and the claim of each assert by
+# its label. A check with one assert needs no label.
+CHECKS = {
+    "equal": {"top": "status_miter", "parameters": {},
+              "claims": {"": "EQUAL at the outputs"}},
+    "cleared": {"top": "status_cleared", "parameters": {},
+                "reach": "a STATUS read after a clear of lost is judged",
+                "claims": {"": "CLEARING lost for every read after W"}},
+    "bound": {"top": "status_bound", "parameters": {"BOUND": "bound"},
+              "reach": "a STATUS write naming a flag clears after A and completes",
+              "claims": {"clear_bound": "KEEPING the clear bound, no clear before clk edge %(bound)d after A",
+                         "completion_bound": "COMPLETING W at least two pclk edges after C"}},
+    "powerup": {"top": "bias_powerup", "parameters": {"HOLD_PCLK": "hold_pclk", "HOLD_CLK": "hold_clk"},
+                "reach": "the core takes a written bias (not 0)",
+                "claims": {"taken_sent": "TAKING only biases sent by the APB side",
+                           "taken_latest": "TAKING the bias of the latest send"}},
+}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Checks both reset synchronizers, the APB registers and the core side "
-                                     "of the crossing with one fault of the STATUS clear, on two clocks: equal at "
-                                     "their outputs to the originals, or clearing lost as the interface states.")
+                                     "of the crossing, with or without a fault of the STATUS clear, on two clocks: "
+                                     "equal at their outputs to the originals, clearing lost, clearing no earlier "
+                                     "than the bound after A, or taking only biases sent from power-up.")
     parser.add_argument("--fault", choices=sorted(FAULTS), required=True)
-    parser.add_argument("--check", choices=["equal", "cleared"], default="equal")
+    parser.add_argument("--check", choices=sorted(CHECKS), default="equal")
     parser.add_argument("--clk-edges", type=int, default=5, help="least number of clk edges in a pclk period")
+    parser.add_argument("--bound", type=int, default=4, help="first clk edge after A that may clear a flag")
+    parser.add_argument("--hold-pclk", type=int, default=4, help="pclk edges with both resets asserted at power-up")
+    parser.add_argument("--hold-clk", type=int, default=20, help="clk edges with both resets asserted at power-up")
     parser.add_argument("--rtl", default=str(ROOT / "build" / "eco1" / "src" / "rtl"))
     parser.add_argument("--seconds", type=int, default=1800)
     parser.add_argument("--out", default=str(ROOT / "build" / "proof" / "status_faults"))
     args = parser.parse_args()
-    if args.check == "equal" and args.fault == "none":
-        give_up("the equality check needs a fault")
+    if args.check == "equal" and "differs" not in FAULTS[args.fault]:
+        give_up("the equality check needs a fault with a signal that differs")
+    if not 1 <= args.bound <= 30 or not 0 <= args.hold_pclk <= 63 or not 0 <= args.hold_clk <= 63:
+        give_up("bound or hold out of range")
+    check = CHECKS[args.check]
     rtl = pathlib.Path(args.rtl)
-    top = "status_miter" if args.check == "equal" else "status_cleared"
-    work = pathlib.Path(args.out) / ("%s.%s.edges%d" % (args.fault, args.check, args.clk_edges))
+    top = check["top"]
+    values = {parameter: getattr(args, option) for parameter, option in check["parameters"].items()}
+    name = "%s.%s.edges%d" % (args.fault, args.check, args.clk_edges)
+    if args.check == "bound":
+        name += ".bound%d" % args.bound
+    if args.check == "powerup":
+        name += ".hold%d-%d" % (args.hold_pclk, args.hold_clk)
+    work = pathlib.Path(args.out) / name
     shutil.rmtree(work, ignore_errors=True)
     (work / "gold").mkdir(parents=True)
     (work / "gate").mkdir()
@@ -273,7 +339,7 @@ def main():
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         give_up("missing %s" % " ".join(missing))
-    copies = ["gate"] if args.check == "cleared" else ["gold", "gate"]
+    copies = ["gold", "gate"] if args.check == "equal" else ["gate"]
     shutil.copy(rtl / "dms_pkg.sv", work / "dms_pkg.sv")
     files = ["dms_pkg.sv"]
     for unit, source in zip(UNITS + ["status_side"], sources[1:]):
@@ -285,24 +351,25 @@ def main():
     files.append("top.sv")
 
     # MODEL
+    settings = "".join(" -G %s=%d" % (parameter, value) for parameter, value in sorted(values.items()))
     (work / "model.ys").write_text(
-        "read_slang %s --top %s -G CLK_EDGES=%d\n"
+        "read_slang %s --top %s -G CLK_EDGES=%d%s\n"
         "hierarchy -top %s\n"
         "proc\nflatten\nopt_clean\n"
         "select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$dffe t:$sdff t:$adff t:$dffsr\n"
-        "write_rtlil model.il\n" % (" ".join(files), top, args.clk_edges, top))
+        "write_rtlil model.il\n" % (" ".join(files), top, args.clk_edges, settings, top))
     if run(["yosys", "-q", "-s", "model.ys"], work, "model.log").returncode != 0:
         give_up("yosys failed, see %s" % (work / "model.log"))
     text, moved = to_steps((work / "model.il").read_text(), top)
     if args.check == "equal":
-        text, registers, paired = equal_start(text, top, FAULTS[args.fault][4])
+        text, registers, paired = equal_start(text, top, FAULTS[args.fault]["unread"])
         print("status_faults: %d registers moved to steps, %d in the original, %d paired with the copy"
               % (moved, registers, paired))
-        text = add_difference(text, top, FAULTS[args.fault][3])
-        reach = ("\\fault_differs", "%s differs between the copies" % FAULTS[args.fault][3])
+        text = add_difference(text, top, FAULTS[args.fault]["differs"])
+        reach = ("\\fault_differs", "%s differs between the copies" % FAULTS[args.fault]["differs"])
     else:
         print("status_faults: %d registers moved to steps" % moved)
-        reach = ("\\claim_checked", "a STATUS read after a clear of lost is judged")
+        reach = ("\\claim_checked", check["reach"])
     (work / "steps.il").write_text(text)
 
     # CHECK REACHED
@@ -312,18 +379,26 @@ def main():
     found, frame = decide("reach", work, args.seconds)
     if found != "asserted":
         give_up("never found that %s (%s), see %s" % (reach[1], found, work / "reach.abc.log"))
-    print("status_faults: %s in step %d" % (reach[1], frame))
+    print("status_faults: %s in step %d" % (reach[1], frame[1]))
 
     # PROOF
-    aiger("steps", top, work)
+    labels = aiger("steps", top, work, len(check["claims"]))
+    claims = {label: claim % vars(args) for label, claim in check["claims"].items()}
+    if len(claims) == 1:
+        labels = list(claims)
+    unknown = [label for label in labels if label not in claims]
+    if unknown:
+        give_up("asserts without a claim: %s" % " ".join(unknown))
     found, frame = decide("steps", work, args.seconds)
     label = "%s with at least %d clk edges a pclk period" % (args.fault, args.clk_edges)
-    claim = "EQUAL at the outputs" if args.check == "equal" else "CLEARING lost for every read after W"
+    if args.check == "powerup":
+        label += " and both resets held for %d pclk and %d clk edges" % (args.hold_pclk, args.hold_clk)
     if found == "proved":
-        print("status_faults: %s PROVED %s" % (label, claim))
+        print("status_faults: %s PROVED %s" % (label, " and ".join(claims.values())))
         return 0
     if found == "asserted":
-        print("status_faults: %s NOT %s, failing in step %d, trace in %s" % (label, claim, frame, work / "steps.cex"))
+        print("status_faults: %s NOT %s, failing in step %d, trace in %s"
+              % (label, claims[labels[frame[0]]], frame[1], work / "steps.cex"))
         return 1
     print("status_faults: %s UNDECIDED, see %s" % (label, work / "steps.abc.log"))
     return 2

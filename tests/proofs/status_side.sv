@@ -15,14 +15,16 @@ module status_side (
   output logic [3:0] clear,
   output logic [31:0] read_data,
   output logic ready,
-  output logic error
+  output logic error,
+  output logic apb_rst_n,
+  output logic bias_toggle,
+  output logic [3:0] bias_value,
+  output logic bias_ack_toggle,
+  output logic bias_valid,
+  output logic [3:0] bias
 );
 
   logic core_rst_n;
-  logic apb_rst_n;
-  logic bias_toggle;
-  logic [3:0] bias_value;
-  logic bias_ack_toggle;
   logic flush_toggle;
   logic [5:0] flush_value;
   logic flush_ack_toggle;
@@ -34,8 +36,6 @@ module status_side (
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
-  logic bias_valid;
-  logic [3:0] bias;
   logic flush_valid;
   logic [5:0] flush_mask;
   logic [3:0] status_clear;
