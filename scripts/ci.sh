@@ -41,12 +41,17 @@ step own-checks-selftest make -k own-checks-selftest
 step eco1-bench-random make eco1-bench-random
 step eco1-status-proofs make proof-status-clear proof-status-reach
 step eco1-status-proof-selftest make proof-status-clear-selftest
+step eco1-clear-bound-proof make proof-status-bound
+step eco1-clear-bound-proof-selftest make proof-status-bound-selftest
+step eco1-powerup-proof make proof-bias-powerup
+step eco1-powerup-proof-selftest make proof-bias-powerup-selftest
 step eco1-signoff-checks make eco1-signoff-ci
 
 # THE 1.2 GHZ GRADE
 
 step g12-bench-random make g12-bench-random
 step g12-signoff-checks make g12-signoff-ci
+step g12-bench-early-clear make g12-bench-early-clear
 step g12-synthesis make g12-synth
 step g12-placement make g12-gpl
 step g12-floorplan make g12-check-floorplan
