@@ -52,6 +52,7 @@ step eco1-signoff-checks make eco1-signoff-ci
 step g12-bench-random make g12-bench-random
 step g12-signoff-checks make g12-signoff-ci
 step g12-bench-early-clear make g12-bench-early-clear
+step g12-status-proofs make g12-status-proofs
 step g12-synthesis make g12-synth
 step g12-placement make g12-gpl
 step g12-floorplan make g12-check-floorplan

@@ -266,6 +266,12 @@ g12-bench-early-clear: $(G12_SRC)/applied
 	fi
 	echo "the bench failed a flag read on the copy that clears on the third edge after A"
 
+# The clear-bound and power-up proofs on the grade's crossing.
+.PHONY: g12-status-proofs
+g12-status-proofs: $(G12_SRC)/applied
+	$(MAKE) --no-print-directory proof-status-bound proof-bias-powerup STATUS_PROOF_RTL=$(G12_SRC)/rtl \
+	  STATUS_PROOF_DIR=build/proof/status_faults_g12
+
 # HAND-OFF OF RELEASE 2.1
 # The bundle of the grade, from its layout, views and sign-off run, into
 # build/handoff_2.1, with the grade's functional SDC behind the integration
