@@ -272,6 +272,23 @@ g12-status-proofs: $(G12_SRC)/applied
 	$(MAKE) --no-print-directory proof-status-bound proof-bias-powerup STATUS_PROOF_RTL=$(G12_SRC)/rtl \
 	  STATUS_PROOF_DIR=build/proof/status_faults_g12
 
+# GLOBAL ROUTE TRACE
+# The grade's global route from its clock-tree database, stopped after one,
+# two and three extra iterations, with the congestion report of each.
+
+G12_GRT_TRACE = $(G12)/grt_trace
+
+.PHONY: g12-grt-trace
+g12-grt-trace: | $(G12_RESULTS)/4_cts.odb
+	mkdir -p $(G12_GRT_TRACE)
+	for iterations in 1 2 3; do \
+	  TRACE_ITERATIONS=$$iterations TRACE_REPORT=$(CURDIR)/$(G12_GRT_TRACE)/congestion_$$iterations.rpt \
+	    $(call g12_run,scripts/grt_trace.tcl,grt_trace_$$iterations) NUM_CORES=8 \
+	    > $(G12_GRT_TRACE)/trace_$$iterations.log 2>&1 || { tail -n 20 $(G12_GRT_TRACE)/trace_$$iterations.log; exit 1; }; \
+	  echo "after $$iterations extra iterations: $$(grep '^Total ' $(G12_GRT_TRACE)/trace_$$iterations.log | tail -n 1)"; \
+	done
+	cat $(G12_GRT_TRACE)/congestion_2.rpt
+
 # HAND-OFF OF RELEASE 2.1
 # The bundle of the grade, from its layout, views and sign-off run, into
 # build/handoff_2.1, with the grade's functional SDC behind the integration
