@@ -245,7 +245,6 @@ HANDOFF_ITEMS = dms.gds dms.lef dms.v scan_chains.txt lib/dms_ss.lib lib/dms_tt.
 	constraints/insertion.csv constraints/port_slacks.txt pin_order.rst
 HANDOFF_TARGETS = handoff-layout handoff-views handoff-parasitics handoff-reports handoff-constraints handoff-pins
 HANDOFF_FROM_SIGNOFF = 'spef/*' 'reports/timing/*' 'reports/ir/*' 'reports/grid/V*.log'
-HANDOFF_ACCEPT ?=
 
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-bundle $(HANDOFF_TARGETS)
 
@@ -264,8 +263,7 @@ handoff-1.1: handoff
 
 handoff-bundle: $(HANDOFF_TARGETS)
 	python3 scripts/handoff.py manifest --bundle $(HANDOFF) --signoff $(SIGNOFF_RUN) --items "$(HANDOFF_ITEMS)" \
-	  --gds dms.gds --signed-gds $(HANDOFF_FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff) \
-	  $(HANDOFF_ACCEPT)
+	  --gds dms.gds --signed-gds $(HANDOFF_FINAL)/dms.gds $(foreach pattern,$(HANDOFF_FROM_SIGNOFF),--source $(pattern)=signoff)
 
 handoff-layout: $(HANDOFF_FINAL)/dms.gds
 	rm -rf $(HANDOFF)/reports/layout

@@ -113,9 +113,7 @@ def ir(args):
 
 # MANIFEST
 # Every required item must be there, the sign-off verdict must be PASS, and
-# the GDS must be the one that sign-off read. With --accept-open a verdict of
-# OPEN also passes, and the manifest names the open checks, which sign-off
-# has found on the pending list.
+# the GDS must be the one that sign-off read.
 
 KINDS = [
     ("scan_chains.txt", "scan chains, one line a flop: chain, position in the chain, flop"),
@@ -171,10 +169,8 @@ def manifest(args):
         fail("missing items: " + ", ".join(missing))
 
     report = read_report(args.signoff)
-    accepted = ["PASS", "OPEN"] if args.accept_open else ["PASS"]
-    if report["verdict"] not in accepted:
-        fail(f"sign-off verdict is {report['verdict']}, not {' or '.join(accepted)}")
-    open_checks = sorted(name for name, check in report["checks"].items() if check.get("status") == "open")
+    if report["verdict"] != "PASS":
+        fail(f"sign-off verdict is {report['verdict']}, not PASS")
     signed_gds = report["inputs"].get(args.signed_gds)
     layout = sha256(bundle / args.gds)
     if signed_gds != layout:
@@ -184,8 +180,6 @@ def manifest(args):
     dirty = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout.strip()
     commit = f"{head}{' (dirty)' if dirty else ''}"
     run = f"{args.signoff}/report.json, SIGNOFF {report['verdict']}, signoff {report['version']}"
-    if open_checks:
-        run += f", open on the pending list: {', '.join(open_checks)}"
     sources = dict(entry.split("=", 1) for entry in args.source)
 
     rows = []
@@ -234,6 +228,5 @@ command.add_argument("--items", required=True)
 command.add_argument("--gds", required=True)
 command.add_argument("--signed-gds", required=True)
 command.add_argument("--source", action="append", default=[], help="PATTERN=ORIGIN")
-command.add_argument("--accept-open", action="store_true")
 args = parser.parse_args()
 {"timing": timing, "ir": ir, "manifest": manifest}[args.command](args)
