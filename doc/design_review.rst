@@ -312,3 +312,87 @@ GR-4 held in every bench run, and CI ran the early check of ``dms-g12``.
        grade's bench patch may add a clear-edge check at the grade's clock.
      - the weaknesses of the grade listed in :doc:`verification`; the
        grade's bench patch adds no clear-edge check
+
+Review of the grade's sign-off (release 2.1)
+--------------------------------------------
+
+Release 2.0 left ``dms-g12`` open on one bench run, and runs from random
+initial values read ``STATUS.bias_pending`` as 1 after reset. The plan of
+release 2.1 was reviewed against the requirements and against release 2.0's
+notes, bench patches, RTL and pending list, for failures in ordinary
+operation, at limits, at resets and clock changes, and against the release
+rules. The five cases below are fixed in release 2.1, and the checks of the
+last column ran in run G4 (``runs/g4_release_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS-1
+     - From random initial values, a start with ``presetn`` already low gives
+       no falling edge, so the APB registers take their reset one ``pclk``
+       edge late and ``bias_toggle`` falls at 8.87 ns. At 0.833 ns the core
+       has left reset at 9.59 ns, and its unreset ``bias_seen`` passes the
+       change on at 11.26 ns. The core takes a bias that was never sent and
+       holds the real one, sent at 28.87 ns, as pending, so ``STATUS`` bit 1
+       reads 1. At 0.952 ns the change lands inside the core reset and is
+       dropped. The same order can occur in silicon when the core leaves
+       reset within a few ``clk`` edges of the APB side's reset, and the
+       interface gave no power-up order.
+     - high
+     - The cause is traced to register and edge. The interface and
+       integration notes state a power-up order (both resets held with both
+       clocks running for four ``pclk`` and 20 ``clk`` edges, then released
+       in either order), and a proof shows from an arbitrary power-up state
+       that under it the core takes no bias that the APB side did not send.
+       The bench's power-up follows the order. The case is an erratum of
+       releases 1.0, 1.1 and 2.0.
+     - ``make proof-bias-powerup`` and its self-test, which fails without
+       the order; ``make random-starts`` (seeds 1 to 50, in ``make
+       signoff``)
+   * - RS-2
+     - A clear bound read off the RTL follows the RTL. The least count from A
+       to C is one ``pclk`` period of ``clk`` edges and about four more, so
+       "six or seven edges" would be ten, a bench at 0.834 ns would wrongly
+       expect an event on A + 9 to read 0, and an RTL copy that clears two
+       edges after A would prove two and pass.
+     - medium
+     - The bench takes the interface's bound of four ``clk`` edges at both
+       stated periods. A proof shows C at least four edges after A with at
+       least five ``clk`` edges in a ``pclk`` period, and its self-test is a
+       copy that clears on the third edge.
+     - ``make proof-status-bound`` and its self-test; ``make
+       g12-bench-early-clear``; ``status_race`` at 0.833 ns
+   * - RS-3
+     - A grade patch that rewrote the bound of ECO 1's bench would leave the
+       bench of release 1.1 as it was, and 2.1 would pass on a bench text
+       that release 1.1 does not use.
+     - medium
+     - The bound is fixed in ECO 1's bench patch itself, so one bench text
+       signs off releases 1.1 and 2.1. Every bench change has its reason in
+       :doc:`verification`.
+     - the bench changes against release 2.0 in :doc:`verification`
+   * - RS-4
+     - Random starts at periods other than 0.833 and 0.952 ns would fail
+       ``status_race`` on any RTL, or be excused by the listed-miss filter,
+       whose pending row 2.1 deletes.
+     - medium
+     - Random starts run at the two stated periods only, and the listed-miss
+       filter is removed with the pending rows.
+     - ``make random-starts``
+   * - RS-5
+     - The grade's configuration kept a bench-period variable and a 0.952 ns
+       design description, so ``-D bench_clock=_0952`` would have given a
+       pass of ``dms-g12_0952`` with the bench, gate runs, coverage and
+       mutants at 0.952 ns.
+     - low
+     - The variable and that design description are removed. CI's coverage
+       and mutants of the grade run on the plain configuration, and the
+       release record quotes the bench's period from sign-off's command
+       lines.
+     - the release record ``runs/g4_release_2_1.rst``

@@ -563,11 +563,13 @@ writes into ``build/g12/src``, and the layout is run G2
 Sign-off of G2 ended ``SIGNOFF OPEN dms-g12`` with 26 checks passed, so
 release 2.0 is not signed off. The bench, coverage, mutants and gate-level
 checks are open on one run of the locked bench, ``malformed,status_race``.
-At 0.833 ns its trials place no ``lost``, ``orphan_fill`` or ``no_slot``
-event before the clear edge, and the bench's own stimulus check fails the
-run. It passes at 0.952 ns, fails in the same way on release 1.1's RTL at
-0.833 ns, and is listed in ``signoff/pending``. The locked bench therefore
-exercises a ``STATUS`` clear that races new events at 0.952 ns only.
+At 0.833 ns its trials count no ``lost``, ``orphan_fill`` or ``no_slot``
+event as cleared before the clear edge, and the bench's own stimulus check
+fails the run. It passes at 0.952 ns, fails in the same way on release
+1.1's RTL at 0.833 ns, and is listed in ``signoff/pending``. Release 2.0
+put this down to the trials' offsets. The cause, found in release 2.1, is
+the bench's clear bound, which took one ``clk`` edge at any period but
+0.952 ns.
 Coverage and mutants of the grade's RTL were taken with the bench at
 0.952 ns (100% of lines, 99.8% of branches, 29 of 30 mutants), and
 ``make g12-equivalence-final`` proved G2's final netlist equal to the

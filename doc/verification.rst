@@ -812,25 +812,25 @@ Results
     status_race: lost cleared before C 0, raced 44 (35 kept, 9 cleared), kept after C 5
     ERROR 260437.8 ns cycle 312275: bench: lost events did not reach every part of the write
 
-  Its trials start events at ``clk`` offsets from the write's access phase
-  that were chosen at 0.952 ns, and at 0.833 ns none of the ``lost``,
-  ``orphan_fill`` or ``no_slot`` events falls before the clear edge. Release
-  1.1's unchanged RTL fails the same way at 0.833 ns (and at 0.85, 0.87, 0.90
-  and 0.92 ns), and both pass at 0.952 ns. The grade cannot avoid the miss,
-  so it stands in ``signoff/pending`` with the gate-level runs that repeat it.
+  Release 1.1's unchanged RTL fails the same way at 0.833 ns (and at 0.85,
+  0.87, 0.90 and 0.92 ns), and both pass at 0.952 ns. Release 2.0 gave the
+  trials' offsets as the cause. That was wrong: the cause is the bench's
+  clear bound, which took four edges only near 0.952 ns and one edge at any
+  other period (Release 2.1, below).
 * ``make g12-bench-random`` runs the twelve tests at seeds 1 to 10 from
   random values: 110 of 120 pass, and the ten ``status_race`` runs end on
   that stimulus check alone. The target takes such a run as a listed miss
   only where every error line is that check. With ``no_slot`` left out of the
-  allowed message it failed the run, as it must.
+  allowed message it failed the run, as it must. Release 2.1 removes the
+  filter.
 * Coverage and mutants cannot run while a run fails, so sign-off lists them
   as open for ``dms-g12``. With the bench at 0.952 ns
   (``signoff run signoff/dms_g12.toml -D bench_clock=_0952 --only
   design,bench,coverage,mutants``, run G2) all twelve runs pass on the
   grade's RTL, coverage reaches 100% of lines and 99.8% of branches, and the
   bench catches 29 of 30 mutants over all modules and 20 of 20 in control
-  logic. The survivor is mutant 15 of release 1.0 (above). CI runs the same
-  at every landing.
+  logic. The survivor is mutant 15 of release 1.0 (above). CI ran the same
+  at every landing of 2.0, and runs them at 0.833 ns from release 2.1.
 * The assertion of the grade in ``dms_texel_store``, that a fill write and a
   vertex read never meet at a bank, held in every run. In a scratch copy of
   ``dms_issue`` whose vertex issue ignored a pending fill it fired at
@@ -914,9 +914,10 @@ Neither failure comes from the grade's RTL.
 * At seeds 2 and 8, ``STATUS.bias_pending`` still reads 1 where the bench
   expects 0. The same runs fail the same way with release 1.1's RTL at
   0.833 ns, and pass with the grade's RTL at 0.952 ns and with
-  ``+verilator+rand+reset+0``. We have not found the cause.
+  ``+verilator+rand+reset+0``. The cause, found for release 2.1, is the
+  bench's power-up against the bias handshake (Release 2.1, below).
 
-Both stay open for the grade. The runs were made by hand, not in CI.
+Both were open in release 2.0. The runs were made by hand, not in CI.
 
 Weaknesses
 ~~~~~~~~~~
@@ -933,7 +934,239 @@ Weaknesses
   The grade keeps these units unchanged.
 * In Verilator from random initial values, ``STATUS.bias_pending`` reads 1
   after reset at seeds 2 and 8 in four runs at 0.833 ns, on release 1.1's
-  RTL as on the grade's. The cause was not found.
+  RTL as on the grade's. The cause was not found in release 2.0.
+
+The first, second and fourth items are closed in release 2.1.
+
+Release 2.1: the grade signed off
+---------------------------------
+
+Release 2.1 is the grade of release 2.0 with two changes to the bench and
+none to the RTL or the layout. Its bench is ``tb/`` with
+``eco/eco1/tb.patch`` and ``grade/g12/tb.patch``, as in 2.0, and runs at
+0.833 ns from ``grade/g12/design.json``. Release 1.0 runs ``tb/`` and
+release 1.1 ``tb/`` with ECO 1's patch, both at 0.952 ns.
+
+Bench changes against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are all the changes to ``tb/``, ``eco/eco1/tb.patch`` and
+``grade/g12/tb.patch`` from commit 5ca2ebc. No check was removed or widened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - file
+     - change
+     - reason
+   * - ``eco/eco1/tb.patch``, ``clear_edges()``
+     - The clear bound of four ``clk`` edges from A to C applies at 0.833 ns
+       as at 0.952 ns. Any other period still gets one edge.
+     - The interface states the bound at both clocks (RS-2, RS-3). With one
+       edge no window event could count as cleared before C, so
+       ``status_race`` failed its own stimulus check at any period but
+       0.952 ns on any RTL. Events on A + 1 to A + 3 now must read 0, where
+       either value passed before.
+   * - ``tb/dms_tb.sv``, ``start_run``
+     - Both resets stay asserted for 20 ``clk`` edges and until the fourth
+       ``pclk`` edge, then ``presetn`` and ``rst_n`` are released as before.
+       ``presetn`` is now released at 19.97 ns at 0.833 ns, against 5.69 ns.
+     - The interface's power-up order (RS-1). The old start released
+       ``presetn`` after one ``pclk`` edge, so that the APB registers took
+       their reset after the core had nearly left its own.
+
+The bench of release 1.0 takes the second change too, since it runs
+``tb/``. Releases 1.0 and 1.1 sign off with the changed bench in run G4.
+
+Clear bound
+~~~~~~~~~~~
+
+With the bound corrected, ``malformed,status_race`` passes on the grade's
+RTL at 0.833 ns. In the simulator at seed 1 its trials counted::
+
+  status_race: lost cleared before C 3, raced 38 (32 kept, 6 cleared), kept after C 5
+  status_race: orphan_fill cleared before C 4, raced 76 (64 kept, 12 cleared), kept after C 10
+  status_race: malformed cleared before C 0, raced 80 (62 kept, 18 cleared), kept after C 11
+  status_race: no_slot cleared before C 3, raced 36 (30 kept, 6 cleared), kept after C 6
+
+``tests/cases/early_clear.patch`` is a copy of the grade's crossing that
+sends the clear at A and takes it through one flop, so that the flags clear
+on the third ``clk`` edge after A. ``make g12-bench-early-clear`` runs
+``status_race`` on it at 0.833 ns and passes only when the bench fails a
+flag read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - result on the early-clear copy at 0.833 ns
+   * - release 2.0's (one edge)
+     - fails only the stimulus check (``lost events did not reach every part
+       of the write``)
+   * - release 2.1's (four edges)
+     - fails four flag reads, the first ``lost reads 1, expected 0 (last
+       event at edge 13905, 2 pclk cycles since the last change)`` at
+       11638.9 ns
+
+``make proof-status-bound`` proves the bound from the RTL, and its
+self-test fails on the same copy (Proofs, below).
+
+Bias after reset
+~~~~~~~~~~~~~~~~
+
+We traced the failing runs of release 2.0 in Verilator 5.046 at seeds 2 and
+8 (``+test=apb_regs,status_phase +period_ns=0.833``, the build line of
+Runs in Verilator from random initial values with ``--trace-vcd`` and a
+bound ``$dumpvars``), and in the simulator at seed 13. The three show the
+same sequence. Seed 2, release 2.0's bench:
+
+.. code-block:: text
+
+    3.870 ns  apb_rst_n                     0    presetn low from time 0, first pclk edge
+    5.687 ns  presetn                       1
+    8.323 ns  rst_n                         1
+    8.870 ns  u_apb_regs.bias_toggle        0    APB registers reset, toggle falls from 1
+    9.591 ns  core_rst_n                    1    core leaves reset
+   10.425 ns  u_cdc_core.bias_toggle_sync   0
+   11.259 ns  u_cdc_core.bias_seen          0
+   11.259 ns  u_cdc_core.bias_valid         1    core takes bias 0000, never sent
+   12.093 ns  u_desc_in.bias_seen           1    desc_ready may rise
+   13.870 ns  apb_rst_n                     1
+   28.870 ns  u_apb_regs.bias_toggle        1    APB side sends the stored bias
+   31.275 ns  u_cdc_core.bias_valid         1
+   32.109 ns  u_desc_in.bias_pending        1    STATUS bit 1 reads 1
+
+``presetn`` is low from time 0, so the APB reset synchronizer sees no
+falling edge and takes the reset on the first ``pclk`` edge, and the APB
+registers on the second. ``bias_toggle`` had powered up at 1. Its fall
+reaches the core's unreset ``bias_seen`` three ``clk`` edges later, after
+``core_rst_n`` has risen, and the core takes it as a bias. At seed 8 the APB
+side, not yet in reset at 3.87 ns, first sent its power-up bias, which the
+core dropped in reset, and the fall at 8.87 ns then took the same path.
+
+The bias taken is 0, the reset value of the APB side's ``bias_value``. The
+bias that the APB side sends from ``LOD_BIAS`` once it sees the core running
+arrives second and waits as pending, so ``STATUS.bias_pending`` reads 1
+until a descriptor with ``first`` set, whose level start waits one cycle
+while the bias is applied. No result differed from the model in the failing
+runs, because their first descriptors came after the stored bias. By
+reasoning from the RTL, a descriptor completed between the two arrivals
+takes bias 0 even after a write of another value, where the interface holds
+``desc_ready`` low until the stored bias arrives. :doc:`integration` gives
+this as an erratum of releases 1.0, 1.1 and 2.0, and :doc:`interface` now
+states a power-up order: both resets held, with both clocks running, for at
+least four ``pclk`` and 20 ``clk`` edges, then released in either order.
+``make proof-bias-powerup`` proves that under this order the core takes no
+bias that the APB side did not send, and the bench's power-up follows the
+order.
+
+Random starts
+~~~~~~~~~~~~~
+
+``make random-starts``, part of ``make signoff``, runs the twelve runs of
+each level from random values at seeds 1 to 50 in the simulator, at the
+level's own clock, with no listed misses. Before the changes, on the bench
+of commit 5ca2ebc, and after them at commit 5a531d0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - period
+     - bench of 5ca2ebc
+     - bench of 5a531d0
+   * - ``dms`` (release 1.0)
+     - 0.952 ns
+     - not run
+     - 600 of 600
+   * - ``dms-eco1`` (release 1.1)
+     - 0.952 ns
+     - 600 of 600 (with the new clear bound, which does not act at 0.952 ns)
+     - 600 of 600
+   * - ``dms-g12`` (the grade)
+     - 0.833 ns
+     - 523 of 600: 50 ``status_race`` runs on the stimulus check, and 27 runs
+       at seeds 13, 17, 18, 20, 25, 35, 42, 43 and 47 on ``STATUS`` reads of
+       ``bias_pending``
+     - 600 of 600
+
+The runs in Verilator with ``--x-initial unique`` at seeds 1 to 10 were
+repeated by hand on the grade at 0.833 ns with the bench of 5a531d0: 120 of
+120 passed, against 104 of 120 in release 2.0.
+
+Proofs
+~~~~~~
+
+The proofs of ``tests/proofs/status_faults.py`` (Surviving faults of the
+1.1 bench, above) gained two checks. Both run on release 1.1's crossing and,
+in ``make g12-status-proofs``, on the grade's, whose files are the same,
+with at least five ``clk`` edges in every ``pclk`` period and every phase
+free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - target
+     - claim
+     - self-test
+   * - ``make proof-status-bound``
+     - For a ``STATUS`` write with no reset asserted from A on, the core's
+       clear output is 0 at the first three ``clk`` edges after A, so no
+       flag clears before the fourth, and a normal W comes at least two
+       ``pclk`` edges after C. A is judged once the APB side has taken its
+       reset on at least one ``pclk`` edge, which the power-up order gives.
+     - ``make proof-status-bound-selftest``: the early-clear copy fails in
+       step 60
+   * - ``make proof-bias-powerup``
+     - From any power-up state, with both resets asserted in the first step
+       and held for four ``pclk`` and 20 ``clk`` edges in which both are
+       asserted, then each released once in either order, and with free APB
+       inputs, every bias that the core takes answers a send of the APB side
+       not yet taken, and equals the value of the latest send. A send lost
+       in the core reset counts as answered.
+     - ``make proof-bias-powerup-selftest``: with a hold of one ``pclk``
+       edge and no ``clk`` edge, close to the old bench start, it fails in
+       step 4, where ``rst_n`` is released first and the core takes the
+       toggle's reset change as bias 0
+
+Each check first shows that the case it judges is reached, and a run that
+cannot decide within its limit exits with 2, never a pass. The four new
+targets take about 13 s together. Beyond the stated figures, for the notes
+only: the clear bound also proves at nine edges and fails at ten, W proves
+at four ``pclk`` edges after C and fails at five, and the power-up proof
+holds from a hold of two ``pclk`` edges and no ``clk`` edge on, and fails
+at one ``pclk`` edge with any number of ``clk`` edges. The stated order
+keeps a margin of two ``pclk`` edges over it. The value claim is weak at
+five edges a period: a copy that changes ``bias_value`` during a send still
+proves, because the value cannot change within three ``clk`` edges of the
+send.
+
+Sign-off of the bench
+~~~~~~~~~~~~~~~~~~~~~
+
+With the pending rows of release 2.0 removed, sign-off's bench, gatesim,
+coverage and mutants checks of ``dms-g12`` pass at 0.833 ns from the plain
+configuration: the twelve runs, both gate-level runs of the twelve, 100% of
+lines and 99.8% of branches, and 29 of 30 mutants over all modules and 20
+of 20 in control logic. The survivor is mutant 15 of release 1.0. The
+figures of the release come from run G4 (``runs/g4_release_2_1.rst``).
+
+Weaknesses of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench's clear bound acts at 0.952 and 0.833 ns only, and takes one
+  edge at any other period, where ``status_race`` fails its stimulus check.
+  Every run of the project is at one of the two periods.
+* The power-up proof covers power-up only, with each reset released once.
+  A later reset of the APB side alone makes its toggle change while the
+  core runs, which the core takes as the APB side's reset value 0 by design
+  (:doc:`interface`, Resets).
+* Busy-without-valid and clear-wins, the two faults of release 1.1 that
+  change only free outcomes, still survive the bench.
+* The effect on a descriptor accepted between the two bias arrivals of the
+  erratum comes from reasoning, not from a run.
 
 Readings of the interface
 -------------------------

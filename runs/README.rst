@@ -145,7 +145,7 @@ One line for each run that decided something. Slack is at the slow corner
      - +37.0
      - 0
      - +12.2
-     - 2 tracks on 2 gcell edges
+     - 0 (2 tracks after the first extra iteration)
      - 0 router violations; DRC deck passed on its sample
      - 50,768 and 4,862 taps
      - 7,838
@@ -155,7 +155,7 @@ One line for each run that decided something. Slack is at the slow corner
      - +43.5
      - 0
      - +12.2
-     - 1 track on 1 gcell edge
+     - 0 (1 track after the second extra iteration)
      - 0 router violations; DRC deck passed on its sample
      - 48,259 and 4,862 taps
      - 7,613
@@ -165,7 +165,7 @@ One line for each run that decided something. Slack is at the slow corner
      - +43.5
      - 0
      - +12.2
-     - 1 track on 1 gcell edge
+     - 0 (1 track after the second extra iteration)
      - 0 router violations; DRC deck passed on its sample
      - 48,259 and 4,862 taps
      - 7,613

@@ -50,7 +50,8 @@ Routing and sign-off
 
 The trial went on to routing to learn how much the repair gives. The repair
 after the tree took the design from -53.5 to +26.7 ps, mostly by threshold
-swaps, and global routing ended with 2 tracks of overflow on 2 gcell edges.
+swaps, and global routing ended with no overflow (2 tracks on 2 gcell edges
+after its first extra iteration, which this record first gave as the end).
 The detailed router finished with 0 violations, and the post-route ECO found
 setup at +32.0 ps and hold at +2.7 ps in its own timing.
 
@@ -93,3 +94,14 @@ only the SLVT share counts, 17.3% of 50,768 cells.
 G1 meets the grade's margins without an RTL change, but at placement it lies
 outside the window for routing and the repair buys the difference with
 threshold swaps. The retiming of :doc:`g2_grade_retimed` is taken instead.
+
+Correction
+----------
+
+The cause of the ``status_race`` miss was found in release 2.1
+(:doc:`g4_release_2_1`). It is not the trials' placement of events but the
+bench's clear bound: ECO 1's bench patch applied the interface's four
+``clk`` edges only for periods near 0.952 ns and one edge at any other, so
+no window event could count as cleared before C, and the stimulus check
+failed at any other period on any RTL. The bench patch now applies the
+bound at 0.833 ns as well.

@@ -64,8 +64,9 @@ Placement
      - +0.7
 
 The starting utilization fell from 52.58% to 52.14% (12,807.6 um2), under
-the ceiling of 55%. Global routing ended with 1 track of overflow on one
-gcell edge, the detailed router with 0 violations. The ECO found +35.5 ps of
+the ceiling of 55%. Global routing ended with no overflow, the detailed
+router with 0 violations. This record first gave 1 track on one gcell edge,
+the figure after the second of three extra iterations (Correction). The ECO found +35.5 ps of
 setup and +3.5 ps of hold in its own timing, and added 687 hold buffers and
 resized 349 cells to its 14 ps margin in both modes.
 
@@ -79,8 +80,8 @@ run, which fails on its own stimulus check at 0.833 ns::
   status_race: lost cleared before C 0, raced 44 (35 kept, 9 cleared), kept after C 5
   ERROR 260437.8 ns cycle 312275: bench: lost events did not reach every part of the write
 
-Its trials place no ``lost``, ``orphan_fill`` or ``no_slot`` event before the
-clear edge at this clock. The run passes at 0.952 ns and fails the same way
+Its trials count no ``lost``, ``orphan_fill`` or ``no_slot`` event as
+cleared before the clear edge at this clock (see Correction). The run passes at 0.952 ns and fails the same way
 on release 1.1's unchanged RTL at 0.833 ns, so the grade cannot avoid it. It
 is listed in ``signoff/pending``, with coverage and mutants, which cannot run
 while a run fails, and the gate-level runs that repeat it. Coverage and
@@ -138,5 +139,30 @@ Not checked
 
 * The power and IR figures rest on the macros' typical views and the
   specification's per-macro figures, and are estimates.
-* The residual overflow of one track at global route was not traced. The
-  detailed router cleared it.
+* The overflow of one track at global route, listed here as residual, was
+  traced in release 2.1 (Correction).
+
+Correction
+----------
+
+The cause of the ``status_race`` miss was found in release 2.1
+(:doc:`g4_release_2_1`). It is not the trials' placement of events but the
+bench's clear bound: ECO 1's bench patch applied the interface's four
+``clk`` edges only for periods near 0.952 ns and one edge at any other, so
+no window event could count as cleared before C, and the stimulus check
+failed at any other period on any RTL. The bench patch now applies the
+bound at 0.833 ns as well.
+
+The overflow of one track is that of the global router's second extra
+iteration, not of its end. Run again from G2's clock-tree database with
+the flow's settings and two extra iterations, it sits on one M4 gcell edge
+at (77.52, 68.40) to (78.09, 68.97) um, just below the lower right corner
+of bank 2's RAM (which spans x 61.61 to 78.33 um from y 70.85 um), with 15
+signal nets across it (``_12430_``, ``_21583_``,
+``_23373_``, ``_23412_``, ``_23583_``, ``_23587_``, ``_31620_``,
+``net2083``, ``net2615``, ``net4625``, ``net4686``, ``net5029``,
+``net5251``, ``net5448``, ``net5523``). The third extra iteration removes
+it, and the flow's final congestion report of G2 reads 0 on every layer
+(``5_1_grt.log``). The flow stops on any overflow left. ``make
+g12-grt-trace`` repeats the trace into ``build/g12/grt_trace``.
+

@@ -63,3 +63,14 @@ run while a run fails, and the gate-level runs that repeat it. Release 2.0
 is therefore handed off as not signed off, and its ``MANIFEST`` names the
 verdict and the open checks. Coverage and mutants of the grade's RTL,
 measured with the bench at 0.952 ns, are in CI.
+
+Correction
+----------
+
+The cause of the ``status_race`` miss was found in release 2.1
+(:doc:`g4_release_2_1`). It is not the trials' placement of events but the
+bench's clear bound: ECO 1's bench patch applied the interface's four
+``clk`` edges only for periods near 0.952 ns and one edge at any other, so
+no window event could count as cleared before C, and the stimulus check
+failed at any other period on any RTL. The bench patch now applies the
+bound at 0.833 ns as well.
