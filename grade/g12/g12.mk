@@ -215,8 +215,11 @@ signoff-g12: $(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied
 	grep -h '^FAIL' build/signoff/own_checks_g12.log; \
 	echo "own checks of the grade: $$(grep -c '^PASS' build/signoff/own_checks_g12.log) items passed," \
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_g12.log) failed (build/signoff/own_checks_g12.log)"; \
-	$(MAKE) --no-print-directory g12-equivalence-final > build/signoff/equivalence_g12.log 2>&1 || status=1; \
-	echo "equivalence of the grade's final netlist: $$(grep -h 'eqcheck exit' build/signoff/equivalence_g12.log)"; \
+	if $(MAKE) --no-print-directory g12-equivalence-final > build/signoff/equivalence_g12.log 2>&1; then \
+	  echo "equivalence of the grade's final netlist: proved (build/signoff/equivalence_g12.log)"; \
+	else \
+	  status=1; echo "equivalence of the grade's final netlist: FAILED (build/signoff/equivalence_g12.log)"; \
+	fi; \
 	exit $$status
 
 # The grade's final netlist against its RTL, as CI proves the placed one.
