@@ -253,3 +253,40 @@ flow variant. The verdicts themselves are in
 The latency and throughput bars of the workload run are judged by sign-off's
 goals check from the same figures, so no own check repeats them.
 ``signoff run signoff/dms.toml --only bench,goals`` judges them alone.
+
+Checks of the crossing and the bench
+------------------------------------
+
+These run the RTL and the bench rather than a layout. Each fails when it
+cannot run, and each claim has a self-test that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - self-test
+   * - ``make proof-status-bound``
+     - no ``STATUS`` flag clears before the fourth ``clk`` edge after A, and
+       W comes at least two ``pclk`` edges after the clear edge, with at
+       least five ``clk`` edges in a ``pclk`` period
+     - ``make proof-status-bound-selftest``, on a copy that clears on the
+       third edge
+   * - ``make proof-bias-powerup``
+     - under the power-up order of the interface, the core takes only
+       biases that the APB side sent, from any power-up state
+     - ``make proof-bias-powerup-selftest``, with a hold of one ``pclk``
+       edge
+   * - ``make g12-status-proofs``
+     - both proofs on the grade's crossing
+     - the self-tests above, on release 1.1's crossing, which is the same
+       text
+   * - ``make g12-bench-early-clear``
+     - the bench at 0.833 ns fails a flag read on the copy that clears on
+       the third edge, not only its stimulus check
+     - it is itself a damaged input for the bench
+   * - ``make random-starts``
+     - the twelve bench runs of each level from random starts at seeds 1 to
+       50 at its own clock, in ``make signoff``
+     - none; release 2.0's bench failed it on the grade at 0.833 ns (77 of
+       600 runs)

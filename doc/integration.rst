@@ -659,6 +659,27 @@ The figures of 2.0 come from G2, that is sign-off's run in
 ``build/handoff_2.0``. Those of 1.1 come from E2, its views in
 ``views/eco1/`` and its bundle in ``build/handoff_1.1``.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 signed off: the same RTL, layout, views, pins,
+latency, power and timing at the top, so everything under Release 2.0 holds
+for it. Only the bench changed (:doc:`verification`, Release 2.1), and the
+interface now states the power-up order of Resets and their ordering: both
+resets held together, with both clocks running, for at least four ``pclk``
+and 20 ``clk`` edges, then released in either order. A cluster that keeps
+this order cannot meet the erratum below.
+
+In run G4 (``runs/g4_release_2_1.rst``) sign-off of ``dms-g12`` ended in
+``SIGNOFF PASS`` with 31 checks, also with the release bars, and
+``make handoff-2.1`` built the bundle in ``build/handoff_2.1`` from G2's
+layout, with the verdict PASS in its ``MANIFEST``. The self-tests of the
+integration constraints and the pin table failed as intended on that
+bundle's inputs.
+
+    make signoff         # every level, with the random starts
+    make handoff-2.1     # build/handoff_2.1 with its MANIFEST
+
 Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
 -------------------------------------------------------------
 

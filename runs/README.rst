@@ -169,6 +169,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 48,259 and 4,862 taps
      - 7,613
+   * - :doc:`g4_release_2_1` (G4)
+     - c28a9db
+     - release 2.1: clean clone, make signoff for dms, dms-eco1 and dms-g12 with random starts, the three bundles, --release; PASS for all three
+     - +43.5
+     - 0
+     - +12.2
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 48,259 and 4,862 taps
+     - 7,613
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,

@@ -6,106 +6,107 @@ into eight SRAM banks over its fill channel, and returns one bicubic
 B-spline-filtered height for every vertex, so that patches that share an edge
 return bit-identical heights along it. It is built flat in ASAP7 on a
 seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
-1.2 GHz in the grade of release 2.0.
+1.2 GHz in the grade of releases 2.0 and 2.1.
 
-![routed layout of release 2.0](doc/pictures/g12_route.png)
+![routed layout of releases 2.0 and 2.1](doc/pictures/g12_route.png)
 
-The routed layout of release 2.0 (run G2), drawn by `scripts/pictures.tcl`
-from the final DEF (`make g12-picture`): the eight banks in four mirrored
-pairs on the north edge, the two vertex-queue macros in the south-west, and
-the wide ports on the south edge, in the floorplan, grid and pins of
-release 1.0. `doc/pictures/eco1_cells.png` shows the cells of ECO 1 on the
-layout of release 1.1 and `doc/pictures/route.png` release 1.0's routing.
+The routed layout of the grade (run G2, the same in releases 2.0 and 2.1),
+drawn by `scripts/pictures.tcl` from the final DEF (`make g12-picture`): the
+eight banks in four mirrored pairs on the north edge, the two vertex-queue
+macros in the south-west, and the wide ports on the south edge, in the
+floorplan, grid and pins of release 1.0. `doc/pictures/eco1_cells.png` shows
+the cells of ECO 1 on the layout of release 1.1 and `doc/pictures/route.png`
+release 1.0's routing.
 
 ## Status
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
-| 2.0 | `dms-g12`, the 1.2 GHz grade of 1.1 | 0.833 ns | **not signed off**: `SIGNOFF OPEN`, open only on a run of the locked bench | G2 |
+| 2.1 | `dms-g12`, the 1.2 GHz grade of 1.1 | 0.833 ns | **signed off**, `SIGNOFF PASS` | G2 (release run G4) |
+| 2.0 | the same layout and RTL | 0.833 ns | **not signed off**: `SIGNOFF OPEN` on a bench defect, fixed in 2.1 | G2 |
 | 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
 | 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
 
-Release 2.0 is a new implementation of release 1.1's RTL at 1.2 GHz for the
-GPU's high-end part: the same function, ports, pins, pin order and outline,
-and the same latency of 18 cycles (`doc/specification.rst`, The 1.2 GHz
-grade). Its RTL changes are a retiming patch applied after ECO 1's
-(`grade/g12/rtl.patch`). It meets every timing, layout, power and deck
-target with the grade's margins, but sign-off gives `SIGNOFF OPEN`: the
-locked bench's `malformed,status_race` run fails its own stimulus check at
-0.833 ns, as it does on release 1.1's unchanged RTL, so the bench, coverage,
-mutants and gate-level checks stand in `signoff/pending`. Release 2.0 is
-therefore not signed off, and its hand-off bundle says so.
+Release 2.1 is release 2.0 signed off: the same RTL, layout, views and
+figures, with the bench corrected and the interface's power-up order stated.
+Release 2.0 was open on one bench run because ECO 1's bench patch applied
+the interface's clear bound of four `clk` edges only near 0.952 ns and one
+edge at any other period, so its `status_race` trials failed their own
+stimulus check at 0.833 ns on any RTL. The patch now applies the bound at
+0.833 ns as well. Runs from random starts also read `STATUS.bias_pending` as
+1 after reset, because the bench released the core's reset before the APB
+side's reset change to the bias handshake had passed the core's
+synchronizer; the interface now states a power-up order that removes this,
+a proof shows it, and the bench follows it. Releases 1.0, 1.1 and 2.0 carry
+the case as an erratum (below). In run G4, a clean clone, `make signoff`
+and `signoff run --release` give `SIGNOFF PASS` for `dms`, `dms-eco1` and
+`dms-g12`, and the grade's bundle has the verdict PASS.
 
-Figures are from run G3 for 2.0 (`runs/g3_release_2_0.rst`, a clean clone of commit 14a2775, equal to run G2's layout and figures) and from E3 for 1.1.
+Figures are from run G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of
+commit c28a9db, whose layout is G2's byte for byte in the DEF) and from E3
+for 1.1.
 
-| target | specification | release 2.0 (G3) | release 1.1 (E3) |
+| target | specification | release 2.1 (G4) | release 1.1 (E3) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.0) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
+| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
 | hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
 | throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1.00 |
 | latency, resident slot | <= 20 cycles | 18 cycles | 18 |
 | outline | die area <= 26,019 um2, release 1.0's | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
 | starting utilization | grade: <= 55% of the core | 52.14% | 52.00% (release 1.0) |
-| routing | M1 to M7, no overflow, no violation | 0 violations, 334 mm of signal wire; 1 track of overflow at global route | 0 violations, 330 mm |
+| routing | M1 to M7, no overflow, no violation | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
 | static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
-| power, workload | reported | 91.3 mW at TT (macros as estimates) | 80.0 mW |
+| power, workload | reported | 91.24 mW at TT (macros as estimates) | 80.0 mW |
 | port register skew | 5% of the period at each corner | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
 | SLVT share | <= 25% of cells | 12.6% | 6.0% |
 | M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | 16.0% / 12.9% |
 | GDS above M7 | none | none | none |
-| bench | every run passes | 11 of 12; `malformed,status_race` misses its stimulus check at 0.833 ns (pending) | 12 of 12 |
-| coverage | 90% of lines and branches | 100% / 99.8% with the bench at 0.952 ns (pending at 0.833 ns) | 100% / 99.8% |
-| mutants | survivors get better tests | 29 of 30 and 20 of 20 with the bench at 0.952 ns; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
+| bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
+| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
+| coverage | 90% of lines and branches | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
+| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
 | cells as placed | about 50,000 | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
 
-Closed in 2.0: the specification and review of the grade (GR-1 to GR-6 in
-`doc/design_review.rst`), the retiming patch at the same latency with the
-assertion that a fill write and a vertex read never meet at a bank, the
-flow at 0.833 ns on release 1.0's floorplan, grid and pins, setup and hold
-with the grade's margins at every mode and corner, crossings, clock trees,
-routing, DRC and LVS as sign-off runs them, equivalence of the placed and
-final netlists, power, IR drop, the frozen ports, pins, pin order and
-outline, every own check on the grade's layout (134 of 134), the views of 2.0
-under the rebuilt check and against sign-off's extraction (within 4.5 ps),
-and the bundle of 2.0 (`make handoff-2.0`). Releases 1.0 and 1.1 rebuild to
-their DEFs byte for byte.
+Closed in 2.1: the review of the grade's sign-off (RS-1 to RS-5 in
+`doc/design_review.rst`); the clear bound in the interface at both clocks
+and in ECO 1's bench patch, with a proof from the RTL and its self-test, and
+the bench seen to fail a flag read on an RTL copy that clears early
+(`make g12-bench-early-clear`); the bias taken at power-up traced to
+register and edge (`doc/verification.rst`, Release 2.1), the power-up order
+in `doc/interface.rst` and `doc/integration.rst`, its proof and self-test,
+and the bench's power-up following it; the twelve runs of each level from
+random starts at seeds 1 to 50 in `make signoff` with no listed miss; the
+grade's bench, gate-level runs, coverage and mutants at 0.833 ns from the
+plain configuration, whose pending rows, bench-period variable and 0.952 ns
+description are gone; the one track of global-route overflow traced (an
+iteration's figure, `make g12-grt-trace`); and the bundle of 2.1 with the
+verdict PASS (`make handoff-2.1`). Releases 1.0 and 1.1 rebuild to their
+DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
-- 2.0 is not signed off. The locked bench's `malformed,status_race` run
-  places no `lost`, `orphan_fill` or `no_slot` event before the clear edge
-  at 0.833 ns and fails on its own check; sign-off lists it, and coverage,
-  mutants and the gate-level runs that repeat it, in `signoff/pending`.
-  Coverage and mutants of the grade's RTL are measured with the bench at
-  0.952 ns instead (`-D bench_clock=_0952`), and a `STATUS` clear that races
-  new events is exercised only there.
-- The locked bench's clear-edge check is looser at 0.833 ns than at
-  0.952 ns (GR-6), and the grade's bench patch adds no check of its own for
-  it.
+- The bench's clear bound acts at 0.952 and 0.833 ns only. At any other
+  period it takes one edge, and `status_race` fails its stimulus check.
+- The power-up proof covers power-up with each reset released once. Its
+  value claim is weak at five `clk` edges a `pclk` period, and the erratum's
+  effect on a descriptor accepted between the two bias arrivals comes from
+  reasoning, not from a run.
 - Of the five faults placed by hand in release 1.1's RTL that its bench
-  missed, the two whose snapshot reports the clear early are now killed by
-  the grade's bench test `status_hold`; the busy test without the
-  snapshot's valid and a clear that beats all four sets stay open. Both are
-  reachable, and both change only outcomes that the interface leaves free;
-  `make proof-status-clear` proves the clear rule on release 1.1 and on the
-  first of them, under the assumptions in `doc/verification.rst`.
-- In Verilator from random initial values (`--x-initial unique`), release
-  1.1 passes 120 of 120 runs, and the grade 104 of 120 at 0.833 ns: the ten
-  `status_race` runs, and four runs at seeds 2 and 8 where
-  `STATUS.bias_pending` reads 1 after reset, on release 1.1's RTL too at
-  that clock. The cause was not found. These runs were made by hand.
+  missed, the busy test without the snapshot's valid and a clear that beats
+  all four sets stay open. Both are reachable and change only outcomes that
+  the interface leaves free; `make proof-status-clear` proves the clear rule
+  on release 1.1 and on the first of them.
 - Sign-off's mutants check still lists mutant 15 (a corner-level clamp bit)
   as a survivor in every release. It is equal to the RTL at the ports: `make
   proof-corner-clamp` proves the faulted units equal to the originals at
   their outputs, under four assumptions written in `doc/verification.rst`.
-- Global routing of 2.0 ends with one track of overflow on one gcell edge,
-  which the detailed router clears; it was not traced.
 - The bench's stop-edge check is loose for a flush (its limit is the end of
   the `FLUSH` write), and checks the retire limit only when the retiring
   vertex reaches a free head (`doc/verification.rst`, Not covered).
-- CI runs the benches from random initial values in the simulator's
-  two-state mode, which its release marks as a trial, and the bench's own
-  variables are not drawn at random there.
+- The random starts run in the simulator's two-state mode, which its release
+  marks as a trial, and the bench's own variables are not drawn at random
+  there. The Verilator runs with `--x-initial unique` (120 of 120 on the
+  grade at 0.833 ns) were made by hand.
 - Sign-off's DRC deck runs on a sample of 56 of 276 windows, and its LVS
   traces metal to cell pins with no device extraction, since the kit has no
   LVS deck. The SRAM macros have typical timing views only, so their paths,
@@ -113,18 +114,38 @@ Open:
   the hand-off GDS holds them as empty cells of their names.
 - The Liberty views are timed on the flow's extraction and cover the
   functional mode only. They differ from sign-off's extraction by at most
-  8.0 ps (1.0), 7.8 ps (1.1) and 4.5 ps (2.0, `make views-compare-2.0`), and some early
-  clock-to-output arcs read later than on sign-off's extraction, which is
-  optimistic for hold at the top.
+  8.0 ps (1.0), 7.8 ps (1.1) and 4.5 ps (2.x, `make views-compare-2.0`), and
+  some early clock-to-output arcs read later than on sign-off's extraction,
+  which is optimistic for hold at the top.
 - The integration SDC gives output budgets without the clock reconvergence
   credit that the project's SDC gets from its reference register (up to
-  35.1 ps at SS in 2.0), so output slack reads lower with it.
+  35.1 ps at SS in 2.x), so output slack reads lower with it.
 - Each release leaves 4.9 to 8.2 ps of hold at FF for flat timing at the
   top, after an allowance of 4 to 6 ps that has not been measured on this
   block.
 - The router's timer reads output budgets and some full-adder arcs lower
   than sign-off's (`runs/r4_path_classes.rst`). Margins are judged on
   sign-off's figures.
+- A change to a bench patch makes the grade's and ECO 1's synthesis run
+  again, because their stages follow the patched source folder as a whole.
+  The result is the same netlist.
+
+## Erratum of releases 1.0, 1.1 and 2.0
+
+At power-up, if the core leaves reset within about three `clk` edges of
+the edge on which the APB registers take their reset, the falling
+`bias_toggle` reaches the core's unreset `bias_seen` outside reset, and the
+core takes bias 0, the APB side's reset value, which software never wrote.
+`desc_ready` then rises before the stored `LOD_BIAS` has arrived, so a
+first descriptor completed in that window takes its level with bias 0, and
+the stored bias arrives second and waits as pending: `STATUS.bias_pending`
+reads 1 until the next descriptor with `first` set. It was seen in
+simulation from random starts at 0.833 ns, not at 0.952 ns. The workaround
+is the power-up order that the interface now states: both resets held
+together, with both clocks running, for at least four `pclk` and 20 `clk`
+edges, then released in either order (`doc/integration.rst`, Erratum).
+Those releases are not changed; release 2.1 has the same RTL and states the
+order.
 
 `runs/signoff.csv` holds the figures of W7 for `dms`, E2 for `dms-eco1` and
 G2 for `dms-g12`. It is written by `make record` (`make signoff` with
@@ -136,6 +157,31 @@ Tools: synthesis, layout, simulation and equivalence tools are named in
 which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 2.1
+
+Release 2.1 is commit c28a9db, tagged `v2.1`: the grade of release 2.0
+with the corrected bench, signed off against `signoff/dms_g12.limits.toml`
+at 0.833 ns. Its figures come from run G4 (`runs/g4_release_2_1.rst`): a
+clean clone of that commit with an empty `build/`, where `make signoff`
+gave `SIGNOFF PASS dms: 30 passed`, `SIGNOFF PASS dms-eco1: 31 passed` and `SIGNOFF PASS dms-g12: 31 passed`, each with the lock and record checks, the own checks passed 134 items on each layout,
+the grade's final netlist was proved equal to its RTL, and the random starts
+passed 600 of 600 runs for each level. With the release bars,
+`signoff run --release` gave `SIGNOFF PASS dms: 30 passed`, `SIGNOFF PASS dms-eco1: 31 passed` and `SIGNOFF PASS dms-g12: 31 passed`. `make handoff-2.1` built the grade's bundle of 59
+files with the verdict PASS, and the DEFs of 1.0, 1.1 and the grade equal
+W7's, E2's and G2's byte for byte. The bench ran at `+period_ns=0.833` in
+sign-off's own command lines for `dms-g12` (197 command lines of its bench, gate-level, coverage and mutants steps, and no other period).
+
+Every bench change against release 2.0 (commit 5ca2ebc) is listed with its
+reason in `doc/verification.rst`, Release 2.1: the clear bound at 0.833 ns
+in `eco/eco1/tb.patch`, and the power-up hold in `tb/dms_tb.sv`. What an
+integrator needs of 2.1 is that of 2.0 (`doc/integration.rst`, Release 2.0)
+with the power-up order of Resets and their ordering.
+
+To build release 2.1's bundle from a checkout:
+
+    make signoff       # all three layouts, views, whole sign-off runs, own checks, random starts
+    make handoff-2.1   # build/handoff_2.1 with its MANIFEST
 
 ## Release 2.0
 
@@ -153,17 +199,9 @@ bundles of 59 files, the last with the verdict OPEN in its `MANIFEST`. With
 the release bars, releases 1.0 and 1.1 gave PASS with 30 and 31 checks (on a
 clean clone of 87e0d80, whose inputs for them are the same), and `dms-g12`
 gave `SIGNOFF FAIL` on the same four checks, since nothing may be open at a
-release. Its layout is G2's, byte for byte in the DEF.
-
-The open checks all come from one locked bench run at the grade's clock
-(Status, above). What an integrator needs of 2.0 is in `doc/integration.rst`,
-Release 2.0: the clock, the same pins and latency, the views, insertion
-delays, the hold left for flat timing, power and IR.
-
-To build release 2.0's bundle from a checkout:
-
-    make signoff       # all three layouts, views, whole sign-off runs, own checks
-    make handoff-2.0   # build/handoff_2.0 with its MANIFEST
+release. Its layout is G2's, byte for byte in the DEF. The open checks came
+from the bench's clear bound at 0.833 ns, which release 2.0 put down to the
+trials' offsets; release 2.1 corrects both.
 
 ## Release 1.1
 
@@ -199,10 +237,10 @@ its bundle into `build/handoff`.
 | `constraints/` | SDC for the functional and scan-shift modes, and the grade's functional SDC (`dms_g12_func.sdc`) |
 | `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
 | `scripts/` | CI, the own checks, pictures, the path-class report, the hand-off bundle, the integration constraints and the pin table |
-| `tests/` | cases for the own checks' self-tests, and the proofs of mutant 15 and of the 1.1 faults (`tests/proofs/`) |
+| `tests/` | cases for the own checks' self-tests and the bench's early-clear copy, and the proofs of mutant 15, of the 1.1 faults, of the clear bound and of the power-up order (`tests/proofs/`) |
 | `eco/eco1/` | ECO 1 of release 1.1: the RTL and bench patches, the change list, the script on the routed database, its make include and picture |
-| `grade/g12/` | the 1.2 GHz grade of release 2.0: its RTL and bench patches, design file, flow settings and make include |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/` and of 2.0 in `views/g12/`, each held to its layout by sign-off |
+| `grade/g12/` | the 1.2 GHz grade of releases 2.0 and 2.1: its RTL and bench patches, design file, flow settings and make include |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/` and of the grade in `views/g12/`, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | the sign-off configurations of the three releases (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
@@ -223,49 +261,54 @@ synthesis, the flow through detailed placement, the floorplan check and its
 self-test, equivalence of the placed netlist with the RTL and its
 self-test, sign-off's early run on the placed DEF, and the self-tests of the
 own checks. For release 1.1 it runs the patched bench from random initial
-values and the same sign-off checks of `dms-eco1`. For the grade it runs its
-bench from random initial values (`make g12-bench-random`, which takes the
-listed `status_race` miss only where every error is that stimulus check),
-sign-off's lock, design and bench checks of `dms-g12` with its coverage and
-mutants at 0.952 ns (`make g12-signoff-ci`), its synthesis, the flow through
-global placement, the floorplan check with the 55% ceiling and its
-self-test, equivalence of the placed netlist with the grade's RTL and its
-self-test, and sign-off's early run (`make g12-early`). The routing and
-whole sign-off runs of every release are in `make signoff`, outside CI.
-CI fails on any failed step. On a clean clone of commit 14a2775 it passed
-all 25 steps in 15.4 minutes, against 21.8 minutes for the CI of release
-1.1 on commit d18ba1e.
+values, the status proofs (the clear rule, the reach of the faults, the
+clear bound and the power-up order) with their self-tests, and the same
+sign-off checks of `dms-eco1`. For the grade it runs its bench from random
+initial values (`make g12-bench-random`), sign-off's lock, design, bench,
+coverage and mutants checks of `dms-g12` at 0.833 ns (`make
+g12-signoff-ci`), the bench on the early-clear copy (`make
+g12-bench-early-clear`), the clear-bound and power-up proofs on its
+crossing (`make g12-status-proofs`), its synthesis, the flow through global
+placement, the floorplan check with the 55% ceiling and its self-test,
+equivalence of the placed netlist with the grade's RTL and its self-test,
+and sign-off's early run (`make g12-early`). CI runs the random starts at
+seeds 1 to 10; the routing, the whole sign-off runs of every release and the
+random starts at seeds 1 to 50 are in `make signoff`, outside CI. CI fails
+on any failed step. On a clean clone of commit c28a9db it passed all 31
+steps in 17.3 minutes (run G4).
 
 `make signoff` does the following for release 1.0 (`make signoff-release`),
-release 1.1 (`make signoff-eco1`) and 2.0 (`make signoff-g12`). It rebuilds
-the layout where its inputs changed, writes the timing views and abstract
-(`make views`, `make views-eco1`, `make views-g12`), runs the release's
-sign-off configuration whole in both modes at every corner (its record
-check compares the main figures with `runs/signoff.csv`, and its rebuilt
-check the committed views with the ones just written), and then the own
-checks on that routed layout; for 2.0 it also proves the final netlist equal
-to the grade's RTL. It fails unless each run ends in SIGNOFF PASS or OPEN
-and every own check passes. `make record` is the same run with `--record`.
-After a change of a layout, copy its built views into `views/`,
-`views/eco1/` or `views/g12/` and run `make record`. The three whole runs
-take about 45 minutes on 8 threads; start them alone.
+release 1.1 (`make signoff-eco1`) and the grade (`make signoff-g12`). It
+rebuilds the layout where its inputs changed, writes the timing views and
+abstract (`make views`, `make views-eco1`, `make views-g12`), runs the
+release's sign-off configuration whole in both modes at every corner (its
+record check compares the main figures with `runs/signoff.csv`, and its
+rebuilt check the committed views with the ones just written), and then the
+own checks on that routed layout; for the grade it also proves the final
+netlist equal to its RTL. Last, `make random-starts` runs the twelve bench
+runs of each level from random starts at seeds 1 to 50 at its own clock.
+It fails unless each run ends in SIGNOFF PASS or OPEN, every own check
+passes and every random start passes. `make record` is the same run with
+`--record`. After a change of a layout, copy its built views into `views/`,
+`views/eco1/` or `views/g12/` and run `make record`. The whole target takes
+about 51 minutes on 8 threads; start it alone.
 
-`make handoff-1.0`, `make handoff` (release 1.1) and `make handoff-2.0`,
+`make handoff-1.0`, `make handoff` (release 1.1) and `make handoff-2.1`,
 after `make signoff`, build each release's bundle for chip integration in
-`build/handoff`, `build/handoff_1.1` and `build/handoff_2.0`: GDS, abstract,
+`build/handoff`, `build/handoff_1.1` and `build/handoff_2.1`: GDS, abstract,
 timing views, netlist, scan chains, sign-off's parasitics and reports, the
 integration SDC of each mode and corner with plain port budgets (checked
 port by port against the project's SDC), and the pin table (checked against
 the pin plan and the committed `doc/pin_order.rst`). Its `MANIFEST` names
 each file, where it comes from, the commit and the sign-off verdict. The
-target fails when an item is missing or the sign-off run did not pass;
-2.0's accepts OPEN and names the open checks (`doc/integration.rst`).
+target fails when an item is missing or the sign-off run did not pass.
 
 The grade's own targets are `make g12-sources`, `make g12-synth`,
 `make g12-gpl`, `make g12-final`, `make g12-path-classes-placed`,
 `make g12-path-classes`, `make g12-equivalence-final`,
-`make views-compare-2.0` and `make g12-picture`; ECO 1's are in
-`doc/eco1.rst`.
+`make g12-status-proofs`, `make g12-bench-early-clear`,
+`make g12-grt-trace`, `make views-compare-2.0` and `make g12-picture`;
+ECO 1's are in `doc/eco1.rst`.
 
 Other targets: `make synth`, `make place`, `make final` (routed GDS),
 `make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`,
