@@ -183,8 +183,9 @@ One line for each run that decided something. Slack is at the slow corner
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,
 ``signoff/dms_eco1.toml`` for ECO 1 and ``signoff/dms_g12.toml`` for the
-grade); the file holds the latest recorded run of each configuration, now W7
-for ``dms``, E2 for ``dms-eco1`` and G2 for ``dms-g12``, and ``make signoff``
+grade); the file holds the latest recorded run of each configuration, now
+G4 for all three, whose layout figures equal W7's, E2's and G2's and whose
+bench figures follow the bench of release 2.1, and ``make signoff``
 compares with it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no

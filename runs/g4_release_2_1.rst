@@ -130,6 +130,12 @@ check's bounds:
      - 91.24
 
 ``runs/signoff.csv`` held W7's, E2's and G2's figures during this run.
+``make record`` on the same clone afterwards (55.6 minutes) gave the same
+verdicts with the record check left out (29, 30 and 30 checks passed), the
+own checks 134 of 134 on each layout, and the random starts 600 of 600 for
+each level, and wrote the G4 figures of the table above into
+``runs/signoff.csv``. Only the bench's cycles, resident vertices and cycles,
+and power changed there.
 
 Not checked
 -----------

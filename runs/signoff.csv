@@ -1,8 +1,8 @@
 name,figure,value
-dms,bench_cycles,11948
-dms,bench_resident_cycles,1698
+dms,bench_cycles,12021
+dms,bench_resident_cycles,1717
 dms,bench_resident_latency_cycles,18
-dms,bench_resident_vertices,1698
+dms,bench_resident_vertices,1717
 dms,bench_row_passes,1
 dms,cell_area_um2,7542.1
 dms,core_area_um2,24562.8
@@ -12,16 +12,16 @@ dms,exceptions,9
 dms,hold_slack_ns,0.010784
 dms,max_delays_ns,0.952
 dms,period_ns,0.952
-dms,power_mw,80.0139
+dms,power_mw,79.778
 dms,resident_throughput,1
 dms,setup_slack_ns,0.051484
 dms,synth_cells,36889
 dms,timed_endpoints,46344
 dms,wire_length_um,326925
-dms-eco1,bench_cycles,11948
-dms-eco1,bench_resident_cycles,1698
+dms-eco1,bench_cycles,12021
+dms-eco1,bench_resident_cycles,1717
 dms-eco1,bench_resident_latency_cycles,18
-dms-eco1,bench_resident_vertices,1698
+dms-eco1,bench_resident_vertices,1717
 dms-eco1,bench_row_passes,1
 dms-eco1,cell_area_um2,7560.88
 dms-eco1,core_area_um2,24562.8
@@ -31,13 +31,13 @@ dms-eco1,exceptions,9
 dms-eco1,hold_slack_ns,0.010943
 dms-eco1,max_delays_ns,0.952
 dms-eco1,period_ns,0.952
-dms-eco1,power_mw,80.0399
+dms-eco1,power_mw,79.804
 dms-eco1,resident_throughput,1
 dms-eco1,setup_slack_ns,0.051977
 dms-eco1,synth_cells,36938
 dms-eco1,timed_endpoints,46433
 dms-eco1,wire_length_um,329582
-dms-g12,bench_cycles,11973
+dms-g12,bench_cycles,11991
 dms-g12,bench_resident_cycles,1697
 dms-g12,bench_resident_latency_cycles,18
 dms-g12,bench_resident_vertices,1697
@@ -50,7 +50,7 @@ dms-g12,exceptions,9
 dms-g12,hold_slack_ns,0.012168
 dms-g12,max_delays_ns,0.833
 dms-g12,period_ns,0.833
-dms-g12,power_mw,91.2553
+dms-g12,power_mw,91.2385
 dms-g12,resident_throughput,1
 dms-g12,setup_slack_ns,0.043511
 dms-g12,synth_cells,36630

@@ -147,8 +147,9 @@ edges, then released in either order (`doc/integration.rst`, Erratum).
 Those releases are not changed; release 2.1 has the same RTL and states the
 order.
 
-`runs/signoff.csv` holds the figures of W7 for `dms`, E2 for `dms-eco1` and
-G2 for `dms-g12`. It is written by `make record` (`make signoff` with
+`runs/signoff.csv` holds the figures of run G4 for `dms`, `dms-eco1` and
+`dms-g12`: the layout figures of W7, E2 and G2, and the bench figures of
+release 2.1's bench. It is written by `make record` (`make signoff` with
 `signoff run --record`) after a change that moves the figures, and
 committed; `make signoff` compares with it.
 
