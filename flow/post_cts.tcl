@@ -66,6 +66,25 @@ proc sta_pin { iterm } {
   return [get_pins [string map {\\ \\\\} [$iterm getName]]]
 }
 
+# The macro clock pins that a pin taken off the tree clocks: itself, or the
+# macro pin behind a macro clock gate (flow/cts.tcl).
+proc macro_pins_of { iterm } {
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    return [list $iterm]
+  }
+  set pins {}
+  foreach output [[$iterm getInst] getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+      foreach load [[$output getNet] getITerms] {
+        if { [[[$load getInst] getMaster] isBlock] } {
+          lappend pins $load
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 # MACRO CLOCK GROUPS
 # Clock pins that lie close together, such as those that face a bank
 # pair's channel, share one buffer.
@@ -88,6 +107,38 @@ foreach iterm $::macro_clock_pins {
   if { !$placed } {
     lappend groups [list [list $iterm] $x $y]
   }
+}
+
+# REGISTER TREE DELAY
+# Behind a macro clock gate, the gate's delay and the wire from an early
+# tap take most of the register tree's depth, so the macros would lead their
+# registers by too little. MACRO_CLOCK_ROOT_DELAY buffers between the root
+# net and the rest of the tree delay every register alike; the macro gates
+# then hang on the root net ahead of them.
+
+set root_delay 0
+if { [info exists ::env(MACRO_CLOCK_ROOT_DELAY)] } {
+  set root_delay $::env(MACRO_CLOCK_ROOT_DELAY)
+}
+if { $root_delay > 0 } {
+  set port_loads [lmap iterm [[$block findNet $::env(MACRO_CLOCK)] getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : [continue] }
+  }]
+  if { [llength $port_loads] != 1 } {
+    utl::error FLW 973 "$::env(MACRO_CLOCK) drives [llength $port_loads] cells, not one root buffer."
+  }
+  set root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  for { set count 0 } { $count < $root_delay } { incr count } {
+    set loads [lmap iterm [$root getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    set buffer [insert_ahead $::env(MACRO_CLOCK)_root_delay_$count $::env(MACRO_CLOCK_ROOT_BUFFER) $root $loads]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lassign [[[lindex $port_loads 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+  }
+  set_dont_touch [get_cells $::env(MACRO_CLOCK)_root_delay_*]
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 974 "$root_delay buffers delay the register tree of $::env(MACRO_CLOCK) behind [$root getName]."
 }
 
 # TAPS
@@ -122,7 +173,7 @@ while { [llength $pending] > 0 } {
 set registers_fast {}
 foreach group $groups {
   set inputs {}
-  foreach iterm [lindex $group 0] {
+  foreach iterm [concat {*}[lmap member [lindex $group 0] { macro_pins_of $member }]] {
     foreach input [[$iterm getInst] getITerms] {
       set net [$input getNet]
       if { [$input isInputSignal] && $net != "NULL" && [$net getSigType] == "SIGNAL" } {
@@ -152,17 +203,20 @@ foreach group $groups {
 # macros' inputs ask about 50 ps of hold, which the lead over their input
 # registers gives in place of several hold buffers on each pin. Their
 # setup has most of a period to spare, and their read paths gain the lead.
+# Behind a macro clock gate, the arrival is the macro pin's, so that the
+# gate's delay counts in the choice.
 
 proc group_arrival { members } {
   estimate_parasitics -placement
   set latest 0.0
-  foreach iterm $members {
+  foreach iterm [concat {*}[lmap member $members { macro_pins_of $member }]] {
     set latest [expr { max($latest, [rising_arrival [sta_pin $iterm] fast]) }]
   }
   return $latest
 }
 
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set buffer_at_tap [expr { [info exists ::env(MACRO_CLOCK_BUFFER_AT_TAP)] && $::env(MACRO_CLOCK_BUFFER_AT_TAP) }]
 set reach [expr { $::env(MACRO_CLOCK_REACH) * $dbu }]
 set chosen {}
 set index 0
@@ -191,14 +245,21 @@ foreach group $groups {
   $buffer setLocation [expr { round($gx) }] [expr { round($gy) }]
   $buffer setPlacementStatus PLACED
 
+  # A buffer at the tap drives a long wire to its group with a sharp edge.
   set best ""
   foreach tap [lrange [lsort -real -index 4 $near] 0 [expr { $::env(MACRO_CLOCK_TRIALS) - 1 }]] {
+    if { $buffer_at_tap } {
+      $buffer setLocation [expr { round([lindex $tap 1]) }] [expr { round([lindex $tap 2]) }]
+    }
     [$buffer findITerm A] connect [lindex $tap 0]
     set arrival [group_arrival $members]
     if { $best == "" || $arrival < [lindex $best 1] } {
       set best [list $tap $arrival]
     }
     [$buffer findITerm A] disconnect
+  }
+  if { $buffer_at_tap } {
+    $buffer setLocation [expr { round([lindex $best 0 1]) }] [expr { round([lindex $best 0 2]) }]
   }
   [$buffer findITerm A] connect [lindex $best 0 0]
   lappend chosen [lindex $best 0]
@@ -218,7 +279,7 @@ estimate_parasitics -placement
 set record [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
 puts $record [format "%-52s %-24s %8s %8s %8s %8s" pin tap "tap FF" SS FF "lead FF"]
 foreach group $groups registers $registers_fast tap $chosen {
-  foreach iterm [lindex $group 0] {
+  foreach iterm [concat {*}[lmap member [lindex $group 0] { macro_pins_of $member }]] {
     set pin [sta_pin $iterm]
     set fast [rising_arrival $pin fast]
     set lead [expr { $registers - $fast }]
