@@ -31,16 +31,18 @@ $(G12_EQCHECK_REFERENCE): $(G12_SRC)/applied $(PLATFORM_M7)/derived.txt
 	gatesyn ref --top dms $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
 	    --findings $@.found -o $@ $(G12_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; rm -f $@; exit 1; }
 
-define g12_eqcheck_inputs
+# $(1) the job's folder, $(2) the reference, $(3) the synthesis folder.
+define level_eqcheck_inputs
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	cp $(G12_EQCHECK_REFERENCE) $(1)/in/ref.v
-	cp $(G12_EQCHECK_REFERENCE).boxes $(1)/in/ref.v.boxes
-	cp -r $(G12_SYNTH_DIR)/hints $(1)/in/hints
+	cp $(2) $(1)/in/ref.v
+	cp $(2).boxes $(1)/in/ref.v.boxes
+	cp -r $(3)/hints $(1)/in/hints
 	golden_x=free; \
-	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(G12_EQCHECK_REFERENCE).found; then golden_x=dont_care; fi; \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(2).found; then golden_x=dont_care; fi; \
 	sed -e "s|@LIBERTY_FILES@|$(EQCHECK_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck/job.yaml > $(1)/job.yaml
 endef
+g12_eqcheck_inputs = $(call level_eqcheck_inputs,$(1),$(G12_EQCHECK_REFERENCE),$(G12_SYNTH_DIR))
 
 g12-equivalence: $(G12_EQCHECK_REFERENCE) $(G12_SYNTH_NETLIST) $(G12_EQCHECK_NETLIST)
 	$(call g12_eqcheck_inputs,$(G12_EQCHECK_DIR)/proof)
@@ -54,3 +56,4 @@ g12-equivalence-selftest: $(G12_EQCHECK_REFERENCE) $(G12_SYNTH_NETLIST) $(G12_EQ
 	tclsh tools/eqcheck/prepare_netlist.tcl $(G12_EQCHECK_DIR)/selftest/mutant.v $(G12_EQCHECK_DIR)/selftest/in/net.v scan_out
 	cd "$$(realpath $(G12_EQCHECK_DIR)/selftest)" && eqcheck --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; test $$status -eq 1
+
