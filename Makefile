@@ -301,12 +301,13 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 	rm $(HANDOFF)/reports/grid/straps.log
 
 # SIGN-OFF
-# For release 1.0, then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk) and
-# the 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk):
+# For release 1.0, then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk), the
+# 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk) and its low-power level
+# (signoff-g12lp in grade/g12lp/g12lp.mk):
 # the flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
 # then the own checks on the routed layout. The bench runs from random
-# starts of all three levels come last. It fails where any fails.
+# starts of all four levels come last. It fails where any fails.
 # After a change that moves the figures, make record runs the same with
 # --record, which rewrites runs/signoff.csv to be committed; CI can't record. The whole run takes 10 to
 # 40 minutes and up to 36 GB: start it alone. The layout check times the
@@ -321,6 +322,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-g12 || status=1; \
+	$(MAKE) --no-print-directory -k g12-landing-checks > build/signoff/g12_landing.log 2>&1 || status=1; \
+	echo "landing checks of the grade: $$(tail -n 1 build/signoff/g12_landing.log) (build/signoff/g12_landing.log)"; \
+	$(MAKE) --no-print-directory signoff-g12lp || status=1; \
 	$(MAKE) --no-print-directory random-starts || status=1; \
 	exit $$status
 
@@ -438,13 +442,15 @@ own-checks-selftest: check-floorplan-selftest check-scan-shift-selftest check-x-
 
 # CELL MODELS AND NETLISTS
 # Functional models of the kit's cells from its Liberty. The clock gate is
-# left out there and comes from tb/models. The checks name no flow product
+# left out there and comes from tb/models, and the macro clock gates'
+# ICGx4 from grade/g12lp/models. The checks name no flow product
 # as a prerequisite, so that they never start the flow, and the netlist of
 # the layout is written afresh each time.
 
 CELL_LIBERTY = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ SIMPLE AO OA INVBUF, \
 	$(wildcard $(PLATFORM_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
-TB_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+TB_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv \
+	grade/g12lp/models/ICGx4_ASAP7_75t_L.sv
 
 $(CHECKS)/cells.v:
 	test -n "$(CELL_LIBERTY)"
@@ -622,41 +628,82 @@ gds-cases:
 	$(PYTHON_EXE) tests/cases/gds_cases.py $(GDS_CASES)
 
 # CLOCK SKEW
-# Judged one corner a session. A tree's nets drive at most
-# CLOCK_FANOUT_LIMIT pins, and BANK_LEAD_MIN is in ps.
+# Judged one corner and one mode a session, the functional mode from
+# CLOCK_SDC and scan shift from CLOCK_SHIFT_SDC. A tree's nets drive at most
+# CLOCK_FANOUT_LIMIT pins. Each macro clock pin leads its pin registers by
+# MACRO_LEAD_BAR ps or more at the fast corner and by 0 or more at the slow
+# one. Releases 1.0 and 1.1 and the grade keep a bar of 0, and the
+# low-power grade passes its own. BANK_LEAD_MIN, the bar's former name,
+# still sets it.
 
 CLOCK_FANOUT_LIMIT ?= 64
 BANK_LEAD_MIN ?= 0
+MACRO_LEAD_BAR ?= $(BANK_LEAD_MIN)
 CLOCK_TRIAL = $(CHECKS)/clock_trial
 CLOCK_TRIAL_START ?= $(RESULTS)/3_place.odb
 CLOCK_SDC ?= $(FLOW_SDC)
+CLOCK_SHIFT_SDC ?= constraints/dms_shift.sdc
 clock_skew = mkdir -p $(CHECKS)/clock_skew && SKEW_WORK=$(CURDIR)/$(CHECKS)/clock_skew \
-	SKEW_LAYOUT=$$(realpath $(1)) SKEW_CORNER=$(2) SKEW_SDC=$(CURDIR)/$(CLOCK_SDC) \
-	SKEW_FANOUT=$(CLOCK_FANOUT_LIMIT) SKEW_BANK_LEAD=$(BANK_LEAD_MIN) \
-	$(call flow_run,scripts/check_clock_skew.tcl,check_clock_skew_$(2)) NUM_CORES=4
+	SKEW_LAYOUT=$$(realpath $(1)) SKEW_CORNER=$(2) SKEW_MODE=$(3) \
+	SKEW_FUNC_SDC=$(CURDIR)/$(CLOCK_SDC) SKEW_SHIFT_SDC=$(CURDIR)/$(CLOCK_SHIFT_SDC) \
+	SKEW_FANOUT=$(CLOCK_FANOUT_LIMIT) SKEW_LEAD_BAR=$(MACRO_LEAD_BAR) \
+	$(call flow_run,scripts/check_clock_skew.tcl,check_clock_skew_$(2)_$(3)) NUM_CORES=4
+
+.PHONY: check-clock-skew-bar-selftest
 
 check-clock-skew:
 	status=0; \
-	$(call clock_skew,$(CLOCK_LAYOUT),slow) || status=1; \
-	$(call clock_skew,$(CLOCK_LAYOUT),fast) || status=1; \
+	$(call clock_skew,$(CLOCK_LAYOUT),slow,func) || status=1; \
+	$(call clock_skew,$(CLOCK_LAYOUT),fast,func) || status=1; \
+	$(call clock_skew,$(CLOCK_LAYOUT),slow,shift) || status=1; \
+	$(call clock_skew,$(CLOCK_LAYOUT),fast,shift) || status=1; \
 	exit $$status
 
-# The placed design has no tree. A stock tree built on it leaves the banks
-# among the registers, and the same tree with the banks on branches of their
-# own passes.
+# The placed design has no tree. A stock tree built on it leaves the macros
+# among the registers, and the same tree with the macros on branches of
+# their own passes.
 check-clock-skew-selftest:
 	mkdir -p $(CLOCK_TRIAL)
 	TRIAL_LAYOUT=$(abspath $(CLOCK_TRIAL_START)) TRIAL_SDC=$(CURDIR)/$(FLOW_SDC) TRIAL_OUT=$(CURDIR)/$(CLOCK_TRIAL) \
 	  $(call flow_run,tests/cases/clock_tree_trial.tcl,check_clock_trial) NUM_CORES=4 > $(CLOCK_TRIAL)/trial.log 2>&1
-	for case in $(SELFTEST_DEF):tree $(CLOCK_TRIAL)/stock_tree.def:bank_lead; do \
+	for case in $(SELFTEST_DEF):tree $(CLOCK_TRIAL)/stock_tree.def:macro_lead; do \
 	  layout=$${case%%:*}; item=$${case##*:}; log=$(CLOCK_TRIAL)/$$(basename $$layout .def).log; \
-	  if $(call clock_skew,$$layout,slow) > $$log 2>&1; then echo "clock-skew check passed $$layout"; exit 1; fi; \
+	  if $(call clock_skew,$$layout,slow,func) > $$log 2>&1; then echo "clock-skew check passed $$layout"; exit 1; fi; \
 	  grep -q "^FAIL $$item:" $$log || { echo "clock-skew check missed $$item on $$layout"; exit 1; }; \
 	  echo "clock-skew check failed $$layout on $$item"; \
 	done
-	$(call clock_skew,$(CLOCK_TRIAL)/early_banks.def,slow) > $(CLOCK_TRIAL)/early_banks.log 2>&1 \
-	  || { grep '^FAIL' $(CLOCK_TRIAL)/early_banks.log; echo "clock-skew check failed the tree with early banks"; exit 1; }
-	echo "clock-skew check passed the tree with early banks"
+	$(call clock_skew,$(CLOCK_TRIAL)/early_macros.def,slow,func) > $(CLOCK_TRIAL)/early_macros.log 2>&1 \
+	  || { grep '^FAIL' $(CLOCK_TRIAL)/early_macros.log; echo "clock-skew check failed the tree with early macros"; exit 1; }
+	echo "clock-skew check passed the tree with early macros"
+
+# The grade's layout of run G2 leads its macros by 32 to 47 ps at the fast
+# corner. With a bar above that, the check fails in both modes on the lead
+# alone and at each of the 12 macro clock pins, and still passes at the slow
+# corner.
+CLOCK_BAR_LAYOUT ?= build/flow/final_g12/dms.def
+CLOCK_BAR_TRIAL = 60
+CLOCK_BAR_PINS = $(foreach bank,0 1 2 3 4 5 6 7,'u_texel_store.g_bank[$(bank)].u_bank.u_ram/clk') \
+	$(foreach half,low high,$(foreach pin,wclk rclk,'u_vertex_queue.u_ram_$(half).u_ram/$(pin)'))
+
+check-clock-skew-bar-selftest: override MACRO_LEAD_BAR = $(CLOCK_BAR_TRIAL)
+check-clock-skew-bar-selftest: override CLOCK_SDC = constraints/dms_g12_func.sdc
+check-clock-skew-bar-selftest:
+	test -f $(CLOCK_BAR_LAYOUT)
+	mkdir -p $(CLOCK_TRIAL)
+	for mode in func shift; do \
+	  log=$(CLOCK_TRIAL)/bar_$$mode.log; \
+	  if $(call clock_skew,$(CLOCK_BAR_LAYOUT),fast,$${mode}) > $$log 2>&1; then \
+	    echo "clock-skew check passed a bar of $(CLOCK_BAR_TRIAL) ps in $$mode mode"; exit 1; \
+	  fi; \
+	  for pin in $(CLOCK_BAR_PINS); do \
+	    grep -qF "FAIL macro_lead: $$pin:" $$log || { echo "clock-skew check missed $$pin in $$mode mode"; exit 1; }; \
+	  done; \
+	  [ "$$(grep -c '^FAIL' $$log)" = 12 ] || { grep '^FAIL' $$log; echo "clock-skew check failed other items in $$mode mode"; exit 1; }; \
+	  echo "clock-skew check failed the 12 macro clock pins in $$mode mode"; \
+	done
+	$(call clock_skew,$(CLOCK_BAR_LAYOUT),slow,func) > $(CLOCK_TRIAL)/bar_slow.log 2>&1 \
+	  || { grep '^FAIL' $(CLOCK_TRIAL)/bar_slow.log; echo "clock-skew check held the bar at the slow corner"; exit 1; }
+	echo "clock-skew check passed the slow corner, where the bar is 0"
 
 # INTEGRATION CONSTRAINTS
 # The SDC of each mode with its port budgets resolved to plain delays, one
@@ -834,18 +881,24 @@ include tests/proofs/proofs.mk
 
 include grade/g12/g12.mk
 
+# THE LOW-POWER GRADE
+# Its rules follow the grade's, whose patches it applies first.
+
+include grade/g12lp/g12lp.mk
+
 # RANDOM STARTS
 # The twelve bench runs of each level from random starts at seeds 1 to 50,
 # each at its own clock: 0.952 ns for releases 1.0 and 1.1 and 0.833 ns for
-# the grade, as their design descriptions give it. Part of make signoff.
+# the grade and its low-power level, as their design descriptions give it.
+# Part of make signoff.
 
 RANDOM_STARTS = build/random_starts
 RANDOM_START_SEEDS = $(shell seq 1 50)
-RANDOM_START_LEVELS = dms:design.json dms-eco1:$(ECO1_DESIGN) dms-g12:$(G12_DESIGN)
+RANDOM_START_LEVELS = dms:design.json dms-eco1:$(ECO1_DESIGN) dms-g12:$(G12_DESIGN) dms-g12-lp:$(LP_DESIGN)
 
 .PHONY: random-starts
 
-random-starts: $(ECO1_SRC)/applied $(G12_SRC)/applied
+random-starts: $(ECO1_SRC)/applied $(G12_SRC)/applied $(LP_SRC)/applied
 	mkdir -p $(RANDOM_STARTS)
 	status=0; \
 	for level in $(RANDOM_START_LEVELS); do \

@@ -13,7 +13,8 @@ set corner $::env(SKEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_sdc $::env(SKEW_SDC)
+set mode $::env(SKEW_MODE)
+read_sdc $::env(SKEW_[string toupper $mode]_SDC)
 source $::env(SET_RC_TCL)
 
 set block [ord::get_db_block]
@@ -29,7 +30,7 @@ proc verdict { item passed detail } {
 
 proc finish {} {
   global failures
-  puts "clock skew: $failures failed"
+  puts "clock skew, $::env(SKEW_MODE) mode at the $::env(SKEW_CORNER) corner: $failures failed"
   exit [expr { $failures > 0 }]
 }
 
@@ -123,11 +124,21 @@ if { $routed } {
 
 proc arrival { pin } {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path == "NULL" } {
+    return ""
+  }
   return [expr { [$path arrival] * 1e12 }]
 }
 
 proc spread { pins } {
-  set values [lmap pin $pins { arrival $pin }]
+  set values {}
+  foreach pin $pins {
+    set value [arrival $pin]
+    if { $value == "" } {
+      error "no clock arrives at [get_full_name $pin]"
+    }
+    lappend values $value
+  }
   set values [lsort -real $values]
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
   return [list [lindex $values 0] $mean [lindex $values end]]
@@ -159,8 +170,22 @@ set port_cells [concat \
   [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat]] \
   [get_cells -of_objects [get_fanin -to $outputs -startpoints_only -flat]]]
 
+# A clock pin that the clock can't reach in this mode, such as that of a
+# macro behind a gate held shut by case analysis, fails here and is left
+# out of the figures.
 foreach clock {clk pclk} {
-  set registers [all_registers -clock_pins -clock $clock]
+  set registers {}
+  set unclocked {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [arrival $pin] == "" } {
+      lappend unclocked [get_full_name $pin]
+    } else {
+      lappend registers $pin
+    }
+  }
+  if { [llength $unclocked] > 0 } {
+    verdict arrivals 0 "$clock: no arrival at [llength $unclocked] register clock pins [lrange $unclocked 0 2]"
+  }
   set port_registers [cell_clocks $port_cells $clock]
   if { [llength $registers] == 0 || [llength $port_registers] == 0 } {
     verdict arrivals 0 "$clock: [llength $registers] registers, [llength $port_registers] port registers found"
@@ -175,30 +200,74 @@ foreach clock {clk pclk} {
     [expr { $port_low - $mean }] [expr { $port_high - $mean }]]
 }
 
-# BANKS
-# Each bank is clocked ahead of the registers that drive its pins, so that
-# it samples before their new data arrive.
+# MACROS
+# Each macro clock pin is clocked ahead of the registers that drive the
+# macro pins held against it, so that the macro samples before their new
+# data arrive. The clock pins and the pins held against each come from the
+# hold checks of the macro's Liberty, not from the clocks that reach it, so
+# that a clock pin that no clock reaches is still judged.
 
-set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
-verdict bank_count [expr { [llength $banks] == 8 }] "[llength $banks] banks"
-foreach bank $banks {
-  set bank_clock [cell_clocks $bank clk]
-  set bank_inputs [get_pins -of_objects $bank -filter "direction == input"]
+# The bar holds at the fast corner, where hold is tightest. At the slow
+# corner the lead is larger, and the macros need only be ahead.
+if { ![string is double -strict $::env(SKEW_LEAD_BAR)] } {
+  verdict lead_bar 0 "the bar '$::env(SKEW_LEAD_BAR)' is not a number of ps"
+  finish
+}
+set bar [expr { $corner == "fast" ? $::env(SKEW_LEAD_BAR) : 0 }]
+puts "INFO $mode mode ([file tail $::env(SKEW_[string toupper $mode]_SDC)]) at the $corner corner, lead bar $bar ps"
 
-  # The bank itself is among the startpoints of its own pins.
-  set pin_registers [lmap pin [register_clocks [get_fanin -to $bank_inputs -startpoints_only -flat] clk] {
-    expr { [get_property [get_cells -of_objects $pin] is_memory] ? [continue] : $pin }
-  }]
-  if { [llength $bank_clock] != 1 || [llength $pin_registers] == 0 } {
-    verdict bank_lead 0 "[get_full_name $bank]: [llength $bank_clock] clock pins, [llength $pin_registers] pin registers"
+set macros [concat \
+  [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
+  [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]]
+set clock_pins {}
+set held_pins [dict create]
+foreach macro $macros {
+  foreach edge [get_timing_edges -of_objects $macro] {
+    if { [$edge role] != "hold" } {
+      continue
+    }
+    set name [get_full_name [$edge from_pin]]
+    if { ![dict exists $held_pins $name] } {
+      lappend clock_pins [$edge from_pin]
+    }
+    dict lappend held_pins $name [$edge to_pin]
+  }
+}
+verdict macro_count [expr { [llength $macros] == 10 && [llength $clock_pins] == 12 }] \
+  "[llength $macros] macros with [llength $clock_pins] clock pins, 8 banks and 2 register files with 12 wanted"
+
+# Each pin is timed as the mode's SDC leaves it, with no case analysis
+# removed. The timer stops the clock at a gate held shut, ENA and SE both
+# at 0, but passes it at a gate held open, so a pin with no arrival fails.
+foreach clock_pin $clock_pins {
+  set name [get_full_name $clock_pin]
+  set clocks [get_property $clock_pin clocks]
+  set clock_arrival [arrival $clock_pin]
+  if { [llength $clocks] == 0 || $clock_arrival == "" } {
+    verdict macro_lead 0 "$name: no clock arrives in $mode mode"
     continue
   }
-  set bank_arrival [arrival [lindex $bank_clock 0]]
+  if { [llength $clocks] > 1 } {
+    verdict macro_lead 0 "$name: [llength $clocks] clocks arrive, [lmap clock $clocks { get_name $clock }]"
+    continue
+  }
+  set clock [get_name $clocks]
+
+  # The macro itself is among the startpoints of its own pins.
+  set held [lsort -unique [dict get $held_pins $name]]
+  set pin_registers [lmap pin [register_clocks [get_fanin -to $held -startpoints_only -flat] $clock] {
+    expr { [get_property [get_cells -of_objects $pin] is_memory] ? [continue] : $pin }
+  }]
+  if { [llength $pin_registers] == 0 } {
+    verdict macro_lead 0 "$name: clock $clock at [format %.1f $clock_arrival] ps, no pin registers on $clock\
+ among the startpoints of its [llength $held] pins"
+    continue
+  }
   lassign [spread $pin_registers] low mean high
-  set lead [expr { $low - $bank_arrival }]
-  verdict bank_lead [expr { $lead >= $::env(SKEW_BANK_LEAD) }] \
-    [format "%s: clock at %.1f ps, its %d pin registers at %.1f to %.1f, %.1f ps ahead, at least %s wanted" \
-      [get_full_name $bank] $bank_arrival [llength $pin_registers] $low $high $lead $::env(SKEW_BANK_LEAD)]
+  set lead [expr { $low - $clock_arrival }]
+  verdict macro_lead [expr { $lead >= $bar }] \
+    [format "%s: clock at %.1f ps, its %d pin registers at %.1f to %.1f ps, lead %.1f ps, bar %s ps" \
+      $name $clock_arrival [llength $pin_registers] $low $high $lead $bar]
 }
 
 finish

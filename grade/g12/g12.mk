@@ -329,3 +329,17 @@ $(G12_PICTURE): $(G12_FINAL)/dms.gds $(call content,scripts/pictures.tcl)
 
 .PHONY: g12-picture
 g12-picture: $(G12_PICTURE)
+
+# LANDING CHECKS IN MAKE SIGNOFF
+# The grade's synthesis, placement, floorplan check, equivalence and early
+# run, as CI ran them up to release 2.1, now in make signoff.
+
+.PHONY: g12-landing-checks
+g12-landing-checks:
+	status=0; \
+	for target in g12-synth g12-gpl g12-check-floorplan g12-check-floorplan-selftest g12-equivalence \
+	    g12-equivalence-selftest g12-early; do \
+	  if $(MAKE) --no-print-directory $$target; then echo "PASS $$target"; else echo "FAIL $$target"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "all passed"; else echo "some FAILED"; fi; \
+	exit $$status

@@ -189,8 +189,9 @@ views-g12lp: $(VIEW_FILES_LP)
 
 # SIGN-OFF
 # The whole run of signoff/dms_g12_lp.toml, then the own checks on the
-# level's layout, netlist and scan chains, with its flow settings, the
-# macro leads at both corners in both modes, and the equivalence of its
+# level's layout, netlist and scan chains, with its flow settings and the
+# macro leads at both corners in both modes against LP_MACRO_LEAD_BAR, the
+# lead bar's self-test on the grade's layout, and the equivalence of its
 # final netlist with its RTL.
 
 SIGNOFF_LP = build/signoff/dms-g12-lp
@@ -212,7 +213,7 @@ signoff-g12lp: $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied
 	signoff run signoff/dms_g12_lp.toml --out $(SIGNOFF_LP) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_LP).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_LP).log; \
 	tail -n 1 $(SIGNOFF_LP).log; \
-	$(SIGNOFF_OWN_LP) > build/signoff/own_checks_g12lp.log 2>&1 || status=1; \
+	$(SIGNOFF_OWN_LP) check-clock-skew-bar-selftest > build/signoff/own_checks_g12lp.log 2>&1 || status=1; \
 	grep -h '^FAIL' build/signoff/own_checks_g12lp.log; \
 	echo "own checks of the low-power grade: $$(grep -c '^PASS' build/signoff/own_checks_g12lp.log) items passed," \
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_g12lp.log) failed (build/signoff/own_checks_g12lp.log)"; \

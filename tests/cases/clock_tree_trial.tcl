@@ -13,30 +13,36 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 detailed_placement
 write_def $::env(TRIAL_OUT)/stock_tree.def
 
-# BANKS ON BRANCHES OF THEIR OWN
-# Each bank gets a buffer beside the clock pin, and the long wire from it
-# is buffered again, so the banks are clocked ahead of the registers.
+# MACROS ON BRANCHES OF THEIR OWN
+# Each bank and each register file gets a buffer of its own, halfway from
+# the clock port to the macro, that drives its clock pins. The long wires are
+# buffered again, so the macros are clocked ahead of the registers.
 
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set step 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "fakeram_256x64" } {
-    continue
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { set clock_pins {clk} }
+    fakeregfile_128x64 { set clock_pins {wclk rclk} }
+    default { continue }
   }
-  set name bank_clock_[incr step]
+  set name macro_clock_[incr step]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
-  $buffer setLocation [expr { [$port_box xMin] + 2000 * $step }] [expr { [$port_box yMax] + 3000 }]
+  set box [$inst getBBox]
+  $buffer setLocation [expr { ([$port_box xMin] + [$box xCenter]) / 2 }] [expr { ([$port_box yMax] + [$box yCenter]) / 2 }]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $port_net
   set branch [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $branch
-  set clock [$inst findITerm clk]
-  $clock disconnect
-  $clock connect $branch
+  foreach pin $clock_pins {
+    set clock [$inst findITerm $pin]
+    $clock disconnect
+    $clock connect $branch
+  }
 }
 detailed_placement
 repair_clock_nets
 detailed_placement
-write_def $::env(TRIAL_OUT)/early_banks.def
+write_def $::env(TRIAL_OUT)/early_macros.def
