@@ -56,3 +56,22 @@ dms-g12,setup_slack_ns,0.043511
 dms-g12,synth_cells,36630
 dms-g12,timed_endpoints,47583
 dms-g12,wire_length_um,334229
+dms-g12-lp,bench_cycles,11991
+dms-g12-lp,bench_resident_cycles,1697
+dms-g12-lp,bench_resident_latency_cycles,18
+dms-g12-lp,bench_resident_vertices,1697
+dms-g12-lp,bench_row_passes,1
+dms-g12-lp,cell_area_um2,7709.39
+dms-g12-lp,core_area_um2,24562.8
+dms-g12-lp,die_area_um2,26018.2
+dms-g12-lp,excepted_endpoints,92
+dms-g12-lp,exceptions,9
+dms-g12-lp,hold_slack_ns,0.012057
+dms-g12-lp,max_delays_ns,0.833
+dms-g12-lp,period_ns,0.833
+dms-g12-lp,power_mw,73.9325
+dms-g12-lp,resident_throughput,1
+dms-g12-lp,setup_slack_ns,0.028552
+dms-g12-lp,synth_cells,37380
+dms-g12-lp,timed_endpoints,47659
+dms-g12-lp,wire_length_um,337982
