@@ -821,7 +821,8 @@ handoff-pins-selftest:
 # The worst setup paths at SS and hold paths at FF of each path class, in
 # both modes, on the final layout with the parasitics that sign-off
 # extracted for the corner, one session each. A class that matches no path
-# fails the target. PATH_CLASS_EXTRA adds a class, in the script's own form.
+# fails the target. PATH_CLASS_EXTRA adds classes in the script's own form,
+# separated by "|".
 # PATH_CLASSES_SPEF = placement times a placed design with estimated wires
 # and ideal clocks. Not part of CI or of the own checks.
 
@@ -885,6 +886,11 @@ include grade/g12/g12.mk
 # Its rules follow the grade's, whose patches it applies first.
 
 include grade/g12lp/g12lp.mk
+
+# PROOFS OF THE MACRO CLOCK GATES
+# Their rules need the grade's and the low-power grade's sources.
+
+include tests/proofs/macro_gates.mk
 
 # RANDOM STARTS
 # The twelve bench runs of each level from random starts at seeds 1 to 50,

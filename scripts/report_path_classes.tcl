@@ -93,8 +93,12 @@ set classes [list \
   [list name reset_release from "cells u_core_reset.stage2* u_apb_reset.stage2*" setup func hold func] \
   [list name scan_chain to "pins */SI"] \
 ]
-if { [info exists ::env(PATHS_EXTRA_CLASS)] && $::env(PATHS_EXTRA_CLASS) != "" } {
-  lappend classes $::env(PATHS_EXTRA_CLASS)
+if { [info exists ::env(PATHS_EXTRA_CLASS)] } {
+  foreach class [split $::env(PATHS_EXTRA_CLASS) "|"] {
+    if { [string trim $class] != "" } {
+      lappend classes [string trim $class]
+    }
+  }
 }
 
 set failures 0

@@ -161,8 +161,7 @@ g12lp-early: $(LP_RESULTS)/3_3_place_gp.odb
 # their own, on the level's final layout with sign-off's parasitics in both
 # modes at SS and FF.
 
-LP_CLASS_EXTRA = $(G12_CLASS_EXTRA) \
-	name macro_gate_enable from "all_registers" to "pins -hierarchical *u_clock_gate*/u_icg/ENA *u_*_clock_gate/u_icg/ENA"
+LP_CLASS_EXTRA = $(G12_CLASS_EXTRA) | name macro_gate_enable to "pins *clock_gate.u_icg/ENA"
 
 .PHONY: g12lp-path-classes
 
