@@ -48,18 +48,29 @@ step eco1-powerup-proof-selftest make proof-bias-powerup-selftest
 step eco1-signoff-checks make eco1-signoff-ci
 
 # THE 1.2 GHZ GRADE
+# Its synthesis, placement, equivalence and early run are in make signoff.
 
 step g12-bench-random make g12-bench-random
 step g12-signoff-checks make g12-signoff-ci
 step g12-bench-early-clear make g12-bench-early-clear
 step g12-status-proofs make g12-status-proofs
-step g12-synthesis make g12-synth
-step g12-placement make g12-gpl
-step g12-floorplan make g12-check-floorplan
-step g12-floorplan-selftest make g12-check-floorplan-selftest
-step g12-equivalence make g12-equivalence
-step g12-equivalence-selftest make g12-equivalence-selftest
-step g12-early make g12-early
+
+# THE LOW-POWER GRADE
+
+step g12lp-signoff-checks make g12lp-signoff-ci
+step g12lp-gate-proof make proof-macro-gates
+step g12lp-gate-proof-selftest make proof-macro-gates-selftest
+step g12lp-gate-assertion-selftest make g12lp-gate-assertion-selftest
+step g12lp-needed-banks-selftest make g12lp-needed-banks-selftest
+step g12lp-duty make g12lp-duty
+step g12lp-duty-selftest make macro-duty-selftest
+step g12lp-synthesis make g12lp-synth
+step g12lp-placement make g12lp-gpl
+step g12lp-floorplan make g12lp-check-floorplan
+step g12lp-floorplan-selftest make g12lp-check-floorplan-selftest
+step g12lp-equivalence make g12lp-equivalence
+step g12lp-equivalence-selftest make g12lp-equivalence-selftest
+step g12lp-early make g12lp-early
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"
