@@ -29,6 +29,12 @@ the grade's flow settings through ``FLOW_EXTRA``, the grade's SDC as
 stage of release 1.0 starts. The verdicts go to
 ``build/signoff/own_checks_g12.log``.
 
+``make signoff-g12lp`` does the same for the low-power grade into
+``build/checks_g12lp``, with a lead bar of 32 ps, and adds the bar's
+self-test on the grade's layout. The verdicts go to
+``build/signoff/own_checks_g12lp.log``. On the layout of run L4 they passed
+172 items with none failed.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,17 +145,26 @@ Checks
        ``tests/cases/gds_cases.py`` writes both into
        ``build/checks/gds_cases`` each time the self-test runs.
    * - ``check-clock-skew``
-     - With one corner loaded at a time, slow and then fast, it first
-       requires a clock tree, in which the clock ports drive only buffers and
-       no net of the clock network drives more than 64 pins. It then reports
-       the insertion delay and skew of all registers and of the port
-       registers of each clock, and requires each bank's clock to arrive no
-       later than the earliest of the registers that drive its pins. A placed
+     - With one corner and one mode loaded at a time, slow and fast, in the
+       functional mode (``CLOCK_SDC``) and in scan shift, it first requires
+       a clock tree, in which the clock ports drive only buffers and no net
+       of the clock network drives more than 64 pins. It then reports the
+       insertion delay and skew of all registers and of the port registers
+       of each clock, and requires each of the twelve macro clock pins (the
+       banks' ``clk``, the queue macros' ``wclk`` and ``rclk``) to lead the
+       earliest of the registers that drive its pins by ``MACRO_LEAD_BAR`` at
+       the fast corner and by 0 at the slow one. A pin that no clock reaches
+       fails. The bar is 32 ps for the low-power grade (derived in
+       :doc:`specification`) and 0 for the released levels. A placed
        layout is estimated and a routed one extracted.
      - The placed design, which has no tree, and a stock tree built on it by
-       ``tests/cases/clock_tree_trial.tcl``, in which the banks are ordinary
-       sinks and arrived 11 to 54 ps after their pin registers at the slow corner. The same
-       trial with the banks on branches of their own passed.
+       ``tests/cases/clock_tree_trial.tcl``, in which the macros are ordinary
+       sinks and arrive after their pin registers. The same trial with the
+       macros on branches of their own passes.
+       ``check-clock-skew-bar-selftest`` runs the check on the grade's
+       layout (leads of 31.7 to 51.8 ps at FF) with a bar of 60 ps, and
+       requires it to fail at each of the twelve pins in both modes and on
+       nothing else.
 
 Results
 -------
@@ -229,8 +244,10 @@ with the record of its own placement.
 The x-after-reset check applies both resets together once, from all-unknown
 state, and judges the first transfers only.
 
-The clock-skew check holds the banks to a lead of at least 0 ps, which shows
-the plan of the clock tree but is no hold margin. Hold at the banks' pins is
+The clock-skew check holds the released levels' macros to a lead of at
+least 0 ps and the low-power grade's to 32 ps at FF, which shows the plan of
+the clock tree but is no hold margin. It takes late arrivals at both ends at
+one corner, with no early and late split. Hold at the banks' pins is
 judged by sign-off's slack check, and the port registers' spread about the
 mean arrival by sign-off's clocks check, so this check only reports them. Both
 corners use the platform's one set of extraction rules.
@@ -285,6 +302,26 @@ cannot run, and each claim has a self-test that must fail.
      - the bench at 0.833 ns fails a flag read on the copy that clears on
        the third edge, not only its stimulus check
      - it is itself a damaged input for the bench
+   * - ``make proof-macro-gates``
+     - the texel store and the vertex queue of the low-power grade, with
+       their macro clocks gated, give the same outputs as the grade's
+       ungated ones (:doc:`verification`, Release 2.2)
+     - ``make proof-macro-gates-selftest``, on a copy whose bank gates open
+       on reads only
+   * - ``gate_open_on_access`` (RTL check in ``dms_macro_clock_gate``)
+     - every edge at which a macro sees its enable reaches it as a gated
+       edge, and no other, in every bench run of the low-power grade
+     - ``make g12lp-gate-assertion-selftest``, the same copy on the workload
+   * - ``needed_bank_read`` (RTL check in ``dms_addr_gen``)
+     - every texel that the row lanes select lies in a bank read in that
+       cycle, in every bench run of the low-power grade
+     - ``make g12lp-needed-banks-selftest``, on a copy that reads the banks
+       of the first column's word alone, which also fails the heights
+   * - ``make g12lp-duty``
+     - each macro clock pin of the low-power grade sees exactly its accesses
+       in the workload run, and the table of each port's duty
+     - ``make macro-duty-selftest``, the same count on the grade's ungated
+       macros
    * - ``make random-starts``
      - the twelve bench runs of each level from random starts at seeds 1 to
        50 at its own clock, in ``make signoff``

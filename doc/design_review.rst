@@ -396,3 +396,69 @@ last column ran in run G4 (``runs/g4_release_2_1.rst``).
        release record quotes the bench's period from sign-off's command
        lines.
      - the release record ``runs/g4_release_2_1.rst``
+
+Review of the power recovery (release 2.2)
+------------------------------------------
+
+The plan of the low-power grade was reviewed with the requirements, its
+limits, the RTL, the clock-tree hooks, the run records and the macros'
+Liberty views, for failures in ordinary operation, at limits and mode
+changes, and against the budgets. The power bound was set from the corrected
+budget. The checks of the last column ran in run L5
+(``runs/l1_low_power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RP-1
+     - A budget that counted only the streamed vertices (about 3,700) put a
+       bank's duty near a half and a queue port's near a third. With the
+       resident window's vertices the workload holds about 5,400 in 12,000
+       cycles, so macro gating alone leaves about 74.8 mW, over a bound of
+       73.0 mW.
+     - high
+     - The bound is 76.0 mW, set from the corrected budget. The split and
+       the duties are measured before any RTL change, the gates are per
+       bank, and the banks that a footprint does not need stay idle.
+     - the split and duties of run L0 in :doc:`specification`; sign-off's
+       power check
+   * - RP-2
+     - The hooks took every macro clock pin off the tree and stopped on a
+       pin not on ``clk``, so a gated pin stopped the flow at the clock
+       tree. A gate in the old branch spends the 32 to 47 ps lead of run
+       G2, and a gate left on the tree is balanced to the registers, so
+       the macros come late and thousands of hold buffers follow.
+     - high
+     - The hooks take each macro gate's clock pin off the tree, one group a
+       gate, and choose its tap with the gate's delay counted. The root
+       tap alone gave 4 to 20 ps (run L1), so three buffers at the root
+       delay the register tree and the gates hang ahead of them.
+     - the clock-skew check at FF in both modes; sign-off's setup and hold
+   * - RP-3
+     - The clock-skew check passed any lead of 0 ps or more and looked at
+       the banks only, so a 2 ps lead or a late queue macro passed it.
+     - medium
+     - The bar, 32 ps at FF, is derived from the macro inputs' hold in
+       :doc:`specification`, and the check covers all twelve macro clock
+       pins. Its self-test runs it on a layout below the bar.
+     - ``make check-clock-skew`` in ``make signoff-g12lp`` and its
+       self-test
+   * - RP-4
+     - Releases 1.0, 1.1 and 2.1 run the same hook files, so changing them
+       for the new level would change those releases' trees and DEFs.
+     - medium
+     - The level's hook settings default to today's trees, and the three
+       DEFs are compared with those of W7, E2 and G2 byte for byte.
+     - the DEF comparison in the release record
+   * - RP-5
+     - CI took 17.3 of its 20 minutes before the new level.
+     - low
+     - The released grade's synthesis, placement, floorplan check,
+       equivalence and early steps move to ``make signoff``.
+     - CI time in the release record

@@ -680,6 +680,62 @@ bundle's inputs.
     make signoff         # every level, with the random starts
     make handoff-2.1     # build/handoff_2.1 with its MANIFEST
 
+Release 2.2
+-----------
+
+Release 2.2 is the low-power grade ``dms-g12-lp``: release 2.1 with a clock
+gate on each macro clock pin and the banks read only where a footprint needs
+them (``grade/g12lp/rtl.patch``, :doc:`specification`, The low-power grade).
+Function, heights, flags, cycle counts, latency, throughput, ports, pins,
+pin order, outline, clocks, port budgets, resets and their power-up order
+are those of release 2.1. The simulation model is the patched RTL that
+``make g12lp-sources`` writes into ``build/g12lp/src``, and it needs the
+model of the kit's ICGx4 (``grade/g12lp/models``) beside the ICGx2 of the
+other releases. The layout is run L4 (``runs/l1_low_power.rst``).
+
+Against release 2.1, the following change for the top:
+
+* The twelve macro clock pins are driven by ``ICGx4_ASAP7_75t_L`` cells, one
+  a pin, enabled by the macro's own access and by ``scan_en``. In scan shift
+  every gate is open, as before every macro was clocked.
+* The register tree sits behind three buffers at its root, so that the
+  macros, hung ahead of them, lead their pin registers by 77 to 103 ps at FF.
+  The tree therefore arrives later than in 2.1, by 31 ps at FF and 46 ps at
+  SS on the mean, and the timing views carry the later clock. At SS the late
+  clock-to-output of ``fill_req_valid`` rose from 420.8 to 489.5 ps and its
+  early one from 341.2 to 438.7 ps, and the setup constraint of
+  ``res_ready`` fell from 28.7 to -56.1 ps (``scripts/diff_views.py
+  --before views/g12 --after views/g12lp``). A top that balances its tree
+  to the block's insertion delay sees the same budgets as with 2.1.
+
+  .. csv-table:: Clock insertion delay (ps, L4, and G2 for 2.1)
+     :header: corner, ``clk`` mean, "``clk`` early, late", ``pclk`` mean, ``clk`` mean in 2.1
+
+     SS, 286.6, "262.6, 310.5", 282.6, 240.2
+     TT, 213.1, "195.9, 230.3", 206.9, 176.6
+     FF, 171.9, "158.4, 185.4", 162.2, 140.6
+
+* The block draws 73.9 mW at TT on the bench workload, against 91.2 mW for
+  2.1, about 106 mA (derived). The macros take 59.2 mW of it as estimates,
+  of which 36.6 mW are the specification's IR figures. Static IR drop is
+  1.00% on VDD (7.0 mV) and 0.97% on VSS (6.8 mV), against 1.64% and 1.60%.
+* Setup at SS is met by 28.6 ps (2.1: 43.5 ps), on the maximum delay from
+  ``scan_in[15]`` to a ``pclk`` register, whose input delay counts from the
+  later tree. Hold at FF is met by 12.1 ps in the functional mode and
+  18.0 ps in scan shift, which leaves 6.1 to 8.1 ps after the allowance of
+  Hold margin at the top.
+
+Ports, pin shapes, pin order, outline and the supply pins on the M7 straps
+are those of releases 1.0 to 2.1. Sign-off's frozen check of ``dms-g12-lp``
+passed ports, pins, pin order and outline against 2.1's routed DEF. In
+``make handoff-2.2`` the port slacks of all 752 ports agreed with the
+project's SDC within 0.5 ps in both modes at every corner, once its
+reconvergence credit is left out, and the self-tests of the integration
+constraints and the pin table failed as intended.
+
+    make signoff-g12lp   # layout, views, sign-off, own checks, equivalence
+    make handoff-2.2     # build/handoff_2.2 with its MANIFEST
+
 Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
 -------------------------------------------------------------
 

@@ -876,3 +876,108 @@ therefore moves all taps of the issue pipeline behind it, the fill write's
 included, together from one constant of ``dms_pkg``. An assertion in
 ``dms_texel_store`` of the grade holds that a fill write and a vertex read
 never meet at a bank, and each bench run checks it.
+
+The low-power grade
+-------------------
+
+The GPU carries eight of these blocks, so every milliwatt of the grade
+counts eight times in the high-end part. The low-power grade ``dms-g12-lp``
+(release 2.2) is the grade with the same function, heights, flags, cycle
+counts, ports, pins, pin order, outline, clock, latency and throughput, and
+with the workload's power at TT at most 76.0 mW, 83% of release 2.1's
+91.24 mW. Its RTL is ``grade/g12lp/rtl.patch``, applied after the grade's
+patches to copies under ``build/g12lp/src``. The bench is the grade's and
+is not changed. Floorplan, macro places, grid and pin hooks are the grade's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We split sign-off's power of release 2.1 by group from its per-instance
+report (``scripts/power_split.py``, run L0, a rebuild of the grade's layout
+whose DEF equals that of run G2). Each macro's Liberty charges 1.345 pJ on
+every clock edge, rising and falling, whether or not the macro is accessed,
+which is 3.23 mW a clock pin at 0.833 ns. Sign-off adds the IR figures of the
+macros (4.0 mW a bank, 2.3 mW a register file) to every instance, and
+neither those nor the macros' leakage are the design's to recover.
+
+.. csv-table:: Workload power at TT by group, release 2.1 (run L0, mW)
+   :header: group, instances, power
+
+   macro clock pins (twelve pins), 10 macros, 38.83
+   macro IR figures, 10 macros, 36.60
+   macro leakage, 10 macros, 1.29
+   macro outputs, 10 macros, 0.15
+   clock tree buffers, 905, 3.82
+   register clock gates, 430, 0.61
+   registers, "9,013", 4.73
+   combinational cells, , 5.21
+   total, , 91.24
+
+The access duty of each macro comes from a waveform of the workload run on
+the grade's RTL (``scripts/macro_duty.py`` on a dump that
+``tests/cases/duty_trace.sv`` writes around the locked bench, 12,047 cycles).
+Each bank is accessed in 7,679 cycles, 5,399 vertex reads and 2,280 fill
+writes (57 slots of 80 beats, each beat writing one bank of each pair), so
+63.7% of the cycles. Each queue port works in 5,399 cycles, 44.8%.
+
+Budget
+~~~~~~
+
+A clock gate on each macro clock pin, open only in a cycle with an access,
+removes the pin's power in the other cycles. With the duties above that is
+(1 - 0.637) x 8 x 3.23 = 9.4 mW at the banks and (1 - 0.448) x 4 x 3.23 =
+7.1 mW at the queue, which leaves 74.7 mW (derived), 1.3 mW under the bound.
+That margin is thin, so we also read banks only where the footprint needs
+them. A footprint whose four columns lie in one 64-bit word needs one word
+of each row, so the four banks of the other parity stay idle. In the
+workload 1,376 of the 5,399 vertex reads are such footprints, which saves a
+further 1,376 x 4 x 2.69 pJ over 10.0 us, 1.5 mW (derived).
+
+The other means of the plan were measured and not taken. A vertex finds the
+queue empty in only 20 of 5,399 cases in the workload, so passing the queue
+macros would save about 0.02 mW. No clock-tree buffer sits behind a macro
+gate, since each gate drives its macro pin alone. Registers and register
+gates take 5.3 mW together and already load only under their valids.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the twelve macro clock pins has its own gate, ``dms_macro_clock_gate``
+around the kit's ICGx4, which drives the pin's 25 fF faster than the
+register gates' ICGx2. A bank's gate takes the bank's own enable, the read
+or fill that drives ``ce_in``, and a queue macro's write and read gates take
+``wen_in`` and ``ren_in``. No logic level is added between the enable
+registers and the macro pins. Every gate's test enable is ``scan_en``.
+
+A gated macro must never miss an access. The check ``gate_open_on_access``
+in ``dms_macro_clock_gate`` holds, in every bench run, that every edge at
+which the macro sees its enable high reaches it as a gated edge and that no
+other edge does. A bounded proof shows that the texel store and the vertex
+queue give the same outputs with gated clocks as without (:doc:`verification`).
+
+The bank read enables come from ``rd_bank_valid`` of ``dms_addr_gen``, a
+register loaded beside ``rd_addr``. The check ``needed_bank_read`` holds that
+every texel the row lanes select lies in a bank read in that cycle.
+
+Clock plan of the level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro input needs 50 ps of hold with 8 ps of uncertainty, and the fastest
+pin register (SDFHx1 at FF, smallest load) launches 26 ps after its clock.
+A macro that leads its earliest pin register by at least 50 + 8 - 26 = 32 ps
+(derived) therefore meets hold with no buffer on the pin, and this is the
+lead bar at FF for all twelve macro clock pins in both modes.
+
+The clock-tree hooks take each macro gate's clock pin off the tree, not the
+macro pin, and hang it on a tap chosen with the gate's delay counted, at the
+fast corner. The gate and the wire from the tree's root take about as long
+as the register tree's own depth: hung on the root net itself, the macros
+led their registers by only 4 to 20 ps (run L1). Three buffers at the root
+therefore delay every register alike, and the gates hang on the root net
+ahead of them, each through a BUFx16f beside the root that drives the long
+wire. The falling-edge launch of the pin registers was not needed.
+
+The level has its own settings (``MACRO_CLOCK_GATE``,
+``MACRO_CLOCK_ROOT_DELAY`` and ``MACRO_CLOCK_BUFFER_AT_TAP`` in
+``grade/g12lp/config.mk``), whose defaults leave the trees of releases 1.0,
+1.1 and 2.1 as they were.

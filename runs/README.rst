@@ -179,14 +179,35 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 48,259 and 4,862 taps
      - 7,613
+   * - :doc:`l1_low_power` (L1 to L3)
+     - uncommitted trials before 4e1c5e1
+     - clock tree with macro gates; L3 routed, --only power,slack,electrical,clocks
+     - +26.6 (L3)
+     - 0
+     - +10.8 (L3)
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
+   * - :doc:`l1_low_power` (L4)
+     - 4e1c5e1
+     - low-power grade: routed GDS, whole sign-off with --record, SIGNOFF PASS, 73.93 mW
+     - +28.6
+     - 0
+     - +12.1
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 48,961 and 4,862 taps
+     - 7,709
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,
-``signoff/dms_eco1.toml`` for ECO 1 and ``signoff/dms_g12.toml`` for the
-grade); the file holds the latest recorded run of each configuration, now
-G4 for all three, whose layout figures equal W7's, E2's and G2's and whose
-bench figures follow the bench of release 2.1, and ``make signoff``
-compares with it.
+``signoff/dms_eco1.toml`` for ECO 1, ``signoff/dms_g12.toml`` for the
+grade and ``signoff/dms_g12_lp.toml`` for the low-power grade); the file
+holds the latest recorded run of each configuration, G4 for the first three,
+whose layout figures equal W7's, E2's and G2's and whose bench figures follow
+the bench of release 2.1, and L4 for the low-power grade, and ``make
+signoff`` compares with it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
 new layout, so it has no line above.
