@@ -1168,6 +1168,88 @@ Weaknesses of release 2.1
 * The effect on a descriptor accepted between the two bias arrivals of the
   erratum comes from reasoning, not from a run.
 
+Release 2.2: the low-power grade
+--------------------------------
+
+The bench of release 2.1 is locked and judges the low-power grade
+``dms-g12-lp`` unchanged, with the same twelve runs at 0.833 ns. The level
+has no bench patch. Its design description names the grade's bench copies
+in ``build/g12lp/src/tb``, which the same patches write, and the model of
+the kit's ICGx4 joins the cell models of the project's own simulations.
+What the level adds is checked by two RTL checks, a proof and a count.
+
+* ``gate_open_on_access`` in ``dms_macro_clock_gate`` holds in every bench
+  run that each ``clk`` edge at which the macro sees its own enable pin
+  (``ce_in``, ``wen_in`` or ``ren_in``) or ``scan_en`` high reaches the macro
+  as a gated edge, and that no other edge does. It reads the macro's pin,
+  not the gate's enable, so a gate wired to the wrong net fails it.
+  ``make g12lp-gate-assertion-selftest`` runs the workload on a copy whose
+  bank gates take the read valid alone (``tests/cases/gate_reads_only.patch``),
+  and the check fails at the first fill write.
+* ``needed_bank_read`` in ``dms_addr_gen`` holds that every texel the row
+  lanes select lies in a bank read in that cycle. ``make
+  g12lp-needed-banks-selftest`` reads only the banks of the first column's
+  word (``tests/cases/needed_first_column.patch``), and both the check and
+  the bench's heights fail.
+* ``make proof-macro-gates`` proves that the level's texel store and vertex
+  queue give the same outputs as the grade's ungated ones.
+* ``make g12lp-duty`` counts each macro port's accesses and clock-pin edges
+  in a dump of the workload run, and fails unless every pin sees exactly
+  its accesses. On the grade's ungated macros it fails
+  (``make macro-duty-selftest``).
+
+Proof of the gated macro clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/macro_gates.py`` builds each unit twice, the grade's
+ungated copy and the level's gated one, from one arbitrary start in which
+every register agrees and the memories are equal, with free inputs in every
+step (``rst_n`` included, so runs from reset are covered) and ``scan_en``
+free. Each cycle takes two steps, ``clk`` low and then high, so that the
+ICG's latch stays a latch that is open while ``clk`` is low. Each macro is
+replaced by a model that keeps one word at a symbolic address and returns a
+free word, shared by both copies, for any other address. Each such model is
+proved to follow its locked simulation model from any start where they
+agree, and ``tests/proofs/macro_gates_memories.sv`` gives the argument that
+a pass carries over to the full 256 and 128 words. ABC proves the units
+equal at their outputs and in every macro's read register and tracked word
+by induction, for every depth, and bounded model checking agrees to eight
+cycles.
+
+* ``texel_store``: the level's texel store over the grade's ungated banks,
+  with ``rd_bank_valid`` free. This isolates the gates.
+* ``texel_store_grade``: the grade's texel store against the level's with
+  every bank's read valid tied to ``rd_valid``.
+* ``vertex_queue``: the level's queue against the grade's.
+
+``make proof-macro-gates-selftest`` must fail two copies, one whose bank
+gates open on reads only and one whose queue write gates open on reads, and
+both fail in the first cycle with a trace. The proof took 107 s.
+
+Sign-off and random starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run L4 sign-off's bench, gatesim, coverage and mutants checks of
+``dms-g12-lp`` passed at 0.833 ns: the twelve runs with the heights, cycles
+and flags of release 2.1 (11,991 cycles, 1,697 resident vertices in 1,697
+cycles, a latency of 18), both gate-level runs of the twelve, 100% of lines
+and 99.8% of branches, and 29 of 30 mutants over all modules and 20 of 20
+in control logic. The survivor is mutant 15 of release 1.0.
+
+Weaknesses of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The proof is on RTL with zero delays. The gate's enable setup and hold
+  are left to timing (the class ``macro_gate_enable`` of the path classes),
+  scan shifting is not modelled, and the clock is a strict alternation.
+* The texel store cannot be compared with the grade's under free inputs,
+  since it reads fewer banks by design. The two texel-store proofs together
+  with ``needed_bank_read`` and the bench's heights cover the footprint
+  banks, and no proof covers the row lanes' selection.
+* The bounded check beside the induction reaches eight cycles only.
+* No mutant of sign-off's draw fell in the macro gates or the read valids
+  of the footprint banks. Their checks are the failing copies above.
+
 Readings of the interface
 -------------------------
 
