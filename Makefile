@@ -320,6 +320,8 @@ SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/d
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory -k release-landing-checks > build/signoff/release_landing.log 2>&1 || status=1; \
+	echo "landing checks of release 1.0: $$(tail -n 1 build/signoff/release_landing.log) (build/signoff/release_landing.log)"; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-g12 || status=1; \
 	$(MAKE) --no-print-directory -k g12-landing-checks > build/signoff/g12_landing.log 2>&1 || status=1; \
@@ -342,6 +344,20 @@ signoff-release: $(FINAL)/dms.gds $(VIEW_FILES)
 
 record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
+
+# LANDING CHECKS IN MAKE SIGNOFF
+# Release 1.0's synthesis, placement, floorplan check, equivalence and early
+# run, each with its self-test where it has one, as CI ran them up to
+# release 2.1.
+
+.PHONY: release-landing-checks
+release-landing-checks:
+	status=0; \
+	for target in synth gpl check-floorplan check-floorplan-selftest equivalence equivalence-selftest early; do \
+	  if $(MAKE) --no-print-directory $$target; then echo "PASS $$target"; else echo "FAIL $$target"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "all passed"; else echo "some FAILED"; fi; \
+	exit $$status
 
 # Sign-off's checks that need only the sources, as CI runs them for each
 # level (SIGNOFF_CI_CHECKS in eco/eco1/eco1.mk and grade/g12/g12.mk too).

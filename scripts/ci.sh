@@ -23,22 +23,17 @@ step() {
 
 # RELEASE 1.0
 
+# Its synthesis, placement, floorplan check, equivalence and early run are
+# in make signoff.
+
 step bench-random make bench-random
 step proof make proof-corner-clamp
 step proof-selftest make proof-corner-clamp-selftest
 step signoff-checks make signoff-ci
-step synthesis make synth
-step placement make place gpl
-step floorplan make check-floorplan
-step floorplan-selftest make check-floorplan-selftest
-step equivalence make equivalence
-step equivalence-selftest make equivalence-selftest
-step early make early
 step own-checks-selftest make -k own-checks-selftest
 
 # RELEASE 1.1
 
-step eco1-bench-random make eco1-bench-random
 step eco1-status-proofs make proof-status-clear proof-status-reach
 step eco1-status-proof-selftest make proof-status-clear-selftest
 step eco1-clear-bound-proof make proof-status-bound
@@ -48,9 +43,10 @@ step eco1-powerup-proof-selftest make proof-bias-powerup-selftest
 step eco1-signoff-checks make eco1-signoff-ci
 
 # THE 1.2 GHZ GRADE
-# Its synthesis, placement, equivalence and early run are in make signoff.
+# Its synthesis, placement, equivalence and early run are in make signoff,
+# and its bench from random starts is in make random-starts there, as ECO
+# 1's is.
 
-step g12-bench-random make g12-bench-random
 step g12-signoff-checks make g12-signoff-ci
 step g12-bench-early-clear make g12-bench-early-clear
 step g12-status-proofs make g12-status-proofs
