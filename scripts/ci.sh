@@ -23,13 +23,14 @@ step() {
 
 # RELEASE 1.0
 
-# Its synthesis, placement, floorplan check, equivalence and early run are
-# in make signoff.
+# Its synthesis, floorplan check, equivalence and early run are in make
+# signoff. The own checks' self-tests need its placed design.
 
 step bench-random make bench-random
 step proof make proof-corner-clamp
 step proof-selftest make proof-corner-clamp-selftest
 step signoff-checks make signoff-ci
+step placement make place
 step own-checks-selftest make -k own-checks-selftest
 
 # RELEASE 1.1
