@@ -933,6 +933,10 @@ of each row, so the four banks of the other parity stay idle. In the
 workload 1,376 of the 5,399 vertex reads are such footprints, which saves a
 further 1,376 x 4 x 2.69 pJ over 10.0 us, 1.5 mW (derived).
 
+Run L3 measured 75.35 mW with the gates alone and run L4 73.93 mW with the
+footprint banks as well (``runs/l1_low_power.rst``), 2.07 mW under the
+bound.
+
 The other means of the plan were measured and not taken. A vertex finds the
 queue empty in only 20 of 5,399 cases in the workload, so passing the queue
 macros would save about 0.02 mW. No clock-tree buffer sits behind a macro

@@ -199,6 +199,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 48,961 and 4,862 taps
      - 7,709
+   * - :doc:`l1_low_power` (L5)
+     - 9c416d7
+     - release 2.2: clean clone, make signoff for all four levels with random starts, the four bundles, --release; PASS for all four
+     - +28.6
+     - 0
+     - +12.1
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 48,961 and 4,862 taps
+     - 7,709
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,

@@ -1,11 +1,11 @@
-L0 to L4: the low-power grade
+L0 to L5: the low-power grade
 =============================
 
 Runs L0 to L4 took the 1.2 GHz grade from 91.24 mW to 73.93 mW on the
 workload at TT, against the bound of 76.0 mW in
 ``signoff/dms_g12_lp.limits.toml``. L0 measured release 2.1, L1 to L3 put
 a clock gate on each macro clock pin and found its clock tree, and L4 added
-the footprint's banks. L4 is the layout of release 2.2, signed off with
+the footprint's banks. L5 is the release run of 2.2. L4 is its layout, signed off with
 ``signoff run signoff/dms_g12_lp.toml --record`` on commit 4e1c5e1 (RTL and
 settings as 750bca4), whose figures stand in ``runs/signoff.csv`` under
 ``dms-g12-lp``.
@@ -130,20 +130,52 @@ and a lead at TT lies between the two.
 Path classes
 ~~~~~~~~~~~~
 
-``make g12lp-path-classes`` on L4 with sign-off's parasitics. The macro
-gates' enables, a class of their own, have ample room:
+``make g12lp-path-classes`` on L4 with sign-off's parasitics, worst path of
+each class in the functional mode (the router's timer, which reads some
+slacks a few ps off sign-off's). The macro gates' enables, a class of their
+own, have ample room: their worst setup path runs from
+``u_tile_loader.wr_parity`` to bank 1's gate, and their worst hold path from
+``u_addr_gen.rd_bank_valid[7]`` to bank 7's.
 
-.. csv-table:: Worst paths of the classes at the macros (ps)
-   :header: class, "setup, SS, func", "hold, FF, func", worst path (setup)
+.. csv-table:: Worst slack of each class, L4, functional mode (ps)
+   :header: class, "setup, SS", "hold, FF"
 
-   macro_gate_enable, +186.3, +164.5, ``u_tile_loader.wr_parity`` to bank 1's gate ``ENA``
-   fill_to_banks, +365.7, +52.0, ``u_tile_loader.wr_data[188]`` to bank 4's ``wd_in[60]``
-   bank_read, +529.8, +102.7, bank 7's ``rd_out[8]`` to a lane's texel register
-   queue_read, +350.3, +81.7, the low queue macro's ``rdata_out[0]`` to ``u_issue.head_equal[4]``
+   macro_gate_enable, +186.3, +164.5
+   bank_read, +529.8, +102.7
+   fill_to_banks, +365.7, +52.0
+   queue_read, +350.3, +81.7
+   edge_canonicalizer, +55.2, +14.0
+   weight_generator, +58.8, +14.4
+   address_generator, +75.5, +15.6
+   lane_products, +80.4, +37.7
+   vertical_products, +66.8, +53.1
+   vertical_sum, +356.9, +10.2
+   vertical_round, +80.5, +18.7
+   vertex_in, +139.4, +14.6
+   vertex_out, +233.0, +41.6
+   descriptor_in, +103.3, +14.1
+   descriptor_out, +204.6, +56.1
+   fill_request_in, +81.9, +15.3
+   fill_request_out, +75.7, +27.7
+   fill_response_in, +90.7, +13.2
+   fill_response_out, +104.7, +54.5
+   result_in, +110.1, +23.8
+   result_in_lost, +154.2, +39.8
+   result_out, +123.7, +45.3
+   apb_in, "+2,093.3", +14.2
+   apb_out, "+2,312.0", +35.5
+   control_in, +29.0, +14.7
+   scan_chain, +29.0, +12.1
+   crossing_to_pclk, +603.0, not timed
+   crossing_to_clk, +625.3, not timed
+   reset_clear, +694.9, not timed
+   reset_release, +101.2, +46.5
 
-The target itself fails, as it does on the grade: the release's class
-``lane_sum`` ends on ``u_row_lane.row*``, which the grade's retiming
-renamed, and finds no path.
+The target itself fails on the release's class ``lane_sum``, which runs
+from ``u_row_lane.partial*`` to ``u_row_lane.row*``. The grade's retiming
+put the ``upper`` registers between them, so no such path is left. The
+grade's RTL has the same registers, so ``make g12-path-classes`` should fail
+the same way; that was read from the RTL, not run here.
 
 Own checks and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,12 +186,61 @@ the lead bar's self-test on the grade's layout included, and
 (eqcheck exit 0, macros compared at their pins). ``make handoff-2.2`` built
 the bundle with the verdict PASS in its ``MANIFEST``.
 
+L5: release 2.2 from a clean clone
+----------------------------------
+
+L5 is a clean clone of commit 9c416d7 (tag ``v2.2``) with an empty
+``build/``. ``make signoff`` took 78.8 minutes and ended with exit 0::
+
+    SIGNOFF PASS dms: 30 passed; not applicable: frozen, antenna, levels, faults
+    landing checks of release 1.0: all passed
+    SIGNOFF PASS dms-eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dms-g12: 31 passed; not applicable: antenna, levels, faults
+    equivalence of the grade's final netlist: proved
+    landing checks of the grade: all passed
+    SIGNOFF PASS dms-g12-lp: 31 passed; not applicable: antenna, levels, faults
+    equivalence of the low-power grade's final netlist: proved
+    dms: bench-random: 600 of 600 runs passed
+    dms-eco1: bench-random: 600 of 600 runs passed
+    dms-g12: bench-random: 600 of 600 runs passed
+    dms-g12-lp: bench-random: 600 of 600 runs passed
+
+The own checks passed 172 items on each of the four layouts, with none
+failed. The record checks compared each level with ``runs/signoff.csv``,
+G4's rows for the first three and L4's for the low-power grade, and every
+figure of L4 came out the same (73.932 mW, +28.6 ps, +12.1 ps). The DEFs
+are byte for byte those of W7 (``13204d74``), E2 (``71a6f0e6``), G2
+(``e7504f1c``) and L4 (``e19d1158``). ``make handoff-1.0``, ``make
+handoff``, ``make handoff-2.1`` and ``make handoff-2.2`` each built 60
+files, the ``MANIFEST`` included, with the verdict PASS. Sign-off's 198
+command lines of ``dms-g12-lp`` that give the bench a period all give
+``+period_ns=0.833``.
+
+On the same build, ``signoff run --release`` for each configuration, into
+folders of its own, gave::
+
+    SIGNOFF PASS dms: 30 passed; not applicable: frozen, antenna, levels, faults      (727 s)
+    SIGNOFF PASS dms-eco1: 31 passed; not applicable: antenna, levels, faults         (928 s)
+    SIGNOFF PASS dms-g12: 31 passed; not applicable: antenna, levels, faults          (901 s)
+    SIGNOFF PASS dms-g12-lp: 31 passed; not applicable: antenna, levels, faults       (927 s)
+
+CI (``bash .ci/run`` with an empty ``HOME``) on a clean clone of 9c416d7 ran
+29 steps in 17.7 minutes and failed one: the own checks' self-tests read
+release 1.0's placed design, which the CI step that moved to ``make
+signoff`` had built. Commit b279fed puts ``make place`` back into CI, and
+``make place`` with ``make -k own-checks-selftest`` then passed on the same
+clone in 22 seconds. The fix changes CI alone, so the tag stays on 9c416d7.
+CI of 1c079e3, before the released levels' landing steps left it, took 23.3
+minutes for 38 steps.
+
 Open
 ----
 
 * The lead at TT is not measured.
-* ``make g12lp-path-classes`` fails on the class ``lane_sum``, as on the
-  grade.
+* ``make g12lp-path-classes`` fails on the class ``lane_sum``, whose path
+  the grade's retiming removed.
 * The macros' power is what their Liberty and the specification's IR
-  figures say. The macro models have no access energy, so the gates' saving
-  is the clock pins' share alone.
+  figures say. Their Liberty charges 1.345 pJ on each clock edge and
+  0.013 pJ on each input toggle, with no energy for a read or a write as
+  such, so the gates' saving is the clock pins' share alone, and a real
+  macro's access energy is not in any figure.

@@ -6,26 +6,42 @@ into eight SRAM banks over its fill channel, and returns one bicubic
 B-spline-filtered height for every vertex, so that patches that share an edge
 return bit-identical heights along it. It is built flat in ASAP7 on a
 seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
-1.2 GHz in the grade of releases 2.0 and 2.1.
+1.2 GHz in the grade of releases 2.0 and 2.1 and its low-power revision,
+release 2.2.
 
-![routed layout of releases 2.0 and 2.1](doc/pictures/g12_route.png)
+![routed layout of release 2.2](doc/pictures/g12lp_route.png)
 
-The routed layout of the grade (run G2, the same in releases 2.0 and 2.1),
-drawn by `scripts/pictures.tcl` from the final DEF (`make g12-picture`): the
-eight banks in four mirrored pairs on the north edge, the two vertex-queue
-macros in the south-west, and the wide ports on the south edge, in the
-floorplan, grid and pins of release 1.0. `doc/pictures/eco1_cells.png` shows
-the cells of ECO 1 on the layout of release 1.1 and `doc/pictures/route.png`
-release 1.0's routing.
+The routed layout of the low-power grade (run L4, release 2.2), drawn by
+`scripts/pictures.tcl` from the final DEF (`make g12lp-picture`): the eight
+banks in four mirrored pairs on the north edge, the two vertex-queue macros
+in the south-west, and the wide ports on the south edge, in the floorplan,
+grid and pins of release 1.0. `doc/pictures/g12_route.png` shows the grade
+of releases 2.0 and 2.1, `doc/pictures/eco1_cells.png` the cells of ECO 1
+on the layout of release 1.1 and `doc/pictures/route.png` release 1.0's
+routing.
 
 ## Status
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
+| 2.2 | `dms-g12-lp`, the grade with gated macro clocks, at most 76.0 mW | 0.833 ns | **signed off**, `SIGNOFF PASS` | L4 (release run L5) |
 | 2.1 | `dms-g12`, the 1.2 GHz grade of 1.1 | 0.833 ns | **signed off**, `SIGNOFF PASS` | G2 (release run G4) |
 | 2.0 | the same layout and RTL | 0.833 ns | **not signed off**: `SIGNOFF OPEN` on a bench defect, fixed in 2.1 | G2 |
 | 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
 | 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
+
+Release 2.2 is the low-power revision of the grade: the same function,
+heights, flags, cycle counts, ports, pins, outline and clock as release 2.1,
+with the workload's power at TT cut from 91.24 to 73.93 mW against a bound of
+76.0 mW. Each of the twelve macro clock pins has a clock gate of its own,
+open only in a cycle with an access, and the banks are read only where a
+footprint needs them. The macros' clock pins took 38.8 mW of release 2.1's
+power and take 21.2 mW now. The register tree sits behind three root
+buffers, so that the macro gates, hung ahead of it, lead the macros' pin
+registers by 77 to 103 ps at FF against a bar of 32 ps, and the block's
+insertion delay is 31 to 46 ps longer. `signoff/dms_g12_lp.toml` signs it
+off against the locked `signoff/dms_g12_lp.limits.toml`, with the locked
+bench of release 2.1.
 
 Release 2.1 is release 2.0 signed off: the same RTL, layout, views and
 figures, with the bench corrected and the interface's power-up order stated.
@@ -42,30 +58,44 @@ the case as an erratum (below). In run G4, a clean clone, `make signoff`
 and `signoff run --release` give `SIGNOFF PASS` for `dms`, `dms-eco1` and
 `dms-g12`, and the grade's bundle has the verdict PASS.
 
-Figures are from run G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of
-commit c28a9db, whose layout is G2's byte for byte in the DEF) and from E3
-for 1.1.
+Figures are from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
+G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of commit c28a9db, whose
+layout is G2's byte for byte in the DEF) and from E3 for 1.1.
 
-| target | specification | release 2.1 (G4) | release 1.1 (E3) |
-| --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
-| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1.00 |
-| latency, resident slot | <= 20 cycles | 18 cycles | 18 |
-| outline | die area <= 26,019 um2, release 1.0's | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
-| starting utilization | grade: <= 55% of the core | 52.14% | 52.00% (release 1.0) |
-| routing | M1 to M7, no overflow, no violation | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
-| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
-| power, workload | reported | 91.24 mW at TT (macros as estimates) | 80.0 mW |
-| port register skew | 5% of the period at each corner | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
-| SLVT share | <= 25% of cells | 12.6% | 6.0% |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | 16.0% / 12.9% |
-| GDS above M7 | none | none | none |
-| bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
-| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
-| coverage | 90% of lines and branches | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
-| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
-| cells as placed | about 50,000 | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+| target | specification | release 2.2 (L5) | release 2.1 (G4) | release 1.1 (E3) |
+| --- | --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +28.6 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
+| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.1 ps at FF (func), +18.0 (shift), +18.1 at TT, +25.3 at SS | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
+| throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1.00 |
+| latency, resident slot | <= 20 cycles | 18 cycles | 18 cycles | 18 |
+| outline | die area <= 26,019 um2, release 1.0's | the same, frozen against 2.1 | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
+| starting utilization | grade: <= 55% of the core | 52.35% | 52.14% | 52.00% (release 1.0) |
+| routing | M1 to M7, no overflow, no violation | 0 violations, 338 mm of signal wire, no overflow | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
+| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.00% VDD, 0.97% VSS | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
+| power, workload | reported; 2.2: at most 76.0 mW | **73.93 mW** at TT, at most 76.0 (macros as estimates) | 91.24 mW at TT (macros as estimates) | 80.0 mW |
+| port register skew | 5% of the period at each corner | 5.2 ps at SS (limit 41.65) | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
+| SLVT share | <= 25% of cells | 9.6% | 12.6% | 6.0% |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
+| GDS above M7 | none | none | none | none |
+| bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
+| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
+| coverage | 90% of lines and branches | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
+| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
+| cells as placed | about 50,000 | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+
+Closed in 2.2: the review of the power recovery (RP-1 to RP-5 in
+`doc/design_review.rst`); the power split by group and each macro's duty
+measured on release 2.1 (run L0) and the budget in `doc/specification.rst`;
+a clock gate on each macro clock pin with its RTL check at the macro's own
+enable pin, a proof that the texel store and the vertex queue give the
+grade's outputs with gated clocks, and failing copies for both; banks read
+only where the footprint needs them, with its RTL check and failing copy;
+the clock-tree hooks for the gates, with defaults that leave the DEFs of
+1.0, 1.1 and 2.1 byte for byte; the lead bar of 32 ps derived from the
+macro inputs' hold, and the clock-skew check extended to all twelve macro
+clock pins in both modes with a self-test below the bar; CI within its
+20 minutes, with the released grade's synthesis, placement, equivalence and
+early run moved to `make signoff`; the bundle of 2.2 (`make handoff-2.2`).
 
 Closed in 2.1: the review of the grade's sign-off (RS-1 to RS-5 in
 `doc/design_review.rst`); the clear bound in the interface at both clocks
@@ -85,6 +115,17 @@ DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
+- In release 2.2 the macro leads are measured at SS and FF only, not at TT,
+  and `make g12lp-path-classes` fails on the class `lane_sum`, whose path
+  from `partial` to `row` the grade's retiming split (the grade's target
+  should fail the same way, read from the RTL and not run). The
+  gate proof is on RTL with zero delays, with a bounded check beside its
+  induction of eight cycles, and no sign-off mutant fell in the gates or
+  the footprint banks' read valids (`doc/verification.rst`, Release 2.2).
+  The plan's queue bypass was measured (20 of 5,399 vertices found the
+  queue empty) and not built. The flow-stage rules of each level repeat in
+  shape (`Makefile`, `grade/g12/g12.mk`, `grade/g12lp/g12lp.mk`), with no
+  shared template yet.
 - The bench's clear bound acts at 0.952 and 0.833 ns only. At any other
   period it takes one edge, and `status_race` fails its stimulus check.
 - The power-up proof covers power-up with each reset released once. Its
@@ -149,7 +190,7 @@ order.
 
 `runs/signoff.csv` holds the figures of run G4 for `dms`, `dms-eco1` and
 `dms-g12`: the layout figures of W7, E2 and G2, and the bench figures of
-release 2.1's bench. It is written by `make record` (`make signoff` with
+release 2.1's bench, and those of run L4 for `dms-g12-lp`. It is written by `make record` (`make signoff` with
 `signoff run --record`) after a change that moves the figures, and
 committed; `make signoff` compares with it.
 
@@ -158,6 +199,35 @@ Tools: synthesis, layout, simulation and equivalence tools are named in
 which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 2.2
+
+Release 2.2 is commit 9c416d7, tagged `v2.2`: the grade of release 2.1 with
+`grade/g12lp/rtl.patch` (`doc/specification.rst`, The low-power grade),
+signed off as `dms-g12-lp` against `signoff/dms_g12_lp.limits.toml` at
+0.833 ns. Its figures come from run L5 (`runs/l1_low_power.rst`): a clean clone of that
+commit with an empty `build/`, where `make signoff` (78.8 minutes) gave
+`SIGNOFF PASS dms: 30 passed`, `SIGNOFF PASS dms-eco1: 31 passed`,
+`SIGNOFF PASS dms-g12: 31 passed` and `SIGNOFF PASS dms-g12-lp: 31 passed`,
+each with the lock and record checks. The own checks passed 172 items on
+each layout, the landing checks of release 1.0 and the grade passed, both
+grades' final netlists were proved equal to their RTL, and the random starts
+passed 600 of 600 runs for each level. With the release bars, `signoff run --release` gave `SIGNOFF PASS dms: 30 passed`, `SIGNOFF PASS dms-eco1: 31 passed`, `SIGNOFF PASS dms-g12: 31 passed` and `SIGNOFF PASS dms-g12-lp: 31 passed` on the same build (12 to 15 minutes each). `make handoff-1.0`,
+`make handoff`, `make handoff-2.1` and `make handoff-2.2` built the four
+bundles, each with the verdict PASS in its `MANIFEST`, and the DEFs of 1.0,
+1.1 and 2.1 equal W7's, E2's and G2's byte for byte. The bench ran at
+`+period_ns=0.833` in every one of sign-off's 198 command lines for
+`dms-g12-lp` that give a period.
+
+The layout is run L4's. What an integrator needs of 2.2 is that of 2.1 with
+the differences in `doc/integration.rst`, Release 2.2: the macro clock
+gates, the later clock tree (31 ps at FF and 46 ps at SS on the mean), and
+the power and IR drop.
+
+To build release 2.2's bundle from a checkout:
+
+    make signoff       # all four layouts, views, whole sign-off runs, own checks, random starts
+    make handoff-2.2   # build/handoff_2.2 with its MANIFEST
 
 ## Release 2.1
 
@@ -238,12 +308,13 @@ its bundle into `build/handoff`.
 | `constraints/` | SDC for the functional and scan-shift modes, and the grade's functional SDC (`dms_g12_func.sdc`) |
 | `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
 | `scripts/` | CI, the own checks, pictures, the path-class report, the hand-off bundle, the integration constraints and the pin table |
-| `tests/` | cases for the own checks' self-tests and the bench's early-clear copy, and the proofs of mutant 15, of the 1.1 faults, of the clear bound and of the power-up order (`tests/proofs/`) |
+| `tests/` | cases for the own checks' self-tests and the bench's early-clear copy, and the proofs of mutant 15, of the 1.1 faults, of the clear bound, of the power-up order and of the macro clock gates (`tests/proofs/`) |
 | `eco/eco1/` | ECO 1 of release 1.1: the RTL and bench patches, the change list, the script on the routed database, its make include and picture |
 | `grade/g12/` | the 1.2 GHz grade of releases 2.0 and 2.1: its RTL and bench patches, design file, flow settings and make include |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/` and of the grade in `views/g12/`, each held to its layout by sign-off |
+| `grade/g12lp/` | the low-power grade of release 2.2: its RTL patch, the model of the macro gates' ICGx4, design file, flow settings and make include |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/` and of the low-power grade in `views/g12lp/`, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `signoff/` | the sign-off configurations of the three releases (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`), the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of the four levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the table of runs and their records |
 
@@ -269,34 +340,49 @@ initial values (`make g12-bench-random`), sign-off's lock, design, bench,
 coverage and mutants checks of `dms-g12` at 0.833 ns (`make
 g12-signoff-ci`), the bench on the early-clear copy (`make
 g12-bench-early-clear`), the clear-bound and power-up proofs on its
-crossing (`make g12-status-proofs`), its synthesis, the flow through global
-placement, the floorplan check with the 55% ceiling and its self-test,
-equivalence of the placed netlist with the grade's RTL and its self-test,
-and sign-off's early run (`make g12-early`). CI runs the random starts at
+crossing (`make g12-status-proofs`). For the low-power grade it runs
+sign-off's lock, design, bench, coverage and mutants checks of `dms-g12-lp`
+(`make g12lp-signoff-ci`), the macro gate proof and its self-test, the
+failing copies of the gate and needed-bank checks, the macro duty count and
+its self-test, its synthesis, the flow through global placement, the
+floorplan check with the 55% ceiling and its self-test, equivalence of the
+placed netlist with its RTL and its self-test, and sign-off's early run
+(`make g12lp-early`). The released grade's synthesis, placement,
+equivalence and early run are in `make signoff`. CI runs the random starts at
 seeds 1 to 10; the routing, the whole sign-off runs of every release and the
 random starts at seeds 1 to 50 are in `make signoff`, outside CI. CI fails
-on any failed step. On a clean clone of commit c28a9db it passed all 31
-steps in 17.3 minutes (run G4).
+on any failed step. On a clean clone of commit 9c416d7 it ran 29 steps in
+17.7 minutes and failed one, the own checks' self-tests, which read release
+1.0's placed design that the removed placement step had built. Commit
+b279fed puts `make place` back, and those two steps then passed on the same
+clone in 22 seconds. CI of commit 1c079e3, before the steps moved, took
+23.3 minutes for 38 steps.
 
 `make signoff` does the following for release 1.0 (`make signoff-release`),
-release 1.1 (`make signoff-eco1`) and the grade (`make signoff-g12`). It
+release 1.1 (`make signoff-eco1`), the grade (`make signoff-g12`) and the
+low-power grade (`make signoff-g12lp`). It
 rebuilds the layout where its inputs changed, writes the timing views and
-abstract (`make views`, `make views-eco1`, `make views-g12`), runs the
+abstract (`make views`, `make views-eco1`, `make views-g12`,
+`make views-g12lp`), runs the
 release's sign-off configuration whole in both modes at every corner (its
 record check compares the main figures with `runs/signoff.csv`, and its
 rebuilt check the committed views with the ones just written), and then the
-own checks on that routed layout; for the grade it also proves the final
-netlist equal to its RTL. Last, `make random-starts` runs the twelve bench
+own checks on that routed layout; for both grades it also proves the final
+netlist equal to its RTL, runs the grade's landing checks (synthesis,
+placement, floorplan check, equivalence of the placed netlist and the early
+run, each with its self-test) and, for the low-power grade, the lead bar's
+self-test. Last, `make random-starts` runs the twelve bench
 runs of each level from random starts at seeds 1 to 50 at its own clock.
 It fails unless each run ends in SIGNOFF PASS or OPEN, every own check
 passes and every random start passes. `make record` is the same run with
 `--record`. After a change of a layout, copy its built views into `views/`,
-`views/eco1/` or `views/g12/` and run `make record`. The whole target takes
-about 51 minutes on 8 threads; start it alone.
+`views/eco1/`, `views/g12/` or `views/g12lp/` and run `make record`. The
+whole target takes about 79 minutes on 8 threads; start it alone.
 
-`make handoff-1.0`, `make handoff` (release 1.1) and `make handoff-2.1`,
-after `make signoff`, build each release's bundle for chip integration in
-`build/handoff`, `build/handoff_1.1` and `build/handoff_2.1`: GDS, abstract,
+`make handoff-1.0`, `make handoff` (release 1.1), `make handoff-2.1` and
+`make handoff-2.2`, after `make signoff`, build each release's bundle for
+chip integration in `build/handoff`, `build/handoff_1.1`,
+`build/handoff_2.1` and `build/handoff_2.2`: GDS, abstract,
 timing views, netlist, scan chains, sign-off's parasitics and reports, the
 integration SDC of each mode and corner with plain port budgets (checked
 port by port against the project's SDC), and the pin table (checked against
@@ -308,8 +394,12 @@ The grade's own targets are `make g12-sources`, `make g12-synth`,
 `make g12-gpl`, `make g12-final`, `make g12-path-classes-placed`,
 `make g12-path-classes`, `make g12-equivalence-final`,
 `make g12-status-proofs`, `make g12-bench-early-clear`,
-`make g12-grt-trace`, `make views-compare-2.0` and `make g12-picture`;
-ECO 1's are in `doc/eco1.rst`.
+`make g12-grt-trace`, `make views-compare-2.0` and `make g12-picture`.
+The low-power grade's are `make g12lp-sources`, `make g12lp-synth`,
+`make g12lp-gpl`, `make g12lp-final`, `make g12lp-path-classes`,
+`make g12lp-equivalence-final`, `make g12lp-duty` and `make g12-duty` (each
+macro port's accesses in the workload), `make proof-macro-gates` and
+`make g12lp-picture`. ECO 1's are in `doc/eco1.rst`.
 
 Other targets: `make synth`, `make place`, `make final` (routed GDS),
 `make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`,
