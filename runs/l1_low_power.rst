@@ -229,7 +229,8 @@ CI (``bash .ci/run`` with an empty ``HOME``) on a clean clone of 9c416d7 ran
 release 1.0's placed design, which the CI step that moved to ``make
 signoff`` had built. Commit b279fed puts ``make place`` back into CI, and
 ``make place`` with ``make -k own-checks-selftest`` then passed on the same
-clone in 22 seconds. The fix changes CI alone, so the tag stays on 9c416d7.
+clone in 22 seconds, and CI of a clean clone of b279fed passed all 30 steps
+in 16.9 minutes. The fix changes CI alone, so the tag stays on 9c416d7.
 CI of 1c079e3, before the released levels' landing steps left it, took 23.3
 minutes for 38 steps.
 

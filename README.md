@@ -354,8 +354,8 @@ random starts at seeds 1 to 50 are in `make signoff`, outside CI. CI fails
 on any failed step. On a clean clone of commit 9c416d7 it ran 29 steps in
 17.7 minutes and failed one, the own checks' self-tests, which read release
 1.0's placed design that the removed placement step had built. Commit
-b279fed puts `make place` back, and those two steps then passed on the same
-clone in 22 seconds. CI of commit 1c079e3, before the steps moved, took
+b279fed puts `make place` back, and on a clean clone of b279fed CI passed
+all 30 steps in 16.9 minutes. CI of commit 1c079e3, before the steps moved, took
 23.3 minutes for 38 steps.
 
 `make signoff` does the following for release 1.0 (`make signoff-release`),
