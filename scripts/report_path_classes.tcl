@@ -93,10 +93,21 @@ set classes [list \
   [list name reset_release from "cells u_core_reset.stage2* u_apb_reset.stage2*" setup func hold func] \
   [list name scan_chain to "pins */SI"] \
 ]
+# An extra class with a built-in class's name takes that class's place, for
+# a level whose RTL has moved the class's registers.
 if { [info exists ::env(PATHS_EXTRA_CLASS)] } {
   foreach class [split $::env(PATHS_EXTRA_CLASS) "|"] {
-    if { [string trim $class] != "" } {
-      lappend classes [string trim $class]
+    set class [string trim $class]
+    if { $class == "" } {
+      continue
+    }
+    set name [dict get $class name]
+    set index [lsearch -exact [lmap known $classes { dict get $known name }] $name]
+    if { $index >= 0 } {
+      puts "INFO $name: the level's class replaces the built-in one"
+      lset classes $index $class
+    } else {
+      lappend classes $class
     }
   }
 }

@@ -159,8 +159,16 @@ g12-early: $(G12_RESULTS)/3_3_place_gp.odb
 # The release's classes, and the result port into the lost flag of ECO 1,
 # on the grade's placed design at SS in the functional mode, or on its
 # final layout with sign-off's parasitics in both modes at SS and FF.
+# The grade's retiming registers the lane sum in two halves. Its lane_sum
+# replaces the release's, whose row* finds only row_sum here, and ends at
+# the upper and low carry registers. lane_upper_add times the flight
+# cycle's upper add into row_sum.
 
-G12_CLASS_EXTRA = name result_in_lost from "ports res_ready" to "pins u_issue.lost_seen*/D"
+G12_CLASS_EXTRA = name result_in_lost from "ports res_ready" to "pins u_issue.lost_seen*/D" \
+  | name lane_sum from "cells g_lane*.u_row_lane.partial*" \
+    to "pins g_lane*.u_row_lane.upper*/D g_lane*.u_row_lane.low_carry*/D" cells 1 \
+  | name lane_upper_add from "cells g_lane*.u_row_lane.upper* g_lane*.u_row_lane.low_carry*" \
+    to "pins g_lane*.u_row_lane.row_sum*/D" cells 1
 G12_CHECKS = build/checks_g12
 
 .PHONY: g12-path-classes-placed g12-path-classes
