@@ -298,3 +298,18 @@ g12lp-needed-banks-selftest: $(LP_SRC)/applied
 	  echo "the copy that reads the first column's banks alone passed the assertion or the bench"; exit 1; \
 	fi
 	echo "the copy that reads the first column's banks alone failed the needed-bank assertion and the heights"
+
+# LANDING CHECKS IN MAKE SIGNOFF
+# The level's synthesis, placement, floorplan check, equivalence and early
+# run with their self-tests, and its fault list, as CI ran them for
+# release 2.2.
+
+.PHONY: g12lp-landing-checks
+g12lp-landing-checks:
+	status=0; \
+	for target in g12lp-synth g12lp-gpl g12lp-check-floorplan g12lp-check-floorplan-selftest g12lp-equivalence \
+	    g12lp-equivalence-selftest g12lp-early g12lp-faults g12lp-faults-selftest; do \
+	  if $(MAKE) --no-print-directory $$target; then echo "PASS $$target"; else echo "FAIL $$target"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "all passed"; else echo "some FAILED"; fi; \
+	exit $$status

@@ -126,11 +126,20 @@ def module_body(rtlil, top):
 # register's own output. The gated copy's $ff shows its ungated partner's
 # value in the first step, which clk, low there, gives to no edge, so both
 # copies run from one arbitrary state. Only the clock gates' latches and
-# the samplers of the gated clocks have no partner.
-def equal_start(rtlil, top):
+# the samplers of the gated clocks have no partner, and a fault's own
+# registers, which start free.
+#
+# A fault register loaded straight from another register's output samples
+# the same net as that register's value. Of the two, the value is the one
+# that clk2fflogic's multiplexer keeps when no edge comes, and the fault
+# register's sample of its D matters only after an edge, so it needs no
+# partner.
+def equal_start(rtlil, top, fault_registers=()):
     module = module_body(rtlil, top)
     body = module.group(1)
     cells = re.findall(r"^(?:  attribute [^\n]*\n)*  cell \$ff \S+\n.*?^  end\n", body, re.S | re.M)
+    muxes = re.findall(r"^  cell \$mux \S*clk2fflogic\S*\n.*?^  end\n", body, re.S | re.M)
+    values = {re.search(r"^    connect \\A (.*)$", mux, re.M).group(1) for mux in muxes}
     kept = {}
     for cell in cells:
         data = re.search(r"^    connect \\D (.*)$", cell, re.M).group(1)
@@ -138,7 +147,11 @@ def equal_start(rtlil, top):
         width = int(re.search(r"^    parameter \\WIDTH (\d+)$", cell, re.M).group(1))
         name = re.search(r"^  cell \$ff (\S+)$", cell, re.M).group(1)
         if data in kept and "sample_control" not in name + kept[data][3] and "gated." in data:
-            give_up("two registers sample %s, which leaves the pairs open" % data)
+            held = [entry for entry in [kept[data], (cell, value, width, name)] if entry[1] in values]
+            if not fault_registers or len(held) != 1:
+                give_up("two registers sample %s, which leaves the pairs open" % data)
+            kept[data] = held[0]
+            continue
         kept[data] = (cell, value, width, name)
     ungated = [data for data in kept if "\\ungated." in data]
     gated = [data for data in kept if "\\gated." in data]
@@ -146,7 +159,12 @@ def equal_start(rtlil, top):
     if len(pairs) != len(ungated):
         give_up("ungated registers without a partner: %s" % " ".join(sorted(set(ungated) - set(pairs))))
     alone = [data for data in gated if data.replace("\\gated.", "\\ungated.") not in kept]
-    strays = [data for data in alone if "clock_gate" not in data and "sample_control" not in kept[data][3]]
+    faulted = [data for data in alone if data.split(".")[-1] in fault_registers]
+    strays = [data for data in alone
+              if "clock_gate" not in data and "sample_control" not in kept[data][3] and data not in faulted]
+    if len(faulted) < len(fault_registers):
+        give_up("fault registers %s, of which the gated copy holds %d"
+                % (" ".join(fault_registers), len(faulted)))
     if strays:
         give_up("gated registers without a partner: %s" % " ".join(strays))
     wires = ["  wire \\start_state\n"]
@@ -161,7 +179,7 @@ def equal_start(rtlil, top):
                       "    connect \\B %s\n    connect \\S \\start_state\n    connect \\Y %s\n  end\n"
                       % (n, width, n, kept[data][1], value))
     text = rtlil[:module.start(1)] + "".join(wires) + body + "".join(added) + rtlil[module.end(1):]
-    return text, len(pairs), len(alone)
+    return text, len(pairs), len(alone) - len(faulted), len(faulted)
 
 
 # PROOF ENGINE
@@ -271,6 +289,8 @@ def main():
     parser.add_argument("--level-rtl", default=str(ROOT / "build" / "g12lp" / "src" / "rtl"))
     parser.add_argument("--gated-rtl", help="the gated copy under proof, the level's unless given")
     parser.add_argument("--fault", choices=sorted(FAULTS), default="none")
+    parser.add_argument("--fault-registers", nargs="+", default=[], metavar="NAME",
+                        help="registers that the faulted gated copy adds, left without a partner")
     parser.add_argument("--name", help="the run's folder under --out, level or the fault's name unless given")
     parser.add_argument("--units", nargs="+", choices=sorted(UNITS), default=sorted(UNITS))
     parser.add_argument("--cycles", type=int, default=8, help="clk cycles of the bounded model check")
@@ -339,10 +359,10 @@ def main():
         files += ["gated_dms_macro_clock_gate.sv", ICG_MODEL.name] + [source.name for source in sides[:2]]
         top = UNITS[unit]["top"]
         text = build_model(work, files, top, UNITS[unit]["latches"])
-        text, paired, alone = equal_start(text, top)
+        text, paired, alone, faulted = equal_start(text, top, args.fault_registers)
         (work / "steps.il").write_text(text)
-        print("macro_gates: %s, %d registers paired, %d step registers of the clock gates alone"
-              % (unit, paired, alone))
+        print("macro_gates: %s, %d registers paired, %d step registers of the clock gates alone%s"
+              % (unit, paired, alone, ", %d of the fault free at the start" % faulted if faulted else ""))
         claims = aiger(work, top, 2)
         found, output, frame, trace = decide(work, 2 * args.cycles, args.seconds)
         label = "%s gated against ungated from one start with equal memories, scan_en free," % unit
