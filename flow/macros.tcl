@@ -73,7 +73,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
 # VERTEX QUEUE
 # The two halves stand as a mirrored pair behind the vertex pins, the low
 # half to the west, high enough above the south edge for the port
-# registers.
+# registers. QUEUE_OFFSET moves the pair east of that place (um).
 
 set queues {}
 foreach inst [$block getInsts] {
@@ -101,6 +101,9 @@ foreach bterm [$block getBTerms] {
 set queue_width [expr { double([[[lindex $queues 0] getMaster] getWidth]) / $dbu }]
 set queue_channel $::env(QUEUE_CHANNEL)
 set queue_left [expr { ($vertex_left + $vertex_right - 2 * $queue_width - $queue_channel) / 2 }]
+if { [info exists ::env(QUEUE_OFFSET)] } {
+  set queue_left [expr { $queue_left + $::env(QUEUE_OFFSET) }]
+}
 set queue_left [on_grid [expr { max($queue_left, $core_left + $keepout) }] 0 $site_width]
 set queue_y [pins_on_tracks [[lindex $queues 0] getMaster] [expr { $core_bottom + $::env(QUEUE_SETBACK) }]]
 place_locked [lindex $queues 0] $queue_left $queue_y MY

@@ -29,3 +29,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# SPARE CELLS
+# Gates, tie cells and tie nets of the spare islands are dont_touch from
+# here on. The flops are not, so that the tree builder can take their clock
+# pins like any register's.
+
+if { [info exists ::env(SPARE_PREFIX)] } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [string match $::env(SPARE_PREFIX)* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if { [string match $::env(SPARE_PREFIX)*_tie_low [$net getName]] } {
+      $net setDoNotTouch 1
+    }
+  }
+}

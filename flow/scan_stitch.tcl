@@ -39,8 +39,12 @@ proc clock_port { net } {
 
 set flops [dict create clk {} pclk {}]
 set clocks [dict create]
+set spare_prefix [expr { [info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "" }]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { $spare_prefix != "" && [string match ${spare_prefix}* [$inst getName]] } {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
