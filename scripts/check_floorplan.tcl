@@ -66,12 +66,25 @@ while { [gets $netlist line] >= 0 } {
   set start_area [expr { $start_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
 }
 close $netlist
+
+# Spare cells count in the utilization as placed.
+set spare_prefix [expr { [info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "" }]
+set spare_cells 0
+if { $spare_prefix != "" } {
+  foreach inst [$block getInsts] {
+    if { [string match ${spare_prefix}* [$inst getName]] } {
+      set master [$inst getMaster]
+      set start_area [expr { $start_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+      incr spare_cells
+    }
+  }
+}
 set utilization [expr { 100.0 * $start_area / ($core_width * $core_height) }]
 # A design on a frozen outline is held to a ceiling instead of the target.
 if { [info exists ::env(START_UTILIZATION_LIMIT)] } {
   verdict utilization [expr { $utilization <= $::env(START_UTILIZATION_LIMIT) }] \
-    [format "%.2f%% at the start (%.1f um2 of cells and macros), at most %s%%" \
-      $utilization $start_area $::env(START_UTILIZATION_LIMIT)]
+    [format "%.2f%% at the start (%.1f um2 of cells, %d spare cells and macros), at most %s%%" \
+      $utilization $start_area $spare_cells $::env(START_UTILIZATION_LIMIT)]
 } else {
   verdict utilization [expr { abs($utilization - $::env(START_UTILIZATION)) <= 0.5 }] \
     [format "%.2f%% at the start (%.1f um2 of cells and macros), %s%% wanted" \
@@ -478,6 +491,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 set unchained {}
+set spare_flops {}
 set excluded 0
 set scanned_synchronizers {}
 set pattern_hits [dict create]
@@ -498,9 +512,19 @@ foreach inst [$block getInsts] {
     if { [string match SDF* $master] || [dict exists $chained [$inst getName]] } {
       lappend scanned_synchronizers [$inst getName]
     }
+  } elseif { $spare_prefix != "" && [string match ${spare_prefix}* [$inst getName]] } {
+    lappend spare_flops $inst
   } elseif { ![dict exists $chained [$inst getName]] } {
     lappend unchained [$inst getName]
   }
+}
+
+# Spare flops stay out of the chains: a later metal-only change wires them
+# as functional registers, and a chain through them would have to be cut.
+if { $spare_prefix != "" } {
+  set spare_chained [lmap inst $spare_flops { expr { [dict exists $chained [$inst getName]] ? [$inst getName] : [continue] } }]
+  verdict scan_spares [expr { [llength $spare_flops] > 0 && [llength $spare_chained] == 0 }] \
+    "[llength $spare_flops] spare flops left out of the chains for a metal-only change, [llength $spare_chained] chained [lrange $spare_chained 0 4]"
 }
 verdict scan_coverage [expr { [llength $unchained] == 0 }] \
   "[dict size $chained] flops in chains, [llength $unchained] other flops outside them [lrange $unchained 0 4]"

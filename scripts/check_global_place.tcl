@@ -39,6 +39,33 @@ if { $setup_messages != "" } {
 }
 verdict constrained [expr { $setup_messages == "" }] "check_setup on endpoints, clocks and loops"
 
+# SPARE FLOPS
+# check_setup meets them as registers of clk whose data are tied low, so
+# they raise nothing above. They are named here with that reason.
+
+if { [info exists ::env(SPARE_PREFIX)] } {
+  set spare_flops 0
+  set astray {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match $::env(SPARE_PREFIX)* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr spare_flops
+    set clock [[$inst findITerm CLK] getNet]
+    foreach pin { D SI SE } {
+      set net [[$inst findITerm $pin] getNet]
+      if { $net == "NULL" || ![string match $::env(SPARE_PREFIX)*_tie_low [$net getName]] } {
+        lappend astray [$inst getName]/$pin
+      }
+    }
+    if { $clock == "NULL" || [$clock getName] != $::env(SPARE_CLOCK) } {
+      lappend astray [$inst getName]/CLK
+    }
+  }
+  verdict spare_flops [expr { $spare_flops > 0 && [llength $astray] == 0 }] \
+    "$spare_flops spare flops on $::env(SPARE_CLOCK) with D, SI and SE tied low, kept for a metal-only change; [llength $astray] pins otherwise [lrange $astray 0 4]"
+}
+
 # MACROS
 
 set block [ord::get_db_block]
