@@ -302,12 +302,15 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 
 # SIGN-OFF
 # For release 1.0, then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk), the
-# 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk) and its low-power level
-# (signoff-g12lp in grade/g12lp/g12lp.mk):
+# 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk), its low-power level
+# (signoff-g12lp in grade/g12lp/g12lp.mk) and the cost-reduced outline
+# (signoff-g12cr in grade/g12cr/g12cr.mk):
 # the flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
 # then the own checks on the routed layout. The bench runs from random
-# starts of all four levels come last. It fails where any fails.
+# starts of the four levels with RTL of their own come last; the
+# cost-reduced outline shares the low-power grade's. It fails where any
+# fails.
 # After a change that moves the figures, make record runs the same with
 # --record, which rewrites runs/signoff.csv to be committed; CI can't record. The whole run takes 10 to
 # 40 minutes and up to 36 GB: start it alone. The layout check times the
@@ -327,6 +330,9 @@ signoff:
 	$(MAKE) --no-print-directory -k g12-landing-checks > build/signoff/g12_landing.log 2>&1 || status=1; \
 	echo "landing checks of the grade: $$(tail -n 1 build/signoff/g12_landing.log) (build/signoff/g12_landing.log)"; \
 	$(MAKE) --no-print-directory signoff-g12lp || status=1; \
+	$(MAKE) --no-print-directory -k g12lp-landing-checks > build/signoff/g12lp_landing.log 2>&1 || status=1; \
+	echo "landing checks of the low-power grade: $$(tail -n 1 build/signoff/g12lp_landing.log) (build/signoff/g12lp_landing.log)"; \
+	$(MAKE) --no-print-directory signoff-g12cr || status=1; \
 	$(MAKE) --no-print-directory random-starts || status=1; \
 	exit $$status
 
@@ -675,6 +681,17 @@ check-clock-skew:
 	$(call clock_skew,$(CLOCK_LAYOUT),fast,shift) || status=1; \
 	exit $$status
 
+# The same check at the corners in SKEW_CORNERS, in both modes.
+.PHONY: clock-skew-corner
+clock-skew-corner:
+	status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  for mode in func shift; do \
+	    $(call clock_skew,$(CLOCK_LAYOUT),$${corner},$${mode}) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # The placed design has no tree. A stock tree built on it leaves the macros
 # among the registers, and the same tree with the macros on branches of
 # their own passes.
@@ -902,6 +919,11 @@ include grade/g12/g12.mk
 # Its rules follow the grade's, whose patches it applies first.
 
 include grade/g12lp/g12lp.mk
+
+# THE COST-REDUCED OUTLINE
+# Its rules follow the low-power grade's, whose sources and netlist it uses.
+
+include grade/g12cr/g12cr.mk
 
 # PROOFS OF THE MACRO CLOCK GATES
 # Their rules need the grade's and the low-power grade's sources.

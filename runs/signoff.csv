@@ -56,6 +56,25 @@ dms-g12,setup_slack_ns,0.043511
 dms-g12,synth_cells,36630
 dms-g12,timed_endpoints,47583
 dms-g12,wire_length_um,334229
+dms-g12-cr,bench_cycles,11991
+dms-g12-cr,bench_resident_cycles,1697
+dms-g12-cr,bench_resident_latency_cycles,18
+dms-g12-cr,bench_resident_vertices,1697
+dms-g12-cr,bench_row_passes,1
+dms-g12-cr,cell_area_um2,7783.17
+dms-g12-cr,core_area_um2,19369.2
+dms-g12-cr,die_area_um2,20667.4
+dms-g12-cr,excepted_endpoints,92
+dms-g12-cr,exceptions,9
+dms-g12-cr,hold_slack_ns,0.011575
+dms-g12-cr,max_delays_ns,0.833
+dms-g12-cr,period_ns,0.833
+dms-g12-cr,power_mw,74.2096
+dms-g12-cr,resident_throughput,1
+dms-g12-cr,setup_slack_ns,0.041316
+dms-g12-cr,synth_cells,37380
+dms-g12-cr,timed_endpoints,47659
+dms-g12-cr,wire_length_um,339441
 dms-g12-lp,bench_cycles,11991
 dms-g12-lp,bench_resident_cycles,1697
 dms-g12-lp,bench_resident_latency_cycles,18

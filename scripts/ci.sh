@@ -53,6 +53,9 @@ step g12-bench-early-clear make g12-bench-early-clear
 step g12-status-proofs make g12-status-proofs
 
 # THE LOW-POWER GRADE
+# Its synthesis, placement, floorplan check, equivalence and early run are
+# in make signoff, as the grade's are. The cost-reduced outline's
+# placement below synthesizes it.
 
 step g12lp-signoff-checks make g12lp-signoff-ci
 step g12lp-gate-proof make proof-macro-gates
@@ -61,13 +64,18 @@ step g12lp-gate-assertion-selftest make g12lp-gate-assertion-selftest
 step g12lp-needed-banks-selftest make g12lp-needed-banks-selftest
 step g12lp-duty make g12lp-duty
 step g12lp-duty-selftest make macro-duty-selftest
-step g12lp-synthesis make g12lp-synth
-step g12lp-placement make g12lp-gpl
-step g12lp-floorplan make g12lp-check-floorplan
-step g12lp-floorplan-selftest make g12lp-check-floorplan-selftest
-step g12lp-equivalence make g12lp-equivalence
-step g12lp-equivalence-selftest make g12lp-equivalence-selftest
-step g12lp-early make g12lp-early
+
+# THE COST-REDUCED OUTLINE
+# Its RTL and bench are the low-power grade's, checked above.
+
+step g12cr-signoff-checks make g12cr-signoff-ci
+step g12cr-placement make g12cr-gpl
+step g12cr-floorplan make g12cr-check-floorplan
+step g12cr-floorplan-selftest make g12cr-check-floorplan-selftest
+step g12cr-equivalence make g12cr-equivalence
+step g12cr-early make g12cr-early
+step g12cr-spares make g12cr-spares-placed
+step g12cr-spares-selftest make g12cr-spares-placed-selftest
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"
