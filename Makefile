@@ -818,7 +818,10 @@ handoff-constraints-selftest:
 
 PIN_TABLE_DEF ?= $(HANDOFF_FINAL)/dms.def
 PIN_TABLE_WORK ?= build/integration/pins
-pin_table = python3 scripts/pin_table.py --def $(1) --order flow/pin_order.txt --spec doc/specification.rst --out $(2)
+PIN_TABLE_COMMITTED ?= doc/pin_order.rst
+PIN_TABLE_TITLE ?= Pin order
+pin_table = python3 scripts/pin_table.py --def $(1) --order flow/pin_order.txt --spec doc/specification.rst --out $(2) \
+	--title "$(PIN_TABLE_TITLE)"
 
 .PHONY: handoff-pins handoff-pins-selftest
 
@@ -826,9 +829,9 @@ handoff-pins:
 	test -f $(PIN_TABLE_DEF) || { echo "no routed DEF $(PIN_TABLE_DEF)"; exit 1; }
 	mkdir -p $(HANDOFF)
 	$(call pin_table,$(PIN_TABLE_DEF),$(HANDOFF)/pin_order.rst)
-	cmp -s $(HANDOFF)/pin_order.rst doc/pin_order.rst || { diff doc/pin_order.rst $(HANDOFF)/pin_order.rst | head; \
-	  echo "doc/pin_order.rst differs from the table of $(PIN_TABLE_DEF)"; exit 1; }
-	echo "doc/pin_order.rst equals the table of $(PIN_TABLE_DEF)"
+	cmp -s $(HANDOFF)/pin_order.rst $(PIN_TABLE_COMMITTED) || { diff $(PIN_TABLE_COMMITTED) $(HANDOFF)/pin_order.rst | head; \
+	  echo "$(PIN_TABLE_COMMITTED) differs from the table of $(PIN_TABLE_DEF)"; exit 1; }
+	echo "$(PIN_TABLE_COMMITTED) equals the table of $(PIN_TABLE_DEF)"
 
 # fill_rsp_data[10] and fill_rsp_data[12] swap places, on the same layer, so
 # the order alone may fail, and at those two pins.

@@ -12,6 +12,7 @@ bit-identical along edges that patches share.
    specification
    integration
    pin_order
+   pin_order_2_3
    verification
    checks
    design_review
@@ -29,7 +30,10 @@ bit-identical along edges that patches share.
    * - :doc:`integration`
      - what the chip top, the tessellator and the fill responder provide
    * - :doc:`pin_order`
-     - every signal pin's edge, layer and position in the routed layout
+     - every signal pin's edge, layer and position in the routed layout of
+       releases 1.0 to 2.2
+   * - :doc:`pin_order_2_3`
+     - the same for the cost-reduced outline of release 2.3
    * - :doc:`verification`
      - the testbench, its runs and what they cover
    * - :doc:`checks`

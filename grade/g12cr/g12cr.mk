@@ -173,8 +173,9 @@ views-g12cr: $(VIEW_FILES_CR)
 # The whole run of signoff/dms_g12_cr.toml, then the own checks on the
 # level's layout, netlist and scan chains, with its flow settings and the
 # macro leads at both corners in both modes against CR_MACRO_LEAD_BAR, the
-# lead bar's self-test on the grade's layout, the spare coverage and its
-# self-test, and the equivalence of its final netlist with its RTL.
+# lead bar's self-test on the grade's layout, the spare coverage and the
+# self-tests of the spare checks, and the equivalence of its final netlist
+# with its RTL.
 
 SIGNOFF_CR = build/signoff/dms-g12-cr
 
@@ -196,7 +197,8 @@ signoff-g12cr: $(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(LP
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_CR).log; \
 	tail -n 1 $(SIGNOFF_CR).log; \
 	$(SIGNOFF_OWN_CR) check-clock-skew-bar-selftest > build/signoff/own_checks_g12cr.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory spare-coverage g12cr-spares-selftest SPARE_DEF=$(CR_FINAL)/dms.def SPARE_OUT=$(CR_SPARES) \
+	$(MAKE) --no-print-directory spare-coverage g12cr-spares-selftest g12cr-spare-items-selftest \
+	  SPARE_DEF=$(CR_FINAL)/dms.def SPARE_OUT=$(CR_SPARES) \
 	  >> build/signoff/own_checks_g12cr.log 2>&1 || status=1; \
 	grep -h '^FAIL' build/signoff/own_checks_g12cr.log; \
 	echo "own checks of the cost-reduced outline: $$(grep -c '^PASS' build/signoff/own_checks_g12cr.log) items passed," \
@@ -310,15 +312,35 @@ spare-coverage-selftest:
 	sed -n 's/^FAIL/  expected: FAIL/p' $(SPARE_OUT)/selftest.log
 	echo "spare coverage failed $(SPARE_DEF) at a reach of 12 um"
 
+# SPARE ITEMS SELF-TEST
+# The floorplan and placement checks, with the level's spare settings, on
+# the low-power grade's placement, which holds no spares: the items that
+# name the spare flops must fail there.
+
+.PHONY: g12cr-spare-items-selftest
+
+g12cr-spare-items-selftest: $(LP_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CR_SPARES)
+	CHECK_DEF=$(abspath $(LP_RESULTS)/3_3_place_gp.def) SPARE_PREFIX=spare_ \
+	  $(call lp_run,scripts/check_floorplan.tcl,check_floorplan_spares) > $(CR_SPARES)/floorplan_items.log 2>&1 || true
+	SPARE_PREFIX=spare_ SPARE_CLOCK=clk \
+	  $(call lp_run,scripts/check_global_place.tcl,check_place_spares) > $(CR_SPARES)/place_items.log 2>&1 || true
+	grep '^FAIL scan_spares: 0 spare flops' $(CR_SPARES)/floorplan_items.log \
+	  || { echo "floorplan check did not fail its spare item without spares"; exit 1; }
+	grep '^FAIL spare_flops: 0 spare flops' $(CR_SPARES)/place_items.log \
+	  || { echo "placement check did not fail its spare item without spares"; exit 1; }
+	echo "both checks failed their spare items on a placement without spares"
+
 # HAND-OFF OF RELEASE 2.3
 # The bundle of the level, as release 2.2's, with the spare list beside the
-# layout, and the self-tests of the integration constraints and the pin
-# table on its inputs.
+# layout and its own pin table (doc/pin_order_2_3.rst), and the self-tests
+# of the integration constraints and the pin table on its inputs.
 
 HANDOFF_2_3 = HANDOFF=build/handoff_2.3 SIGNOFF_RUN=$(SIGNOFF_CR) HANDOFF_FINAL=$(CR_FINAL) \
 	HANDOFF_RESULTS=$(CR_ECO) HANDOFF_VIEW_FILES="$(VIEW_FILES_CR)" \
 	HANDOFF_SCAN=$(CR_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_2.3/constraints \
-	RESOLVE_FUNC_SDC=$(CR_SDC) PIN_TABLE_WORK=build/integration_2.3/pins \
+	RESOLVE_FUNC_SDC=$(CR_SDC) PIN_TABLE_WORK=build/integration_2.3/pins PIN_TABLE_COMMITTED=doc/pin_order_2_3.rst \
+	PIN_TABLE_TITLE="Pin order of release 2.3" \
 	HANDOFF_ITEMS="$(HANDOFF_ITEMS) spares.csv" HANDOFF_TARGETS="$(HANDOFF_TARGETS) handoff-spares"
 
 .PHONY: handoff-2.3 handoff-spares
