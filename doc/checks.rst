@@ -102,8 +102,15 @@ Checks
        chained and no synchronizer in a chain, and no routing above M7. It
        reads ``CHECK_DEF`` (the global placement's DEF unless given) and
        also runs in CI.
+       Where ``SPARE_PREFIX`` is set (the cost-reduced outline), the spare
+       cells count in the starting utilization, and the item
+       ``scan_spares`` names the spare flops, which must exist and stay out
+       of every chain.
      - A copy of the placed DEF with one pin moved out of order, and a copy
        with one bank flipped. Each failed on its own item.
+       ``g12cr-spare-items-selftest`` runs the check with the level's spare
+       settings on the low-power grade's placement, which holds no spares,
+       and requires ``scan_spares`` to fail.
    * - ``check-scan-shift``
      - A four-state simulation of the netlist with ``test_mode`` and
        ``scan_en`` high and both clocks at 10 ns shifts a distinct
@@ -165,6 +172,28 @@ Checks
        layout (leads of 31.7 to 51.8 ps at FF) with a bar of 60 ps, and
        requires it to fail at each of the twelve pins in both modes and on
        nothing else.
+   * - ``g12cr-leads-typical``
+     - The clock-skew check at the typical corner in both modes, with no
+       bar, on the cost-reduced outline, to report the macro leads at TT.
+     - none of its own; it is the check above at a third corner.
+   * - ``g12cr-spares``
+     - ``scripts/spare_coverage.py`` writes the spare list of the routed
+       layout (name, kind, island, master, place) and measures, for every
+       register, the Manhattan distance from its centre to the nearest
+       spare of each kind (flop, NAND2, NOR2, AOI21, OAI21, AO22, inverter,
+       buffer). A register farther than 30 um from any kind fails. The list
+       is committed as ``views/g12cr/spares.csv`` and held to the built one
+       by sign-off's rebuilt check. ``g12cr-spares-placed`` runs the same on
+       the legalized placement in CI.
+     - ``g12cr-spares-selftest`` and ``g12cr-spares-placed-selftest``, the
+       same layouts at a reach of 12 um, which fail every kind (3,130
+       registers beyond 12 um of a spare flop on C3).
+   * - placement check, ``spare_flops`` item
+     - The placement step's check (``scripts/check_global_place.tcl``)
+       names the spare flops, which ``check_setup`` meets as registers of
+       ``clk`` with tied data and so does not report, and requires each to
+       sit on ``SPARE_CLOCK`` with D, SI and SE on its island's tie net.
+     - ``g12cr-spare-items-selftest``, on a placement without spares.
 
 Results
 -------
@@ -267,6 +296,10 @@ replace those of release 1.0's checks, because ``FLOW_EXTRA`` names no
 flow variant. The verdicts themselves are in
 ``build/signoff/own_checks_g12.log``.
 
+The spare coverage measures Manhattan distance between cell centres, which
+is not the route a metal change would take, and it judges distance only,
+not whether the tracks near a spare are free.
+
 The latency and throughput bars of the workload run are judged by sign-off's
 goals check from the same figures, so no own check repeats them.
 ``signoff run signoff/dms.toml --only bench,goals`` judges them alone.
@@ -317,6 +350,18 @@ cannot run, and each claim has a self-test that must fail.
        cycle, in every bench run of the low-power grade
      - ``make g12lp-needed-banks-selftest``, on a copy that reads the banks
        of the first column's word alone, which also fails the heights
+   * - ``make g12lp-faults``
+     - the five faults of ``tests/cases/gate_faults.txt`` (a bank gate and a
+       queue write gate a cycle late, a needed bank left unread, the queue
+       read gate on the write enable, and on both enables), each applied to
+       a copy of the low-power grade's sources and killed by the checks
+       that the list names: the workload run, ``gate_open_on_access``,
+       ``needed_bank_read``, the gate proof or the duty count. The clean
+       level must pass all five. Sign-off's faults check of ``dms-g12-cr``
+       plants the same five and requires the bench to fail on each.
+     - ``make g12lp-faults-selftest``, a fault that only takes the gate
+       check out: it moves no macro edge, survives every check and must
+       fail the list
    * - ``make g12lp-duty``
      - each macro clock pin of the low-power grade sees exactly its accesses
        in the workload run, and the table of each port's duty

@@ -462,3 +462,70 @@ budget. The checks of the last column ran in run L5
      - The released grade's synthesis, placement, floorplan check,
        equivalence and early steps move to ``make signoff``.
      - CI time in the release record
+
+Review of the cost-reduced outline (release 2.3)
+------------------------------------------------
+
+The plan of the cost-reduced outline was reviewed with the requirements,
+its limits, the floorplan, pin, grid, region and clock-tree hooks, the views
+and the run records, for failures in ordinary operation, at limits and mode
+changes, and against the budgets, before the level's limits were locked.
+The checks of the last column ran on the layout of run C3
+(``runs/c1_cost_reduced.rst``) and again in the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-1
+     - The draft kept the die's width and cut its height to 91.8 um, a core
+       of 2.54:1, and let the floorplan check accept the level's own ratio.
+       An outline near 2:1 meets the die goal with the bank row's 14.04 um
+       channels.
+     - high
+     - The outline stays near 2:1 and the check keeps its 2:1 item. The
+       core is 198.72 x 97.47 um (2.039:1), the south and west pins keep
+       their order and layers and are spaced anew, and only ports and pin
+       order carry over.
+     - ``make g12cr-check-floorplan`` (outline, utilization, pins) in CI;
+       sign-off's ``die_area_um2`` goal
+   * - RC-2
+     - The queue's space left out pair 0's lane band below banks 0 and 1,
+       which would have left under 3 um of set-back for the vertex port
+       registers at the draft's height.
+     - medium
+     - The budget counts the band. Placed, the band is 3.4 um deep, so the
+       queue keeps its set-back of 12.96 um under the vertex pins. The pair
+       moved 45 um east was tried as well and lost on congestion, wire
+       length and the worst register path.
+     - the region report, the floorplan check's keep-out and queue items,
+       and the congestion and density maps of both options (run C1)
+   * - RC-3
+     - Spare flops with tied clocks raise the placement step's constraint
+       check, which fails on any message. The draft's islands named a mux,
+       which the kit lacks, and a 28 um grid put the upper islands on the
+       banks, about 44 um from the channels' registers.
+     - medium
+     - Islands sit in the bank channels as well as below the row, with
+       AO22 and inverters in place of a mux. The spare flops take the clock
+       from the tree, so the constraint check meets no unclocked register,
+       and it names them with their tied data; the floorplan check names
+       them outside the chains. The coverage script fails a register out of
+       reach and is seen to fail.
+     - the placement step and the spare coverage in CI; ``make
+       g12cr-spares`` and its self-test on the routed layout
+   * - RC-4
+     - The draft held the south pins' shapes with a project script beside a
+       ``[frozen]`` table of ports and pin order, a copy of a comparison
+       that sign-off's frozen check makes.
+     - medium
+     - The pins move by design, so the frozen table keeps ports and pin
+       order with that reason, and the project compares no pin shapes of
+       its own.
+     - ``signoff run signoff/dms_g12_cr.toml --only frozen`` (2 of 2 items
+       in run C3)

@@ -736,6 +736,69 @@ constraints and the pin table failed as intended.
     make signoff-g12lp   # layout, views, sign-off, own checks, equivalence
     make handoff-2.2     # build/handoff_2.2 with its MANIFEST
 
+Release 2.3
+-----------
+
+Release 2.3 is the cost-reduced outline ``dms-g12-cr``: release 2.2's RTL,
+netlist, function, heights, flags, cycle counts, latency, throughput,
+ports, pin order, clocks, port budgets, resets and power-up order, on a
+die a fifth smaller (:doc:`specification`, The cost-reduced outline). The
+simulation model is release 2.2's. The layout is run C3
+(``runs/c1_cost_reduced.rst``). The cluster places the block anew, since
+its outline and every pin place change.
+
+Against release 2.2, the following change for the top:
+
+* The die is 203.040 x 101.790 um (20,667 um2), against 226.206 x
+  115.020 um, and the core 198.720 x 97.470 um, 2.16 um inside it on each
+  side. The abstract is ``views/g12cr/dms.lef``.
+* The pins keep their edges, layers and order. The 637 south pins stand
+  0.306 um apart from x = 4.329 to 198.729 um (0.342 um apart in 2.2), and
+  the 117 west pins 0.439 um apart from y = 4.380 to 55.260 um, below the
+  bank row (0.552 um in 2.2). :doc:`pin_order_2_3` gives every pin's place,
+  generated from the routed DEF and checked in ``make handoff-2.3``.
+* ``VDD`` and ``VSS`` are 19 M7 straps each, 0.544 um wide, 10.8 um apart
+  and running the die's height from y = 2.151 to 99.639 um, the first
+  ``VSS`` strap at x = 3.888 um and the first ``VDD`` strap at 4.528 um, as
+  in 2.2 but for the count (21 each there). Static IR drop is 1.01% on VDD
+  and 0.98% on VSS at 74.2 mW, against 1.00% and 0.97%.
+* The layout holds 32 islands of spare cells for a later change in metal
+  only, each of two SDFHx1 flops and a TIELOx1, NAND2x1, NOR2x1, AOI21x1,
+  OAI21x1, AO22x1, two INVx1 and a BUFx2. Their inputs are tied low and
+  their outputs open; the flops are clocked by ``clk`` and are in no scan
+  chain, so the 16 chains keep their lengths. ``spares.csv`` in the bundle
+  (committed as ``views/g12cr/spares.csv``) gives each spare's name, kind
+  and place. The netlist carries them as cells with no load, which the
+  equivalence against the RTL leaves unmatched and unobservable.
+* The register tree sits behind one root buffer instead of three, so the
+  block's clock arrives earlier than in 2.2, and the macros lead their pin
+  registers by 54 to 72 ps at FF.
+
+  .. csv-table:: Clock insertion delay (ps, C3, and L4 for 2.2)
+     :header: corner, ``clk`` mean, "``clk`` early, late", ``pclk`` mean, ``clk`` mean in 2.2
+
+     SS, 252.7, "230.4, 274.9", 268.3, 286.6
+     TT, 187.6, "172.2, 202.9", 197.4, 213.1
+     FF, 151.2, "139.4, 162.9", 155.4, 171.9
+
+* With the earlier clock the views' arcs move back. At SS the late
+  clock-to-output of ``fill_req_valid`` fell from 489.5 to 424.7 ps and its
+  early one from 438.7 to 377.0 ps, and the setup constraint of
+  ``fill_req_ready`` rose from -75.1 to -9.4 ps (``scripts/diff_views.py
+  --before views/g12lp --after views/g12cr``). A top that balances its tree
+  to the block's insertion delay sees the same budgets as with 2.2.
+* Setup at SS is met by 41.3 ps (2.2: 28.6 ps). Hold at FF is met by
+  12.7 ps in the functional mode and 11.6 ps in scan shift, which leaves
+  5.6 to 8.7 ps after the allowance of Hold margin at the top.
+* The block draws 74.2 mW at TT on the bench workload, against 73.9 mW,
+  the spare flops' clock pins included.
+
+Sign-off's frozen check of ``dms-g12-cr`` passed ports and pin order
+against 2.2's routed DEF.
+
+    make signoff-g12cr   # layout, views, spares, sign-off, own checks, equivalence
+    make handoff-2.3     # build/handoff_2.3 with its MANIFEST
+
 Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
 -------------------------------------------------------------
 

@@ -985,3 +985,110 @@ The level has its own settings (``MACRO_CLOCK_GATE``,
 ``MACRO_CLOCK_ROOT_DELAY`` and ``MACRO_CLOCK_BUFFER_AT_TAP`` in
 ``grade/g12lp/config.mk``), whose defaults leave the trees of releases 1.0,
 1.1 and 2.1 as they were.
+
+The cost-reduced outline
+------------------------
+
+The GPU carries eight of these blocks, so after power the die area is the
+next cost. The cost-reduced outline ``dms-g12-cr`` (release 2.3) is the
+low-power grade on a die of at most 20,814 um2, 80% of the 26,018 um2 of
+releases 1.0 to 2.2. Its RTL, netlist, function, heights, flags, cycle
+counts, ports, pin order, clocks, port budgets, latency, throughput and
+power bound are those of release 2.2, and the level reuses that release's
+synthesis. Floorplan, macro places, pin places, spare cells and the clock
+tree's root are its own, in ``grade/g12cr/config.mk`` and in hook settings
+whose defaults leave the layouts of releases 1.0 to 2.2 as they were.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The bank row sets the width. Four pairs of 47.48 um (two banks and a
+14.04 um channel) with their 1.08 um keep-outs need 198.56 um, and with the
+west edge of each pair on a site the core is 198.72 um wide. 361 rows give
+a height of 97.47 um, so the core is 2.039 times as wide as it is tall and
+the floorplan check's 2:1 item holds unchanged.
+
+.. csv-table:: Outline of release 2.3 (run C3)
+   :header: item, release 2.2, release 2.3
+
+   die, "226.206 x 115.020 um, 26,018 um2", "203.040 x 101.790 um, 20,667 um2"
+   core, "221.886 x 110.700 um, 24,563 um2", "198.720 x 97.470 um, 19,369 um2"
+   macros, "6,180 um2", "6,180 um2"
+   "cells at the start, after the scan swap", "6,679 um2", "6,728 um2 with 47 um2 of spares"
+   starting utilization (ceiling), 52.35% (55%), 66.64% (70%)
+
+The south pins keep their order and layers and are spaced 0.306 um apart
+along the shorter edge (0.342 um in 2.2), from 4.33 to 198.73 um. The west
+pins keep their order and layer and lie 0.439 um apart below the bank row,
+from 4.38 to 55.26 um. Grid pitches and track shares are release 1.0's.
+
+Pair 0's lane band, with its bank address and fill write registers, lies
+below banks 0 and 1 across the queue's columns. Placed at the region
+density of 0.6 it is 3.4 um deep, since the pair's channel takes most of
+its cells, so the vertex queue keeps its set-back of 12.96 um and stays
+centred on the vertex pins. We compared that place (A) with the queue pair
+45 um further east (B) at global route on the same outline:
+
+.. csv-table:: Queue places at global route (run C1)
+   :header: figure, A (chosen), B
+
+   overflow of the first routes, "2,879 tracks", "8,147 tracks"
+   rounds to no overflow, 3, 8
+   signal wire, 337.3 mm, 353.6 mm
+   worst register path at SS, +57.2 ps, +48.1 ps
+   worst area, "99%, inside pair 1's channel", "97%, at the queue"
+
+In B the vertex bus crosses the south-west to reach the queue's pins, and
+the queue's south end and the gap between its macros run hot. A needed a
+third of B's first overflow and 5% less wire, so the level keeps the queue
+under the vertex pins. Region densities, placement density and the
+router's layer adjustments are release 1.0's: they routed with no overflow,
+and the tightest area sits inside a channel rather than at its mouth, so
+no placement blockage was needed.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 32 islands of spare cells for a later change made in
+metal only. An island is two SDFHx1 flops, a TIELOx1, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, AO22x1, two INVx1 and a BUFx2 on two rows (the kit has no
+mux). A grid of 3 rows and 8 columns covers the area below the bank row,
+and two islands sit in each bank pair's channel, so every register lies
+within 30 um (Manhattan) of a spare flop and of each gate kind; the
+farthest lies 27.8 um from a buffer. The spares take 0.6% of the cell area
+and count in the utilization and the cell count.
+
+Every spare input is tied low by its island's tie cell and every output is
+left open. The gates, the tie cells and the tie nets are dont_touch. The
+spare flops take their clock from the tree like any register: a change that
+uses one then wires only its data pins in metal, where a flop with a tied
+clock would need a new branch of the tree, whose arrival no tree builder
+has balanced, and it would raise the constraint check's unclocked
+registers. They cost about 0.1 mW of clock power. The spare flops stay out
+of the scan chains, since a change that uses one would otherwise cut its
+chain; their SE and SI pins are tied low with D. The placement step's
+constraint check and the floorplan check name them with that reason, and
+``views/g12cr/spares.csv`` lists every spare's name, kind, island, master
+and place.
+
+Clock plan of the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro gates hang off the root net ahead of the register tree's root
+buffers, as in release 2.2, and the lead bar stays 32 ps at FF for all
+twelve macro clock pins in both modes. The shorter die shortens the
+register tree, so with 2.2's three root buffers the macros led by 80 to
+97 ps at FF while the maximum delay from ``scan_in[15]``, whose input
+delay counts from the register tree's mean arrival, met sign-off by
+4.7 ps only. One root buffer leaves the leads at 54 to 72 ps at FF and
+gives that path +39.9 ps (run C2).
+
+.. csv-table:: Macro leads over their pin registers, release 2.3 (run C3, ps)
+   :header: pins, FF, TT, SS
+
+   banks, 53.9 to 63.8, 70.0 to 82.7, 96.8 to 112.7
+   queue write clocks, 71.3 and 71.9, 88.3 and 88.9, 118.3 and 118.9
+   queue read clocks, 69.7 and 70.5, 86.4 and 87.2, 115.9 and 116.6
+
+The register tree's mean arrival at SS is 252.9 ps, against 286.7 ps in
+release 2.2.

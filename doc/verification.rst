@@ -1250,6 +1250,59 @@ Weaknesses of release 2.2
 * No mutant of sign-off's draw fell in the macro gates or the read valids
   of the footprint banks. Their checks are the failing copies above.
 
+Release 2.3: the cost-reduced outline
+-------------------------------------
+
+The cost-reduced outline ``dms-g12-cr`` has the low-power grade's RTL and
+netlist, and its design description names the same sources and bench, so
+the locked bench judges it unchanged. Its bench, coverage and mutants are
+those of ``dms-g12-lp``, and CI runs them once, for the low-power grade.
+What is the level's own is checked on its layout: sign-off's gate-level
+runs of the final netlist from three random starts and from all ones, the
+equivalence of the placed and final netlists with the RTL, and the spare
+cells. The bench runs from random starts in ``make random-starts`` are
+those of the low-power grade, since they run the same RTL and bench.
+
+Faults of the gated macro clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No mutant of sign-off's draw had fallen in the macro gates or the
+footprint banks' read valids, so the level lists five faults of its own in
+``tests/cases/gate_faults.txt``, each a patch of the low-power grade's
+sources. ``make g12lp-faults`` runs each against the workload run, the two
+RTL checks, the gate proof and the duty count, and sign-off's faults check
+of ``dms-g12-cr`` plants the same patches and requires its bench to fail.
+
+.. csv-table:: The fault list (``make g12lp-faults``, 119 s)
+   :header: fault, change, killed by
+
+   ``late_bank_gate``, bank 3's gate takes the enable one register stage late, "bench (2,348 mismatches), ``gate_open_on_access``, proof"
+   ``late_queue_write_gate``, the low queue macro's write gate one stage late, "bench (no transfer for 40,000 cycles), ``gate_open_on_access``, proof"
+   ``needed_bank_unread``, bank 5 stays unread when only the last column needs it, "bench (1,432 mismatches), ``needed_bank_read``"
+   ``queue_read_gate_on_write``, each queue read gate follows the write enable, "bench (853 mismatches), ``gate_open_on_access``, proof"
+   ``queue_read_gate_also_on_write``, each queue read gate opens on writes as well, "``gate_open_on_access``, duty count (6,812 edges for 5,399 reads)"
+
+The last is a loss of power alone: the macro ignores an edge while its read
+enable is low, so the bench's heights and the proof pass it, and the gate
+check and the duty count catch it. The needed-bank fault lies outside the
+proof's units, whose read valids are free. The late-gate faults fail the
+proof in its first step, from a start in which the added delay register is
+free; from reset that register holds 0, so the first access misses its
+edge, which we take from reasoning and did not run from reset.
+Sign-off's faults check passed all five in 205 s, each failing the
+bench's workload run on its RTL check.
+
+Weaknesses of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The duty count compares totals. A gate a cycle late keeps the number of
+  edges, and in the workload the queue's reads equal its writes, so the
+  count alone would pass the late gates and the read gate on the write
+  enable; the bench kills those first.
+* The spare cells are not simulated as spares: their outputs are open and
+  their inputs tied, and the equivalence leaves them unmatched. The scan
+  check and the floorplan check show that the spare flops are in no chain.
+
 Readings of the interface
 -------------------------
 

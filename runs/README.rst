@@ -209,6 +209,36 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 48,961 and 4,862 taps
      - 7,709
+   * - :doc:`c1_cost_reduced` (C1)
+     - uncommitted trials before 6c43022
+     - two places of the vertex queue on the cost-reduced outline, to global route
+     - +57.2 (A, flow's timer)
+     - 0
+     - +10.0 (flow's timer)
+     - 0 after three rounds (A), eight (B)
+     - not routed
+     - not counted
+     - not counted
+   * - :doc:`c1_cost_reduced` (C2)
+     - uncommitted trials before 6c43022
+     - one, two and three root buffers, routed; --only slack,electrical and more for three
+     - +4.7 (three buffers, sign-off)
+     - 0
+     - +13.96 (flow's timer, one buffer)
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
+   * - :doc:`c1_cost_reduced` (C3)
+     - 6c43022
+     - cost-reduced outline: routed GDS, whole sign-off with --record, SIGNOFF PASS, 20,667 um2, 74.21 mW
+     - +41.3
+     - 0
+     - +11.6
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 49,603 and 2,865 taps
+     - 7,783
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,

@@ -6,29 +6,47 @@ into eight SRAM banks over its fill channel, and returns one bicubic
 B-spline-filtered height for every vertex, so that patches that share an edge
 return bit-identical heights along it. It is built flat in ASAP7 on a
 seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
-1.2 GHz in the grade of releases 2.0 and 2.1 and its low-power revision,
-release 2.2.
+1.2 GHz in the grade of releases 2.0 and 2.1, its low-power revision,
+release 2.2, and that revision on a die a fifth smaller, release 2.3.
 
-![routed layout of release 2.2](doc/pictures/g12lp_route.png)
+![routed layout of release 2.3](doc/pictures/g12cr_route.png)
 
-The routed layout of the low-power grade (run L4, release 2.2), drawn by
-`scripts/pictures.tcl` from the final DEF (`make g12lp-picture`): the eight
-banks in four mirrored pairs on the north edge, the two vertex-queue macros
-in the south-west, and the wide ports on the south edge, in the floorplan,
-grid and pins of release 1.0. `doc/pictures/g12_route.png` shows the grade
-of releases 2.0 and 2.1, `doc/pictures/eco1_cells.png` the cells of ECO 1
-on the layout of release 1.1 and `doc/pictures/route.png` release 1.0's
-routing.
+The routed layout of the cost-reduced outline (run C3, release 2.3), drawn
+by `scripts/pictures.tcl` from the final DEF (`make g12cr-picture`): the
+eight banks in four mirrored pairs on the north edge with their keep-outs
+almost touching, the two vertex-queue macros in the south-west, and the
+wide ports on the south edge, on a die of 203.04 x 101.79 um.
+`doc/pictures/g12cr_congestion.png` and `doc/pictures/g12cr_density.png`
+are its placed design's congestion map and density, and
+`doc/pictures/g12cr_congestion_queue_east.png` the map of the floorplan
+option that lost. `doc/pictures/g12lp_route.png` shows release 2.2 on
+release 1.0's outline, `doc/pictures/g12_route.png` the grade of releases
+2.0 and 2.1, `doc/pictures/eco1_cells.png` the cells of ECO 1 on the layout
+of release 1.1 and `doc/pictures/route.png` release 1.0's routing.
 
 ## Status
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
+| 2.3 | `dms-g12-cr`, release 2.2 on a die of at most 20,814 um2, with spare cells | 0.833 ns | `SIGNOFF PASS` on run C3; the release run from a clean clone is C4 (`runs/c1_cost_reduced.rst`) | C3 |
 | 2.2 | `dms-g12-lp`, the grade with gated macro clocks, at most 76.0 mW | 0.833 ns | **signed off**, `SIGNOFF PASS` | L4 (release run L5) |
 | 2.1 | `dms-g12`, the 1.2 GHz grade of 1.1 | 0.833 ns | **signed off**, `SIGNOFF PASS` | G2 (release run G4) |
 | 2.0 | the same layout and RTL | 0.833 ns | **not signed off**: `SIGNOFF OPEN` on a bench defect, fixed in 2.1 | G2 |
 | 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
 | 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
+
+Release 2.3 is release 2.2 on a die of 203.04 x 101.79 um (20,667 um2),
+79.4% of the 26,018 um2 of releases 1.0 to 2.2, against a goal of
+20,814 um2, with the same RTL, netlist, function, clocks, port budgets and
+power bound. The core is 198.72 x 97.47 um, still near 2:1, so the bank row
+fills its width and the starting utilization rises from 52.35% to 66.64%.
+The pins keep their order and layers and are spaced anew, the vertex queue
+stays under the vertex pins, 32 islands of spare cells lie below the bank
+row and in its channels for a later change in metal only, and the register
+tree sits behind one root buffer instead of three. On run C3
+`signoff/dms_g12_cr.toml` gave `SIGNOFF PASS dms-g12-cr: 30 passed` at
+74.21 mW, setup +41.3 ps and hold +11.6 ps, and its faults check killed the
+five faults of the gated macro clocks.
 
 Release 2.2 is the low-power revision of the grade: the same function,
 heights, flags, cycle counts, ports, pins, outline and clock as release 2.1,
@@ -58,30 +76,50 @@ the case as an erratum (below). In run G4, a clean clone, `make signoff`
 and `signoff run --release` give `SIGNOFF PASS` for `dms`, `dms-eco1` and
 `dms-g12`, and the grade's bundle has the verdict PASS.
 
-Figures are from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
+Figures are from run C3 for 2.3 (`runs/c1_cost_reduced.rst`, the level's layout signed off with `--record`), from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
 G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of commit c28a9db, whose
 layout is G2's byte for byte in the DEF) and from E3 for 1.1.
 
-| target | specification | release 2.2 (L5) | release 2.1 (G4) | release 1.1 (E3) |
-| --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +28.6 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
-| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.1 ps at FF (func), +18.0 (shift), +18.1 at TT, +25.3 at SS | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1.00 |
-| latency, resident slot | <= 20 cycles | 18 cycles | 18 cycles | 18 |
-| outline | die area <= 26,019 um2, release 1.0's | the same, frozen against 2.1 | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
-| starting utilization | grade: <= 55% of the core | 52.35% | 52.14% | 52.00% (release 1.0) |
-| routing | M1 to M7, no overflow, no violation | 0 violations, 338 mm of signal wire, no overflow | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
-| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.00% VDD, 0.97% VSS | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
-| power, workload | reported; 2.2: at most 76.0 mW | **73.93 mW** at TT, at most 76.0 (macros as estimates) | 91.24 mW at TT (macros as estimates) | 80.0 mW |
-| port register skew | 5% of the period at each corner | 5.2 ps at SS (limit 41.65) | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
-| SLVT share | <= 25% of cells | 9.6% | 12.6% | 6.0% |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
-| GDS above M7 | none | none | none | none |
-| bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
-| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
-| coverage | 90% of lines and branches | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
-| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
-| cells as placed | about 50,000 | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+| target | specification | release 2.3 (C3) | release 2.2 (L5) | release 2.1 (G4) | release 1.1 (E3) |
+| --- | --- | --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +41.3 ps | +28.6 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
+| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.7 ps at FF (func), +11.6 (shift), +17.8 at TT, +28.7 at SS | +12.1 ps at FF (func), +18.0 (shift), +18.1 at TT, +25.3 at SS | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
+| throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1.00 |
+| latency, resident slot | <= 20 cycles | 18 cycles | 18 cycles | 18 cycles | 18 |
+| outline | die area <= 26,019 um2, release 1.0's | **203.040 x 101.790 um (20,667 um2)**, goal <= 20,814; ports and pin order frozen against 2.2 | the same, frozen against 2.1 | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
+| starting utilization | grade: <= 55% of the core | 66.64% with the spares (ceiling 70%) | 52.35% | 52.14% | 52.00% (release 1.0) |
+| routing | M1 to M7, no overflow, no violation | 0 violations, 339 mm of signal wire, no overflow | 0 violations, 338 mm of signal wire, no overflow | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
+| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.01% VDD, 0.98% VSS | 1.00% VDD, 0.97% VSS | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
+| power, workload | reported; 2.2: at most 76.0 mW | 74.21 mW at TT, at most 76.0 (macros as estimates) | **73.93 mW** at TT, at most 76.0 (macros as estimates) | 91.24 mW at TT (macros as estimates) | 80.0 mW |
+| port register skew | 5% of the period at each corner | 10.6 ps at SS (limit 41.65) | 5.2 ps at SS (limit 41.65) | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
+| SLVT share | <= 25% of cells | 14.5% | 9.6% | 12.6% | 6.0% |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 15.5% / 13.0% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
+| GDS above M7 | none | none | none | none | none |
+| bench | every run passes | 12 of 12 at 0.833 ns (2.2's RTL), and both gate-level runs of its own netlist | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
+| random starts | (project) every run passes | 2.2's, the same RTL and bench | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
+| coverage | 90% of lines and branches | 100% / 99.6% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
+| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
+| cells as placed | about 50,000 | 49,603 (352 spares) and 2,865 taps | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+
+Closed in 2.3: the review of the cost-reduced outline (RC-1 to RC-4 in
+`doc/design_review.rst`); the die goal, 20,667 um2 on a core of
+198.72 x 97.47 um with the floorplan check's 2:1 item unchanged; two places
+of the vertex queue compared at global route by congestion maps, worst
+paths and wire length, and the choice argued in `doc/specification.rst`;
+32 islands of spare cells with the clock choice argued, named by the
+floorplan and placement checks, a coverage check of every register's reach
+(27.8 um at most against 30 um) with its failing case, and the spare list in
+the bundle and in `views/g12cr/`; the root buffers set anew from the
+measured leads (one, leads of 54 to 72 ps at FF), with the trade against
+the scan input's setup recorded; the macro leads at TT; the grade's path
+classes on its retimed registers, so that `make g12-path-classes`, `make
+g12lp-path-classes` and `make g12cr-path-classes` pass; the worst
+functional path of each class beside the scan input's, and why that input
+is timed (`runs/c1_cost_reduced.rst`); the five faults of the gated macro
+clocks in the level's fault list and sign-off's faults check; the bundle of
+2.3 (`make handoff-2.3`) and its integration notes; CI with the level's
+steps in place of the low-power grade's landing steps, which moved to
+`make signoff`.
 
 Closed in 2.2: the review of the power recovery (RP-1 to RP-5 in
 `doc/design_review.rst`); the power split by group and each macro's duty
@@ -115,17 +153,21 @@ DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
-- In release 2.2 the macro leads are measured at SS and FF only, not at TT,
-  and `make g12lp-path-classes` fails on the class `lane_sum`, whose path
-  from `partial` to `row` the grade's retiming split (the grade's target
-  should fail the same way, read from the RTL and not run). The
-  gate proof is on RTL with zero delays, with a bounded check beside its
-  induction of eight cycles, and no sign-off mutant fell in the gates or
-  the footprint banks' read valids (`doc/verification.rst`, Release 2.2).
+- Release 2.3 is signed off on run C3; the release run from a clean clone
+  (C4) is recorded in `runs/c1_cost_reduced.rst` when it ends. The hold
+  margin at FF is 11.6 ps in scan shift, 1.6 ps over the grade's bar, and
+  SLVT cells rose to 14.5% from 9.6%. The spare coverage measures
+  Manhattan distance between cell centres, not a routable path, and the
+  spares are not simulated as spares. The low-power grade's floorplan
+  check reads 52.31% at the start on this build, where run L4's record
+  gives 52.35% with the same cell count; the cause is not traced.
+- The gate proof is on RTL with zero delays, with a bounded check beside
+  its induction of eight cycles. The duty count compares totals, so alone
+  it would pass a gate a cycle late (`doc/verification.rst`, Release 2.3).
   The plan's queue bypass was measured (20 of 5,399 vertices found the
   queue empty) and not built. The flow-stage rules of each level repeat in
-  shape (`Makefile`, `grade/g12/g12.mk`, `grade/g12lp/g12lp.mk`), with no
-  shared template yet.
+  shape (`Makefile`, `grade/g12/g12.mk`, `grade/g12lp/g12lp.mk`,
+  `grade/g12cr/g12cr.mk`), with no shared template yet.
 - The bench's clear bound acts at 0.952 and 0.833 ns only. At any other
   period it takes one edge, and `status_race` fails its stimulus check.
 - The power-up proof covers power-up with each reset released once. Its
@@ -199,6 +241,29 @@ Tools: synthesis, layout, simulation and equivalence tools are named in
 which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 2.3
+
+Release 2.3 is the low-power grade of release 2.2 on the cost-reduced
+outline (`doc/specification.rst`, The cost-reduced outline), signed off as
+`dms-g12-cr` against `signoff/dms_g12_cr.limits.toml` at 0.833 ns, with
+the goal of a die of at most 20,814 um2. Its layout is run C3
+(`runs/c1_cost_reduced.rst`), where `make signoff-g12cr` with `--record`
+gave `SIGNOFF PASS dms-g12-cr: 30 passed` in 16 minutes, the own checks
+passed 181 items, the final netlist was proved equal to its RTL and
+`signoff run --only faults` passed the five faults of the gated clocks.
+The release run from a clean clone, C4, is recorded there when it ends.
+
+What an integrator needs of 2.3 is that of 2.2 with the differences in
+`doc/integration.rst`, Release 2.3: the outline, every pin place
+(`doc/pin_order_2_3.rst`), the 19 supply straps of each rail, the spare
+cells, the earlier clock tree (about 20 ps at FF and 34 ps at SS on the
+mean) and the port timing.
+
+To build release 2.3's bundle from a checkout:
+
+    make signoff       # all five layouts, views, whole sign-off runs, own checks, random starts
+    make handoff-2.3   # build/handoff_2.3 with its MANIFEST and spares.csv
 
 ## Release 2.2
 
@@ -308,13 +373,14 @@ its bundle into `build/handoff`.
 | `constraints/` | SDC for the functional and scan-shift modes, and the grade's functional SDC (`dms_g12_func.sdc`) |
 | `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
 | `scripts/` | CI, the own checks, pictures, the path-class report, the hand-off bundle, the integration constraints and the pin table |
-| `tests/` | cases for the own checks' self-tests and the bench's early-clear copy, and the proofs of mutant 15, of the 1.1 faults, of the clear bound, of the power-up order and of the macro clock gates (`tests/proofs/`) |
+| `tests/` | cases for the own checks' self-tests, the bench's early-clear copy and the faults of the gated macro clocks (`tests/cases/gate_faults.txt`), and the proofs of mutant 15, of the 1.1 faults, of the clear bound, of the power-up order and of the macro clock gates (`tests/proofs/`) |
 | `eco/eco1/` | ECO 1 of release 1.1: the RTL and bench patches, the change list, the script on the routed database, its make include and picture |
 | `grade/g12/` | the 1.2 GHz grade of releases 2.0 and 2.1: its RTL and bench patches, design file, flow settings and make include |
 | `grade/g12lp/` | the low-power grade of release 2.2: its RTL patch, the model of the macro gates' ICGx4, design file, flow settings and make include |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/` and of the low-power grade in `views/g12lp/`, each held to its layout by sign-off |
+| `grade/g12cr/` | the cost-reduced outline of release 2.3: its design file, flow settings (outline, spares, clock root) and make include |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/` and of the cost-reduced outline in `views/g12cr/` with its spare list, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `signoff/` | the sign-off configurations of the four levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`), the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of the five levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`, `dms_g12_cr.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the table of runs and their records |
 
@@ -343,12 +409,15 @@ g12-bench-early-clear`), the clear-bound and power-up proofs on its
 crossing (`make g12-status-proofs`). For the low-power grade it runs
 sign-off's lock, design, bench, coverage and mutants checks of `dms-g12-lp`
 (`make g12lp-signoff-ci`), the macro gate proof and its self-test, the
-failing copies of the gate and needed-bank checks, the macro duty count and
-its self-test, its synthesis, the flow through global placement, the
-floorplan check with the 55% ceiling and its self-test, equivalence of the
-placed netlist with its RTL and its self-test, and sign-off's early run
-(`make g12lp-early`). The released grade's synthesis, placement,
-equivalence and early run are in `make signoff`. CI runs the random starts at
+failing copies of the gate and needed-bank checks, and the macro duty count
+and its self-test. For the cost-reduced outline it runs sign-off's lock and
+design checks of `dms-g12-cr` (its bench, coverage and mutants are the
+low-power grade's), the flow through global placement on the low-power
+grade's netlist, the floorplan check with the 70% ceiling and its
+self-test, equivalence of the placed netlist with its RTL, sign-off's early
+run, and the spare coverage of the legalized placement with its self-test.
+The released grades' synthesis, placement, equivalence and early runs, and
+the low-power grade's fault list, are in `make signoff`. CI runs the random starts at
 seeds 1 to 10; the routing, the whole sign-off runs of every release and the
 random starts at seeds 1 to 50 are in `make signoff`, outside CI. CI fails
 on any failed step. On a clean clone of commit 9c416d7 it ran 29 steps in
@@ -359,11 +428,12 @@ all 30 steps in 16.9 minutes. CI of commit 1c079e3, before the steps moved, took
 23.3 minutes for 38 steps.
 
 `make signoff` does the following for release 1.0 (`make signoff-release`),
-release 1.1 (`make signoff-eco1`), the grade (`make signoff-g12`) and the
-low-power grade (`make signoff-g12lp`). It
+release 1.1 (`make signoff-eco1`), the grade (`make signoff-g12`), the
+low-power grade (`make signoff-g12lp`) and the cost-reduced outline (`make
+signoff-g12cr`). It
 rebuilds the layout where its inputs changed, writes the timing views and
 abstract (`make views`, `make views-eco1`, `make views-g12`,
-`make views-g12lp`), runs the
+`make views-g12lp`, `make views-g12cr`), runs the
 release's sign-off configuration whole in both modes at every corner (its
 record check compares the main figures with `runs/signoff.csv`, and its
 rebuilt check the committed views with the ones just written), and then the
@@ -371,22 +441,28 @@ own checks on that routed layout; for both grades it also proves the final
 netlist equal to its RTL, runs the grade's landing checks (synthesis,
 placement, floorplan check, equivalence of the placed netlist and the early
 run, each with its self-test) and, for the low-power grade, the lead bar's
-self-test. Last, `make random-starts` runs the twelve bench
-runs of each level from random starts at seeds 1 to 50 at its own clock.
+self-test and the fault list, and for the cost-reduced outline the spare
+list, the spare coverage and the self-tests of the spare checks. Last,
+`make random-starts` runs the twelve bench runs of each level with RTL of
+its own from random starts at seeds 1 to 50 at its own clock; the
+cost-reduced outline shares the low-power grade's.
 It fails unless each run ends in SIGNOFF PASS or OPEN, every own check
 passes and every random start passes. `make record` is the same run with
 `--record`. After a change of a layout, copy its built views into `views/`,
-`views/eco1/`, `views/g12/` or `views/g12lp/` and run `make record`. The
-whole target takes about 79 minutes on 8 threads; start it alone.
+`views/eco1/`, `views/g12/`, `views/g12lp/` or `views/g12cr/` (with
+`build/g12cr/spares/spares.csv`) and run `make record`. The whole target
+took about 79 minutes on 8 threads for four levels; start it alone.
 
-`make handoff-1.0`, `make handoff` (release 1.1), `make handoff-2.1` and
-`make handoff-2.2`, after `make signoff`, build each release's bundle for
-chip integration in `build/handoff`, `build/handoff_1.1`,
-`build/handoff_2.1` and `build/handoff_2.2`: GDS, abstract,
+`make handoff-1.0`, `make handoff` (release 1.1), `make handoff-2.1`,
+`make handoff-2.2` and `make handoff-2.3`, after `make signoff`, build each
+release's bundle for chip integration in `build/handoff`,
+`build/handoff_1.1`, `build/handoff_2.1`, `build/handoff_2.2` and
+`build/handoff_2.3`: GDS, abstract,
 timing views, netlist, scan chains, sign-off's parasitics and reports, the
 integration SDC of each mode and corner with plain port budgets (checked
 port by port against the project's SDC), and the pin table (checked against
-the pin plan and the committed `doc/pin_order.rst`). Its `MANIFEST` names
+the pin plan and the committed `doc/pin_order.rst`, or
+`doc/pin_order_2_3.rst` for 2.3, whose bundle also holds the spare list). Its `MANIFEST` names
 each file, where it comes from, the commit and the sign-off verdict. The
 target fails when an item is missing or the sign-off run did not pass.
 
@@ -398,8 +474,14 @@ The grade's own targets are `make g12-sources`, `make g12-synth`,
 The low-power grade's are `make g12lp-sources`, `make g12lp-synth`,
 `make g12lp-gpl`, `make g12lp-final`, `make g12lp-path-classes`,
 `make g12lp-equivalence-final`, `make g12lp-duty` and `make g12-duty` (each
-macro port's accesses in the workload), `make proof-macro-gates` and
-`make g12lp-picture`. ECO 1's are in `doc/eco1.rst`.
+macro port's accesses in the workload), `make proof-macro-gates`,
+`make g12lp-faults` and `make g12lp-picture`. The cost-reduced outline's
+are `make g12cr-gpl`, `make g12cr-final`, `make g12cr-maps` (congestion and
+density of the placed design), `make g12cr-spares`, `make
+g12cr-leads-typical`, `make g12cr-path-classes`, `make
+g12cr-equivalence-final` and `make g12cr-picture`; `CR_VARIANT` and
+settings on the command line build trials beside the level, as in
+`runs/c1_cost_reduced.rst`. ECO 1's are in `doc/eco1.rst`.
 
 Other targets: `make synth`, `make place`, `make final` (routed GDS),
 `make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`,
