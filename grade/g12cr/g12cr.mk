@@ -4,6 +4,7 @@
 # sources and bench are the low-power grade's.
 
 CR = build/g12cr
+CR_SPARES = $(CR)/spares
 CR_DESIGN = grade/g12cr/design.json
 CR_SDC = $(LP_SDC)
 CR_SETTINGS = $(LP_SETTINGS) grade/g12cr/config.mk
@@ -271,7 +272,6 @@ g12cr-maps: $(CR_RESULTS)/3_place.odb $(call content,scripts/congestion_picture.
 # check. The self-test runs
 # the same check with a reach of 12 um, which the island grid can't meet.
 
-CR_SPARES = $(CR)/spares
 CR_SPARE_KINDS = flop nand nor aoi oai ao inverter buffer
 CR_SPARE_CHECK = python3 scripts/spare_coverage.py --lef $(PLATFORM_M7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_M7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_M7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
