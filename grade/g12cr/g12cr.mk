@@ -325,10 +325,11 @@ g12cr-spare-items-selftest: $(LP_RESULTS)/3_3_place_gp.odb
 	  $(call lp_run,scripts/check_floorplan.tcl,check_floorplan_spares) > $(CR_SPARES)/floorplan_items.log 2>&1 || true
 	SPARE_PREFIX=spare_ SPARE_CLOCK=clk \
 	  $(call lp_run,scripts/check_global_place.tcl,check_place_spares) > $(CR_SPARES)/place_items.log 2>&1 || true
-	grep '^FAIL scan_spares: 0 spare flops' $(CR_SPARES)/floorplan_items.log \
+	grep -q '^FAIL scan_spares: 0 spare flops' $(CR_SPARES)/floorplan_items.log \
 	  || { echo "floorplan check did not fail its spare item without spares"; exit 1; }
-	grep '^FAIL spare_flops: 0 spare flops' $(CR_SPARES)/place_items.log \
+	grep -q '^FAIL spare_flops: 0 spare flops' $(CR_SPARES)/place_items.log \
 	  || { echo "placement check did not fail its spare item without spares"; exit 1; }
+	sed -n 's/^FAIL \(scan_spares\|spare_flops\)/  expected: FAIL \1/p' $(CR_SPARES)/floorplan_items.log $(CR_SPARES)/place_items.log
 	echo "both checks failed their spare items on a placement without spares"
 
 # HAND-OFF OF RELEASE 2.3
