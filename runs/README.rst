@@ -239,6 +239,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 49,603 and 2,865 taps
      - 7,783
+   * - :doc:`c1_cost_reduced` (C4)
+     - 9cca7ee, then 8f8c282
+     - release 2.3: clean clone, make signoff (the new level's target on 8f8c282), the five bundles, --release for all five
+     - +41.3
+     - 0
+     - +11.6
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 49,603 and 2,865 taps
+     - 7,783
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,

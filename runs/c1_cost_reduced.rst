@@ -159,6 +159,7 @@ five faults of the gated clocks, each failing the bench.
    cell area, "7,709 um2", "7,783 um2"
    "signal wire, M2 / M3 / M4 / M5 / M6 / M7 (mm)", "42.8 / 85.2 / 69.6 / 58.4 / 59.3 / 22.6", "42.4 / 81.7 / 73.1 / 57.2 / 61.3 / 23.8"
    signal wire and vias, "338.0 mm, 458,032", "339.4 mm, 468,033"
+   "global route overflow by round (tracks, the flow's log)", "3,896, 39, 1, 0", "2,879, 47, 5, 0"
    setup at SS (functional mode), +28.6 ps, +41.3 ps
    "hold at FF, functional and shift", "+12.1, +12.1 ps", "+12.7, +11.6 ps"
    "``clk`` insertion mean at SS, TT, FF", "286.7, 213.2, 172.0 ps", "252.9, 187.6, 151.2 ps"
@@ -169,9 +170,7 @@ five faults of the gated clocks, each failing the bench.
    "M6, M7 grid tracks", "16.0%, 12.9%", "15.5%, 13.0%"
    bench cycles and resident latency, "11,991, 18", "11,991, 18"
 
-Global route of C3 (the flow's log): 2,879 tracks of overflow in the first
-routes on 2,174 edges, then 47, 5 and 0. The router left no violation. The
-closing ECO found +41.0 ps of setup and +5.4 ps of hold in its own timing
+The router left no violation on C3. The closing ECO found +41.0 ps of setup and +5.4 ps of hold in its own timing
 and repaired hold to its margin of 14 ps.
 
 .. csv-table:: Power at TT by group (``scripts/power_split.py``, mW)
@@ -263,4 +262,58 @@ is the edge canonicalizer's, +73.7 ps.
 C4: release 2.3 from a clean clone
 ----------------------------------
 
-Not yet run.
+C4 began as a clean clone of commit 9cca7ee with an empty ``build/``, in a
+folder beside the shared references so that the lock check runs. ``make
+signoff`` took 100 minutes and ended with exit 2::
+
+    SIGNOFF PASS dms: 30 passed; not applicable: frozen, antenna, levels, faults
+    landing checks of release 1.0: all passed
+    SIGNOFF PASS dms-eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dms-g12: 31 passed; not applicable: antenna, levels, faults
+    equivalence of the grade's final netlist: proved
+    landing checks of the grade: all passed
+    SIGNOFF PASS dms-g12-lp: 31 passed; not applicable: antenna, levels, faults
+    equivalence of the low-power grade's final netlist: proved
+    landing checks of the low-power grade: all passed
+    make[1]: *** No rule to make target '/spares.csv', needed by 'signoff-g12cr'.  Stop.
+    dms: bench-random: 600 of 600 runs passed
+    dms-eco1: bench-random: 600 of 600 runs passed
+    dms-g12: bench-random: 600 of 600 runs passed
+    dms-g12-lp: bench-random: 600 of 600 runs passed
+
+The own checks passed 172 items on each of the four layouts. The
+cost-reduced outline's layout and views were built, but its sign-off target
+named the spare list's folder before the variable was set, so make stopped
+before the level's sign-off. Commit 8f8c282 sets it first and changes
+nothing else that the build reads (``grade/g12cr/g12cr.mk``, and
+``tools/README.rst``). On the same clone checked out at 8f8c282, tagged
+``v2.3``, ``make signoff-g12cr`` (19 minutes) gave::
+
+    SIGNOFF PASS dms-g12-cr: 32 passed; not applicable: antenna, levels
+    own checks of the cost-reduced outline: 181 items passed, 2 failed
+    equivalence of the cost-reduced outline's final netlist: proved
+
+with the lock, rebuilt, faults (5 of 5) and record (21 of 21 against C3's
+rows) checks passing. The two "failed" lines were the spare items'
+self-test printing the failures it requires, which passed; commit 35bdb99
+prints them as expected failures, and changes nothing else.
+
+The DEFs are byte for byte those of W7 (``13204d74``), E2 (``71a6f0e6``),
+G2 (``e7504f1c``), L4 (``e19d1158``) and C3 (``739fc349``). ``make
+handoff-1.0``, ``make handoff``, ``make handoff-2.1``, ``make handoff-2.2``
+and ``make handoff-2.3`` built bundles of 60, 60, 60, 60 and 61 files
+(``MANIFEST`` and, for 2.3, ``spares.csv`` included), each with the verdict
+PASS.
+
+On the same build, ``signoff run --release`` for each configuration, into
+folders of its own, gave::
+
+    SIGNOFF PASS dms: 30 passed; not applicable: frozen, antenna, levels, faults      (732 s)
+    SIGNOFF PASS dms-eco1: 31 passed; not applicable: antenna, levels, faults         (846 s)
+    SIGNOFF PASS dms-g12: 31 passed; not applicable: antenna, levels, faults          (965 s)
+    SIGNOFF PASS dms-g12-lp: 31 passed; not applicable: antenna, levels, faults       (966 s)
+    SIGNOFF PASS dms-g12-cr: 32 passed; not applicable: antenna, levels               (1067 s)
+
+CI (``bash .ci/run`` with an empty ``HOME``) on a clean clone of 9cca7ee
+passed all 31 steps in 19.2 minutes, while the first 15 minutes of C4 ran
+beside it.
