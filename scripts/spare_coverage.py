@@ -1,5 +1,6 @@
 import argparse
 import csv
+import math
 import re
 import sys
 from pathlib import Path
@@ -42,6 +43,20 @@ def components(def_path):
     return cells
 
 
+def used_spares(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL used: {path} not read: {error}")
+    names = set()
+    for number, line in enumerate(lines, 1):
+        fields = line.split("#", 1)[0].split()
+        if len(fields) > 1:
+            sys.exit(f"FAIL used: {path} line {number} holds more than one name: {line.strip()}")
+        names.update(fields)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Distance from each register to the nearest spare of each kind.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -51,6 +66,7 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="Manhattan distance allowed (um)")
     parser.add_argument("--list", help="write the spare list here")
     parser.add_argument("--report", help="write each register's distances here")
+    parser.add_argument("--used", help="spares taken by a change, one name a line; coverage counts the others")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -76,12 +92,31 @@ def main():
     if missing or not registers:
         sys.exit(f"FAIL spares: no spare of kinds {missing} or no register in {args.def_path}")
 
+    # SPARES USED
+    # Those named in --used leave the coverage, which then gives what remains
+    # for the next change; the list keeps them, marked.
+
+    used = None
+    if args.used is not None:
+        used = used_spares(args.used)
+        unknown = sorted(used - {row[0] for row in listed})
+        if unknown:
+            sys.exit(f"FAIL used: {len(unknown)} names in {args.used} are no spare in {args.def_path}: "
+                     + " ".join(unknown))
+        provided = {kind: len(spares[kind]) for kind in args.kinds}
+        spares = {kind: [spare for spare in spares[kind] if spare[0] not in used] for kind in args.kinds}
+
     if args.list:
         with open(args.list, "w", newline="") as out:
             out.write(f"# Written by scripts/spare_coverage.py from {args.def_path}; do not edit.\n")
             writer = csv.writer(out, lineterminator="\n")
-            writer.writerow(["name", "kind", "island", "master", "x_um", "y_um", "orientation"])
-            writer.writerows(sorted(listed, key=lambda row: (row[2], row[0])))
+            header = ["name", "kind", "island", "master", "x_um", "y_um", "orientation"]
+            rows = sorted(listed, key=lambda row: (row[2], row[0]))
+            if used is not None:
+                header.append("used")
+                rows = [row + ("yes" if row[0] in used else "no",) for row in rows]
+            writer.writerow(header)
+            writer.writerows(rows)
 
     worst = {kind: (0.0, "") for kind in args.kinds}
     out_of_reach = {kind: 0 for kind in args.kinds}
@@ -89,7 +124,7 @@ def main():
     for name, (x, y) in registers:
         row = [name]
         for kind in args.kinds:
-            distance = min(abs(x - sx) + abs(y - sy) for _, (sx, sy) in spares[kind])
+            distance = min((abs(x - sx) + abs(y - sy) for _, (sx, sy) in spares[kind]), default=math.inf)
             row.append(f"{distance:.1f}")
             if distance > worst[kind][0]:
                 worst[kind] = (distance, name)
@@ -103,13 +138,15 @@ def main():
                 out.write("\t".join(row) + "\n")
 
     islands = len({row[2] for row in listed})
-    print(f"{islands} islands, {len(listed)} spare cells, {len(registers)} registers, reach {args.reach:.1f} um")
+    taken = "" if used is None else f", {len(used)} used"
+    print(f"{islands} islands, {len(listed)} spare cells{taken}, {len(registers)} registers, reach {args.reach:.1f} um")
     failed = 0
     for kind in args.kinds:
         distance, name = worst[kind]
         verdict = "PASS" if out_of_reach[kind] == 0 else "FAIL"
         failed += verdict == "FAIL"
-        print(f"{verdict} {kind}: {len(spares[kind])} spares, farthest register {distance:.1f} um ({name}), "
+        left = "" if used is None else f" left of {provided[kind]}"
+        print(f"{verdict} {kind}: {len(spares[kind])} spares{left}, farthest register {distance:.1f} um ({name}), "
               f"{out_of_reach[kind]} out of reach")
     sys.exit(1 if failed else 0)
 
