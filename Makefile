@@ -303,8 +303,9 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 # SIGN-OFF
 # For release 1.0, then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk), the
 # 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk), its low-power level
-# (signoff-g12lp in grade/g12lp/g12lp.mk) and the cost-reduced outline
-# (signoff-g12cr in grade/g12cr/g12cr.mk):
+# (signoff-g12lp in grade/g12lp/g12lp.mk), the cost-reduced outline
+# (signoff-g12cr in grade/g12cr/g12cr.mk) and ECO 2 on it (signoff-eco2 in
+# eco/eco2/eco2.mk):
 # the flow to GDS, the whole sign-off run in both modes at every corner,
 # whose record check compares its main figures with runs/signoff.csv, and
 # then the own checks on the routed layout. The bench runs from random
@@ -333,6 +334,11 @@ signoff:
 	$(MAKE) --no-print-directory -k g12lp-landing-checks > build/signoff/g12lp_landing.log 2>&1 || status=1; \
 	echo "landing checks of the low-power grade: $$(tail -n 1 build/signoff/g12lp_landing.log) (build/signoff/g12lp_landing.log)"; \
 	$(MAKE) --no-print-directory signoff-g12cr || status=1; \
+	$(MAKE) --no-print-directory -k g12cr-landing-checks > build/signoff/g12cr_landing.log 2>&1 || status=1; \
+	echo "landing checks of the cost-reduced outline: $$(tail -n 1 build/signoff/g12cr_landing.log) (build/signoff/g12cr_landing.log)"; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory -k eco2-landing-checks > build/signoff/eco2_landing.log 2>&1 || status=1; \
+	echo "landing checks of ECO 2: $$(tail -n 1 build/signoff/eco2_landing.log) (build/signoff/eco2_landing.log)"; \
 	$(MAKE) --no-print-directory random-starts || status=1; \
 	exit $$status
 
@@ -887,6 +893,31 @@ path-classes:
 	done; \
 	exit $$status
 
+# PATH CLASSES SELF-TEST
+# Two bad classes on the cost-reduced outline's layout at SS in the
+# functional mode: one whose end pins match nothing and one whose ends no
+# path from its start reaches. Each must fail, and nothing else.
+
+PATH_CLASSES_BAD = name bad_pattern to "pins u_no_such_unit.*/D" \
+  | name bad_path from "cells u_apb_regs.apb_prdata*" to "pins u_tile_loader.inflight*/D"
+
+.PHONY: path-classes-selftest
+path-classes-selftest:
+	rm -rf $(CR_CHECKS)/path_classes_selftest
+	if $(MAKE) --no-print-directory path-classes PATH_CLASSES=$(CR_CHECKS)/path_classes_selftest PATH_CLASSES_RUNS=slow:func \
+	    PATH_CLASSES_LAYOUT=$(CR_FINAL)/dms.odb PATH_CLASSES_SPEF=$(SIGNOFF_CR)/parasitics \
+	    PATH_CLASSES_FUNC_SDC=$(CR_SDC) PATH_CLASS_EXTRA='$(PATH_CLASSES_BAD)' \
+	    > $(CR_CHECKS)/path_classes_selftest.log 2>&1; then \
+	  echo "path classes passed two bad classes"; exit 1; \
+	fi
+	log=$(CR_CHECKS)/path_classes_selftest/func_slow.log; \
+	grep -q '^FAIL bad_pattern: pins u_no_such_unit.\*/D matches nothing' $$log \
+	  && grep -q '^FAIL bad_path: no setup path in func at the slow corner' $$log \
+	  && [ "$$(grep -c '^FAIL' $$log)" = 2 ] \
+	  || { grep '^FAIL' $$log; echo "path classes failed for other reasons"; exit 1; }
+	sed -n 's/^FAIL/  expected: FAIL/p' $(CR_CHECKS)/path_classes_selftest/func_slow.log
+	echo "path classes failed the two bad classes and nothing else"
+
 # PROOF OF MUTANT 15
 # The corner-clamp fault of mutant 15 is proved equal to the RTL at the
 # units' outputs, and the same proof must find the fault one bit higher.
@@ -928,24 +959,31 @@ include grade/g12lp/g12lp.mk
 
 include grade/g12cr/g12cr.mk
 
+# ECO 2 ON THE COST-REDUCED OUTLINE
+# Its rules follow the outline's, whose layout it changes.
+
+include eco/eco2/eco2.mk
+
 # PROOFS OF THE MACRO CLOCK GATES
 # Their rules need the grade's and the low-power grade's sources.
 
 include tests/proofs/macro_gates.mk
 
 # RANDOM STARTS
-# The twelve bench runs of each level from random starts at seeds 1 to 50,
-# each at its own clock: 0.952 ns for releases 1.0 and 1.1 and 0.833 ns for
-# the grade and its low-power level, as their design descriptions give it.
-# Part of make signoff.
+# The bench runs of each level with RTL of its own from random starts at
+# seeds 1 to 50, each at its own clock: 0.952 ns for releases 1.0 and 1.1
+# and 0.833 ns for the grade, its low-power level and ECO 2, as their design
+# descriptions give it. ECO 2 adds its fill-limit test to the twelve. Part
+# of make signoff.
 
 RANDOM_STARTS = build/random_starts
 RANDOM_START_SEEDS = $(shell seq 1 50)
-RANDOM_START_LEVELS = dms:design.json dms-eco1:$(ECO1_DESIGN) dms-g12:$(G12_DESIGN) dms-g12-lp:$(LP_DESIGN)
+RANDOM_START_LEVELS = dms:design.json dms-eco1:$(ECO1_DESIGN) dms-g12:$(G12_DESIGN) dms-g12-lp:$(LP_DESIGN) \
+	dms-eco2:$(ECO2_DESIGN)
 
 .PHONY: random-starts
 
-random-starts: $(ECO1_SRC)/applied $(G12_SRC)/applied $(LP_SRC)/applied
+random-starts: $(ECO1_SRC)/applied $(G12_SRC)/applied $(LP_SRC)/applied $(ECO2_SRC)/applied
 	mkdir -p $(RANDOM_STARTS)
 	status=0; \
 	for level in $(RANDOM_START_LEVELS); do \
