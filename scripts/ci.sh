@@ -66,16 +66,22 @@ step g12lp-duty make g12lp-duty
 step g12lp-duty-selftest make macro-duty-selftest
 
 # THE COST-REDUCED OUTLINE
-# Its RTL and bench are the low-power grade's, checked above.
+# Its RTL and bench are the low-power grade's, checked above. Its base
+# layers are built, so its placement, floorplan check, placed equivalence
+# and spare coverage are in make signoff; the early run places it.
 
 step g12cr-signoff-checks make g12cr-signoff-ci
-step g12cr-placement make g12cr-gpl
-step g12cr-floorplan make g12cr-check-floorplan
-step g12cr-floorplan-selftest make g12cr-check-floorplan-selftest
-step g12cr-equivalence make g12cr-equivalence
 step g12cr-early make g12cr-early
-step g12cr-spares make g12cr-spares-placed
-step g12cr-spares-selftest make g12cr-spares-placed-selftest
+
+# ECO 2
+# Its bench, coverage and mutants in sign-off's source checks, the bench's
+# self-test on release 2.3's RTL, synthesis, and the early run on release
+# 2.3's placement. Its layout and landing checks are in make signoff.
+
+step eco2-signoff-checks make eco2-signoff-ci
+step eco2-bench-selftest make eco2-bench-selftest
+step eco2-synth make eco2-synth
+step eco2-early make eco2-early
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"

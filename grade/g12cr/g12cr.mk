@@ -227,6 +227,23 @@ g12cr-signoff-ci:
 	  > build/signoff/dms-g12-cr-ci.log 2>&1; status=$$?; \
 	cat build/signoff/dms-g12-cr-ci.log; exit $$status
 
+# LANDING CHECKS IN MAKE SIGNOFF
+# The placement check, the floorplan check with its self-test, the
+# equivalence of the placed netlist and the spare coverage of the legalized
+# placement with its self-test, as CI ran them for release 2.3, and the
+# path classes' self-test on its layout. Its base layers are now built, so
+# they run in make signoff.
+
+.PHONY: g12cr-landing-checks
+g12cr-landing-checks:
+	status=0; \
+	for target in g12cr-gpl g12cr-check-floorplan g12cr-check-floorplan-selftest g12cr-equivalence \
+	    g12cr-spares-placed g12cr-spares-placed-selftest path-classes-selftest; do \
+	  if $(MAKE) --no-print-directory $$target; then echo "PASS $$target"; else echo "FAIL $$target"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "all passed"; else echo "some FAILED"; fi; \
+	exit $$status
+
 # MACRO LEADS AT TT
 # The clock-skew check at the typical corner in both modes, with no bar:
 # the leads are reported, and the bar is held at FF.
