@@ -74,10 +74,10 @@ $(ECO2_WORK)/routed.def: $(ECO2_WORK)/trimmed.def $(call content,eco/eco2/route.
 	ECO2_TRIMMED=$(CURDIR)/$< ECO2_PATCH=$(CURDIR)/eco/eco2/patch.txt ECO2_TARGETS=$(CURDIR)/$(ECO2_WORK)/targets.txt \
 	  ECO2_WORK=$(CURDIR)/$(ECO2_WORK) ECO2_THREADS=$(ECO2_THREADS) $(call eco2_run,eco/eco2/route.tcl,5_4_eco2_route)
 
-$(ECO2_WORK)/spliced.def: $(ECO2_WORK)/routed.def
+$(ECO2_WORK)/spliced.def: $(ECO2_WORK)/routed.def $(call content,tools/eco2_check_route.tcl)
 	python3 eco/eco2/splice.py splice $(ECO2_SPLICE_INPUTS) --routed $< --out $@ --report $(ECO2_WORK)/splice.txt
 	ECO2_DEF=$(CURDIR)/$@ ECO2_DRC=$(CURDIR)/$(ECO2_WORK)/spliced_drc.rpt ECO2_THREADS=$(ECO2_THREADS) \
-	  $(call eco2_run,eco/eco2/check_route.tcl,5_5_eco2_check)
+	  $(call eco2_run,tools/eco2_check_route.tcl,5_5_eco2_check)
 	count=$$(grep -c 'violation type' $(ECO2_WORK)/spliced_drc.rpt); \
 	echo "router's check of the patched layout: $$count violations ($(ECO2_WORK)/spliced_drc.rpt)"; \
 	[ $$count -eq 0 ] || { rm -f $@; exit 1; }
