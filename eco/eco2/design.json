@@ -68,12 +68,11 @@
       "+test=apb_reset",
       "+test=malformed,status_race",
       "+test=flush",
-      "+test=backpressure",
+      "+test=backpressure,fill_limit",
       "+test=apb_regs,status_phase",
       "+test=lost_patches",
       "+test=reset_stream",
-      "+test=bias_stream",
-      "+test=fill_limit"
+      "+test=bias_stream"
     ],
     "timescale": "1ns/1ps"
   },

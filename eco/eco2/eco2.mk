@@ -259,3 +259,4 @@ handoff-eco2: eco2-spares
 include tools/eco2.mk
 include eco/eco2/bench.mk
 include eco/eco2/masks.mk
+include eco/eco2/picture.mk
