@@ -194,6 +194,39 @@ Checks
        ``clk`` with tied data and so does not report, and requires each to
        sit on ``SPARE_CLOCK`` with D, SI and SE on its island's tie net.
      - ``g12cr-spare-items-selftest``, on a placement without spares.
+   * - ``eco2-spares``
+     - The spare list of ECO 2's layout with a ``used`` column for the
+       patch's spares (``scripts/spare_coverage.py --used``), and the reach
+       of the spares left to every register. A kind out of reach is
+       reported as what remains for the next change, not as a failure; the
+       target fails if a kind goes unreported or a used spare is unmarked.
+       A name in the used list that is no spare fails the script.
+     - a list naming a register as used, seen to fail once by hand.
+   * - ``masks-compare``
+     - ``scripts/compare_masks.py`` compares the ECO's GDS with release
+       2.3's layer by layer under the kit's layer names, after checking that
+       both hold the same library cells in the same places, and lists the
+       changed masks. It fails on a layer or datatype that the kit's layer
+       properties don't name, an empty or missing GDS, another top cell or
+       a moved cell.
+     - ``masks-compare-selftest``: an unnamed layer 999/0, a renamed top
+       cell, a flop moved by one site, an empty and a missing file each fail
+       on their own item alone, and an added M3 box leaves M3 the only
+       changed mask.
+   * - ``eco2-patch-check``
+     - ``eco/eco2/derive_patch.py`` derives the patch again from release
+       2.3's final DEF and the spare list, and the committed
+       ``eco/eco2/patch.txt`` must equal it. The generator fails where a
+       pin it cuts is not on its island's tie net, where the enable is
+       entered at other than one pin, or where no net of the read data's
+       cone decodes address 0.
+     - none of its own; sign-off's rebuilt check compares the same two
+       files.
+   * - path classes, failing classes
+     - ``path-classes-selftest`` runs the path classes on the cost-reduced
+       outline's layout at SS with two bad classes of its own, one whose end
+       pins match nothing and one whose ends no path from its start reaches.
+     - the target is the self-test: both must fail, and nothing else.
 
 Results
 -------

@@ -529,3 +529,77 @@ The checks of the last column ran on the layout of run C3
        its own.
      - ``signoff run signoff/dms_g12_cr.toml --only frozen`` (2 of 2 items
        in run C3)
+
+Review of the metal-only change (release 2.4)
+---------------------------------------------
+
+The plan of ECO 2 was reviewed with the requirements, the level's limits,
+the tile loader, the APB registers, the bench, the spare list, the closing
+ECO script and the run record of release 2.3, for failures in ordinary
+operation, at limits and mode changes, and against the budgets, before the
+level's limits were locked. The checks of the last column ran on the layout
+of run M1 (``runs/m1_eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RM-1
+     - The draft found the patch by comparing the fan-in cones of the
+       request enable's registers in a fresh synthesis with release 2.3's
+       netlist. The enable reaches about 200 registers, and names differ
+       between syntheses, so the comparison returned whole cones of adders
+       and muxes that no island holds.
+     - high
+     - The patch is derived by function at two points of release 2.3's own
+       netlist: ``inflight[5]`` NOR ``inflight[4]`` where ``inflight[5]``
+       enters the enable, and ``select_id`` into the D inputs of
+       ``apb_prdata[1:0]``. The patched synthesis is only the reference of
+       ``equiv``.
+     - sign-off's ``frozen`` (base layers, no cell added, removed, moved or
+       resized) and ``equiv`` on ``dms-eco2``; ``eco/eco2/patch.txt`` held
+       to its generator by ``rebuilt``
+   * - RM-2
+     - Run C3's routed database is the router's output ahead of the closing
+       ECO, which added hold buffers, placed them and filled before the final
+       DEF was written. An ECO on it would start below the hold bar and
+       change base layers, and the closing ECO script would add and move
+       cells.
+     - high
+     - The stage and ``[frozen]`` start from ``build/flow/final_g12cr/dms.def``
+       (byte-equal to C3's, ``739fc349``), and none of the closing ECO
+       script's repair, placement or filler steps runs.
+     - ``frozen`` against that DEF; the DEF's hash in the run record
+   * - RM-3
+     - The router moves neighbours and clock trunks whatever their wire
+       type, and the draft held nets only on M5 to M7 where disturbed. Clock
+       leaves and nets on M2 to M4 around the tile loader and the APB corner
+       would be rerouted, with shift hold 1.6 ps over its bar.
+     - medium
+     - Every net outside the patch, clock nets included, is held as special
+       wiring on all layers in a scratch session, and the patch's wiring is
+       spliced in. Goals: no cell added, removed, moved or resized, and at
+       most 11 nets rerouted, the patch's count.
+     - ``frozen`` figures and goals; hold at FF in both modes on
+       ``dms-eco2``
+   * - RM-4
+     - CI took 19.2 minutes in 2.3, and the change brings a bench, coverage,
+       mutants, synthesis and an early run with nothing moved out.
+     - medium
+     - Release 2.3's placement, floorplan check, placed equivalence and spare
+       coverage move to ``make signoff``; its lock, design checks and early
+       run stay in CI.
+     - the CI time in the run record
+   * - RM-5
+     - The draft's fill time of about 5R once R exceeds 16 left out the
+       counter's own cycles.
+     - low
+     - The plan states about 5 * (R + 3) once R exceeds about 13, and the
+       interface gives the fill time measured on the bench.
+     - ``make eco2-fill-time``: the bench's fill time at two latencies on
+       2.3 and on the level

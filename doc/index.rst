@@ -17,6 +17,7 @@ bit-identical along edges that patches share.
    checks
    design_review
    eco1
+   eco2
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +44,6 @@ bit-identical along edges that patches share.
    * - :doc:`eco1`
      - ECO 1 of release 1.1, the status flags cleared by a write, on the
        routed database of release 1.0
+   * - :doc:`eco2`
+     - ECO 2 of release 2.4, sixteen fill requests outstanding, in metal
+       only on the layout of release 2.3

@@ -799,6 +799,35 @@ against 2.2's routed DEF.
     make signoff-g12cr   # layout, views, spares, sign-off, own checks, equivalence
     make handoff-2.3     # build/handoff_2.3 with its MANIFEST
 
+Release 2.4
+-----------
+
+Release 2.4 is level ``dms-eco2``: release 2.3's layout with ECO 2
+(:doc:`eco2`), made in metal alone with the layout's spare cells. The block
+keeps to 16 fill requests outstanding, and ``ID`` reads 0x444D5302. The die,
+core, pins, pin order, supply straps, clocks, modes and port budgets are
+release 2.3's, and :doc:`pin_order_2_3` still gives every pin's place. The
+cluster that placed release 2.3 takes 2.4 in its place.
+
+Against release 2.3, the following change for the top:
+
+* The fill responder may hold 16 responses for the block. At a responder
+  latency of 30 cycles a slot fills in 189 cycles against 185, and the
+  bench's workload took 2.1% more cycles (:doc:`interface`, Fill channel).
+* Software that reads ``ID`` sees 0x444D5302. Bits 31:2 and every other
+  register are as in 2.3.
+* The masks that change are M1, V1, M2, V2, M3, V3 and M4. Base layers, M5
+  to M7 and V4 to V6 are release 2.3's. ``masks.txt`` in the bundle gives the
+  layer-by-layer comparison, and ``patch.txt`` the patch with each spare
+  cell, connection and cut.
+* ``spares.csv`` marks the four spares that ECO 2 uses. With them gone, 18
+  registers of the APB corner lie beyond 30 um of an unused AO22 and 8 of a
+  NAND2, which a later change there has to route further.
+* Timing, power and IR drop are those of :doc:`eco2` (Results).
+
+    make signoff-eco2    # layout, views, spares, sign-off, own checks
+    make handoff-2.4     # build/handoff_2.4 with its MANIFEST
+
 Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
 -------------------------------------------------------------
 

@@ -269,9 +269,32 @@ window at L, by block row and then by column, then the 16 blocks of the 16x16
 window at L+1 in the same order. Block (column bc, row br) of the window at
 level V has ``block_x`` = O_V/4 + bc and ``block_y`` = O_V/4 + br, kept to
 14 bits (only a malformed origin can wrap). Slots are
-served in allocation order, and at most 32 requests are outstanding. A response
-that arrives while none is outstanding is dropped and sets the sticky status
-flag ``orphan_fill``.
+served in allocation order, and at most 32 requests are outstanding, or 16
+from release 2.4 on (below). A response that arrives while none is
+outstanding is dropped and sets the sticky status flag ``orphan_fill``.
+
+Release 2.4 makes a request only while fewer than 16 are outstanding, since
+the cluster's fill responder holds at most 16 responses in flight for each
+client. The block counts a request from the cycle before it reaches
+``fill_req_valid`` to the cycle after its response transfers, so at a
+responder latency of R cycles from request transfer to response transfer the
+count turns over in about R + 3 cycles. The block takes a fill response about
+every second cycle, four in eight, as the texel store writes each block's
+rows, so a slot's 80 fills take about 160 + R cycles on releases 1.0 to 2.3.
+With 16 outstanding that rate lasts up to R of about 29, so the limit costs a
+few cycles at the bench's longest latency. Measured on the bench (test
+``fill_limit``, the responder always ready), from a slot's first request
+transfer to its last response transfer:
+
+.. csv-table:: Fill time of one slot (cycles)
+   :header: responder latency R, release 2.3, release 2.4
+
+   10, 165, 165
+   30, 185, 189
+
+The bench's workload, at latencies drawn from 4 to 30 cycles, took 12,219
+cycles on release 2.4 against 11,968 on release 2.3 (seed 1). Resident
+throughput, the resident latency of 18 cycles and all ports are unchanged.
 
 ``rst_n`` also resets the responder's side of the channel, which then owes
 nothing.
@@ -440,7 +463,8 @@ An unmapped address returns 0 with ``apb_pslverr``.
    * - 0x000
      - ``ID``
      - read
-     - 0x444D5301
+     - 0x444D5301; 0x444D5302 from release 2.4, which keeps to 16 fill
+       requests outstanding
    * - 0x004
      - ``LOD_BIAS``
      - read, write

@@ -1303,6 +1303,52 @@ Weaknesses of release 2.3
   their inputs tied, and the equivalence leaves them unmatched. The scan
   check and the floorplan check show that the spare flops are in no chain.
 
+Release 2.4: ECO 2
+------------------
+
+``dms-eco2`` runs the locked bench with the patches of release 2.3 and
+``eco/eco2/tb.patch``, which hold the block to the fill responder's limit and
+expect the new ``ID``.
+
+* The responder model fails a run in which more than 16 fill requests are
+  outstanding, counted after both transfers of an edge, so that a response
+  taken at the same edge as a request frees its place.
+* ``ID`` is compared with a literal of the bench, 0x444D5302, since the
+  locked bench takes ``ID_VALUE`` from the RTL's package and would follow a
+  wrong change.
+* The test ``fill_limit`` runs one slot alone at a fixed responder latency
+  of 10 and then 30 cycles with the responder always ready, prints each
+  slot's fill time, then runs six more patches at 30 cycles under random
+  back-pressure, with every height, flag and order checked. It fails if the
+  block never reaches 16 outstanding at 30 cycles, and ``backpressure``
+  fails if it stops below 16 with the responses held, so that a limit set
+  too low is caught as well as one too high. The test runs in the same run
+  as ``backpressure``, since sign-off takes at most twelve bench runs.
+* ``lost_patches`` waited, with responses held, for 20 requests of one
+  slot, which the limit never allows. It now waits at most 400 cycles for
+  16 outstanding.
+
+``make eco2-bench-selftest`` runs the patched bench on release 2.3's RTL,
+where ``apb_regs`` must fail on the ``ID`` read (0x444D5301) and
+``fill_limit`` on the limit (17 outstanding at cycle 108), each for that
+reason alone. The two lower-bound checks were seen to fail once on a copy
+of the RTL with a limit of 15, by hand. ``make eco2-fill-time`` measures the
+fill times of :doc:`interface` on both RTLs.
+
+Sign-off's mutants check of the level caught the mutant on the new
+comparison (``inflight < FILL_LIMIT`` stuck at 0). Its survivor is mutant 15,
+as in every release. The bench from random starts passed 650 of 650 runs at
+seeds 1 to 50 before the fill-limit test joined ``backpressure``'s run.
+
+The patch is checked on the layout by sign-off: ``equiv`` compares the final
+netlist with the synthesis of the patched RTL, ``rtl`` with the patched
+RTL, and the gate-level runs simulate the final netlist, the spare cells of
+the patch included. The project's own equivalence job did not serve here.
+Its proof follows synthesis' stages from the RTL to the netlist, and no
+synthesis links the patched RTL to a netlist patched in metal, so without
+them it ended INCONCLUSIVE (exit 2) after 540 s; we list it and do not run
+it.
+
 Readings of the interface
 -------------------------
 

@@ -37,6 +37,27 @@ dms-eco1,setup_slack_ns,0.051977
 dms-eco1,synth_cells,36938
 dms-eco1,timed_endpoints,46433
 dms-eco1,wire_length_um,329582
+dms-eco2,bench_cycles,12303
+dms-eco2,bench_fill_time_r10_cycles,165
+dms-eco2,bench_fill_time_r30_cycles,189
+dms-eco2,bench_resident_cycles,1725
+dms-eco2,bench_resident_latency_cycles,18
+dms-eco2,bench_resident_vertices,1725
+dms-eco2,bench_row_passes,1
+dms-eco2,cell_area_um2,7783.17
+dms-eco2,core_area_um2,19369.2
+dms-eco2,die_area_um2,20667.4
+dms-eco2,excepted_endpoints,92
+dms-eco2,exceptions,9
+dms-eco2,hold_slack_ns,0.012111
+dms-eco2,max_delays_ns,0.833
+dms-eco2,period_ns,0.833
+dms-eco2,power_mw,73.044
+dms-eco2,resident_throughput,1
+dms-eco2,setup_slack_ns,0.040314
+dms-eco2,synth_cells,37436
+dms-eco2,timed_endpoints,47659
+dms-eco2,wire_length_um,339720
 dms-g12,bench_cycles,11991
 dms-g12,bench_resident_cycles,1697
 dms-g12,bench_resident_latency_cycles,18

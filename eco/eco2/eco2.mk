@@ -156,7 +156,11 @@ SIGNOFF_OWN_ECO2 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(ECO2_CHEC
 	SCAN_RECORD=$(ECO2_FINAL)/scan_chains.txt CHECK_GDS=$(ECO2_FINAL)/dms.gds \
 	MACRO_LEAD_BAR=$(CR_MACRO_LEAD_BAR)
 
-.PHONY: signoff-eco2
+.PHONY: signoff-eco2 eco2-own-checks
+
+eco2-own-checks: $(ECO2_FINAL)/dms.gds
+	$(SIGNOFF_OWN_ECO2)
+
 
 signoff-eco2: $(ECO2_FINAL)/dms.gds $(VIEW_FILES_ECO2) $(ECO2_SPARES)/spares.csv $(ECO2_WORK)/patch.txt $(ECO2_SRC)/applied
 	mkdir -p build/signoff
@@ -164,7 +168,7 @@ signoff-eco2: $(ECO2_FINAL)/dms.gds $(VIEW_FILES_ECO2) $(ECO2_SPARES)/spares.csv
 	signoff run signoff/dms_eco2.toml --out $(SIGNOFF_ECO2) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_ECO2).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_ECO2).log; \
 	tail -n 1 $(SIGNOFF_ECO2).log; \
-	$(SIGNOFF_OWN_ECO2) > build/signoff/own_checks_eco2.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks > build/signoff/own_checks_eco2.log 2>&1 || status=1; \
 	grep -h '^FAIL' build/signoff/own_checks_eco2.log; \
 	echo "own checks of ECO 2: $$(grep -c '^PASS' build/signoff/own_checks_eco2.log) items passed," \
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_eco2.log) failed (build/signoff/own_checks_eco2.log)"; \
