@@ -526,7 +526,8 @@ check-scan-shift-selftest: $(CHECKS)/cells.v $(filter $(LAYOUT_NETLIST),$(CHECK_
 
 XRESET_WORK = $(CHECKS)/x_after_reset
 XRESET_RTL ?= $(RTL_FILES)
-xreset_files = printf '%s\n' $(TB_MODELS) $(1) tests/cases/reset_x_tb.sv > $(2)
+XRESET_ID ?=
+xreset_files = printf '%s\n' $(if $(XRESET_ID),+define+ID_HEX=$(XRESET_ID)) $(TB_MODELS) $(1) tests/cases/reset_x_tb.sv > $(2)
 
 check-x-after-reset: $(CHECKS)/cells.v $(filter $(LAYOUT_NETLIST),$(XRESET_NETLIST))
 	test -f $(XRESET_NETLIST) || { echo "no netlist $(XRESET_NETLIST)"; exit 1; }

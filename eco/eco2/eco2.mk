@@ -152,7 +152,7 @@ ECO2_CHECKS = build/checks_eco2
 SIGNOFF_OWN_ECO2 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(ECO2_CHECKS) \
 	FLOW_EXTRA="$(CR_FLOW_CONFIG) FLOW_VARIANT=$(ECO2_VARIANT)_checks" CLOCK_SDC=$(LP_SDC) CHECK_FLOORPLAN_NEEDS=$(ECO2_FINAL)/dms.gds \
 	CHECK_LAYOUT=$(ECO2_FINAL)/dms.def CHECK_DEF=$(ECO2_FINAL)/dms.def \
-	XRESET_NETLIST=$(ECO2_CHECKS)/netlists/dms.def.v XRESET_RTL="$(ECO2_RTL_FILES)" \
+	XRESET_NETLIST=$(ECO2_CHECKS)/netlists/dms.def.v XRESET_RTL="$(ECO2_RTL_FILES)" XRESET_ID=444D5302 \
 	SCAN_RECORD=$(ECO2_FINAL)/scan_chains.txt CHECK_GDS=$(ECO2_FINAL)/dms.gds \
 	MACRO_LEAD_BAR=$(CR_MACRO_LEAD_BAR)
 

@@ -1,4 +1,9 @@
 // Four-state bench that checks the control outputs for unknowns after both resets, then the first transfers.
+
+// ID of releases 1.0 to 2.3, unless the level's file list names another.
+`ifndef ID_HEX
+`define ID_HEX 444D5301
+`endif
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -159,7 +164,7 @@ module reset_x_tb;
     apb_watch = 1'b1;
 
     apb_read(12'h000, data, error);
-    if (data !== 32'h444D_5301 || error !== 1'b0) begin
+    if (data !== 32'h`ID_HEX || error !== 1'b0) begin
       fail($sformatf("ID read %h, pslverr %b", data, error));
     end
     apb_read(12'h00C, data, error);
