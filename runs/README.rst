@@ -249,6 +249,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 49,603 and 2,865 taps
      - 7,783
+   * - :doc:`m1_eco2` (M1)
+     - b2018d3 (layout), 11b98d0 (record)
+     - ECO 2 in metal on C3's final layout: 4 spares, 11 nets, whole sign-off with --record, SIGNOFF PASS, no cell touched
+     - +40.3
+     - 0
+     - +12.1
+     - 0
+     - 0 router violations; DRC deck passed on its sample
+     - 49,603 and 2,865 taps
+     - 7,783
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,
@@ -256,8 +266,9 @@ Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 grade and ``signoff/dms_g12_lp.toml`` for the low-power grade); the file
 holds the latest recorded run of each configuration, G4 for the first three,
 whose layout figures equal W7's, E2's and G2's and whose bench figures follow
-the bench of release 2.1, and L4 for the low-power grade, and ``make
-signoff`` compares with it.
+the bench of release 2.1, L4 for the low-power grade, C3 for the
+cost-reduced outline and M1 for ECO 2 (``signoff/dms_eco2.toml``), and
+``make signoff`` compares with it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
 new layout, so it has no line above.

@@ -21,6 +21,14 @@ step() {
     fi
 }
 
+# SIGN-OFF'S SOURCE CHECKS
+# Lock, design, bench, coverage and mutants of the five levels with RTL of
+# their own, two or three sign-off runs side by side, since each spends
+# most of its time in single-threaded simulations.
+
+step signoff-checks-1 make -j 2 --output-sync=target signoff-ci eco1-signoff-ci
+step signoff-checks-2 make -j 3 --output-sync=target g12-signoff-ci g12lp-signoff-ci eco2-signoff-ci
+
 # RELEASE 1.0
 
 # Its synthesis, floorplan check, equivalence and early run are in make
@@ -29,7 +37,6 @@ step() {
 step bench-random make bench-random
 step proof make proof-corner-clamp
 step proof-selftest make proof-corner-clamp-selftest
-step signoff-checks make signoff-ci
 step placement make place
 step own-checks-selftest make -k own-checks-selftest
 
@@ -41,14 +48,12 @@ step eco1-clear-bound-proof make proof-status-bound
 step eco1-clear-bound-proof-selftest make proof-status-bound-selftest
 step eco1-powerup-proof make proof-bias-powerup
 step eco1-powerup-proof-selftest make proof-bias-powerup-selftest
-step eco1-signoff-checks make eco1-signoff-ci
 
 # THE 1.2 GHZ GRADE
 # Its synthesis, placement, equivalence and early run are in make signoff,
 # and its bench from random starts is in make random-starts there, as ECO
 # 1's is.
 
-step g12-signoff-checks make g12-signoff-ci
 step g12-bench-early-clear make g12-bench-early-clear
 step g12-status-proofs make g12-status-proofs
 
@@ -57,7 +62,6 @@ step g12-status-proofs make g12-status-proofs
 # in make signoff, as the grade's are. The cost-reduced outline's
 # placement below synthesizes it.
 
-step g12lp-signoff-checks make g12lp-signoff-ci
 step g12lp-gate-proof make proof-macro-gates
 step g12lp-gate-proof-selftest make proof-macro-gates-selftest
 step g12lp-gate-assertion-selftest make g12lp-gate-assertion-selftest
@@ -78,7 +82,6 @@ step g12cr-early make g12cr-early
 # self-test on release 2.3's RTL, synthesis, and the early run on release
 # 2.3's placement. Its layout and landing checks are in make signoff.
 
-step eco2-signoff-checks make eco2-signoff-ci
 step eco2-bench-selftest make eco2-bench-selftest
 step eco2-synth make eco2-synth
 step eco2-early make eco2-early
