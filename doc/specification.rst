@@ -1092,3 +1092,16 @@ gives that path +39.9 ps (run C2).
 
 The register tree's mean arrival at SS is 252.9 ps, against 286.7 ps in
 release 2.2.
+
+Sixteen fill requests (release 2.4)
+-----------------------------------
+
+Release 2.4 makes a fill request only while ``inflight`` is below
+``FILL_LIMIT``, 16, since the cluster's fill responder holds 16 responses
+for each client. The tracker keeps its 32 entries. The texel store takes a
+response about every second cycle, so a slot's fill takes about 160 + R
+cycles at a responder latency of R, and the limit binds only beyond R of
+about 29 (:doc:`interface`, Fill channel). ``ID`` reads 0x444D5302. The
+change is made in release 2.3's metal with four of its spare cells, and
+its layout, clock plan, margins and leads are release 2.3's
+(:doc:`eco2`).
