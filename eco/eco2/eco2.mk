@@ -24,6 +24,10 @@ $(ECO2_SRC)/applied: $(call content,$(ECO2_PATCHES) $(RTL_FILES) $(TB_FILES))
 	touch $@
 
 
+# SYNTHESIS
+
+include tools/eco2.mk
+
 # THE PATCH
 # Derived by function from release 2.3's final DEF and its spare list. The
 # committed eco/eco2/patch.txt is held to it by sign-off's rebuilt check.
@@ -94,7 +98,7 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb $(call content,$(CR_SE
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
 	$(FLOW_ECO2) do-gds
 
-$(ECO2_FINAL)/dms.gds: $(ECO2_RESULTS)/6_final.gds
+$(ECO2_FINAL)/dms.gds: $(ECO2_RESULTS)/6_final.gds $(ECO2_SYNTH_NETLIST)
 	mkdir -p $(ECO2_FINAL)
 	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/dms.def
 	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_FINAL)/dms.odb
@@ -258,9 +262,6 @@ handoff-eco2: eco2-spares
 	cp eco/eco2/patch.txt $(HANDOFF)/patch.txt
 	cp $(MASKS_OUT)/masks.txt $(HANDOFF)/masks.txt
 
-# SYNTHESIS
-
-include tools/eco2.mk
 include eco/eco2/bench.mk
 include eco/eco2/masks.mk
 include eco/eco2/picture.mk
