@@ -213,7 +213,7 @@ SIGNOFF_OWN_G12 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(G12_CHECKS
 
 .PHONY: signoff-g12
 
-signoff-g12: $(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied
+signoff-g12: $(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied $(ECO1_FINAL)/dms.gds $(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/dms_g12.toml --out $(SIGNOFF_G12) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_G12).log 2>&1 || status=1; \

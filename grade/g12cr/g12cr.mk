@@ -191,7 +191,8 @@ SIGNOFF_OWN_CR = $(MAKE) --no-print-directory -k own-checks CHECKS=$(CR_CHECKS) 
 
 .PHONY: signoff-g12cr
 
-signoff-g12cr: $(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(LP_SRC)/applied
+signoff-g12cr: $(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(LP_SRC)/applied $(LP_FINAL)/dms.gds \
+		$(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/dms_g12_cr.toml --out $(SIGNOFF_CR) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_CR).log 2>&1 || status=1; \

@@ -206,7 +206,7 @@ SIGNOFF_OWN_LP = $(MAKE) --no-print-directory -k own-checks CHECKS=$(LP_CHECKS) 
 
 .PHONY: signoff-g12lp
 
-signoff-g12lp: $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied
+signoff-g12lp: $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied $(G12_FINAL)/dms.gds $(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/dms_g12_lp.toml --out $(SIGNOFF_LP) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_LP).log 2>&1 || status=1; \
