@@ -895,7 +895,7 @@ path-classes:
 	exit $$status
 
 # PATH CLASSES SELF-TEST
-# Two bad classes on the cost-reduced outline's layout at SS in the
+# Two bad classes beside the level's own on the cost-reduced outline's layout at SS in the
 # functional mode: one whose end pins match nothing and one whose ends no
 # path from its start reaches. Each must fail, and nothing else.
 
@@ -907,7 +907,7 @@ path-classes-selftest:
 	rm -rf $(CR_CHECKS)/path_classes_selftest
 	if $(MAKE) --no-print-directory path-classes PATH_CLASSES=$(CR_CHECKS)/path_classes_selftest PATH_CLASSES_RUNS=slow:func \
 	    PATH_CLASSES_LAYOUT=$(CR_FINAL)/dms.odb PATH_CLASSES_SPEF=$(SIGNOFF_CR)/parasitics \
-	    PATH_CLASSES_FUNC_SDC=$(CR_SDC) PATH_CLASS_EXTRA='$(PATH_CLASSES_BAD)' \
+	    PATH_CLASSES_FUNC_SDC=$(CR_SDC) PATH_CLASS_EXTRA='$(CR_CLASS_EXTRA) | $(PATH_CLASSES_BAD)' \
 	    > $(CR_CHECKS)/path_classes_selftest.log 2>&1; then \
 	  echo "path classes passed two bad classes"; exit 1; \
 	fi
