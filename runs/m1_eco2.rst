@@ -127,3 +127,35 @@ times, the masks and their self-test, and the path classes before and after.
 The spare list after the ECO (``make eco2-spares``) leaves 348 spares. AO22
 is out of reach of 18 registers and NAND2 of 8, all in the APB corner; the
 other kinds reach every register within 30 um.
+
+Release run R24
+---------------
+
+A clean clone with an empty ``build/``, of commits 467373b to 1c7ac94, which
+differ only in make prerequisites, ran each level's sign-off target with
+``SIGNOFF_RECORD=--release``:
+
+.. csv-table::
+   :header: level, verdict, own checks, minutes
+
+   ``dms``, "``SIGNOFF PASS``, 30 passed", 172, 20
+   ``dms-eco1``, "``SIGNOFF PASS``, 31 passed", 172, 19
+   ``dms-g12``, "``SIGNOFF PASS``, 31 passed", 172, 26
+   ``dms-g12-lp``, "``SIGNOFF PASS``, 31 passed, final netlist proved", 172, 28
+   ``dms-g12-cr``, "``SIGNOFF PASS``, 32 passed, final netlist proved", 181, 22
+   ``dms-eco2``, "``SIGNOFF PASS``, 32 passed, record 23 of 23", 173, 25
+
+The first try of ``signoff-g12cr`` ran before the low-power grade's layout
+and ECO 1's sources existed and failed ``frozen`` and ``design``; 1c7ac94
+names both as prerequisites, and the second try passed. The final DEFs are
+W7's (``13204d74``), E2's (``71a6f0e6``), G2's (``e7504f1c``), L4's
+(``e19d1158``), C3's (``739fc349``) and M1's (``c6e56260``). ``make
+random-starts`` passed 600 of 600 runs for each of the five levels with RTL
+of their own, and the landing checks of release 1.0, the grade and the
+low-power grade all passed. The cost-reduced outline's failed on the
+path-class self-test alone, which ran its two bad classes without the
+level's own and so failed the built-in ``lane_sum`` as well; the next
+commit passes the level's classes beside the bad ones, and the target then
+passed in the working tree. The bundles of 1.0, 1.1, 2.1, 2.2, 2.3 and 2.4
+were built with the verdict PASS (59, 59, 59, 59, 60 and 62 files). CI of a clean clone of 1c7ac94 passed 26 of 26 steps in 22.3
+minutes alongside the run.

@@ -7,7 +7,8 @@ B-spline-filtered height for every vertex, so that patches that share an edge
 return bit-identical heights along it. It is built flat in ASAP7 on a
 seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
 1.2 GHz in the grade of releases 2.0 and 2.1, its low-power revision,
-release 2.2, and that revision on a die a fifth smaller, release 2.3.
+release 2.2, that revision on a die a fifth smaller, release 2.3, and
+release 2.3 with a change made in its metal alone, release 2.4.
 
 ![routed layout of release 2.3](doc/pictures/g12cr_route.png)
 
@@ -16,7 +17,8 @@ by `scripts/pictures.tcl` from the final DEF (`make g12cr-picture`): the
 eight banks in four mirrored pairs on the north edge with their keep-outs
 almost touching, the two vertex-queue macros in the south-west, and the
 wide ports on the south edge, on a die of 203.04 x 101.79 um.
-`doc/pictures/g12cr_congestion.png` and `doc/pictures/g12cr_density.png`
+`doc/pictures/eco2_cells.png` shows the spare cells and wiring of ECO 2
+on this layout (release 2.4). `doc/pictures/g12cr_congestion.png` and `doc/pictures/g12cr_density.png`
 are its placed design's congestion map and density, and
 `doc/pictures/g12cr_congestion_queue_east.png` the map of the floorplan
 option that lost. `doc/pictures/g12lp_route.png` shows release 2.2 on
@@ -28,12 +30,27 @@ of release 1.1 and `doc/pictures/route.png` release 1.0's routing.
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
+| 2.4 | `dms-eco2`, release 2.3 with ECO 2 in metal: at most 16 fill requests outstanding, `ID` 0x444D5302 | 0.833 ns | **signed off**, `SIGNOFF PASS` with `--release` | M1 (release run R24) |
 | 2.3 | `dms-g12-cr`, release 2.2 on a die of at most 20,814 um2, with spare cells | 0.833 ns | **signed off**, `SIGNOFF PASS` | C3 (release run C4) |
 | 2.2 | `dms-g12-lp`, the grade with gated macro clocks, at most 76.0 mW | 0.833 ns | **signed off**, `SIGNOFF PASS` | L4 (release run L5) |
 | 2.1 | `dms-g12`, the 1.2 GHz grade of 1.1 | 0.833 ns | **signed off**, `SIGNOFF PASS` | G2 (release run G4) |
 | 2.0 | the same layout and RTL | 0.833 ns | **not signed off**: `SIGNOFF OPEN` on a bench defect, fixed in 2.1 | G2 |
 | 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
 | 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
+
+Release 2.4 keeps the block to 16 outstanding fill requests, the most that
+the cluster's fill responder holds for a client, and reads `ID` as
+0x444D5302. Release 2.3's base layers are built, so the change is made in
+its metal alone, with four of its spare cells (`doc/eco2.rst`): an AO22
+that takes `inflight[5]` NOR `inflight[4]` into the request enable, and an
+AO22, an inverter and a NAND2 that clear bit 0 and set bit 1 of the `ID`
+read data. Only the patch's 11 nets are routed, on M2 to M4, with every
+other net held as special wiring, and the masks M1 to M4 with V1 to V3
+change. On run M1 `signoff/dms_eco2.toml` gave `SIGNOFF PASS dms-eco2:
+31 passed` with no cell added, removed, moved or resized and 11 nets
+rerouted, setup +40.3 ps, hold +12.1 ps and 73.04 mW. At the bench's
+longest latency a slot fills in 189 cycles against 185, and the workload
+took 2.1% more cycles.
 
 Release 2.3 is release 2.2 on a die of 203.04 x 101.79 um (20,667 um2),
 79.4% of the 26,018 um2 of releases 1.0 to 2.2, against a goal of
@@ -76,7 +93,8 @@ the case as an erratum (below). In run G4, a clean clone, `make signoff`
 and `signoff run --release` give `SIGNOFF PASS` for `dms`, `dms-eco1` and
 `dms-g12`, and the grade's bundle has the verdict PASS.
 
-Figures are from run C3 for 2.3 (`runs/c1_cost_reduced.rst`, the level's layout signed off with `--record`, which the release run C4 reproduced on a clean clone to the DEF and every recorded figure), from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
+Figures are from run M1 for 2.4 (`runs/m1_eco2.rst`, whose table gives
+them beside C3's), from run C3 for 2.3 (`runs/c1_cost_reduced.rst`, the level's layout signed off with `--record`, which the release run C4 reproduced on a clean clone to the DEF and every recorded figure), from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
 G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of commit c28a9db, whose
 layout is G2's byte for byte in the DEF) and from E3 for 1.1.
 
@@ -100,6 +118,30 @@ layout is G2's byte for byte in the DEF) and from E3 for 1.1.
 | coverage | 90% of lines and branches | 100% / 99.6% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
 | mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
 | cells as placed | about 50,000 | 49,603 (352 spares) and 2,865 taps | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+
+Closed in 2.4: the review of the metal-only change (RM-1 to RM-5 in
+`doc/design_review.rst`); the RTL and bench patches, with the bench failing
+release 2.3's RTL on the `ID` and on the limit (`make eco2-bench-selftest`)
+and the fill time measured at two latencies on both RTLs; the patch derived
+by function in release 2.3's own netlist by a generator, committed as
+`eco/eco2/patch.txt` and held to it; the ECO stage from release 2.3's final
+DEF with no repair, placement or fill, the trim of the cut pins' wiring,
+the scratch session that holds every other net as special wiring, the
+splice and the router's check of the whole result; sign-off's frozen table
+of base layers and M5 to M7 with its goals; the touched paths before and
+after; the changed masks from an own layer comparison with its self-test;
+the spare list after the ECO with the coverage left; the bundle of 2.4
+(`make handoff-2.4`) and its integration notes; the low-power grade's
+floorplan figure traced (below); a failing-class self-test of the path
+classes (`make path-classes-selftest`); CI with release 2.3's placement,
+floorplan check, placed equivalence and spare coverage moved to `make
+signoff` and the levels' source checks run side by side.
+
+The low-power grade's floorplan check reads 52.31% at the start on its
+placement and 52.35% on its routed layout, where run L4's figure came from.
+The check takes each scan flop's size from the layout it reads, and repair
+had resized 616 scan flops of the routed layout to SDFHx2 against 87 placed.
+Both figures are right for their input.
 
 Closed in 2.3: the review of the cost-reduced outline (RC-1 to RC-4 in
 `doc/design_review.rst`); the die goal, 20,667 um2 on a core of
@@ -153,16 +195,31 @@ DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
-- In run C4, `make signoff` did not run whole on the tagged commit: it ran
-  on 9cca7ee, and the new level's sign-off target on 8f8c282, which
-  differs only in that target's prerequisite (`runs/c1_cost_reduced.rst`).
-  The hold
-  margin at FF is 11.6 ps in scan shift, 1.6 ps over the grade's bar, and
-  SLVT cells rose to 14.5% from 9.6%. The spare coverage measures
-  Manhattan distance between cell centres, not a routable path, and the
-  spares are not simulated as spares. The low-power grade's floorplan
-  check reads 52.31% at the start on this build, where run L4's record
-  gives 52.35% with the same cell count; the cause is not traced.
+- `make signoff` has not run as one command on release 2.4's commit. Run
+  R24 ran each level's sign-off target with `--release`, the random
+  starts, the landing checks and the six bundles one by one on a clean
+  clone. There the cost-reduced outline's landing checks failed the new
+  path-class self-test alone, which left out the level's own classes and
+  so failed a built-in class as well; the tagged commit fixes that target,
+  and its run in the working tree passed. ECO 2's landing checks were still
+  running in R24 when these records were written.
+- The fill time is far below the plan's estimate of about 5 * (R + 3)
+  cycles. The block takes a fill response about every second cycle, so a
+  slot fills in about 160 + R cycles with or without the limit, which binds
+  only from R of about 29 (`doc/interface.rst`, Fill channel).
+- ECO 2's islands were chosen by the Manhattan distance between centres,
+  which does not see the register-file macro between island 8 and the read
+  data flops, so about 200 um of the patch's 284 um of wire is detour.
+  After the ECO, 18 registers of the APB corner lie beyond 30 um of an
+  unused AO22 and 8 of a NAND2. The project's own equivalence job could not
+  prove the patched layout against the patched RTL (INCONCLUSIVE, exit 2,
+  `doc/verification.rst`); sign-off's `equiv` and `rtl` checks of
+  `dms-eco2` passed.
+- The hold margin at FF is 12.1 ps in scan shift on 2.4 (11.6 on 2.3),
+  2.1 ps over the grade's bar, and SLVT cells are 14.5% (9.6% in 2.2). The
+  spare coverage measures Manhattan distance between cell centres, not a
+  routable path, and the spares are simulated as spares only where ECO 2
+  uses them.
 - The gate proof is on RTL with zero delays, with a bounded check beside
   its induction of eight cycles. The duty count compares totals, so alone
   it would pass a gate a cycle late (`doc/verification.rst`, Release 2.3).
@@ -234,7 +291,8 @@ order.
 
 `runs/signoff.csv` holds the figures of run G4 for `dms`, `dms-eco1` and
 `dms-g12`: the layout figures of W7, E2 and G2, and the bench figures of
-release 2.1's bench, and those of run L4 for `dms-g12-lp`. It is written by `make record` (`make signoff` with
+release 2.1's bench, those of run L4 for `dms-g12-lp`, C3 for `dms-g12-cr`
+and M1 for `dms-eco2`. It is written by `make record` (`make signoff` with
 `signoff run --record`) after a change that moves the figures, and
 committed; `make signoff` compares with it.
 
@@ -243,6 +301,43 @@ Tools: synthesis, layout, simulation and equivalence tools are named in
 which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 2.4
+
+Release 2.4 is release 2.3 with ECO 2 (`doc/eco2.rst`), signed off as
+`dms-eco2` against `signoff/dms_eco2.limits.toml`, release 2.3's limits.
+Its layout is run M1 (`runs/m1_eco2.rst`): `make eco2-final` from release
+2.3's final DEF, then `signoff run signoff/dms_eco2.toml --record`, which
+gave `SIGNOFF PASS dms-eco2: 31 passed` in 22 minutes on commit 11b98d0.
+The own checks passed 173 items and the landing checks all nine
+(`make eco2-landing-checks`). Release run R24 took a clean clone, with an empty `build/`,
+of commits 467373b to 1c7ac94, which
+differ only in make prerequisites, and ran each level's sign-off target with
+`signoff run --release` in place of `make signoff`, with its own checks:
+`SIGNOFF PASS` for `dms` (30 passed), `dms-eco1` (31), `dms-g12` (31),
+`dms-g12-lp` (31), `dms-eco2` (32, with the record check) and
+`dms-g12-cr` (32), own checks of 172 to 181 items each with none failed,
+and the final netlists of the two grades with gated clocks proved equal to
+their RTL. The random starts of the five levels with RTL of their own
+passed 600 of 600 runs each, and the DEFs equal W7's, E2's, G2's, L4's,
+C3's and M1's byte for byte. The bundles of 1.0, 1.1, 2.1 and 2.4 were
+built with the verdict PASS (59, 59, 59 and 62 files), as were those of
+2.2 and 2.3 (59 and 60), and the landing checks of release 1.0, the grade
+and the low-power grade all passed. Release 2.4 is tagged `v2.4` on the
+commit after 1c7ac94 that fixes the path-class self-test (Open, below).
+CI of a clean clone of 1c7ac94 passed 26 of 26 steps in
+22.3 minutes, all of it alongside the release run on a machine loaded
+about twice over; its source checks alone took 411 s against about 860 s
+before they ran side by side.
+
+What an integrator needs of 2.4 is that of 2.3 with the differences in
+`doc/integration.rst`, Release 2.4: the fill limit and fill time, the `ID`
+value and the changed masks.
+
+To build release 2.4's bundle from a checkout:
+
+    make signoff       # all six layouts, views, whole sign-off runs, own checks, random starts
+    make handoff-2.4   # build/handoff_2.4 with its MANIFEST, patch.txt, masks.txt and spares.csv
 
 ## Release 2.3
 
@@ -391,9 +486,10 @@ its bundle into `build/handoff`.
 | `grade/g12/` | the 1.2 GHz grade of releases 2.0 and 2.1: its RTL and bench patches, design file, flow settings and make include |
 | `grade/g12lp/` | the low-power grade of release 2.2: its RTL patch, the model of the macro gates' ICGx4, design file, flow settings and make include |
 | `grade/g12cr/` | the cost-reduced outline of release 2.3: its design file, flow settings (outline, spares, clock root) and make include |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/` and of the cost-reduced outline in `views/g12cr/` with its spare list, each held to its layout by sign-off |
+| `eco/eco2/` | ECO 2 of release 2.4: the RTL and bench patches, the patch's generator and the generated patch, the trim and splice script, the scratch routing session, the picture and the make includes |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/`, of the cost-reduced outline in `views/g12cr/` with its spare list, and of ECO 2 in `views/eco2/` with the spare list after it, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `signoff/` | the sign-off configurations of the five levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`, `dms_g12_cr.toml`), the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of the six levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`, `dms_g12_cr.toml`, `dms_eco2.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the table of runs and their records |
 
@@ -494,7 +590,12 @@ density of the placed design), `make g12cr-spares`, `make
 g12cr-leads-typical`, `make g12cr-path-classes`, `make
 g12cr-equivalence-final` and `make g12cr-picture`; `CR_VARIANT` and
 settings on the command line build trials beside the level, as in
-`runs/c1_cost_reduced.rst`. ECO 1's are in `doc/eco1.rst`.
+`runs/c1_cost_reduced.rst`. ECO 1's are in `doc/eco1.rst`. ECO 2's are
+`make eco2-sources`, `make eco2-synth`, `make eco2-patch`, `make
+eco2-final`, `make views-eco2`, `make eco2-spares`, `make eco2-own-checks`,
+`make eco2-path-classes` (and `-before`), `make masks-compare`, `make
+eco2-bench-selftest`, `make eco2-fill-time`, `make eco2-picture` and `make
+handoff-2.4` (`doc/eco2.rst`).
 
 Other targets: `make synth`, `make place`, `make final` (routed GDS),
 `make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`,
