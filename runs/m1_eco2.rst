@@ -156,6 +156,6 @@ low-power grade all passed. The cost-reduced outline's failed on the
 path-class self-test alone, which ran its two bad classes without the
 level's own and so failed the built-in ``lane_sum`` as well; the next
 commit passes the level's classes beside the bad ones, and the target then
-passed in the working tree. The bundles of 1.0, 1.1, 2.1, 2.2, 2.3 and 2.4
+passed in the working tree. ECO 2's landing checks passed all nine. The bundles of 1.0, 1.1, 2.1, 2.2, 2.3 and 2.4
 were built with the verdict PASS (59, 59, 59, 59, 60 and 62 files). CI of a clean clone of 1c7ac94 passed 26 of 26 steps in 22.3
 minutes alongside the run.

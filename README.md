@@ -201,8 +201,8 @@ Open:
   clone. There the cost-reduced outline's landing checks failed the new
   path-class self-test alone, which left out the level's own classes and
   so failed a built-in class as well; the tagged commit fixes that target,
-  and its run in the working tree passed. ECO 2's landing checks were still
-  running in R24 when these records were written.
+  and its run in the working tree passed. ECO 2's landing checks passed
+  all nine in R24.
 - The fill time is far below the plan's estimate of about 5 * (R + 3)
   cycles. The block takes a fill response about every second cycle, so a
   slot fills in about 160 + R cycles with or without the limit, which binds
