@@ -16,14 +16,45 @@ foreach vt {LVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib]
+
+# The level's macros by cell name, from SYNTH_MACROS where it is set.
+set macros {fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+if {[llength $macros] == 0} {
+    puts stderr "synth.tcl: SYNTH_MACROS names no macro"
+    exit 2
+}
+set macro_libs {}
+set macro_lefs {}
+foreach macro $macros {
+    lappend macro_libs $lib_dir/$macro.lib
+    lappend macro_lefs $platform/lef/$macro.lef
+}
+foreach file [concat $macro_libs $macro_lefs] {
+    if {![file isfile $file]} {
+        puts stderr "synth.tcl: no $file for the macros of SYNTH_MACROS"
+        exit 2
+    }
+}
+read_liberty $macro_libs
+
+# The constraints' macro derate reads MACRO_NAMES. A failed command there
+# is only a warning (SDC-002), so each name is checked here first.
+foreach macro $macros {
+    if {[llength [get_lib_cells -quiet */$macro]] == 0} {
+        puts stderr "synth.tcl: no cell $macro in $lib_dir/$macro.lib"
+        exit 2
+    }
+}
+set ::env(MACRO_NAMES) $macros
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [list \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform/lef/fakeram_256x64.lef \
-    $platform/lef/fakeregfile_128x64.lef]
+    {*}$macro_lefs]
 flow_source $platform/setRC.tcl
 
 # CELL CHOICE

@@ -13,11 +13,17 @@ EQCHECK_DIR := build/eqcheck
 EQCHECK_NETLIST ?= build/flow/results/asap7/dms/base/3_3_place_gp.v
 EQCHECK_REFERENCE := $(EQCHECK_DIR)/reference/dms.ref.v
 
+# The level's macros by cell name, read by tools/synth.tcl too.
+export SYNTH_MACROS ?= fakeram_256x64 fakeregfile_128x64
+
 # Slow corner of all three thresholds, so that repair cells of any of them
-# are known; the macros last, as gatesyn takes its units from the first.
+# are known; the macros last, as gatesyn takes its units from the first. A
+# macro without Liberty stops make when the list is first used.
 SS_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,SIMPLE INVBUF AO OA SEQ, \
     $(wildcard $(PLATFORM_M7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-    $(PLATFORM_M7)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_M7)/lib/NLDM/fakeregfile_128x64.lib
+    $(if $(strip $(SYNTH_MACROS)),,$(error SYNTH_MACROS names no macro)) \
+    $(foreach macro,$(SYNTH_MACROS),$(or $(wildcard $(PLATFORM_M7)/lib/NLDM/$(macro).lib), \
+    $(error no Liberty of macro $(macro) in $(PLATFORM_M7)/lib/NLDM)))
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -112,6 +118,9 @@ simulate = $(SIMULATE) -f $(1) --top $(2) > $(3) 2>&1 || { grep -v '^ *Time:' $(
 # bench's random stimulus too. The bench stays in four states. Plusargs go
 # after the call.
 simulate_random = $(SIMULATE) -f $(1) --top $(2) --two-state=random:$(4) --two-state-module $(3) --seed $(4)
+
+# Lint with the width and latch findings as errors.
+SIM_LINT = poppy sim --lint-only --verilator-lints -W all
 
 # ECO 1 SYNTHESIS
 # The patched RTL of eco/eco1, synthesized by the same script as the
