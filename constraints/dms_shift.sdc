@@ -15,9 +15,26 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM macros come with a typical view only, so their own delays take a
-# 10% derate in place of the 5% of the slow and fast cell libraries.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+# 10% derate in place of the 5% of the slow and fast cell libraries. The
+# level names its macros in MACRO_NAMES. A name that matches no library
+# cell stops here, because the timer would only warn and drop the derate.
+set macro_names {fakeram_256x64 fakeregfile_128x64}
+if { [info exists ::env(MACRO_NAMES)] } {
+  set macro_names $::env(MACRO_NAMES)
+}
+if { [llength $macro_names] == 0 } {
+  error "MACRO_NAMES names no macro"
+}
+set macro_cells {}
+foreach name $macro_names {
+  set cells [get_lib_cells -quiet */$name]
+  if { [llength $cells] == 0 } {
+    error "no library cell $name of MACRO_NAMES"
+  }
+  lappend macro_cells {*}$cells
+}
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
 
 # TEST CONTROLS
 

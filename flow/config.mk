@@ -15,7 +15,9 @@ export NUM_CORES = 8
 
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-export MACRO_NAMES = fakeram_256x64 fakeregfile_128x64
+export BANK_MACRO = fakeram_256x64
+export QUEUE_MACRO = fakeregfile_128x64
+export MACRO_NAMES = $(BANK_MACRO) $(QUEUE_MACRO)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export CORNERS = slow fast

@@ -42,23 +42,37 @@ foreach bterm [$block getBTerms] {
 }
 
 # SPANS
-# South pins spread over the core's width. West pins stay below the bank
-# row, whose macros block M4.
+# South pins spread over the core's width. West pins stay below a bank row
+# that reaches the west edge, whose macros block M4. Where the bank row
+# stands east of the queue, they stay above the queue instead, whose place
+# follows from QUEUE_SETBACK.
 
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set inset 2.0
-set bank_height 0.0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "fakeram_256x64" } {
-    set bank_height [expr { max($bank_height, double([[$inst getMaster] getHeight]) / $dbu) }]
+
+proc macro_height { name } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $name } {
+      return [expr { double([[$inst getMaster] getHeight]) / [$block getDbUnitsPerMicron] }]
+    }
   }
+  utl::error FLW 914 "No instance of macro $name sets the west pin span."
 }
+
+set bank_macro [expr { [info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeram_256x64" }]
 set south_from [expr { double([$core xMin]) / $dbu + $inset }]
 set south_to [expr { double([$core xMax]) / $dbu - $inset }]
-set west_from [expr { double([$core yMin]) / $dbu + $inset }]
-set west_to [expr { double([$core yMax]) / $dbu - $bank_height - 2 * $::env(MACRO_KEEPOUT) }]
+if { [info exists ::env(BANK_ARRANGEMENT)] && $::env(BANK_ARRANGEMENT) != "row" } {
+  set queue_height [macro_height $::env(QUEUE_MACRO)]
+  set west_from [expr { double([$core yMin]) / $dbu + $::env(QUEUE_SETBACK) + $queue_height + 2 * $::env(MACRO_KEEPOUT) }]
+  set west_to [expr { double([$core yMax]) / $dbu - $inset }]
+} else {
+  set west_from [expr { double([$core yMin]) / $dbu + $inset }]
+  set west_to [expr { double([$core yMax]) / $dbu - [macro_height $bank_macro] - 2 * $::env(MACRO_KEEPOUT) }]
+}
 
 # PLACEMENT
 

@@ -76,17 +76,24 @@ proc area_of { insts } {
   return $area
 }
 
+set bank_macro [expr { [info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeram_256x64" }]
+set arrangement [expr { [info exists ::env(BANK_ARRANGEMENT)] ? $::env(BANK_ARRANGEMENT) : "row" }]
+set address_bits [expr { [info exists ::env(BANK_ADDRESS_BITS)] ? $::env(BANK_ADDRESS_BITS) : 8 }]
 set banks [dict create]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "fakeram_256x64"
+  if { [[$inst getMaster] getName] == $bank_macro
        && [regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index] } {
     dict set banks $index $inst
   }
 }
+if { [lsort -integer [dict keys $banks]] != {0 1 2 3 4 5 6 7} } {
+  utl::error FLW 952 "Expected banks 0 to 7 of $bank_macro, found [lsort -integer [dict keys $banks]]."
+}
 
 # MEMBERS
 # Pair r takes row lane r (but for its row sum flight registers), the
-# address registers of banks 2r and 2r+1 (bits 8b to 8b+7 feed bank b),
+# address registers of banks 2r and 2r+1 (bits 8b to 8b+7 feed bank b, or
+# BANK_ADDRESS_BITS a bank),
 # the fill write registers of row r (bits 64r to 64r+63) and the logic in
 # front of its two banks. The vertical filter takes the filter, the result
 # buffer and the row sum flight registers.
@@ -95,7 +102,7 @@ set groups [dict create]
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set registers [registers_of [list \
     [list [format {^g_lane\[%d\]\.u_row_lane\.(texel|partial|row|stage_valid)\[} $pair]] \
-    [list {^u_addr_gen\.rd_addr\[([0-9]+)\]} [expr { 16 * $pair }] [expr { 16 * $pair + 15 }]] \
+    [list {^u_addr_gen\.rd_addr\[([0-9]+)\]} [expr { 2 * $address_bits * $pair }] [expr { 2 * $address_bits * $pair + 2 * $address_bits - 1 }]] \
     [list {^u_tile_loader\.wr_data\[([0-9]+)\]} [expr { 64 * $pair }] [expr { 64 * $pair + 63 }]]]]
   set seeds [concat $registers [list [dict get $banks [expr { 2 * $pair }]] [dict get $banks [expr { 2 * $pair + 1 }]]]]
   dict set groups bank_pair_$pair [list $registers [input_cone $seeds]]
@@ -153,19 +160,38 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   set left [[dict get $banks [expr { 2 * $pair }]] getBBox]
   set right [[dict get $banks [expr { 2 * $pair + 1 }]] getBBox]
   set insts [dict get $members bank_pair_$pair]
-  set top [expr { [$left yMin] - $keepout }]
-  set channel [list [expr { [$left xMax] + $keepout }] $top [expr { [$right xMin] - $keepout }] [$core yMax]]
+  if { $arrangement == "stacked" } {
+    set top [expr { [$right yMin] - $keepout }]
+    set channel_right [expr { [$left xMax] + round($::env(BANK_CHANNEL) * $dbu) }]
+    set channel [list [expr { [$left xMax] + $keepout }] $top [expr { $channel_right - $keepout }] [$core yMax]]
+    set pair_left [$left xMin]
+    set pair_right $channel_right
+  } else {
+    set top [expr { [$left yMin] - $keepout }]
+    set roof [expr { $arrangement == "two_rows" && $pair >= 2 ? [$left yMax] + $keepout : [$core yMax] }]
+    set channel [list [expr { [$left xMax] + $keepout }] $top [expr { [$right xMin] - $keepout }] $roof]
+    set pair_left [$left xMin]
+    set pair_right [$right xMax]
+  }
   lassign $channel x0 y0 x1 y1
   set needed [expr { [area_of $insts] / $density - double($x1 - $x0) * ($y1 - $y0) }]
-  set depth [expr { max(0, round($needed / ([$right xMax] - [$left xMin]))) }]
-  set band [list [$left xMin] [expr { $top - $depth }] [$right xMax] $top]
+  set depth [expr { max(0, round($needed / ($pair_right - $pair_left))) }]
+  set band [list $pair_left [expr { $top - $depth }] $pair_right $top]
   add_region bank_pair_$pair [list $channel $band] $insts
   set band_bottom [expr { min($band_bottom, $top - $depth) }]
+  dict set pair_edges $pair [list $pair_left $pair_right]
 }
 
-set west [[dict get $banks 2] getBBox]
-set east [[dict get $banks 5] getBBox]
+# The filter's block lies below the middle pairs in a row, and below the
+# lower row's pairs in two rows.
+if { $arrangement == "two_rows" } {
+  set west [lindex [dict get $pair_edges 2] 0]
+  set east [lindex [dict get $pair_edges 3] 1]
+} else {
+  set west [lindex [dict get $pair_edges 1] 0]
+  set east [lindex [dict get $pair_edges 2] 1]
+}
 set insts [dict get $members vertical_filter]
-set height [expr { round([area_of $insts] / $density / ([$east xMax] - [$west xMin])) }]
+set height [expr { round([area_of $insts] / $density / ($east - $west)) }]
 set filter_bottom [expr { max([$core yMin], $band_bottom - $height) }]
-add_region vertical_filter [list [list [$west xMin] $filter_bottom [$east xMax] $band_bottom]] $insts
+add_region vertical_filter [list [list $west $filter_bottom $east $band_bottom]] $insts

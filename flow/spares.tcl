@@ -96,16 +96,26 @@ proc row_orientation { y } {
 # A grid over the standard-cell area below the bank row, and a column of
 # islands in each bank pair's channel.
 
+set bank_macro [expr { [info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeram_256x64" }]
+set arrangement [expr { [info exists ::env(BANK_ARRANGEMENT)] ? $::env(BANK_ARRANGEMENT) : "row" }]
 set banks {}
 set row_bottom [$core yMax]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "fakeram_256x64" } {
+  if { [[$inst getMaster] getName] == $bank_macro } {
     lappend banks $inst
     set row_bottom [expr { min($row_bottom, [[$inst getBBox] yMin] - $keepout) }]
   }
 }
+if { [llength $banks] != 8 } {
+  utl::error FLW 985 "Expected eight banks of $bank_macro, found [llength $banks]."
+}
 set banks [lsort -command { apply { { a b } { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $banks]
 
+# Where the bank row stands east of the queue, the grid covers the whole
+# core, and islands whose centre falls on a macro move to the nearest room.
+if { $arrangement != "row" } {
+  set row_bottom [$core yMax]
+}
 set centres {}
 set columns $::env(SPARE_ISLAND_COLUMNS)
 set rows $::env(SPARE_ISLAND_ROWS)
@@ -116,11 +126,40 @@ for { set row 0 } { $row < $rows } { incr row } {
       [expr { [$core yMin] + ($row + 0.5) * ($row_bottom - [$core yMin]) / $rows }]]
   }
 }
-foreach { left right } $banks {
-  set x [expr { ([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2 }]
+if { $arrangement == "row" } {
+  foreach { left right } $banks {
+    set x [expr { ([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2 }]
+    set channel_rows $::env(SPARE_CHANNEL_ISLANDS)
+    for { set row 0 } { $row < $channel_rows } { incr row } {
+      lappend centres [list $x [expr { $row_bottom + ($row + 0.5) * ([$core yMax] - $row_bottom) / $channel_rows }]]
+    }
+  }
+}
+
+# Stacked, each channel lies east of its bank column. In two rows, each
+# pair's channel lies between its banks, as high as the pair.
+if { $arrangement != "row" } {
+  set banks [lsort -command { apply { { a b } {
+    regexp {bank[^0-9]*([0-9]+)} [$a getName] -> first
+    regexp {bank[^0-9]*([0-9]+)} [$b getName] -> second
+    expr { $first - $second }
+  } } } $banks]
   set channel_rows $::env(SPARE_CHANNEL_ISLANDS)
-  for { set row 0 } { $row < $channel_rows } { incr row } {
-    lappend centres [list $x [expr { $row_bottom + ($row + 0.5) * ([$core yMax] - $row_bottom) / $channel_rows }]]
+  foreach { even odd } $banks {
+    set even_box [$even getBBox]
+    set odd_box [$odd getBBox]
+    if { $arrangement == "stacked" } {
+      set x [expr { [$even_box xMax] + round($::env(BANK_CHANNEL) * $dbu / 2) }]
+      set bottom [expr { [$odd_box yMin] - $keepout }]
+      set top [$core yMax]
+    } else {
+      set x [expr { ([$even_box xMax] + [$odd_box xMin]) / 2 }]
+      set bottom [expr { [$even_box yMin] - $keepout }]
+      set top [expr { min([$core yMax], [$even_box yMax] + $keepout) }]
+    }
+    for { set row 0 } { $row < $channel_rows } { incr row } {
+      lappend centres [list $x [expr { $bottom + ($row + 0.5) * ($top - $bottom) / $channel_rows }]]
+    }
   }
 }
 

@@ -216,9 +216,22 @@ if { ![string is double -strict $::env(SKEW_LEAD_BAR)] } {
 set bar [expr { $corner == "fast" ? $::env(SKEW_LEAD_BAR) : 0 }]
 puts "INFO $mode mode ([file tail $::env(SKEW_[string toupper $mode]_SDC)]) at the $corner corner, lead bar $bar ps"
 
-set macros [concat \
-  [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
-  [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]]
+# The level's macros come from the flow's MACRO_NAMES.
+set macro_names {fakeram_256x64 fakeregfile_128x64}
+if { [info exists ::env(MACRO_NAMES)] } {
+  set macro_names $::env(MACRO_NAMES)
+}
+if { [llength $macro_names] == 0 } {
+  verdict macro_names 0 "MACRO_NAMES is empty"
+}
+set macros {}
+foreach name $macro_names {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $name"]
+  if { [llength $cells] == 0 } {
+    verdict macro_names 0 "no instance of $name"
+  }
+  lappend macros {*}$cells
+}
 set clock_pins {}
 set held_pins [dict create]
 foreach macro $macros {

@@ -120,13 +120,16 @@ verdict outline [expr { abs($ratio - $wanted_ratio) <= 0.02 * $wanted_ratio }] \
 
 # MACROS
 
+set bank_macro [expr { [info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeram_256x64" }]
+set queue_macro [expr { [info exists ::env(QUEUE_MACRO)] ? $::env(QUEUE_MACRO) : "fakeregfile_128x64" }]
+set arrangement [expr { [info exists ::env(BANK_ARRANGEMENT)] ? $::env(BANK_ARRANGEMENT) : "row" }]
 set banks [dict create]
 set queues {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { $master == "fakeram_256x64" && [regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index] } {
+  if { $master == $bank_macro && [regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index] } {
     dict set banks $index $inst
-  } elseif { $master == "fakeregfile_128x64" } {
+  } elseif { $master == $queue_macro } {
     lappend queues $inst
   }
 }
@@ -135,7 +138,7 @@ set queues [lsort -command { apply { { a b } {
 } } } $queues]
 set macros [concat [dict values $banks] $queues]
 verdict macro_count [expr { [lsort -integer [dict keys $banks]] == {0 1 2 3 4 5 6 7} && [llength $queues] == 2 }] \
-  "banks [lsort -integer [dict keys $banks]], [llength $queues] queue macros"
+  "banks [lsort -integer [dict keys $banks]] of $bank_macro, [llength $queues] queue macros of $queue_macro"
 
 proc box_of { inst } {
   set box [$inst getBBox]
@@ -168,9 +171,24 @@ proc check_pair { label left right } {
     "$label: [$left getOrient] and [$right getOrient], pins facing the channel: $left_faces $right_faces"
 }
 
+# Stacked, both banks of a pair are mirrored, so that their pins face the
+# channel east of the column.
+proc check_column { label upper lower } {
+  set faces 1
+  foreach inst [list $upper $lower] {
+    lassign [box_of $inst] x0 y0 x1
+    set faces [expr { $faces && [$inst getOrient] == "MY" && [pin_side $inst] > ($x0 + $x1) / 2 }]
+  }
+  verdict macro_orientation $faces "$label: [$upper getOrient] and [$lower getOrient], pins facing the channel: $faces"
+}
+
 if { [dict size $banks] == 8 && [llength $queues] == 2 } {
   for { set pair 0 } { $pair < 4 } { incr pair } {
-    check_pair "bank pair $pair" [dict get $banks [expr { 2 * $pair }]] [dict get $banks [expr { 2 * $pair + 1 }]]
+    if { $arrangement == "stacked" } {
+      check_column "bank pair $pair" [dict get $banks [expr { 2 * $pair }]] [dict get $banks [expr { 2 * $pair + 1 }]]
+    } else {
+      check_pair "bank pair $pair" [dict get $banks [expr { 2 * $pair }]] [dict get $banks [expr { 2 * $pair + 1 }]]
+    }
   }
   check_pair "vertex queue" [lindex $queues 0] [lindex $queues 1]
 }
@@ -235,7 +253,7 @@ if { $legal } {
   puts "SKIP keepout_cells: not judged, the cells are not yet legalized"
 }
 
-if { [dict size $banks] == 8 && [llength $queues] == 2 } {
+if { [dict size $banks] == 8 && [llength $queues] == 2 && $arrangement == "row" } {
   set previous_right $core_x0
   for { set pair 0 } { $pair < 4 } { incr pair } {
     lassign [box_of [dict get $banks [expr { 2 * $pair }]]] x0 y0 x1 y1
@@ -250,7 +268,69 @@ if { [dict size $banks] == 8 && [llength $queues] == 2 } {
   }
   verdict bank_row_end [expr { $core_x1 - $previous_right >= $keepout - 1e-6 }] \
     [format "%.2f um from the last bank to the east edge" [expr { $core_x1 - $previous_right }]]
+}
 
+# STACKED PAIRS
+# Each pair is a column of its even bank against the north edge and its
+# odd bank right below, the two keep-outs apart, with its channel east of
+# the column. The row starts two keep-outs east of the queue pair and runs
+# west to east.
+
+if { [dict size $banks] == 8 && [llength $queues] == 2 && $arrangement == "stacked" } {
+  lassign [box_of [lindex $queues 1]] - - queue_right
+  set previous_right $queue_right
+  for { set pair 0 } { $pair < 4 } { incr pair } {
+    lassign [box_of [dict get $banks [expr { 2 * $pair }]]] x0 y0 x1 y1
+    lassign [box_of [dict get $banks [expr { 2 * $pair + 1 }]]] lower_x0 lower_y0 lower_x1 lower_y1
+    if { $pair < 3 } {
+      set channel [expr { [lindex [box_of [dict get $banks [expr { 2 * $pair + 2 }]]] 0] - $x1 }]
+    } else {
+      set channel [expr { $core_x1 - $x1 }]
+    }
+    set north [expr { $core_y1 - $y1 >= -1e-6 && $core_y1 - $y1 <= 0.05 }]
+    set stacked [expr { abs($lower_x0 - $x0) < 1e-6 && $y0 - $lower_y1 >= 2 * $keepout - 1e-6 && $y0 - $lower_y1 <= 2 * $keepout + 0.3 }]
+    set apart [expr { $x0 - $previous_right >= 2 * $keepout - 1e-6 }]
+    verdict bank_row [expr { $channel >= $::env(BANK_CHANNEL) - 0.06 && $north && $stacked && $apart }] \
+      [format "pair %d at x %.2f, channel %.2f um, against the north edge %d, stacked %d, clear of its west neighbour %d" \
+        $pair $x0 $channel $north $stacked $apart]
+    set previous_right $x1
+  }
+}
+
+# TWO ROWS OF PAIRS
+# Pairs 0 and 1 stand side by side against the north edge and pairs 2 and
+# 3 right below them, BANK_ROW_GAP and the two keep-outs lower, each pair
+# with its channel between its banks. The rows start two keep-outs east of
+# the queue pair.
+
+if { [dict size $banks] == 8 && [llength $queues] == 2 && $arrangement == "two_rows" } {
+  lassign [box_of [lindex $queues 1]] - - queue_right
+  for { set pair 0 } { $pair < 4 } { incr pair } {
+    lassign [box_of [dict get $banks [expr { 2 * $pair }]]] x0 y0 x1 y1
+    lassign [box_of [dict get $banks [expr { 2 * $pair + 1 }]]] right_x0 right_y0 right_x1 right_y1
+    set channel [expr { $right_x0 - $x1 }]
+    set level [expr { abs($right_y1 - $y1) < 1e-6 }]
+    if { $pair < 2 } {
+      set placed [expr { $core_y1 - $y1 >= -1e-6 && $core_y1 - $y1 <= 0.05 }]
+      set west_edge [expr { $pair == 0 ? $queue_right : $west_right }]
+      set apart [expr { $x0 - $west_edge >= 2 * $keepout - 1e-6 }]
+      set west_right $right_x1
+    } else {
+      lassign [box_of [dict get $banks [expr { 2 * $pair - 4 }]]] upper_x0 upper_y0
+      set drop [expr { $upper_y0 - $y1 }]
+      set placed [expr { $drop >= $::env(BANK_ROW_GAP) + 2 * $keepout - 1e-6 && $drop <= $::env(BANK_ROW_GAP) + 2 * $keepout + 0.3 }]
+      set apart [expr { abs($x0 - $upper_x0) < 1e-6 }]
+    }
+    set inside [expr { $core_x1 - $right_x1 >= $keepout - 1e-6 }]
+    verdict bank_row [expr { abs($channel - $::env(BANK_CHANNEL)) <= 0.06 && $level && $placed && $apart && $inside }] \
+      [format "pair %d at x %.2f y %.2f, channel %.2f um, in its row %d, clear of its west neighbour or under its upper pair %d" \
+        $pair $x0 $y0 $channel $placed $apart]
+  }
+}
+
+# QUEUE PLACE
+
+if { [dict size $banks] == 8 && [llength $queues] == 2 } {
   set vertex_x0 $core_x1
   set vertex_x1 $core_x0
   foreach bterm [$block getBTerms] {

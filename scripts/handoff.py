@@ -93,10 +93,14 @@ def ir(args):
 
     # The solver's script lists the power of every instance; the macros'
     # are picked out by the instance names in the netlist.
-    macros = re.findall(r"^\s*(fakeram_256x64|fakeregfile_128x64)\s+\\?(\S+)", Path(args.netlist).read_text(),
-                        re.MULTILINE)
-    if not macros:
-        fail(f"no macro instances in {args.netlist}")
+    masters = [name for word in args.macros for name in word.split()]
+    if not masters:
+        fail("no macro names given")
+    pattern = "|".join(re.escape(master) for master in masters)
+    macros = re.findall(rf"^\s*({pattern})\s+\\?(\S+)", Path(args.netlist).read_text(), re.MULTILINE)
+    unused = [master for master in masters if master not in {found for found, _ in macros}]
+    if unused:
+        fail(f"no instance of {', '.join(unused)} in {args.netlist}")
     script = (folder / "VDD.tcl").read_text()
     lines.append("Power given to each macro (mW)")
     for master, name in macros:
@@ -221,6 +225,8 @@ command = commands.add_parser("ir")
 command.add_argument("--signoff", required=True)
 command.add_argument("--netlist", required=True)
 command.add_argument("--out", required=True)
+command.add_argument("--macros", nargs="+", default=["fakeram_256x64", "fakeregfile_128x64"],
+                     help="the level's macro cells")
 command = commands.add_parser("manifest")
 command.add_argument("--bundle", required=True)
 command.add_argument("--signoff", required=True)

@@ -5,15 +5,27 @@ import argparse
 import re
 import sys
 
-# Clock pin and enable pin of each macro port
-PORTS = {
-    "fakeram_256x64": [("clk", "ce_in")],
-    "fakeregfile_128x64": [("wclk", "wen_in"), ("rclk", "ren_in")],
+# Clock pin and enable pin of each macro port, and an address bus and its
+# width, which tell apart macros with the same pins
+MACROS = {
+    "fakeram_256x64": ([("clk", "ce_in")], ("addr_in", 8)),
+    "fakeram7_128x64": ([("clk", "ce_in")], ("addr_in", 7)),
+    "fakeregfile_128x64": ([("wclk", "wen_in"), ("rclk", "ren_in")], ("waddr_in", 7)),
+    "fakeregfile_64x64": ([("wclk", "wen_in"), ("rclk", "ren_in")], ("waddr_in", 6)),
 }
+RELEASED_MACROS = ["fakeram_256x64", "fakeregfile_128x64"]
 ENERGY_PJ = 1.345                            # per clock-pin edge, rising and falling
 
 
-def read_header(stream, clock_path):
+def macro_of(pins):
+    for macro, (ports, (address, width)) in MACROS.items():
+        wanted = {pin for port in ports for pin in port}
+        if wanted <= pins.keys() and pins.get(address, (None, None))[1] == width:
+            return macro
+    return None
+
+
+def read_header(stream, clock_path, macros):
     scopes = []
     names = {}
     for line in stream:
@@ -25,24 +37,35 @@ def read_header(stream, clock_path):
         elif words[0] == "$upscope":
             scopes.pop()
         elif words[0] == "$var":
-            names[".".join(scopes + [words[4]])] = words[3]
+            names[".".join(scopes + [words[4]])] = (words[3], int(words[2]))
         elif words[0] == "$enddefinitions":
             break
     else:
         sys.exit("macro_duty: no end of definitions")
     if clock_path not in names:
         sys.exit(f"macro_duty: no clock {clock_path}")
-    ports = []
-    for path in names:
+
+    # Each u_ram scope is a macro instance, known by its pins.
+    instances = {}
+    for path, (code, width) in names.items():
         match = re.match(r"(.*\.u_ram)\.(\w+)$", path)
-        if not match:
-            continue
-        for clock_pin, enable_pin in [port for ports_of in PORTS.values() for port in ports_of]:
-            if match.group(2) == clock_pin and f"{match.group(1)}.{enable_pin}" in names:
-                ports.append((match.group(1), clock_pin, names[path], names[f"{match.group(1)}.{enable_pin}"]))
+        if match:
+            instances.setdefault(match.group(1), {})[match.group(2)] = (code, width)
+    ports = []
+    found = set()
+    for instance, pins in instances.items():
+        macro = macro_of(pins)
+        if macro not in macros:
+            sys.exit(f"macro_duty: {instance} is {macro or 'no known macro'}, not one of {' '.join(macros)}")
+        found.add(macro)
+        for clock_pin, enable_pin in MACROS[macro][0]:
+            ports.append((instance, clock_pin, pins[clock_pin][0], pins[enable_pin][0]))
     if not ports:
         sys.exit("macro_duty: no macro port found")
-    return names[clock_path], sorted(ports)
+    unused = [macro for macro in macros if macro not in found]
+    if unused:
+        sys.exit(f"macro_duty: no instance of {' '.join(unused)} in the dump")
+    return names[clock_path][0], sorted(ports)
 
 
 def count(stream, clock_code, ports, start_ps):
@@ -92,10 +115,17 @@ def main():
     parser.add_argument("--from-ps", type=int, default=0)
     parser.add_argument("--out", required=True)
     parser.add_argument("--gated", action="store_true", help="each pin must see exactly its accesses")
+    parser.add_argument("--macros", nargs="+", default=RELEASED_MACROS, help="the level's macro cells")
     args = parser.parse_args()
 
+    macros = [name for word in args.macros for name in word.split()]
+    if not macros:
+        sys.exit("macro_duty: --macros names no macro")
+    unknown = [name for name in macros if name not in MACROS]
+    if unknown:
+        sys.exit(f"macro_duty: no pins known for {' '.join(unknown)}")
     with open(args.vcd) as stream:
-        clock_code, ports = read_header(stream, args.clock)
+        clock_code, ports = read_header(stream, args.clock, macros)
         cycles, accesses, edges, first, last = count(stream, clock_code, ports, args.from_ps)
     if cycles == 0:
         sys.exit("macro_duty: no clock edge")

@@ -9,11 +9,12 @@ import sys
 import tomllib
 
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|macro_clock_buffer_|clk_root_delay_|pclk_balance_)")
-MACROS = ("fakeram_", "fakeregfile_")
+# The kit's SRAM and register-file macros, fakeram7_128x64 among them
+MACRO = re.compile(r"^fake(ram|regfile)[0-9]*_")
 
 
 def group_of(instance, cell):
-    if cell.startswith(MACROS):
+    if MACRO.match(cell):
         return "macro"
     if cell.startswith("ICG"):
         return "clock gates"
@@ -69,6 +70,10 @@ def main():
         sums[1] += switching
         sums[2] += leakage
         sums[3] += 1
+
+    unused = sorted(set(fixed) - {macro[1] for macro in macros})
+    if unused:
+        sys.exit(f"power_split: no instance of {' '.join(unused)}, which the configuration gives a macro_mw")
 
     lines = ["group\tinstances\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"]
     split = {
