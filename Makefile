@@ -15,9 +15,11 @@ FLOW_HOME ?= /opt/orfs/flow
 STAMPS = build/stamps
 content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 
+# Each make writes its own temporary file, since make signoff runs several
+# at once over the same stamps.
 $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE: ;
@@ -62,85 +64,25 @@ ci:
 	bash scripts/ci.sh
 
 # FLOW STAGES
-# Each stage runs again only when its input database changes, or the
-# content of its own scripts and settings.
-
-$(RESULTS)/1_2_yosys.v: $(call content,$(NETLIST))
-	mkdir -p $(RESULTS)
-	cp $(NETLIST) $@
-
-$(RESULTS)/1_2_yosys.sdc: $(call content,$(FLOW_SDC))
-	mkdir -p $(RESULTS)
-	cp $(FLOW_SDC) $@
-
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(call content,$(SETTINGS))
-	$(FLOW) do-1_synth
-
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call content,$(SETTINGS) flow/floorplan.tcl \
-		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl)
-	$(FLOW) do-2_1_floorplan
-
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(call content,$(SETTINGS) flow/macros.tcl flow/regions.tcl)
-	$(FLOW) do-2_2_floorplan_macro
-
-$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(call content,$(SETTINGS) flow/taps.tcl)
-	$(FLOW) do-2_3_floorplan_tapcell
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(SETTINGS) flow/pdn.tcl)
-	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-
-$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb $(call content,$(SETTINGS) flow/scan_stitch.tcl)
-	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
-
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call content,$(SETTINGS) flow/global_place.tcl)
-	$(FLOW) do-3_3_place_gp
-
-# Written beside the database by the global placement hook.
-$(RESULTS)/3_3_place_gp.v $(RESULTS)/3_3_place_gp.def: $(RESULTS)/3_3_place_gp.odb ;
-
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(call content,$(SETTINGS))
-	$(FLOW) do-3_4_place_resized
-
-$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(call content,$(SETTINGS) flow/detail_place.tcl)
-	$(FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(SETTINGS) $(FLOW_SDC) flow/cts.tcl flow/post_cts.tcl \
-		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS))
-	$(FLOW) do-4_1_cts do-4_cts
-
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content,$(SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl)
-	$(FLOW) do-5_1_grt
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SETTINGS) flow/detail_route.tcl flow/route_report.tcl)
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# ECO AND FINAL STAGES
-# The ECO reads the routed database and writes its own into the variant
-# eco, where the final stages run. ECO_SPEF names, corner by corner, the
-# parasitics of a layout check to repair against.
+# The release's stages from the levels' template (flow/stages.mk), in the
+# default variant base. The ECO reads the routed database and writes its
+# own into the variant eco, where the final stages run. ECO_SPEF names,
+# corner by corner, the parasitics of a layout check to repair against.
 
 ECO_SPEF ?=
 
-$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(call content,$(SETTINGS) flow/eco.tcl flow/timing_report.tcl \
-		$(PNR_SETTINGS))
-	mkdir -p $(ECO)
-	ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_SPEF="$(ECO_SPEF)" \
-	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+BASE_RESULTS = $(RESULTS)
+BASE_ECO = $(ECO)
+BASE_FINAL = $(FINAL)
+BASE_NETLIST = $(NETLIST)
+BASE_SDC = $(FLOW_SDC)
+BASE_SETTINGS = $(SETTINGS)
+BASE_FLOW = $(FLOW)
+BASE_ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+BASE_SCAN_RECORD =
 
-$(ECO)/6_final.odb: $(ECO)/5_route.odb $(call content,$(SETTINGS) flow/final_report.tcl)
-	$(FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(ECO)/6_final.gds: $(ECO)/6_final.odb
-	$(FLOW) FLOW_VARIANT=eco do-gds
-
-# The final files and the netlist that the layout was built from, for the
-# sign-off configuration.
-$(FINAL)/dms.gds: $(ECO)/6_final.gds
-	mkdir -p $(FINAL)
-	cp $(ECO)/6_final.def $(FINAL)/dms.def
-	cp $(ECO)/6_final.odb $(FINAL)/dms.odb
-	cp $(RESULTS)/1_2_yosys.v $(FINAL)/dms_synth.v
-	cp $< $@
+include flow/stages.mk
+$(eval $(call flow_stages,BASE))
 
 gds-check: $(FINAL)/dms.gds
 	python3 scripts/check_gds_layers.py $< $(PLATFORM_KIT)/KLayout/asap7.lyp 7
@@ -293,7 +235,8 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 	rm -rf $(HANDOFF)/reports/timing $(HANDOFF)/reports/ir $(HANDOFF)/reports/grid
 	mkdir -p $(HANDOFF)/reports/grid
 	python3 scripts/handoff.py timing --signoff $(SIGNOFF_RUN) --out $(HANDOFF)/reports/timing
-	python3 scripts/handoff.py ir --signoff $(SIGNOFF_RUN) --netlist $(HANDOFF_RESULTS)/6_final.v --out $(HANDOFF)/reports/ir
+	python3 scripts/handoff.py ir --signoff $(SIGNOFF_RUN) --netlist $(HANDOFF_RESULTS)/6_final.v --out $(HANDOFF)/reports/ir \
+	  $(if $(HANDOFF_MACROS),--macros $(HANDOFF_MACROS))
 	cp $(SIGNOFF_RUN)/grid/VDD.log $(SIGNOFF_RUN)/grid/VSS.log $(HANDOFF)/reports/grid/
 	GRID_LAYOUT=$(CURDIR)/$(HANDOFF_RESULTS)/6_final.odb GRID_REPORT=$(CURDIR)/$(HANDOFF)/reports/grid/straps.txt \
 	  $(call flow_run,scripts/grid_report.tcl,grid_report) NUM_CORES=4 > $(HANDOFF)/reports/grid/straps.log 2>&1 \
@@ -301,51 +244,27 @@ handoff-reports: $(HANDOFF_FINAL)/dms.gds
 	rm $(HANDOFF)/reports/grid/straps.log
 
 # SIGN-OFF
-# For release 1.0, then for ECO 1 (signoff-eco1 in eco/eco1/eco1.mk), the
-# 1.2 GHz grade (signoff-g12 in grade/g12/g12.mk), its low-power level
-# (signoff-g12lp in grade/g12lp/g12lp.mk), the cost-reduced outline
-# (signoff-g12cr in grade/g12cr/g12cr.mk) and ECO 2 on it (signoff-eco2 in
-# eco/eco2/eco2.mk):
-# the flow to GDS, the whole sign-off run in both modes at every corner,
-# whose record check compares its main figures with runs/signoff.csv, and
-# then the own checks on the routed layout. The bench runs from random
-# starts of the four levels with RTL of their own come last; the
-# cost-reduced outline shares the low-power grade's. It fails where any
-# fails.
-# After a change that moves the figures, make record runs the same with
-# --record, which rewrites runs/signoff.csv to be committed; CI can't record. The whole run takes 10 to
-# 40 minutes and up to 36 GB: start it alone. The layout check times the
-# design and checks its electrical limits and clocks only.
+# Each level's target runs the flow to GDS, the whole sign-off run in both
+# modes at every corner, whose record check compares its main figures with
+# runs/signoff.csv, and then the own checks on the routed layout: release
+# 1.0 here, ECO 1 (eco/eco1/eco1.mk), the 1.2 GHz grade (grade/g12/g12.mk),
+# its low-power level (grade/g12lp/g12lp.mk), the cost-reduced outline
+# (grade/g12cr/g12cr.mk), ECO 2 on it (eco/eco2/eco2.mk) and the derivative
+# with other memories (deriv/lite/lite.mk). make signoff, at the end of this
+# file, runs them all. After a change that moves the figures, make record
+# runs the same with --record, which rewrites runs/signoff.csv to be
+# committed; CI can't record. The layout check times the design and checks
+# its electrical limits and clocks only.
 
 SIGNOFF_RECORD ?=
+SIGNOFF_THREADS ?= 8
 SIGNOFF_OWN = $(MAKE) --no-print-directory -k own-checks CHECK_LAYOUT=$(FINAL)/dms.def \
 	CHECK_DEF=$(FINAL)/dms.def XRESET_NETLIST=$(CHECKS)/netlists/dms.def.v
-
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory -k release-landing-checks > build/signoff/release_landing.log 2>&1 || status=1; \
-	echo "landing checks of release 1.0: $$(tail -n 1 build/signoff/release_landing.log) (build/signoff/release_landing.log)"; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-g12 || status=1; \
-	$(MAKE) --no-print-directory -k g12-landing-checks > build/signoff/g12_landing.log 2>&1 || status=1; \
-	echo "landing checks of the grade: $$(tail -n 1 build/signoff/g12_landing.log) (build/signoff/g12_landing.log)"; \
-	$(MAKE) --no-print-directory signoff-g12lp || status=1; \
-	$(MAKE) --no-print-directory -k g12lp-landing-checks > build/signoff/g12lp_landing.log 2>&1 || status=1; \
-	echo "landing checks of the low-power grade: $$(tail -n 1 build/signoff/g12lp_landing.log) (build/signoff/g12lp_landing.log)"; \
-	$(MAKE) --no-print-directory signoff-g12cr || status=1; \
-	$(MAKE) --no-print-directory -k g12cr-landing-checks > build/signoff/g12cr_landing.log 2>&1 || status=1; \
-	echo "landing checks of the cost-reduced outline: $$(tail -n 1 build/signoff/g12cr_landing.log) (build/signoff/g12cr_landing.log)"; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	$(MAKE) --no-print-directory -k eco2-landing-checks > build/signoff/eco2_landing.log 2>&1 || status=1; \
-	echo "landing checks of ECO 2: $$(tail -n 1 build/signoff/eco2_landing.log) (build/signoff/eco2_landing.log)"; \
-	$(MAKE) --no-print-directory random-starts || status=1; \
-	exit $$status
 
 signoff-release: $(FINAL)/dms.gds $(VIEW_FILES)
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j 8 $(SIGNOFF_RECORD) > build/signoff/dms.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dms -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff/dms.log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' build/signoff/dms.log; \
 	tail -n 1 build/signoff/dms.log; \
 	$(SIGNOFF_OWN) > build/signoff/own_checks.log 2>&1 || status=1; \
@@ -970,28 +889,119 @@ include eco/eco2/eco2.mk
 
 include tests/proofs/macro_gates.mk
 
+# THE DERIVATIVE WITH OTHER MEMORIES
+# Its rules follow ECO 2's, whose sources it patches.
+
+include scripts/spares.mk
+include deriv/lite/lite.mk
+include deriv/lite/bench.mk
+
 # RANDOM STARTS
 # The bench runs of each level with RTL of its own from random starts at
 # seeds 1 to 50, each at its own clock: 0.952 ns for releases 1.0 and 1.1
-# and 0.833 ns for the grade, its low-power level and ECO 2, as their design
-# descriptions give it. ECO 2 adds its fill-limit test to the twelve. Part
-# of make signoff.
+# and 0.833 ns for the grade, its low-power level, ECO 2 and the
+# derivative, as their design descriptions give it. ECO 2 adds its
+# fill-limit test to the twelve. Each level is a target of its own, so that
+# make -j runs them side by side. Part of make signoff.
 
 RANDOM_STARTS = build/random_starts
 RANDOM_START_SEEDS = $(shell seq 1 50)
 RANDOM_START_LEVELS = dms:design.json dms-eco1:$(ECO1_DESIGN) dms-g12:$(G12_DESIGN) dms-g12-lp:$(LP_DESIGN) \
-	dms-eco2:$(ECO2_DESIGN)
+	dms-eco2:$(ECO2_DESIGN) dms-lite:$(LITE_DESIGN)
+RANDOM_START_NAMES = $(foreach level,$(RANDOM_START_LEVELS),$(firstword $(subst :, ,$(level))))
 
-.PHONY: random-starts
+.PHONY: random-starts $(addprefix random-starts-,$(RANDOM_START_NAMES))
 
-random-starts: $(ECO1_SRC)/applied $(G12_SRC)/applied $(LP_SRC)/applied $(ECO2_SRC)/applied
+random-starts: $(addprefix random-starts-,$(RANDOM_START_NAMES))
+	for name in $(RANDOM_START_NAMES); do \
+	  grep '^FAIL' $(RANDOM_STARTS)/$$name.log; echo "$$name: $$(tail -n 1 $(RANDOM_STARTS)/$$name.log)"; \
+	done
+
+random-starts-dms-eco1: $(ECO1_SRC)/applied
+random-starts-dms-g12: $(G12_SRC)/applied
+random-starts-dms-g12-lp: $(LP_SRC)/applied
+random-starts-dms-eco2: $(ECO2_SRC)/applied
+random-starts-dms-lite: $(LITE_SRC)/applied
+random-starts-dms-lite: RANDOM_START_MODELS = TB_MODELS="$(LITE_TB_MODELS)"
+
+$(addprefix random-starts-,$(RANDOM_START_NAMES)):
 	mkdir -p $(RANDOM_STARTS)
+	name=$(patsubst random-starts-%,%,$@); \
+	$(MAKE) --no-print-directory bench-random BENCH_DESIGN=$(patsubst $(patsubst random-starts-%,%,$@):%,%,$(filter \
+	  $(patsubst random-starts-%,%,$@):%,$(RANDOM_START_LEVELS))) BENCH_RANDOM=$(RANDOM_STARTS)/$$name \
+	  BENCH_RANDOM_SEEDS="$(RANDOM_START_SEEDS)" $(RANDOM_START_MODELS) > $(RANDOM_STARTS)/$$name.log 2>&1 \
+	  || { tail -n 1 $(RANDOM_STARTS)/$$name.log; exit 1; }
+
+# ALL LEVELS
+# The layouts, views and sources of every level are built first, in one
+# make. The seven sign-offs then run SIGNOFF_JOBS at a time with
+# SIGNOFF_THREADS threads each, every level followed by its landing checks,
+# and the checks on frozen RTL and the random starts follow, one level a
+# job: two sign-offs of seven threads fill the 15 cores of the build
+# machine, and each random start is one simulation. The whole run takes
+# about two hours from a clean clone and needs some 40 GB at its peak.
+
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS = release eco1 g12 g12lp g12cr eco2 lite
+SIGNOFF_LOGS = build/signoff/levels
+
+.PHONY: signoff signoff-inputs frozen-rtl-landing-checks $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-inputs > $(SIGNOFF_LOGS)/inputs.log 2>&1 \
+	  || { status=1; tail -n 20 $(SIGNOFF_LOGS)/inputs.log; echo "layouts and sources: FAILED ($(SIGNOFF_LOGS)/inputs.log)"; }; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) SIGNOFF_THREADS=7 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) \
+	  > $(SIGNOFF_LOGS)/make.log 2>&1 || status=1; \
+	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	$(MAKE) --no-print-directory -k frozen-rtl-landing-checks > build/signoff/frozen_landing.log 2>&1 || status=1; \
+	echo "landing checks on frozen RTL: $$(tail -n 1 build/signoff/frozen_landing.log) (build/signoff/frozen_landing.log)"; \
+	$(MAKE) --no-print-directory -j 6 random-starts || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+signoff-inputs: $(FINAL)/dms.gds $(VIEW_FILES) $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied \
+	$(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied \
+	$(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(ECO2_FINAL)/dms.gds $(VIEW_FILES_ECO2) \
+	$(ECO2_SPARES)/spares.csv $(ECO2_WORK)/patch.txt $(ECO2_SRC)/applied $(LITE_FINAL)/dms.gds $(VIEW_FILES_LITE) \
+	$(LITE_SPARES)/spares.csv $(LITE_SRC)/applied
+
+# One level's sign-off and landing checks, with the lines that matter in
+# its log.
+signoff_level = { $(MAKE) --no-print-directory signoff-$(2) || status=1; \
+	  $(MAKE) --no-print-directory -k $(3) > build/signoff/$(4).log 2>&1 || status=1; \
+	  echo "landing checks of $(5): $$(tail -n 1 build/signoff/$(4).log) (build/signoff/$(4).log)"; } \
+	  > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
+signoff-level-release:
+	status=0; $(call signoff_level,release,release,release-landing-checks,release_landing,release 1.0); exit $$status
+signoff-level-eco1:
+	status=0; { $(MAKE) --no-print-directory signoff-eco1 || status=1; } > $(SIGNOFF_LOGS)/eco1.log 2>&1; exit $$status
+signoff-level-g12:
+	status=0; $(call signoff_level,g12,g12,g12-landing-checks,g12_landing,the grade); exit $$status
+signoff-level-g12lp:
+	status=0; $(call signoff_level,g12lp,g12lp,g12lp-landing-checks,g12lp_landing,the low-power grade); exit $$status
+signoff-level-g12cr:
+	status=0; $(call signoff_level,g12cr,g12cr,g12cr-landing-checks,g12cr_landing,the cost-reduced outline); exit $$status
+signoff-level-eco2:
+	status=0; $(call signoff_level,eco2,eco2,eco2-landing-checks,eco2_landing,ECO 2); exit $$status
+signoff-level-lite:
+	status=0; $(call signoff_level,lite,lite,lite-landing-checks,lite_landing,the derivative); exit $$status
+
+# LANDING CHECKS ON FROZEN RTL
+# The proofs of ECO 1's status logic and of the low-power grade's macro
+# clock gates, with their self-tests, and the grade's gate checks, as CI ran
+# them up to release 2.4. Their RTL no longer changes.
+
+FROZEN_RTL_CHECKS = proof-status-clear proof-status-reach proof-status-clear-selftest proof-status-bound \
+	proof-status-bound-selftest proof-bias-powerup proof-bias-powerup-selftest proof-macro-gates \
+	proof-macro-gates-selftest g12lp-gate-assertion-selftest g12lp-needed-banks-selftest g12lp-duty macro-duty-selftest
+
+frozen-rtl-landing-checks:
 	status=0; \
-	for level in $(RANDOM_START_LEVELS); do \
-	  name=$${level%%:*}; \
-	  $(MAKE) --no-print-directory bench-random BENCH_DESIGN=$${level#*:} BENCH_RANDOM=$(RANDOM_STARTS)/$$name \
-	    BENCH_RANDOM_SEEDS="$(RANDOM_START_SEEDS)" > $(RANDOM_STARTS)/$$name.log 2>&1 || status=1; \
-	  grep '^FAIL' $(RANDOM_STARTS)/$$name.log; \
-	  echo "$$name: $$(tail -n 1 $(RANDOM_STARTS)/$$name.log)"; \
+	for target in $(FROZEN_RTL_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then echo "PASS $$target"; else echo "FAIL $$target"; status=1; fi; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "all passed"; else echo "some FAILED"; fi; \
 	exit $$status

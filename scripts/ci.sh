@@ -22,11 +22,11 @@ step() {
 }
 
 # SIGN-OFF'S SOURCE CHECKS
-# Lock, design, bench, coverage and mutants of the five levels with RTL of
-# their own, two or three sign-off runs side by side, since each spends
-# most of its time in single-threaded simulations.
+# Lock, design, bench, coverage and mutants of the six levels with RTL of
+# their own, three sign-off runs side by side, since each spends most of
+# its time in single-threaded simulations.
 
-step signoff-checks-1 make -j 2 --output-sync=target signoff-ci eco1-signoff-ci
+step signoff-checks-1 make -j 3 --output-sync=target signoff-ci eco1-signoff-ci lite-signoff-ci
 step signoff-checks-2 make -j 3 --output-sync=target g12-signoff-ci g12lp-signoff-ci eco2-signoff-ci
 
 # RELEASE 1.0
@@ -41,13 +41,7 @@ step placement make place
 step own-checks-selftest make -k own-checks-selftest
 
 # RELEASE 1.1
-
-step eco1-status-proofs make proof-status-clear proof-status-reach
-step eco1-status-proof-selftest make proof-status-clear-selftest
-step eco1-clear-bound-proof make proof-status-bound
-step eco1-clear-bound-proof-selftest make proof-status-bound-selftest
-step eco1-powerup-proof make proof-bias-powerup
-step eco1-powerup-proof-selftest make proof-bias-powerup-selftest
+# Its status proofs, on frozen RTL, are landing checks in make signoff.
 
 # THE 1.2 GHZ GRADE
 # Its synthesis, placement, equivalence and early run are in make signoff,
@@ -59,15 +53,9 @@ step g12-status-proofs make g12-status-proofs
 
 # THE LOW-POWER GRADE
 # Its synthesis, placement, floorplan check, equivalence and early run are
-# in make signoff, as the grade's are. The cost-reduced outline's
-# placement below synthesizes it.
-
-step g12lp-gate-proof make proof-macro-gates
-step g12lp-gate-proof-selftest make proof-macro-gates-selftest
-step g12lp-gate-assertion-selftest make g12lp-gate-assertion-selftest
-step g12lp-needed-banks-selftest make g12lp-needed-banks-selftest
-step g12lp-duty make g12lp-duty
-step g12lp-duty-selftest make macro-duty-selftest
+# in make signoff, as the grade's are, and so are its gate proofs, gate
+# checks' self-tests and duty count, on frozen RTL. The cost-reduced
+# outline's placement below synthesizes it.
 
 # THE COST-REDUCED OUTLINE
 # Its RTL and bench are the low-power grade's, checked above. Its base
@@ -85,6 +73,16 @@ step g12cr-early make g12cr-early
 step eco2-bench-selftest make eco2-bench-selftest
 step eco2-synth make eco2-synth
 step eco2-early make eco2-early
+
+# THE DERIVATIVE WITH OTHER MEMORIES
+# Its bench, coverage and mutants in sign-off's source checks, the bench's
+# self-test on release 2.4's RTL, synthesis, placement and early run. Its
+# layout and landing checks are in make signoff.
+
+step lite-bench-selftest make lite-bench-selftest
+step lite-synth make lite-synth
+step lite-placement make lite-gpl
+step lite-early make lite-early
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"

@@ -109,7 +109,7 @@ SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/check
 signoff-eco1: $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dms_eco1.toml --out $(SIGNOFF_ECO1) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_ECO1).log 2>&1 || status=1; \
+	signoff run signoff/dms_eco1.toml --out $(SIGNOFF_ECO1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_ECO1).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_ECO1).log; \
 	tail -n 1 $(SIGNOFF_ECO1).log; \
 	$(SIGNOFF_OWN_ECO1) > build/signoff/own_checks_eco1.log 2>&1 || status=1; \

@@ -169,7 +169,7 @@ eco2-own-checks: $(ECO2_FINAL)/dms.gds
 signoff-eco2: $(ECO2_FINAL)/dms.gds $(VIEW_FILES_ECO2) $(ECO2_SPARES)/spares.csv $(ECO2_WORK)/patch.txt $(ECO2_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dms_eco2.toml --out $(SIGNOFF_ECO2) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_ECO2).log 2>&1 || status=1; \
+	signoff run signoff/dms_eco2.toml --out $(SIGNOFF_ECO2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_ECO2).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_ECO2).log; \
 	tail -n 1 $(SIGNOFF_ECO2).log; \
 	$(MAKE) --no-print-directory eco2-own-checks > build/signoff/own_checks_eco2.log 2>&1 || status=1; \

@@ -52,78 +52,14 @@ g12-cts: $(G12_RESULTS)/4_cts.odb
 g12-route: $(G12_RESULTS)/5_route.odb
 g12-final: $(G12_FINAL)/dms.gds
 
-$(G12_RESULTS)/1_2_yosys.v: $(call content,$(G12_SYNTH_NETLIST))
-	mkdir -p $(G12_RESULTS)
-	cp $(G12_SYNTH_NETLIST) $@
+# The stages of the levels' template (flow/stages.mk): the routed database
+# is repaired in the variant g12_eco, where fill, reports and GDS follow.
 
-$(G12_RESULTS)/1_2_yosys.sdc: $(call content,$(G12_SDC))
-	mkdir -p $(G12_RESULTS)
-	cp $(G12_SDC) $@
+G12_NETLIST = $(G12_SYNTH_NETLIST)
+G12_FLOW = $(FLOW_G12)
+G12_ECO_FLOW = $(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco
 
-$(G12_RESULTS)/1_synth.odb: $(G12_RESULTS)/1_2_yosys.v $(G12_RESULTS)/1_2_yosys.sdc $(call content,$(G12_SETTINGS))
-	$(FLOW_G12) do-1_synth
-
-$(G12_RESULTS)/2_1_floorplan.odb: $(G12_RESULTS)/1_synth.odb $(call content,$(G12_SETTINGS) flow/floorplan.tcl \
-		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl)
-	$(FLOW_G12) do-2_1_floorplan
-
-$(G12_RESULTS)/2_2_floorplan_macro.odb: $(G12_RESULTS)/2_1_floorplan.odb $(call content,$(G12_SETTINGS) flow/macros.tcl flow/regions.tcl)
-	$(FLOW_G12) do-2_2_floorplan_macro
-
-$(G12_RESULTS)/2_3_floorplan_tapcell.odb: $(G12_RESULTS)/2_2_floorplan_macro.odb $(call content,$(G12_SETTINGS) flow/taps.tcl)
-	$(FLOW_G12) do-2_3_floorplan_tapcell
-
-$(G12_RESULTS)/2_floorplan.odb: $(G12_RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(G12_SETTINGS) flow/pdn.tcl)
-	$(FLOW_G12) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-
-$(G12_RESULTS)/3_2_place_iop.odb: $(G12_RESULTS)/2_floorplan.odb $(call content,$(G12_SETTINGS) flow/scan_stitch.tcl)
-	$(FLOW_G12) do-3_1_place_gp_skip_io do-3_2_place_iop
-
-$(G12_RESULTS)/3_3_place_gp.odb: $(G12_RESULTS)/3_2_place_iop.odb $(call content,$(G12_SETTINGS) flow/global_place.tcl)
-	$(FLOW_G12) do-3_3_place_gp
-
-$(G12_RESULTS)/3_3_place_gp.v $(G12_RESULTS)/3_3_place_gp.def: $(G12_RESULTS)/3_3_place_gp.odb ;
-
-$(G12_RESULTS)/3_4_place_resized.odb: $(G12_RESULTS)/3_3_place_gp.odb $(call content,$(G12_SETTINGS))
-	$(FLOW_G12) do-3_4_place_resized
-
-$(G12_RESULTS)/3_place.odb: $(G12_RESULTS)/3_4_place_resized.odb $(call content,$(G12_SETTINGS) flow/detail_place.tcl)
-	$(FLOW_G12) do-3_5_place_dp do-3_place do-3_place.sdc
-
-$(G12_RESULTS)/4_cts.odb: $(G12_RESULTS)/3_place.odb $(call content,$(G12_SETTINGS) $(G12_SDC) flow/cts.tcl flow/post_cts.tcl \
-		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS))
-	$(FLOW_G12) do-4_1_cts do-4_cts
-
-$(G12_RESULTS)/5_1_grt.odb: $(G12_RESULTS)/4_cts.odb $(call content,$(G12_SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl)
-	$(FLOW_G12) do-5_1_grt
-
-$(G12_RESULTS)/5_route.odb: $(G12_RESULTS)/5_1_grt.odb $(call content,$(G12_SETTINGS) flow/detail_route.tcl flow/route_report.tcl)
-	$(FLOW_G12) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# CLOSING ECO AND FINAL STAGES
-# As the release's: the routed database is repaired in the variant g12_eco,
-# where fill, reports and GDS follow.
-
-
-$(G12_ECO)/5_route.odb: $(G12_RESULTS)/5_route.odb $(call content,$(G12_SETTINGS) flow/eco.tcl flow/timing_report.tcl \
-		$(PNR_SETTINGS))
-	mkdir -p $(G12_ECO)
-	ECO_SOURCE=$(CURDIR)/$(G12_RESULTS) ECO_SPEF="$(ECO_SPEF)" \
-	  $(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(G12_ECO)/6_final.odb: $(G12_ECO)/5_route.odb $(call content,$(G12_SETTINGS) flow/final_report.tcl)
-	$(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(G12_ECO)/6_final.gds: $(G12_ECO)/6_final.odb
-	$(FLOW) $(G12_FLOW_CONFIG) FLOW_VARIANT=g12_eco do-gds
-
-$(G12_FINAL)/dms.gds: $(G12_ECO)/6_final.gds
-	mkdir -p $(G12_FINAL)
-	cp $(G12_ECO)/6_final.def $(G12_FINAL)/dms.def
-	cp $(G12_ECO)/6_final.odb $(G12_FINAL)/dms.odb
-	cp $(G12_RESULTS)/1_2_yosys.v $(G12_FINAL)/dms_synth.v
-	cp $(G12_SCAN_RECORD) $(G12_FINAL)/scan_chains.txt
-	cp $< $@
+$(eval $(call flow_stages,G12))
 
 # LANDING CHECKS
 # The placement check, the floorplan check with the grade's ceiling, the
@@ -216,7 +152,7 @@ SIGNOFF_OWN_G12 = $(MAKE) --no-print-directory -k own-checks CHECKS=$(G12_CHECKS
 signoff-g12: $(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied $(ECO1_FINAL)/dms.gds $(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dms_g12.toml --out $(SIGNOFF_G12) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_G12).log 2>&1 || status=1; \
+	signoff run signoff/dms_g12.toml --out $(SIGNOFF_G12) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_G12).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_G12).log; \
 	tail -n 1 $(SIGNOFF_G12).log; \
 	$(SIGNOFF_OWN_G12) > build/signoff/own_checks_g12.log 2>&1 || status=1; \

@@ -38,76 +38,14 @@ g12cr-cts: $(CR_RESULTS)/4_cts.odb
 g12cr-route: $(CR_RESULTS)/5_route.odb
 g12cr-final: $(CR_FINAL)/dms.gds
 
-$(CR_RESULTS)/1_2_yosys.v: $(call content,$(LP_SYNTH_NETLIST))
-	mkdir -p $(CR_RESULTS)
-	cp $(LP_SYNTH_NETLIST) $@
+# The stages of the levels' template (flow/stages.mk): the routed database
+# is repaired in the variant g12cr_eco, where fill, reports and GDS follow.
 
-$(CR_RESULTS)/1_2_yosys.sdc: $(call content,$(CR_SDC))
-	mkdir -p $(CR_RESULTS)
-	cp $(CR_SDC) $@
+CR_NETLIST = $(LP_SYNTH_NETLIST)
+CR_FLOW = $(FLOW_CR)
+CR_ECO_FLOW = $(FLOW) $(CR_FLOW_CONFIG) FLOW_VARIANT=$(CR_VARIANT)_eco
 
-$(CR_RESULTS)/1_synth.odb: $(CR_RESULTS)/1_2_yosys.v $(CR_RESULTS)/1_2_yosys.sdc $(call content,$(CR_SETTINGS))
-	$(FLOW_CR) do-1_synth
-
-$(CR_RESULTS)/2_1_floorplan.odb: $(CR_RESULTS)/1_synth.odb $(call content,$(CR_SETTINGS) flow/floorplan.tcl \
-		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl)
-	$(FLOW_CR) do-2_1_floorplan
-
-$(CR_RESULTS)/2_2_floorplan_macro.odb: $(CR_RESULTS)/2_1_floorplan.odb $(call content,$(CR_SETTINGS) flow/macros.tcl flow/regions.tcl)
-	$(FLOW_CR) do-2_2_floorplan_macro
-
-$(CR_RESULTS)/2_3_floorplan_tapcell.odb: $(CR_RESULTS)/2_2_floorplan_macro.odb $(call content,$(CR_SETTINGS) flow/taps.tcl flow/spares.tcl)
-	$(FLOW_CR) do-2_3_floorplan_tapcell
-
-$(CR_RESULTS)/2_floorplan.odb: $(CR_RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(CR_SETTINGS) flow/pdn.tcl)
-	$(FLOW_CR) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-
-$(CR_RESULTS)/3_2_place_iop.odb: $(CR_RESULTS)/2_floorplan.odb $(call content,$(CR_SETTINGS) flow/scan_stitch.tcl)
-	$(FLOW_CR) do-3_1_place_gp_skip_io do-3_2_place_iop
-
-$(CR_RESULTS)/3_3_place_gp.odb: $(CR_RESULTS)/3_2_place_iop.odb $(call content,$(CR_SETTINGS) flow/global_place.tcl)
-	$(FLOW_CR) do-3_3_place_gp
-
-$(CR_RESULTS)/3_3_place_gp.v $(CR_RESULTS)/3_3_place_gp.def: $(CR_RESULTS)/3_3_place_gp.odb ;
-
-$(CR_RESULTS)/3_4_place_resized.odb: $(CR_RESULTS)/3_3_place_gp.odb $(call content,$(CR_SETTINGS))
-	$(FLOW_CR) do-3_4_place_resized
-
-$(CR_RESULTS)/3_place.odb: $(CR_RESULTS)/3_4_place_resized.odb $(call content,$(CR_SETTINGS) flow/detail_place.tcl)
-	$(FLOW_CR) do-3_5_place_dp do-3_place do-3_place.sdc
-
-$(CR_RESULTS)/4_cts.odb: $(CR_RESULTS)/3_place.odb $(call content,$(CR_SETTINGS) $(CR_SDC) flow/cts.tcl flow/post_cts.tcl \
-		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS))
-	$(FLOW_CR) do-4_1_cts do-4_cts
-
-$(CR_RESULTS)/5_1_grt.odb: $(CR_RESULTS)/4_cts.odb $(call content,$(CR_SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl)
-	$(FLOW_CR) do-5_1_grt
-
-$(CR_RESULTS)/5_route.odb: $(CR_RESULTS)/5_1_grt.odb $(call content,$(CR_SETTINGS) flow/detail_route.tcl flow/route_report.tcl)
-	$(FLOW_CR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# CLOSING ECO AND FINAL STAGES
-# As the low-power grade's, in the variant g12cr_eco.
-
-$(CR_ECO)/5_route.odb: $(CR_RESULTS)/5_route.odb $(call content,$(CR_SETTINGS) flow/eco.tcl flow/timing_report.tcl \
-		$(PNR_SETTINGS))
-	mkdir -p $(CR_ECO)
-	ECO_SOURCE=$(CURDIR)/$(CR_RESULTS) ECO_SPEF="$(ECO_SPEF)" \
-	  $(FLOW) $(CR_FLOW_CONFIG) FLOW_VARIANT=$(CR_VARIANT)_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(CR_ECO)/6_final.odb: $(CR_ECO)/5_route.odb $(call content,$(CR_SETTINGS) flow/final_report.tcl)
-	$(FLOW) $(CR_FLOW_CONFIG) FLOW_VARIANT=$(CR_VARIANT)_eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(CR_ECO)/6_final.gds: $(CR_ECO)/6_final.odb
-	$(FLOW) $(CR_FLOW_CONFIG) FLOW_VARIANT=$(CR_VARIANT)_eco do-gds
-
-$(CR_FINAL)/dms.gds: $(CR_ECO)/6_final.gds
-	mkdir -p $(CR_FINAL)
-	cp $(CR_ECO)/6_final.def $(CR_FINAL)/dms.def
-	cp $(CR_ECO)/6_final.odb $(CR_FINAL)/dms.odb
-	cp $(CR_RESULTS)/1_2_yosys.v $(CR_FINAL)/dms_synth.v
-	cp $(CR_SCAN_RECORD) $(CR_FINAL)/scan_chains.txt
-	cp $< $@
+$(eval $(call flow_stages,CR))
 
 # LANDING CHECKS
 # The placement check, the floorplan check with the level's ceiling, the
@@ -195,7 +133,7 @@ signoff-g12cr: $(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(LP
 		$(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dms_g12_cr.toml --out $(SIGNOFF_CR) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_CR).log 2>&1 || status=1; \
+	signoff run signoff/dms_g12_cr.toml --out $(SIGNOFF_CR) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_CR).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_CR).log; \
 	tail -n 1 $(SIGNOFF_CR).log; \
 	$(SIGNOFF_OWN_CR) check-clock-skew-bar-selftest > build/signoff/own_checks_g12cr.log 2>&1 || status=1; \

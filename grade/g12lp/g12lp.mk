@@ -53,76 +53,14 @@ g12lp-cts: $(LP_RESULTS)/4_cts.odb
 g12lp-route: $(LP_RESULTS)/5_route.odb
 g12lp-final: $(LP_FINAL)/dms.gds
 
-$(LP_RESULTS)/1_2_yosys.v: $(call content,$(LP_SYNTH_NETLIST))
-	mkdir -p $(LP_RESULTS)
-	cp $(LP_SYNTH_NETLIST) $@
+# The stages of the levels' template (flow/stages.mk): the routed database
+# is repaired in the variant g12lp_eco, where fill, reports and GDS follow.
 
-$(LP_RESULTS)/1_2_yosys.sdc: $(call content,$(LP_SDC))
-	mkdir -p $(LP_RESULTS)
-	cp $(LP_SDC) $@
+LP_NETLIST = $(LP_SYNTH_NETLIST)
+LP_FLOW = $(FLOW_LP)
+LP_ECO_FLOW = $(FLOW) $(LP_FLOW_CONFIG) FLOW_VARIANT=g12lp_eco
 
-$(LP_RESULTS)/1_synth.odb: $(LP_RESULTS)/1_2_yosys.v $(LP_RESULTS)/1_2_yosys.sdc $(call content,$(LP_SETTINGS))
-	$(FLOW_LP) do-1_synth
-
-$(LP_RESULTS)/2_1_floorplan.odb: $(LP_RESULTS)/1_synth.odb $(call content,$(LP_SETTINGS) flow/floorplan.tcl \
-		flow/scan_flops.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl)
-	$(FLOW_LP) do-2_1_floorplan
-
-$(LP_RESULTS)/2_2_floorplan_macro.odb: $(LP_RESULTS)/2_1_floorplan.odb $(call content,$(LP_SETTINGS) flow/macros.tcl flow/regions.tcl)
-	$(FLOW_LP) do-2_2_floorplan_macro
-
-$(LP_RESULTS)/2_3_floorplan_tapcell.odb: $(LP_RESULTS)/2_2_floorplan_macro.odb $(call content,$(LP_SETTINGS) flow/taps.tcl)
-	$(FLOW_LP) do-2_3_floorplan_tapcell
-
-$(LP_RESULTS)/2_floorplan.odb: $(LP_RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(LP_SETTINGS) flow/pdn.tcl)
-	$(FLOW_LP) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-
-$(LP_RESULTS)/3_2_place_iop.odb: $(LP_RESULTS)/2_floorplan.odb $(call content,$(LP_SETTINGS) flow/scan_stitch.tcl)
-	$(FLOW_LP) do-3_1_place_gp_skip_io do-3_2_place_iop
-
-$(LP_RESULTS)/3_3_place_gp.odb: $(LP_RESULTS)/3_2_place_iop.odb $(call content,$(LP_SETTINGS) flow/global_place.tcl)
-	$(FLOW_LP) do-3_3_place_gp
-
-$(LP_RESULTS)/3_3_place_gp.v $(LP_RESULTS)/3_3_place_gp.def: $(LP_RESULTS)/3_3_place_gp.odb ;
-
-$(LP_RESULTS)/3_4_place_resized.odb: $(LP_RESULTS)/3_3_place_gp.odb $(call content,$(LP_SETTINGS))
-	$(FLOW_LP) do-3_4_place_resized
-
-$(LP_RESULTS)/3_place.odb: $(LP_RESULTS)/3_4_place_resized.odb $(call content,$(LP_SETTINGS) flow/detail_place.tcl)
-	$(FLOW_LP) do-3_5_place_dp do-3_place do-3_place.sdc
-
-$(LP_RESULTS)/4_cts.odb: $(LP_RESULTS)/3_place.odb $(call content,$(LP_SETTINGS) $(LP_SDC) flow/cts.tcl flow/post_cts.tcl \
-		flow/timing_report.tcl tools/tools.mk $(PNR_SETTINGS))
-	$(FLOW_LP) do-4_1_cts do-4_cts
-
-$(LP_RESULTS)/5_1_grt.odb: $(LP_RESULTS)/4_cts.odb $(call content,$(LP_SETTINGS) flow/global_route_setup.tcl flow/global_route.tcl)
-	$(FLOW_LP) do-5_1_grt
-
-$(LP_RESULTS)/5_route.odb: $(LP_RESULTS)/5_1_grt.odb $(call content,$(LP_SETTINGS) flow/detail_route.tcl flow/route_report.tcl)
-	$(FLOW_LP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# CLOSING ECO AND FINAL STAGES
-# As the grade's, in the variant g12lp_eco.
-
-$(LP_ECO)/5_route.odb: $(LP_RESULTS)/5_route.odb $(call content,$(LP_SETTINGS) flow/eco.tcl flow/timing_report.tcl \
-		$(PNR_SETTINGS))
-	mkdir -p $(LP_ECO)
-	ECO_SOURCE=$(CURDIR)/$(LP_RESULTS) ECO_SPEF="$(ECO_SPEF)" \
-	  $(FLOW) $(LP_FLOW_CONFIG) FLOW_VARIANT=g12lp_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(LP_ECO)/6_final.odb: $(LP_ECO)/5_route.odb $(call content,$(LP_SETTINGS) flow/final_report.tcl)
-	$(FLOW) $(LP_FLOW_CONFIG) FLOW_VARIANT=g12lp_eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(LP_ECO)/6_final.gds: $(LP_ECO)/6_final.odb
-	$(FLOW) $(LP_FLOW_CONFIG) FLOW_VARIANT=g12lp_eco do-gds
-
-$(LP_FINAL)/dms.gds: $(LP_ECO)/6_final.gds
-	mkdir -p $(LP_FINAL)
-	cp $(LP_ECO)/6_final.def $(LP_FINAL)/dms.def
-	cp $(LP_ECO)/6_final.odb $(LP_FINAL)/dms.odb
-	cp $(LP_RESULTS)/1_2_yosys.v $(LP_FINAL)/dms_synth.v
-	cp $(LP_SCAN_RECORD) $(LP_FINAL)/scan_chains.txt
-	cp $< $@
+$(eval $(call flow_stages,LP))
 
 # LANDING CHECKS
 # The placement check, the floorplan check with the grade's ceiling, the
@@ -209,7 +147,7 @@ SIGNOFF_OWN_LP = $(MAKE) --no-print-directory -k own-checks CHECKS=$(LP_CHECKS) 
 signoff-g12lp: $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied $(G12_FINAL)/dms.gds $(ECO1_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dms_g12_lp.toml --out $(SIGNOFF_LP) -j 8 $(SIGNOFF_RECORD) > $(SIGNOFF_LP).log 2>&1 || status=1; \
+	signoff run signoff/dms_g12_lp.toml --out $(SIGNOFF_LP) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_LP).log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN) ' $(SIGNOFF_LP).log; \
 	tail -n 1 $(SIGNOFF_LP).log; \
 	$(SIGNOFF_OWN_LP) check-clock-skew-bar-selftest > build/signoff/own_checks_g12lp.log 2>&1 || status=1; \
