@@ -115,3 +115,24 @@ dms-g12-lp,setup_slack_ns,0.028552
 dms-g12-lp,synth_cells,37380
 dms-g12-lp,timed_endpoints,47659
 dms-g12-lp,wire_length_um,337982
+dms-lite,bench_cycles,10864
+dms-lite,bench_fill_time_r10_cycles,165
+dms-lite,bench_fill_time_r30_cycles,189
+dms-lite,bench_resident_cycles,845
+dms-lite,bench_resident_latency_cycles,18
+dms-lite,bench_resident_vertices,845
+dms-lite,bench_row_passes,1
+dms-lite,cell_area_um2,7164.73
+dms-lite,core_area_um2,15376.4
+dms-lite,die_area_um2,16532.3
+dms-lite,excepted_endpoints,80
+dms-lite,exceptions,9
+dms-lite,hold_slack_ns,0.012262
+dms-lite,max_delays_ns,0.833
+dms-lite,period_ns,0.833
+dms-lite,power_mw,71.8307
+dms-lite,resident_throughput,1
+dms-lite,setup_slack_ns,0.047776
+dms-lite,synth_cells,35029
+dms-lite,timed_endpoints,42947
+dms-lite,wire_length_um,310332

@@ -172,7 +172,11 @@ SIGNOFF_OWN_LITE = $(MAKE) --no-print-directory -k own-checks CHECKS=$(LITE_CHEC
 	CHECK_FLOORPLAN_NEEDS=$(LITE_FINAL)/dms.gds CHECK_LAYOUT=$(LITE_FINAL)/dms.def CHECK_DEF=$(LITE_FINAL)/dms.def \
 	XRESET_NETLIST=$(LITE_CHECKS)/netlists/dms.def.v XRESET_RTL="$(LITE_RTL_FILES)" XRESET_ID=444D4C01 \
 	TB_MODELS="$(LITE_TB_MODELS)" SCAN_RECORD=$(LITE_FINAL)/scan_chains.txt CHECK_GDS=$(LITE_FINAL)/dms.gds \
-	MACRO_LEAD_BAR=$(CR_MACRO_LEAD_BAR)
+	MACRO_LEAD_BAR=$(CR_MACRO_LEAD_BAR) CLOCK_BAR_LAYOUT=$(LITE_FINAL)/dms.def CLOCK_BAR_TRIAL=$(LITE_CLOCK_BAR_TRIAL)
+
+# The lead bar's self-test on the level's own layout, whose macros lead by
+# 60 to 85 ps at FF (run D2): a bar of 120 ps must fail all twelve pins.
+LITE_CLOCK_BAR_TRIAL = 120
 
 .PHONY: signoff-lite lite-equivalence-final
 
