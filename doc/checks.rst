@@ -329,9 +329,26 @@ replace those of release 1.0's checks, because ``FLOW_EXTRA`` names no
 flow variant. The verdicts themselves are in
 ``build/signoff/own_checks_g12.log``.
 
-The spare coverage measures Manhattan distance between cell centres, which
-is not the route a metal change would take, and it judges distance only,
-not whether the tracks near a spare are free.
+The spare coverage of releases 2.3 and 2.4 measures Manhattan distance
+between cell centres, which is not the route a metal change would take. The
+derivative's (``--metric path``) measures the shortest rectilinear path
+round the macros' keep-outs, exactly, on the grid of the keep-out edges;
+``make spare-path-selftest`` runs its cases, among them a register behind a
+macro that passes by centre and fails by path. Measured by path, release
+2.3's layout has 26 to 55 registers of each kind beyond 30 um, all in the
+column between the queue and the west edge (``make g12cr-spares-path``);
+release 2.4 used none of the spares there, and both stay signed off by the
+centre metric. Either metric judges distance only, not whether the tracks
+near a spare are free.
+
+``make signoff-lite`` runs the own checks on the derivative's layout into
+``build/checks_lite`` with its flow settings, RTL copies, macro models and
+``ID``, the lead bar's self-test on its own layout with a trial bar of
+120 ps, and the spare coverage by path with its self-test at a reach of
+12 um. On run D2 they passed 172 items with none failed.
+``make lite-arrangement-selftest`` places the other bank arrangement,
+stacked pairs, and the floorplan check must fail it on each pair's
+orientation and place and on nothing else.
 
 The latency and throughput bars of the workload run are judged by sign-off's
 goals check from the same figures, so no own check repeats them.

@@ -603,3 +603,85 @@ of run M1 (``runs/m1_eco2.rst``).
        interface gives the fill time measured on the bench.
      - ``make eco2-fill-time``: the bench's fill time at two latencies on
        2.3 and on the level
+
+Review of the derivative with other memories (release 2.5)
+----------------------------------------------------------
+
+The plan of the derivative was reviewed with the requirements, the level's
+limits, the flow's scripts and checks, the bench, the kit's views of the
+two new macros and the run records of releases 2.3 and 2.4, for failures in
+ordinary operation, at limits and mode changes, and against the budgets,
+before the level's limits were locked. The checks of the last column ran
+on the layout of run D2 (``runs/d1_lite.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RD-1
+     - The constraints, the flow and its checks named the old macros or
+       assumed release 2.3's bank row. The macro derate of both modes named
+       ``fakeram_256x64`` and ``fakeregfile_128x64`` only, the flow's macro
+       list drove LEF, Liberty and grid, the west pin span took its top
+       from a bank of the old name (a height of 0 where none matched, so the
+       pins ran to the core's top), the regions assumed 8 address bits, and
+       the floorplan check expected side-by-side pairs. Most of these stop
+       the flow, but the pin span and the regions would have failed
+       silently.
+     - high
+     - Macro names, bank arrangement and address width come from the
+       level's settings, with defaults that keep the released layouts. A
+       name that matches no macro stops the step. The floorplan check holds
+       the chosen arrangement and fails on the other.
+     - the level's ``sdc`` and ``constrained`` checks (derate on the new
+       macros); ``make lite-check-floorplan`` and
+       ``lite-arrangement-selftest``; the final DEFs of W7, E2, G2, L4, C3
+       and M1 rebuilt byte-equal
+   * - RD-2
+     - The workload holds six resident patches back and waits for all six
+       to fill. With three slots the fourth never gets one and the hang
+       check fails, and ``slot_churn`` likewise. Two rounds of three would
+       put a fill inside the throughput window, and the longer workload
+       would lower average power with no change to the design.
+     - medium
+     - One round of three resident patches (about 850 window vertices), and
+       release 2.4's layout measured on the same stimulus for the power
+       comparison.
+     - the level's workload run (throughput, latency and power goals);
+       ``make lite-eco2-power`` on release 2.4's layout
+   * - RD-3
+     - The plan's first area table had a core of 175.4 x 87.7 um, which is
+       324.8 rows, and a die of 179.72 x 92.02 um, 16,538 um2, over the
+       goal. Its south pin pitch of 0.269 um was not the flow's.
+     - medium
+     - 324 rows and 3,255 sites: core 175.77 x 87.48 um (2.009:1), die
+       180.09 x 91.80 um, 16,532 um2, about 63% at the start, south pins
+       0.270 um apart.
+     - sign-off's ``die_area_um2`` goal; the floorplan check's outline and
+       utilization items
+   * - RD-4
+     - Below a stacked bank row (47.52 um with keep-outs) 39.96 um remain,
+       and the queue needs about 45 um with its keep-outs, set-back and pair
+       0's band; two rows of pairs leave less. The macro script spaced pairs
+       at a quarter of the core's width, which would have put pair 0 over
+       the queue.
+     - medium
+     - In both arrangements the queue pair stands at the west end behind
+       the vertex pins, and the bank row is spaced evenly east of it.
+     - the floorplan check's queue and keep-out items; the congestion maps
+       of both arrangements (run D1)
+   * - RD-5
+     - CI took 22.3 minutes in release 2.4, over its aim of 20, and the
+       plan added the derivative's lock, design, bench with coverage and
+       mutants, synthesis, placement and early run with nothing moved out.
+     - medium
+     - ECO 1's status proofs and the low-power grade's gate proofs and
+       self-tests, whose RTL is frozen, move to ``make signoff`` as landing
+       checks. Every level keeps its lock, design and bench checks in CI,
+       and the levels that had an early run in CI keep it.
+     - the CI time in the release record

@@ -13,6 +13,7 @@ bit-identical along edges that patches share.
    integration
    pin_order
    pin_order_2_3
+   pin_order_2_5
    verification
    checks
    design_review
@@ -34,7 +35,9 @@ bit-identical along edges that patches share.
      - every signal pin's edge, layer and position in the routed layout of
        releases 1.0 to 2.2
    * - :doc:`pin_order_2_3`
-     - the same for the cost-reduced outline of release 2.3
+     - the same for the cost-reduced outline of releases 2.3 and 2.4
+   * - :doc:`pin_order_2_5`
+     - the same for the derivative of release 2.5
    * - :doc:`verification`
      - the testbench, its runs and what they cover
    * - :doc:`checks`

@@ -828,6 +828,58 @@ Against release 2.3, the following change for the top:
     make signoff-eco2    # layout, views, spares, sign-off, own checks
     make handoff-2.4     # build/handoff_2.4 with its MANIFEST
 
+Release 2.5
+-----------
+
+Release 2.5 is level ``dms-lite``: release 2.4's function with three tile
+slots, 128x64 banks and a 64-entry vertex queue, on its own outline
+(:doc:`specification`, The derivative with other memories). Its ports,
+clocks, modes, port budgets, records and pin order are release 2.4's, and
+the simulation model is its own (``build/lite/src``, from
+``deriv/lite``). The layout is run D2 (``runs/d1_lite.rst``). The cluster
+places the block anew, since its outline and every pin place change.
+
+Against release 2.4, the following change for the top:
+
+* Three slots, allocated round robin. With three live, ``desc_ready`` stays
+  low and the next descriptor waits. Software that flushes or reads slots 3
+  to 5 sees them reserved: ``FLUSH`` ignores bits 5:3, and ``STATUS`` bits
+  11:9 read 0.
+* The block takes 67 vertices with no slot resident before ``vtx_ready``
+  falls, against 131.
+* ``ID`` reads 0x444D4C01.
+* Fill time is release 2.4's, 165 cycles at a responder latency of 10 and
+  189 at 30. With fewer slots ahead, vertices wait longer for fills. The
+  bench's workload of one round of three resident patches took 10,892
+  cycles against 10,883 on release 2.4 (:doc:`interface`, Fill channel).
+* The die is 180.09 x 91.80 um (16,532 um2), against 203.04 x 101.79 um, and
+  the core 175.77 x 87.48 um, 2.16 um inside it on each side. The abstract
+  is ``views/lite/dms.lef``.
+* The pins keep their edges, layers and order. The 637 south pins stand
+  0.270 um apart from x = 4.293 to 175.797 um, and the 117 west pins
+  0.362 um apart from y = 45.468 to 87.468 um, above the vertex queue,
+  since no bank reaches the west edge. :doc:`pin_order_2_5` gives every
+  pin's place, generated from the routed DEF and checked in ``make
+  handoff-2.5``.
+* ``VDD`` and ``VSS`` are 17 M7 straps each, 0.544 um wide and 10.8 um
+  apart, as in 2.3 but for the count (19 each there). The M5 straps cross
+  each bank. Static IR drop is 1.55% on VDD and 1.45% on VSS at 71.8 mW,
+  worst at the low queue macro, against 1.01% and 0.98%.
+* The layout holds 36 islands of spare cells as in 2.3, whose coverage is
+  measured along a path round the macros' keep-outs. ``spares.csv`` in the
+  bundle (``views/lite/spares.csv``) lists them.
+* The clock's mean insertion delay is 262.0 ps at SS, 193.4 ps at TT and
+  155.0 ps at FF (252.9, 187.6 and 151.2 ps in 2.3), and the macros lead
+  their pin registers by 59.7 to 84.9 ps at FF.
+* Setup at SS is met by 47.8 ps. Hold at FF is met by 12.5 ps in the
+  functional mode and 12.3 ps in scan shift.
+
+Sign-off's frozen check of ``dms-lite`` passed ports and pin order against
+2.4's routed DEF.
+
+    make signoff-lite    # layout, views, spares, sign-off, own checks, equivalence
+    make handoff-2.5     # build/handoff_2.5 with its MANIFEST
+
 Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
 -------------------------------------------------------------
 

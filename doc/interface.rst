@@ -296,6 +296,11 @@ The bench's workload, at latencies drawn from 4 to 30 cycles, took 12,219
 cycles on release 2.4 against 11,968 on release 2.3 (seed 1). Resident
 throughput, the resident latency of 18 cycles and all ports are unchanged.
 
+The derivative of release 2.5 has the same limit and the same fill time
+(test ``fill_limit``, 165 cycles at R=10 and 189 at R=30). Its workload holds
+one round of three resident patches, and took 10,892 cycles against 10,883
+on release 2.4 with the same stimulus (seed 1).
+
 ``rst_n`` also resets the responder's side of the channel, which then owes
 nothing.
 
@@ -396,6 +401,24 @@ A fill response is written to its slot's banks in the first cycle in which the
 fill FIFO is not empty. Fills win over vertices, so throughput is stated for
 cycles without fill writes.
 
+The derivative (release 2.5)
+----------------------------
+
+The three-slot derivative, level ``dms-lite``, has the ports, timing and
+records of release 2.4, with three slots and a 64-entry vertex queue. Its
+slots are allocated round robin over three, and with three live the next
+descriptor waits in the input stage. Each bank holds 40 words of each slot,
+120 of its 128.
+
+The queue, its two-entry prefetch and the issue head hold 67 vertices, 131
+on releases 1.0 to 2.4. With no slot resident, ``vtx_ready`` falls once the
+block has accepted that many vertices and rises again when the head vertex
+issues.
+
+``FLUSH`` and ``STATUS`` keep their offsets and layout. The fields of slots 3
+to 5 are reserved: ``FLUSH`` ignores bits 5:3, and ``STATUS`` bits 11:9 read
+0.
+
 Flush
 -----
 
@@ -464,7 +487,8 @@ An unmapped address returns 0 with ``apb_pslverr``.
      - ``ID``
      - read
      - 0x444D5301; 0x444D5302 from release 2.4, which keeps to 16 fill
-       requests outstanding
+       requests outstanding; 0x444D4C01 on the three-slot derivative of
+       release 2.5
    * - 0x004
      - ``LOD_BIAS``
      - read, write
@@ -472,7 +496,7 @@ An unmapped address returns 0 with ``apb_pslverr``.
    * - 0x008
      - ``FLUSH``
      - write (reads 0)
-     - 5:0 slot mask
+     - 5:0 slot mask (2:0 on the derivative, 5:3 ignored)
    * - 0x00C
      - ``STATUS``
      - read (1.0), read and write-one-to-clear (1.1)
@@ -504,7 +528,7 @@ An unmapped address returns 0 with ``apb_pslverr``.
      - sticky: a vertex matched no slot
    * - 11:6
      - ``live``
-     - live slots
+     - live slots (8:6 on the derivative, 11:9 read 0)
    * - 15:12
      - ``bias``
      - the bias applied in the core

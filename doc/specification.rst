@@ -1105,3 +1105,121 @@ about 29 (:doc:`interface`, Fill channel). ``ID`` reads 0x444D5302. The
 change is made in release 2.3's metal with four of its spare cells, and
 its layout, clock plan, margins and leads are release 2.3's
 (:doc:`eco2`).
+
+The derivative with other memories (release 2.5)
+------------------------------------------------
+
+The GPU line's lower-cost part takes a smaller sampler with a short
+prefetch. Level ``dms-lite`` is release 2.4's function with three tile
+slots in eight ``fakeram7_128x64`` banks (16.72 x 21.60 um) and a 64-entry
+vertex queue in two ``fakeregfile_64x64`` two-port macros (8.36 x
+28.00 um), on a die of at most 16,533 um2, 80% of release 2.3's. ``ID``
+reads 0x444D4C01. Its RTL is release 2.4's with ``deriv/lite/rtl.patch``
+(``SLOTS`` 3, ``BANK_WORDS`` 128, ``QUEUE_DEPTH`` 64, address widths and
+the ``FLUSH`` and ``STATUS`` fields sized from them), and its flow settings
+are ``deriv/lite/config.mk`` on top of the cost-reduced outline's. Clocks,
+modes, ports, port budgets, pin order and layers, records, heights, flags,
+result order, throughput, resident latency and the power bound are release
+2.4's (:doc:`interface`, The derivative).
+
+The new macros keep the pin structure of those they replace, with one
+address bit fewer, and the same Liberty timing and energy tables. The bank
+read path keeps its macro timing, and the IR figures stay 4.0 mW a bank and
+2.3 mW a queue macro.
+
+Outline
+~~~~~~~
+
+The core is a whole number of rows and sites: 324 rows and 3,255 sites give
+175.77 x 87.48 um, 2.009 times as wide as it is tall, and with the 2.16 um
+margin the die is 180.09 x 91.80 um, 16,532 um2. One site or one row more
+misses the goal.
+
+.. csv-table:: Outline of release 2.5 (run D2)
+   :header: item, release 2.3, release 2.5
+
+   die, "203.04 x 101.79 um, 20,667 um2", "180.09 x 91.80 um, 16,532 um2"
+   core, "198.72 x 97.47 um, 19,369 um2", "175.77 x 87.48 um, 15,376 um2"
+   macros, "6,180 um2", "3,358 um2"
+   "cells at the start, after the scan swap, with spares", "6,728 um2", "6,234 um2"
+   starting utilization (ceiling 70%), 66.64%, 62.38%
+
+Bank arrangement
+~~~~~~~~~~~~~~~~
+
+Release 2.3's bank row, four pairs of side-by-side banks, needs 198.6 um
+and does not fit. The half-height banks allow two arrangements that keep
+the data-flow rule, in which each pair's row lane, bank address and fill
+write registers sit in and below its channel and only the four row sums
+come south. In both the queue pair stands at the west end over the vertex
+pins, since below a stacked bank row only 39.96 um remain, and the bank row
+is spaced evenly east of it:
+
+* stacked: each pair's two banks one above the other, both mirrored so that
+  their pins face a 14.04 um channel east of the column, the four columns
+  against the north edge;
+* two rows: pairs 0 and 1 side by side against the north edge, as in
+  release 2.3, and pairs 2 and 3 10.8 um below them, so that the upper
+  pairs' lanes lie between the rows and their row sums pass the lower row.
+
+Both ran from the level's netlist to detailed route on the same outline,
+spares and tree (run D1, ``LITE_ARRANGEMENT=stacked`` in the variant
+``lite_stacked``).
+
+.. csv-table:: The two arrangements (run D1, the flow's timer with estimated wires)
+   :header: figure, stacked, two rows (chosen)
+
+   overflow of the first routes, "12,538 tracks on 3,443 edges", "3,833 tracks on 2,343 edges"
+   overflow by round, "96, 22, 15, 9, 5, 4", "72, 15, 4, 4, 2, 3"
+   global route wire, 392.5 mm, 396.7 mm
+   detailed route wire, 306.5 mm, 310.3 mm
+   "router's violations, first pass to clean", "2,941 to 0 in 6 passes", "3,328 to 0 in 6 passes"
+   "worst register path at SS, routed", +39.9 ps, +40.8 ps
+   "address generator, fill to banks, macro gate enable", "+67.6, +535.4, +322.5 ps", "+85.8, +555.0, +422.5 ps"
+   vertical sum, +420.6 ps, +357.5 ps
+
+A stacked channel takes its 276 pins from one side, both banks' edges on
+the same 14 um of width, and the congestion map shows a hot wedge along
+each lower bank's pin edge, where the address and write buses turn south
+(``doc/pictures/lite_congestion_stacked.png``). Two rows keep release 2.3's
+channel, which takes 138 pins from each side, and run warm only in the band
+between the rows (``doc/pictures/lite_congestion.png``). The two rows had
+under a third of the stacked row's first overflow, and its paths into the
+banks kept 18 to 100 ps more slack, for 1.2% more wire, so the level takes
+two rows. The floorplan check holds that arrangement (orientations, pin
+edges on the channels, the row gap, keep-outs and the queue's place), and
+fails the stacked placement on each pair's orientation and place
+(``make lite-arrangement-selftest``).
+
+Centred on the vertex pins, the queue left a column of cells 5.7 um wide
+between itself and the west edge, whose registers were 31 to 33 um from
+any spare along a path round the queue. The queue pair therefore stands on
+the west edge's keep-out, still over the vertex pins.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+The 637 south pins keep their order and layers and stand 0.270 um apart
+from x = 4.293 to 175.797 um. The 117 west pins keep their order and layer
+and stand 0.362 um apart above the queue, from y = 45.468 to 87.468 um,
+since no bank reaches the west edge. The grid keeps release 1.0's pitches
+and layers, and its M5 straps cross each bank. ``VDD`` and ``VSS`` are 17
+M7 straps each. M6 straps take 16.4% and M7 straps 13.1% of their tracks.
+
+Spare cells
+~~~~~~~~~~~
+
+An island is release 2.3's. A grid of 4 rows and 8 columns covers the
+whole core, and an island whose centre falls on a macro moves to the
+nearest room. One more island sits in each bank pair's channel. The 36
+islands, 396 cells, leave every register within 22.5 um of each spare kind
+along a path round the macros' keep-outs (``scripts/spare_coverage.py
+--metric path``), against a reach of 30 um.
+
+Clock plan
+~~~~~~~~~~
+
+The clock plan is release 2.3's: each macro's gate hangs on the root net
+ahead of the register tree's one root buffer. The macros lead their pin
+registers by 59.7 to 84.9 ps at FF in both modes, against the bar of
+32 ps.

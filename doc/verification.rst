@@ -1410,3 +1410,193 @@ Not covered
 * That the fill requests reach 32 outstanding. ``backpressure`` holds the
   responses until they do and prints the count, but a design with a lower
   limit would pass.
+
+Release 2.5: dms-lite
+---------------------
+
+``dms-lite`` runs the locked bench with the patches of release 2.4 and
+``deriv/lite/tb.patch``. The locked bench takes the slot count, the queue
+depth and ``ID_VALUE`` from the RTL's package, so it would follow a wrong
+change. The patch makes all three literals of the bench:
+
+* ``SLOT_COUNT`` (3) in the model package sets the round robin of the
+  allocation, the slots that a ``FLUSH`` mask names and the ``live`` bits of
+  ``STATUS``. The model ignores mask bits 5:3 and expects bits 11:9 to read
+  0 in every ``STATUS`` check.
+* ``QUEUE_VERTICES`` (67) is the number of vertices that the block takes
+  with no slot resident before ``vtx_ready`` falls.
+* ``ID_EXPECTED`` is 0x444D4C01.
+
+Every test of the locked bench still runs in the twelve runs of
+``deriv/lite/design.json``, which are those of release 2.4. The hunks below
+change a test's numbers or add a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - change
+     - reason
+   * - ``workload``
+     - the resident window holds one round of three patches, not six
+     - a fourth patch would wait for a slot that nothing frees while the
+       vertices are held back
+   * - ``slot_churn``
+     - the first round sends five descriptors with the vertices held, not
+       seven, and checks the ports (below)
+     - as for the workload, and this is where the slot count is checked
+   * - ``flush``
+     - the case that flushes every slot alone loops over three slots, and a
+       new case flushes three resident slots (below)
+     - three slots, and the reserved mask bits
+   * - ``backpressure``
+     - a new first step fills the queue behind a slot that stays FILLING
+       (below)
+     - the queue depth
+   * - ``lost_patches``
+     - the slot after the culled descriptors is 4 mod 3 = 1, not 4, and the
+       retire while requesting starts after the slot's 8th request, not its
+       16th
+     - three slots, and a case that the fill limit could leave unmade
+       (below)
+   * - ``status_phase``
+     - the malformed descriptor is held while three slots are live, not six
+     - three slots
+
+With every slot live and the vertices held, ``slot_churn`` offers two more
+descriptors. It fails unless exactly four are accepted, ``desc_ready`` is low
+100 cycles after the fills have stopped, the fourth descriptor has made no
+fill request, and ``STATUS`` reads 0b000111 in bits 11:6. The vertices are
+then let go and the churn of 40 patches follows as before. This also
+covers, for this one case, that
+``desc_ready`` is low while a complete descriptor is held, which the locked
+bench lists as not covered.
+
+The new case of ``flush`` fills three slots with their vertices held and
+writes ``FLUSH`` with bits 5:3 alone. No fill request may follow in 200
+cycles, and ``STATUS`` must be unchanged. A write of 0x3F must then refill
+each slot exactly once, and the vertices must read the new content. The
+model now marks the slots of one write in allocation order, the order in
+which the block serves them. The locked bench never named more than one
+live slot in a write, so nothing else changes.
+
+``backpressure`` first sends a patch of about 290 vertices, offered every
+cycle, with the fill responses held, so that its slot stays FILLING and no
+other slot is live. ``vtx_ready`` must first fall after exactly 67
+vertices, and no further vertex may be taken while it stays low for 200
+cycles. The responses are then let go and the test goes on as before.
+
+The retire in ``lost_patches`` must leave exactly one request of the old
+sequence on the edge after the stop edge. Since release 2.4 holds 16
+requests outstanding, a slot's requests follow the responses from about its
+28th request, and an edge may then carry none. The retiring vertex came
+after the 16th request and the stop fell at about the 24th, so the case was
+sometimes not made. In sign-off's bench check of ``dms-lite`` (Verilator,
+seed 1) the run ``lost_patches`` failed with ``bench: retire case not made, 24 requests at the
+stop, 1 held, 0 at the next edge``. Release 2.4's bench has the same
+weakness: the executable of sign-off's last bench check of ``dms-eco2``
+misses the case at seed 63 of seeds 1 to 100, though not at seed 1, which
+sign-off runs. With the
+vertex after the 8th request the stop falls at the 14th or 15th request
+(seeds 1 to 60 in the simulator) and all 100 Verilator seeds pass.
+
+The workload test has none of the checks that fail with six slots. It passes
+on release 2.4's RTL at seeds 1 to 10 in the simulator, so that release 2.4
+can be measured on the same stimulus. ``fill_limit`` passes there too.
+
+Self-test
+~~~~~~~~~
+
+``make lite-bench-selftest`` runs the patched bench on release 2.4's RTL
+with its macro models, under ``build/lite/selftest``. Each of the three
+tests must fail on its own line, and ``backpressure`` on nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - error on release 2.4's RTL
+   * - ``slot_churn``
+     - ``5 descriptors accepted with every slot live and the vertices held,
+       expected 4``
+   * - ``backpressure``
+     - ``vtx_ready fell after 131 vertices with no slot resident and 131
+       were taken, expected 67``
+   * - ``apb_regs``
+     - ``ID reads 444d5302, expected 444d4c01``
+
+The target passed. With release 2.4's own bench in place of the patch it
+failed, since that bench passed all three tests on release 2.4's RTL.
+
+The reserved fields were each seen to fail once on a copy of the dms-lite
+RTL with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the RTL copy
+     - failing test and check
+   * - ``FLUSH`` bits 5:3 ORed into the slot mask (``dms_apb_regs``)
+     - ``flush``: ``a flush of the reserved mask bits 38 requested 109
+       fills``. Release 2.4's ``flush`` test failed on this copy only as it
+       fails on the unchanged dms-lite RTL, at its own count of six slots.
+   * - ``STATUS`` bits 11:9 repeating the live bits (``dms_apb_regs``)
+     - ``slot_churn``, ``flush`` and ``apb_regs`` on ``STATUS``, for example
+       ``every slot live and a descriptor held: STATUS 00000fc0, expected
+       000001c0``
+
+Results
+~~~~~~~
+
+On the dms-lite RTL all twelve runs passed at seeds 1 to 10 in the
+simulator (120 of 120), and each of the 19 tests alone passed at seed 1.
+Sign-off's design and bench checks (``signoff run signoff/dms_lite.toml
+--only design,bench``) passed 16 of 16 items. The bench check took 56 s,
+most of it the Verilator build. Its executable passed all twelve runs at
+seeds 1 to 20 (240 of 240). ``make lite-bench`` passed 12 of 12 runs at
+seed 1, in about 6 s.
+
+``make lite-fill-time`` gave these figures at seed 1, in the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.4
+     - dms-lite
+   * - fill time, R = 10 cycles (``fill_limit``)
+     - 165
+     - 165
+   * - fill time, R = 30 cycles (``fill_limit``)
+     - 189
+     - 189
+   * - workload cycles
+     - 10,883
+     - 10,892
+   * - ``resident_vertices``
+     - 848
+     - 848
+   * - ``resident_cycles``
+     - 848
+     - 848
+   * - ``resident_latency_cycles``
+     - 18
+     - 18
+
+Sign-off's Verilator run of the workload gave 845 resident vertices in 845
+cycles, a latency of 18 cycles and 10,864 cycles in all. Throughput and
+latency meet the goals of 0.99 and 20 cycles.
+
+Not covered
+~~~~~~~~~~~
+
+* The slot count is checked at the ports in one case only, every slot live
+  with the vertices held. Elsewhere it shows through the ``live`` bits and
+  the flush masks that the model predicts.
+* 67 is the count that the bench measured on the dms-lite RTL, and the same
+  count was measured apart from the bench. The interface states it
+  (:doc:`interface`, The derivative).
+* Sign-off's mutant check of the level leaves mutant 14 alive, the
+  corner-level clamp bit that earlier levels number 15 and that
+  ``tests/proofs`` proves equal at the ports on release 1.0's RTL. The proof
+  was not run on the level's RTL.

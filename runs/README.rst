@@ -259,6 +259,26 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 49,603 and 2,865 taps
      - 7,783
+   * - :doc:`d1_lite` (D1)
+     - daa7b8a
+     - derivative: stacked pairs against two rows of pairs, to detailed route on the level's netlist
+     - +39.9 and +40.8 (routed, estimated wires)
+     - 0
+     - -8.8 and -14.2 at FF, before the closing ECO
+     - 12,538 and 3,833 tracks at first, 1 and 3 left
+     - 0 router violations in both
+     - not counted
+     - not counted
+   * - :doc:`d1_lite` (D2)
+     - daa7b8a (layout), cfda4de (record)
+     - derivative dms-lite: routed GDS, whole sign-off with --record, SIGNOFF PASS, 16,532 um2, 71.83 mW
+     - +47.8
+     - 0
+     - +12.3
+     - 3 edges after global route, resolved by the router
+     - 0 router violations; DRC deck passed on its sample
+     - 46,192 (396 spares) and 2,803 taps
+     - 7,165
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,
@@ -267,8 +287,9 @@ grade and ``signoff/dms_g12_lp.toml`` for the low-power grade); the file
 holds the latest recorded run of each configuration, G4 for the first three,
 whose layout figures equal W7's, E2's and G2's and whose bench figures follow
 the bench of release 2.1, L4 for the low-power grade, C3 for the
-cost-reduced outline and M1 for ECO 2 (``signoff/dms_eco2.toml``), and
-``make signoff`` compares with it.
+cost-reduced outline, M1 for ECO 2 (``signoff/dms_eco2.toml``) and D2 for
+the derivative (``signoff/dms_lite.toml``), and ``make signoff`` compares
+with it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
 new layout, so it has no line above.
