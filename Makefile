@@ -938,8 +938,7 @@ $(addprefix random-starts-,$(RANDOM_START_NAMES)):
 # SIGNOFF_THREADS threads each, every level followed by its landing checks,
 # and the checks on frozen RTL and the random starts follow, one level a
 # job: two sign-offs of seven threads fill the 15 cores of the build
-# machine, and each random start is one simulation. The whole run takes
-# about two hours from a clean clone and needs some 40 GB at its peak.
+# machine, and each random start is one simulation.
 
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LEVELS = release eco1 g12 g12lp g12cr eco2 lite
