@@ -7,29 +7,36 @@ B-spline-filtered height for every vertex, so that patches that share an edge
 return bit-identical heights along it. It is built flat in ASAP7 on a
 seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
 1.2 GHz in the grade of releases 2.0 and 2.1, its low-power revision,
-release 2.2, that revision on a die a fifth smaller, release 2.3, and
-release 2.3 with a change made in its metal alone, release 2.4.
+release 2.2, that revision on a die a fifth smaller, release 2.3,
+release 2.3 with a change made in its metal alone, release 2.4, and a
+derivative of release 2.4 with three slots and smaller memories on a die a
+fifth smaller again, release 2.5.
 
-![routed layout of release 2.3](doc/pictures/g12cr_route.png)
+![routed layout of release 2.5](doc/pictures/lite_route.png)
 
-The routed layout of the cost-reduced outline (run C3, release 2.3), drawn
-by `scripts/pictures.tcl` from the final DEF (`make g12cr-picture`): the
-eight banks in four mirrored pairs on the north edge with their keep-outs
-almost touching, the two vertex-queue macros in the south-west, and the
-wide ports on the south edge, on a die of 203.04 x 101.79 um.
-`doc/pictures/eco2_cells.png` shows the spare cells and wiring of ECO 2
-on this layout (release 2.4). `doc/pictures/g12cr_congestion.png` and `doc/pictures/g12cr_density.png`
-are its placed design's congestion map and density, and
-`doc/pictures/g12cr_congestion_queue_east.png` the map of the floorplan
-option that lost. `doc/pictures/g12lp_route.png` shows release 2.2 on
-release 1.0's outline, `doc/pictures/g12_route.png` the grade of releases
-2.0 and 2.1, `doc/pictures/eco1_cells.png` the cells of ECO 1 on the layout
-of release 1.1 and `doc/pictures/route.png` release 1.0's routing.
+The routed layout of the derivative (run D2, release 2.5), drawn by
+`scripts/pictures.tcl` from the final DEF (`make lite-picture`): the eight
+128x64 banks in two rows of mirrored pairs east of the vertex queue, the two
+64x64 queue macros on the west edge over the vertex pins, and the wide ports
+on the south edge, on a die of 180.09 x 91.80 um.
+`doc/pictures/lite_congestion.png` and `doc/pictures/lite_density.png` are
+its placed design's congestion map and density, and
+`doc/pictures/lite_congestion_stacked.png` the map of the stacked pairs,
+the arrangement that lost. `doc/pictures/g12cr_route.png` shows release 2.3
+and `doc/pictures/eco2_cells.png` the spare cells and wiring of ECO 2 on it
+(release 2.4). `doc/pictures/g12cr_congestion.png`,
+`doc/pictures/g12cr_density.png` and
+`doc/pictures/g12cr_congestion_queue_east.png` are release 2.3's maps.
+`doc/pictures/g12lp_route.png` shows release 2.2 on release 1.0's outline,
+`doc/pictures/g12_route.png` the grade of releases 2.0 and 2.1,
+`doc/pictures/eco1_cells.png` the cells of ECO 1 on the layout of release
+1.1 and `doc/pictures/route.png` release 1.0's routing.
 
 ## Status
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
+| 2.5 | `dms-lite`, release 2.4 with three slots, 128x64 banks and a 64-entry queue, on a die of at most 16,533 um2 | 0.833 ns | `SIGNOFF PASS` on run D2; the release run from a clean clone not yet made | D2 |
 | 2.4 | `dms-eco2`, release 2.3 with ECO 2 in metal: at most 16 fill requests outstanding, `ID` 0x444D5302 | 0.833 ns | **signed off**, `SIGNOFF PASS` with `--release` | M1 (release run R24) |
 | 2.3 | `dms-g12-cr`, release 2.2 on a die of at most 20,814 um2, with spare cells | 0.833 ns | **signed off**, `SIGNOFF PASS` | C3 (release run C4) |
 | 2.2 | `dms-g12-lp`, the grade with gated macro clocks, at most 76.0 mW | 0.833 ns | **signed off**, `SIGNOFF PASS` | L4 (release run L5) |
@@ -37,6 +44,19 @@ of release 1.1 and `doc/pictures/route.png` release 1.0's routing.
 | 2.0 | the same layout and RTL | 0.833 ns | **not signed off**: `SIGNOFF OPEN` on a bench defect, fixed in 2.1 | G2 |
 | 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
 | 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
+
+Release 2.5, level `dms-lite`, is release 2.4's function with three tile
+slots in eight `fakeram7_128x64` banks and a 64-entry vertex queue in two
+`fakeregfile_64x64` macros, with `ID` 0x444D4C01, on a die of
+180.09 x 91.80 um (16,532 um2) against a goal of 16,533 um2, 80% of
+release 2.3's. With no room for release 2.3's bank row, the banks stand in
+two rows of side-by-side pairs east of the queue, chosen over stacked pairs
+at global route (`doc/specification.rst`, The derivative with other
+memories). Flow, constraints and checks take macro names, bank arrangement
+and address width from each level's settings, and the released DEFs
+rebuild byte for byte. On run D2 `signoff/dms_lite.toml` gave `SIGNOFF
+PASS dms-lite: 31 passed`, setup +47.8 ps, hold +12.3 ps and 71.83 mW on
+its workload of three resident patches.
 
 Release 2.4 keeps the block to 16 outstanding fill requests, the most that
 the cluster's fill responder holds for a client, and reads `ID` as
@@ -93,31 +113,53 @@ the case as an erratum (below). In run G4, a clean clone, `make signoff`
 and `signoff run --release` give `SIGNOFF PASS` for `dms`, `dms-eco1` and
 `dms-g12`, and the grade's bundle has the verdict PASS.
 
-Figures are from run M1 for 2.4 (`runs/m1_eco2.rst`, whose table gives
+Figures are from run D2 for 2.5 (`runs/d1_lite.rst`, whose table gives
+them beside C3's), from run M1 for 2.4 (`runs/m1_eco2.rst`, whose table gives
 them beside C3's), from run C3 for 2.3 (`runs/c1_cost_reduced.rst`, the level's layout signed off with `--record`, which the release run C4 reproduced on a clean clone to the DEF and every recorded figure), from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
 G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of commit c28a9db, whose
 layout is G2's byte for byte in the DEF) and from E3 for 1.1.
 
-| target | specification | release 2.3 (C3) | release 2.2 (L5) | release 2.1 (G4) | release 1.1 (E3) |
-| --- | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +41.3 ps | +28.6 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
-| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.7 ps at FF (func), +11.6 (shift), +17.8 at TT, +28.7 at SS | +12.1 ps at FF (func), +18.0 (shift), +18.1 at TT, +25.3 at SS | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
-| throughput while resident | >= 0.99 of one vertex a cycle | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1.00 |
-| latency, resident slot | <= 20 cycles | 18 cycles | 18 cycles | 18 cycles | 18 |
-| outline | die area <= 26,019 um2, release 1.0's | **203.040 x 101.790 um (20,667 um2)**, goal <= 20,814; ports and pin order frozen against 2.2 | the same, frozen against 2.1 | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
-| starting utilization | grade: <= 55% of the core | 66.64% with the spares (ceiling 70%) | 52.35% | 52.14% | 52.00% (release 1.0) |
-| routing | M1 to M7, no overflow, no violation | 0 violations, 339 mm of signal wire, no overflow | 0 violations, 338 mm of signal wire, no overflow | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
-| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.01% VDD, 0.98% VSS | 1.00% VDD, 0.97% VSS | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
-| power, workload | reported; 2.2: at most 76.0 mW | 74.21 mW at TT, at most 76.0 (macros as estimates) | **73.93 mW** at TT, at most 76.0 (macros as estimates) | 91.24 mW at TT (macros as estimates) | 80.0 mW |
-| port register skew | 5% of the period at each corner | 10.6 ps at SS (limit 41.65) | 5.2 ps at SS (limit 41.65) | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
-| SLVT share | <= 25% of cells | 14.5% | 9.6% | 12.6% | 6.0% |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 15.5% / 13.0% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
-| GDS above M7 | none | none | none | none | none |
-| bench | every run passes | 12 of 12 at 0.833 ns (2.2's RTL), and both gate-level runs of its own netlist | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
-| random starts | (project) every run passes | 2.2's, the same RTL and bench | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
-| coverage | 90% of lines and branches | 100% / 99.6% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
-| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
-| cells as placed | about 50,000 | 49,603 (352 spares) and 2,865 taps | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+| target | specification | release 2.5 (D2) | release 2.3 (C3) | release 2.2 (L5) | release 2.1 (G4) | release 1.1 (E3) |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +47.8 ps | +41.3 ps | +28.6 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
+| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.5 ps at FF (func), +12.3 (shift), +17.6 at TT, +28.6 at SS | +12.7 ps at FF (func), +11.6 (shift), +17.8 at TT, +28.7 at SS | +12.1 ps at FF (func), +18.0 (shift), +18.1 at TT, +25.3 at SS | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
+| throughput while resident | >= 0.99 of one vertex a cycle | 845 vertices in 845 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1.00 |
+| latency, resident slot | <= 20 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 |
+| outline | die area <= 26,019 um2, release 1.0's | **180.09 x 91.80 um (16,532 um2)**, goal <= 16,533; ports and pin order frozen against 2.4 | **203.040 x 101.790 um (20,667 um2)**, goal <= 20,814; ports and pin order frozen against 2.2 | the same, frozen against 2.1 | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
+| starting utilization | grade: <= 55% of the core | 62.38% with the spares (ceiling 70%) | 66.64% with the spares (ceiling 70%) | 52.35% | 52.14% | 52.00% (release 1.0) |
+| routing | M1 to M7, no overflow, no violation | 0 violations, 310 mm of signal wire; 3 edges of overflow after global route, resolved by the router | 0 violations, 339 mm of signal wire, no overflow | 0 violations, 338 mm of signal wire, no overflow | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
+| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.55% VDD, 1.45% VSS | 1.01% VDD, 0.98% VSS | 1.00% VDD, 0.97% VSS | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
+| power, workload | reported; 2.2: at most 76.0 mW | 71.83 mW at TT on one round of three resident patches, at most 76.0 (macros as estimates) | 74.21 mW at TT, at most 76.0 (macros as estimates) | **73.93 mW** at TT, at most 76.0 (macros as estimates) | 91.24 mW at TT (macros as estimates) | 80.0 mW |
+| port register skew | 5% of the period at each corner | 8.6 ps at SS (limit 41.65) | 10.6 ps at SS (limit 41.65) | 5.2 ps at SS (limit 41.65) | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
+| SLVT share | <= 25% of cells | 10.7% | 14.5% | 9.6% | 12.6% | 6.0% |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.4% / 13.1% | 15.5% / 13.0% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
+| GDS above M7 | none | none | none | none | none | none |
+| bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns (2.2's RTL), and both gate-level runs of its own netlist | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
+| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 (working tree of cfda4de) | 2.2's, the same RTL and bench | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
+| coverage | 90% of lines and branches | 100% / 99.6% at 0.833 ns | 100% / 99.6% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
+| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 14, the same clamp bit as mutant 15 | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
+| cells as placed | about 50,000 | 46,192 (396 spares) and 2,803 taps | 49,603 (352 spares) and 2,865 taps | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+
+Closed in 2.5: the review of the derivative (RD-1 to RD-5 in
+`doc/design_review.rst`); the RTL patch with three slots, 128x64 banks, a
+64-entry queue and the flush and status fields sized from the slot count,
+models of both macros, and the bench patch with the slot count, queue count
+and `ID` as its own literals, failing release 2.4's RTL at all three
+(`make lite-bench-selftest`); macro names, bank arrangement and address
+width taken from each level's settings in the constraints, synthesis,
+flow, checks and hand-off, with the released DEFs of W7, E2, G2, L4, C3
+and M1 rebuilt byte for byte; the levels' flow-stage rules from one
+template (`flow/stages.mk`); the outline of 324 rows and 3,255 sites,
+16,532 um2; stacked pairs and two rows of pairs compared to detailed route
+by congestion maps, pin access at the bank edges, worst paths by class and
+wire, and the choice argued in `doc/specification.rst`; the floorplan
+check holding two rows and failing the stacked placement (`make
+lite-arrangement-selftest`); spare coverage along a path round the macros'
+keep-outs (`--metric path`) with its cases, which supersedes the centre
+distance for the new level; the bundle of 2.5 (`make handoff-2.5`) and its
+integration notes; `make signoff` running the levels side by side and
+reporting its wall time; ECO 1's status proofs and the low-power grade's
+gate proofs and self-tests moved from CI to `make signoff`.
 
 Closed in 2.4: the review of the metal-only change (RM-1 to RM-5 in
 `doc/design_review.rst`); the RTL and bench patches, with the bench failing
@@ -195,38 +237,42 @@ DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
-- `make signoff` has not run as one command on release 2.4's commit. Run
-  R24 ran each level's sign-off target with `--release`, the random
-  starts, the landing checks and the six bundles one by one on a clean
-  clone. There the cost-reduced outline's landing checks failed the new
-  path-class self-test alone, which left out the level's own classes and
-  so failed a built-in class as well; the tagged commit fixes that target,
-  and its run in the working tree passed. ECO 2's landing checks passed
-  all nine in R24.
+- `make signoff` as one command on release 2.5 from a clean clone has not yet been run.
 - The fill time is far below the plan's estimate of about 5 * (R + 3)
   cycles. The block takes a fill response about every second cycle, so a
   slot fills in about 160 + R cycles with or without the limit, which binds
   only from R of about 29 (`doc/interface.rst`, Fill channel).
 - ECO 2's islands were chosen by the Manhattan distance between centres,
   which does not see the register-file macro between island 8 and the read
-  data flops, so about 200 um of the patch's 284 um of wire is detour.
+  data flops, so about 200 um of the patch's 284 um of wire is detour. The
+  derivative measures its coverage along a path round the keep-outs; for
+  releases 2.3 and 2.4 the centre metric stays, and by path release 2.3's
+  layout has 26 to 55 registers of each kind beyond 30 um, in the column
+  between the queue and the west edge (`make g12cr-spares-path`).
   After the ECO, 18 registers of the APB corner lie beyond 30 um of an
   unused AO22 and 8 of a NAND2. The project's own equivalence job could not
   prove the patched layout against the patched RTL (INCONCLUSIVE, exit 2,
   `doc/verification.rst`); sign-off's `equiv` and `rtl` checks of
   `dms-eco2` passed.
-- The hold margin at FF is 12.1 ps in scan shift on 2.4 (11.6 on 2.3),
-  2.1 ps over the grade's bar, and SLVT cells are 14.5% (9.6% in 2.2). The
-  spare coverage measures Manhattan distance between cell centres, not a
-  routable path, and the spares are simulated as spares only where ECO 2
-  uses them.
+- The hold margin at FF is 12.1 ps in scan shift on 2.4 (11.6 on 2.3) and
+  12.3 ps on 2.5, a little over the grade's bar, and SLVT cells are 14.5%
+  on 2.3 and 2.4 (10.7% on 2.5). Spare coverage judges distance, not free
+  tracks, and the spares are simulated as spares only where ECO 2 uses
+  them.
+- The derivative's IR drop is 1.55% on VDD, worst at the low queue macro on
+  the west edge, against 1.01% on release 2.3; the cause was not traced.
+  Its power, 71.83 mW, is on its own workload of three resident patches;
+  release 2.4's layout on the same stimulus has not yet been measured (`make lite-eco2-power`).
+- The derivative's bench patch changed the retire case of `lost_patches`,
+  which release 2.4's fill limit could leave unmade. Release 2.4's bench
+  has the same weakness: the executable of its last bench check misses the
+  case at Verilator seed 63 of 1 to 100, though not at seed 1, which
+  sign-off runs. `eco/eco2/tb.patch` is unchanged.
 - The gate proof is on RTL with zero delays, with a bounded check beside
   its induction of eight cycles. The duty count compares totals, so alone
   it would pass a gate a cycle late (`doc/verification.rst`, Release 2.3).
   The plan's queue bypass was measured (20 of 5,399 vertices found the
-  queue empty) and not built. The flow-stage rules of each level repeat in
-  shape (`Makefile`, `grade/g12/g12.mk`, `grade/g12lp/g12lp.mk`,
-  `grade/g12cr/g12cr.mk`), with no shared template yet.
+  queue empty) and not built.
 - The bench's clear bound acts at 0.952 and 0.833 ns only. At any other
   period it takes one edge, and `status_race` fails its stimulus check.
 - The power-up proof covers power-up with each reset released once. Its
@@ -239,7 +285,7 @@ Open:
   the interface leaves free; `make proof-status-clear` proves the clear rule
   on release 1.1 and on the first of them.
 - Sign-off's mutants check still lists mutant 15 (a corner-level clamp bit)
-  as a survivor in every release. It is equal to the RTL at the ports: `make
+  as a survivor in every release, numbered 14 on the derivative. It is equal to the RTL at the ports: `make
   proof-corner-clamp` proves the faulted units equal to the originals at
   their outputs, under four assumptions written in `doc/verification.rst`.
 - The bench's stop-edge check is loose for a flush (its limit is the end of
@@ -291,8 +337,8 @@ order.
 
 `runs/signoff.csv` holds the figures of run G4 for `dms`, `dms-eco1` and
 `dms-g12`: the layout figures of W7, E2 and G2, and the bench figures of
-release 2.1's bench, those of run L4 for `dms-g12-lp`, C3 for `dms-g12-cr`
-and M1 for `dms-eco2`. It is written by `make record` (`make signoff` with
+release 2.1's bench, those of run L4 for `dms-g12-lp`, C3 for `dms-g12-cr`,
+M1 for `dms-eco2` and D2 for `dms-lite`. It is written by `make record` (`make signoff` with
 `signoff run --record`) after a change that moves the figures, and
 committed; `make signoff` compares with it.
 
@@ -301,6 +347,28 @@ Tools: synthesis, layout, simulation and equivalence tools are named in
 which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 2.5
+
+Release 2.5 is the derivative `dms-lite` (`doc/specification.rst`, The
+derivative with other memories), signed off against
+`signoff/dms_lite.limits.toml`, release 2.4's limits with the new macros'
+IR figures and the die goal of 16,533 um2. Its sources are release 2.4's
+with the patches and macro models of `deriv/lite/`, and its layout is run D2
+(`runs/d1_lite.rst`): `make signoff-lite SIGNOFF_RECORD=--record` gave
+`SIGNOFF PASS dms-lite: 31 passed` on commit daa7b8a, with 172 own checks
+passed and the final netlist proved equal to its RTL, and the landing checks
+of the level (`make lite-landing-checks`) passed all nine.
+
+What an integrator needs of 2.5 is that of 2.4 with the differences in
+`doc/integration.rst`, Release 2.5: three slots, the queue's count of 67,
+the `ID` value, fill and workload times, the outline, pin places and
+straps.
+
+To build release 2.5's bundle from a checkout:
+
+    make signoff       # all seven layouts, views, whole sign-off runs, own and landing checks, random starts
+    make handoff-2.5   # build/handoff_2.5 with its MANIFEST and spares.csv
 
 ## Release 2.4
 
@@ -479,7 +547,7 @@ its bundle into `build/handoff`.
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `dms`, package `dms_pkg` |
 | `tb/` | the self-checking testbench, its reference model, and our own models of the kit's macros and clock-gate cell |
 | `constraints/` | SDC for the functional and scan-shift modes, and the grade's functional SDC (`dms_g12_func.sdc`) |
-| `flow/` | the seven-layer platform script, the flow settings and the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
+| `flow/` | the seven-layer platform script, the flow settings, the levels' template of flow-stage rules (`stages.mk`), the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
 | `scripts/` | CI, the own checks, pictures, the path-class report, the hand-off bundle, the integration constraints and the pin table |
 | `tests/` | cases for the own checks' self-tests, the bench's early-clear copy and the faults of the gated macro clocks (`tests/cases/gate_faults.txt`), and the proofs of mutant 15, of the 1.1 faults, of the clear bound, of the power-up order and of the macro clock gates (`tests/proofs/`) |
 | `eco/eco1/` | ECO 1 of release 1.1: the RTL and bench patches, the change list, the script on the routed database, its make include and picture |
@@ -487,9 +555,10 @@ its bundle into `build/handoff`.
 | `grade/g12lp/` | the low-power grade of release 2.2: its RTL patch, the model of the macro gates' ICGx4, design file, flow settings and make include |
 | `grade/g12cr/` | the cost-reduced outline of release 2.3: its design file, flow settings (outline, spares, clock root) and make include |
 | `eco/eco2/` | ECO 2 of release 2.4: the RTL and bench patches, the patch's generator and the generated patch, the trim and splice script, the scratch routing session, the picture and the make includes |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/`, of the cost-reduced outline in `views/g12cr/` with its spare list, and of ECO 2 in `views/eco2/` with the spare list after it, each held to its layout by sign-off |
+| `deriv/lite/` | the derivative of release 2.5: its RTL and bench patches, models of its macros, fault variants, design files, flow settings and make includes |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/`, of the cost-reduced outline in `views/g12cr/` with its spare list, of ECO 2 in `views/eco2/` with the spare list after it, and of the derivative in `views/lite/` with its spare list, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `signoff/` | the sign-off configurations of the six levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`, `dms_g12_cr.toml`, `dms_eco2.toml`), the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of the seven levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`, `dms_g12_cr.toml`, `dms_eco2.toml`, `dms_lite.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the table of runs and their records |
 
@@ -501,77 +570,65 @@ and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
 The test command is `bash .ci/run`, which runs `make ci` (`scripts/ci.sh`).
-For release 1.0 it runs the bench from random initial values
-(`make bench-random`), the proof of mutant 15 and its self-test, sign-off's
-lock, design, bench, coverage and mutants checks (`make signoff-ci`),
-synthesis, the flow through detailed placement, the floorplan check and its
-self-test, equivalence of the placed netlist with the RTL and its
-self-test, sign-off's early run on the placed DEF, and the self-tests of the
-own checks. For release 1.1 it runs the patched bench from random initial
-values, the status proofs (the clear rule, the reach of the faults, the
-clear bound and the power-up order) with their self-tests, and the same
-sign-off checks of `dms-eco1`. For the grade it runs its bench from random
-initial values (`make g12-bench-random`), sign-off's lock, design, bench,
-coverage and mutants checks of `dms-g12` at 0.833 ns (`make
-g12-signoff-ci`), the bench on the early-clear copy (`make
-g12-bench-early-clear`), the clear-bound and power-up proofs on its
-crossing (`make g12-status-proofs`). For the low-power grade it runs
-sign-off's lock, design, bench, coverage and mutants checks of `dms-g12-lp`
-(`make g12lp-signoff-ci`), the macro gate proof and its self-test, the
-failing copies of the gate and needed-bank checks, and the macro duty count
-and its self-test. For the cost-reduced outline it runs sign-off's lock and
-design checks of `dms-g12-cr` (its bench, coverage and mutants are the
-low-power grade's), the flow through global placement on the low-power
-grade's netlist, the floorplan check with the 70% ceiling and its
-self-test, equivalence of the placed netlist with its RTL, sign-off's early
-run, and the spare coverage of the legalized placement with its self-test.
-The released grades' synthesis, placement, equivalence and early runs, and
-the low-power grade's fault list, are in `make signoff`. CI runs the random starts at
-seeds 1 to 10; the routing, the whole sign-off runs of every release and the
-random starts at seeds 1 to 50 are in `make signoff`, outside CI. CI fails
-on any failed step. On a clean clone of commit 9c416d7 it ran 29 steps in
-17.7 minutes and failed one, the own checks' self-tests, which read release
-1.0's placed design that the removed placement step had built. Commit
-b279fed puts `make place` back, and on a clean clone of b279fed CI passed
-all 30 steps in 16.9 minutes. CI of commit 1c079e3, before the steps moved, took
-23.3 minutes for 38 steps.
+It runs sign-off's lock, design, bench, coverage and mutants checks of the
+six levels with RTL of their own, three runs side by side (`make
+signoff-ci`, `eco1-signoff-ci`, `lite-signoff-ci`, `g12-signoff-ci`,
+`g12lp-signoff-ci`, `eco2-signoff-ci`). For release 1.0 it runs the bench
+from random initial values (`make bench-random`), the proof of mutant 15
+and its self-test, the flow through detailed placement and the self-tests
+of the own checks. For the grade it runs the bench on the early-clear copy
+and the clear-bound and power-up proofs on its crossing. For the
+cost-reduced outline it runs sign-off's lock and design checks and its
+early run, for ECO 2 the bench's self-test on release 2.3's RTL, its
+synthesis and early run, and for the derivative the bench's self-test on
+release 2.4's RTL, its synthesis, the flow through global placement and its
+early run. The released levels' synthesis, placement, floorplan checks,
+equivalence and early runs, ECO 1's status proofs and the low-power
+grade's gate proofs, self-tests and duty count, whose RTL is frozen, are
+landing checks in `make signoff`. CI runs the random starts at seeds 1 to
+10; the routing, the whole sign-off runs and the random starts at seeds 1
+to 50 are in `make signoff`, outside CI. CI fails on any failed step. On
+a clean clone of commit cfda4de it passed all 18 steps in 16.0 minutes,
+alongside the derivative's random starts on one core; CI of release 2.4
+took 22.3 minutes for 26 steps under heavier load.
 
-`make signoff` does the following for release 1.0 (`make signoff-release`),
+`make signoff` first builds every level's layout, views, spare lists and
+patched sources in one make (`make signoff-inputs`). It then runs the seven
+levels' sign-off targets two at a time with seven threads each
+(`SIGNOFF_JOBS`, `SIGNOFF_THREADS`): release 1.0 (`make signoff-release`),
 release 1.1 (`make signoff-eco1`), the grade (`make signoff-g12`), the
-low-power grade (`make signoff-g12lp`) and the cost-reduced outline (`make
-signoff-g12cr`). It
-rebuilds the layout where its inputs changed, writes the timing views and
-abstract (`make views`, `make views-eco1`, `make views-g12`,
-`make views-g12lp`, `make views-g12cr`), runs the
-release's sign-off configuration whole in both modes at every corner (its
-record check compares the main figures with `runs/signoff.csv`, and its
-rebuilt check the committed views with the ones just written), and then the
-own checks on that routed layout; for both grades it also proves the final
-netlist equal to its RTL, runs the grade's landing checks (synthesis,
-placement, floorplan check, equivalence of the placed netlist and the early
-run, each with its self-test) and, for the low-power grade, the lead bar's
-self-test and the fault list, and for the cost-reduced outline the spare
-list, the spare coverage and the self-tests of the spare checks. Last,
-`make random-starts` runs the twelve bench runs of each level with RTL of
-its own from random starts at seeds 1 to 50 at its own clock; the
-cost-reduced outline shares the low-power grade's.
-It fails unless each run ends in SIGNOFF PASS or OPEN, every own check
-passes and every random start passes. `make record` is the same run with
-`--record`. After a change of a layout, copy its built views into `views/`,
-`views/eco1/`, `views/g12/`, `views/g12lp/` or `views/g12cr/` (with
-`build/g12cr/spares/spares.csv`) and run `make record`. The whole target
-took about 79 minutes on 8 threads for four levels; start it alone.
+low-power grade (`make signoff-g12lp`), the cost-reduced outline (`make
+signoff-g12cr`), ECO 2 (`make signoff-eco2`) and the derivative (`make
+signoff-lite`). Each runs the level's sign-off configuration whole in both
+modes at every corner (its record check compares the main figures with
+`runs/signoff.csv`, and its rebuilt check the committed views and spare
+lists with the ones just written), then the own checks on its routed
+layout, and, where the level has them, the proof of its final netlist
+against its RTL, the lead bar's self-test, the spare coverage with its
+self-tests, and its landing checks (synthesis, placement, floorplan check,
+equivalence of the placed netlist and the early run, each with its
+self-test). The landing checks on frozen RTL follow, then `make
+random-starts`, the twelve bench runs of each of the six levels with RTL
+of their own from random starts at seeds 1 to 50 at its own clock, six
+levels side by side; the cost-reduced outline shares the low-power grade's.
+Each level's summary goes to `build/signoff/levels/`, and the last line
+gives the wall time. It fails unless each run ends in SIGNOFF PASS or OPEN,
+every own and landing check passes and every random start passes. `make
+record` is the same run with `--record`. After a change of a layout, copy
+its built views into `views/` and its spare list where it has one, and run
+`make record`.
 
 `make handoff-1.0`, `make handoff` (release 1.1), `make handoff-2.1`,
-`make handoff-2.2` and `make handoff-2.3`, after `make signoff`, build each
-release's bundle for chip integration in `build/handoff`,
-`build/handoff_1.1`, `build/handoff_2.1`, `build/handoff_2.2` and
-`build/handoff_2.3`: GDS, abstract,
+`make handoff-2.2`, `make handoff-2.3`, `make handoff-2.4` and `make
+handoff-2.5`, after `make signoff`, build each release's bundle for chip
+integration in `build/handoff`, `build/handoff_1.1` and
+`build/handoff_2.1` to `build/handoff_2.5`: GDS, abstract,
 timing views, netlist, scan chains, sign-off's parasitics and reports, the
 integration SDC of each mode and corner with plain port budgets (checked
 port by port against the project's SDC), and the pin table (checked against
 the pin plan and the committed `doc/pin_order.rst`, or
-`doc/pin_order_2_3.rst` for 2.3, whose bundle also holds the spare list). Its `MANIFEST` names
+`doc/pin_order_2_3.rst` for 2.3 and 2.4 and `doc/pin_order_2_5.rst` for
+2.5, whose bundles also hold the spare list). Its `MANIFEST` names
 each file, where it comes from, the commit and the sign-off verdict. The
 target fails when an item is missing or the sign-off run did not pass.
 
@@ -595,7 +652,15 @@ settings on the command line build trials beside the level, as in
 eco2-final`, `make views-eco2`, `make eco2-spares`, `make eco2-own-checks`,
 `make eco2-path-classes` (and `-before`), `make masks-compare`, `make
 eco2-bench-selftest`, `make eco2-fill-time`, `make eco2-picture` and `make
-handoff-2.4` (`doc/eco2.rst`).
+handoff-2.4` (`doc/eco2.rst`). The derivative's are `make lite-sources`,
+`make lite-lint`, `make lite-synth`, `make lite-gpl`, `make lite-grt`,
+`make lite-final`, `make views-lite`, `make lite-spares`, `make
+lite-maps`, `make lite-picture`, `make lite-path-classes`, `make
+lite-leads-typical`, `make lite-bench`, `make lite-bench-selftest`, `make
+lite-fill-time`, `make lite-eco2-power` (release 2.4's layout on the
+derivative's workload) and `make lite-landing-checks`; `LITE_VARIANT` and
+`LITE_ARRANGEMENT` build the other bank arrangement beside the level, as in
+`runs/d1_lite.rst`.
 
 Other targets: `make synth`, `make place`, `make final` (routed GDS),
 `make own-checks`, `make own-checks-selftest`, `make pictures`, `make tech`,
