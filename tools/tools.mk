@@ -91,7 +91,9 @@ equivalence-selftest: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST) $(EQCHECK_NETLIST)
 
 PNR_EXE := $(shell command -v laypnr)
 FLOW_WORK = $(CURDIR)/build/flow
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs its goals in order: under make -j it would start
+# a stage and the copy of that stage's result side by side.
+FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE)
 flow_run = $(FLOW) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
