@@ -927,14 +927,14 @@ random-starts-dms-lite: RANDOM_START_MODELS = TB_MODELS="$(LITE_TB_MODELS)"
 $(addprefix random-starts-,$(RANDOM_START_NAMES)):
 	mkdir -p $(RANDOM_STARTS)
 	name=$(patsubst random-starts-%,%,$@); \
-	$(MAKE) --no-print-directory bench-random BENCH_DESIGN=$(patsubst $(patsubst random-starts-%,%,$@):%,%,$(filter \
+	$(MAKE) -j 1 --no-print-directory bench-random BENCH_DESIGN=$(patsubst $(patsubst random-starts-%,%,$@):%,%,$(filter \
 	  $(patsubst random-starts-%,%,$@):%,$(RANDOM_START_LEVELS))) BENCH_RANDOM=$(RANDOM_STARTS)/$$name \
 	  BENCH_RANDOM_SEEDS="$(RANDOM_START_SEEDS)" $(RANDOM_START_MODELS) > $(RANDOM_STARTS)/$$name.log 2>&1 \
 	  || { tail -n 1 $(RANDOM_STARTS)/$$name.log; exit 1; }
 
 # ALL LEVELS
-# The layouts, views and sources of every level are built first, in one
-# make. The seven sign-offs then run SIGNOFF_JOBS at a time with
+# The layouts, views, sources and equivalence references of every level
+# are built first, in one make, so that no two levels build one file. The seven sign-offs then run SIGNOFF_JOBS at a time with
 # SIGNOFF_THREADS threads each, every level followed by its landing checks,
 # and the checks on frozen RTL and the random starts follow, one level a
 # job: two sign-offs of seven threads fill the 15 cores of the build
@@ -964,19 +964,21 @@ signoff-inputs: $(FINAL)/dms.gds $(VIEW_FILES) $(ECO1_FINAL)/dms.gds $(VIEW_FILE
 	$(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied \
 	$(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(ECO2_FINAL)/dms.gds $(VIEW_FILES_ECO2) \
 	$(ECO2_SPARES)/spares.csv $(ECO2_WORK)/patch.txt $(ECO2_SRC)/applied $(LITE_FINAL)/dms.gds $(VIEW_FILES_LITE) \
-	$(LITE_SPARES)/spares.csv $(LITE_SRC)/applied
+	$(LITE_SPARES)/spares.csv $(LITE_SRC)/applied $(EQCHECK_REFERENCE) $(G12_EQCHECK_REFERENCE) $(LP_EQCHECK_REFERENCE) \
+	$(LITE_EQCHECK_REFERENCE)
 
 # One level's sign-off and landing checks, with the lines that matter in
-# its log.
-signoff_level = { $(MAKE) --no-print-directory signoff-$(2) || status=1; \
-	  $(MAKE) --no-print-directory -k $(3) > build/signoff/$(4).log 2>&1 || status=1; \
+# its log. Each runs its own steps in order, so that only the levels run
+# side by side.
+signoff_level = { $(MAKE) -j 1 --no-print-directory signoff-$(2) || status=1; \
+	  $(MAKE) -j 1 --no-print-directory -k $(3) > build/signoff/$(4).log 2>&1 || status=1; \
 	  echo "landing checks of $(5): $$(tail -n 1 build/signoff/$(4).log) (build/signoff/$(4).log)"; } \
 	  > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 signoff-level-release:
 	status=0; $(call signoff_level,release,release,release-landing-checks,release_landing,release 1.0); exit $$status
 signoff-level-eco1:
-	status=0; { $(MAKE) --no-print-directory signoff-eco1 || status=1; } > $(SIGNOFF_LOGS)/eco1.log 2>&1; exit $$status
+	status=0; { $(MAKE) -j 1 --no-print-directory signoff-eco1 || status=1; } > $(SIGNOFF_LOGS)/eco1.log 2>&1; exit $$status
 signoff-level-g12:
 	status=0; $(call signoff_level,g12,g12,g12-landing-checks,g12_landing,the grade); exit $$status
 signoff-level-g12lp:

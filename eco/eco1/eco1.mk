@@ -98,7 +98,7 @@ views-eco1: $(VIEW_FILES_ECO1)
 # checks on the ECO's layout, its netlist and its scan chains.
 
 SIGNOFF_ECO1 = build/signoff/dms-eco1
-SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/checks_eco1 \
+SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/checks_eco1 FLOW_EXTRA="FLOW_VARIANT=eco1_checks" \
 	CHECK_LAYOUT=$(ECO1_FINAL)/dms.def CHECK_DEF=$(ECO1_FINAL)/dms.def \
 	XRESET_NETLIST=build/checks_eco1/netlists/dms.def.v XRESET_RTL="$(ECO1_RTL_FILES)" \
 	SCAN_RECORD=$(ECO1_FINAL)/scan_chains.txt CHECK_GDS=$(ECO1_FINAL)/dms.gds \
