@@ -123,10 +123,26 @@ repaired hold to its margin of 14 ps.
    port register skew at SS, 10.6 ps, 8.6 ps
    "static IR drop, VDD and VSS", "1.01%, 0.98%", "1.55%, 1.45%, at the low queue macro"
    "power at TT on the level's workload", "74.21 mW (six resident patches)", "71.83 mW (three)"
+   "power at TT on the derivative's workload", "72.36 mW (M1, release 2.4's layout)", "71.83 mW"
    SLVT share of cells, 14.5%, 10.7%
    "M6, M7 grid tracks", "15.5%, 13.0%", "16.4%, 13.1%"
    "spare reach, farthest register", "27.8 um by centre", "22.5 um by path round the keep-outs"
    bench cycles and resident latency, "11,991, 18", "10,864, 18"
+
+``make lite-eco2-power`` ran sign-off's power check on release 2.4's final
+layout (M1) with the derivative's bench, whose workload holds one round of
+three resident patches: 72.36 mW over 9,122 ns (660.0 nJ), against 71.83 mW
+over 9,061 ns (650.9 nJ) on D2. On one stimulus the derivative draws 0.7%
+less, almost all of it in its registers and logic (9.46 against 9.95 mW),
+since the macro estimates are the same (57.86 and 57.83 mW).
+
+``make lite-path-classes`` on D2 with sign-off's parasitics gave a worst
+functional path of +44.8 ps at SS. At FF it read +5.5 ps of hold on
+``u_vert_filter.partial[130]`` to ``pair[2]``, through a full adder's sum
+arc to which the flow's timer gives a delay of -6.1 ps. Sign-off's slack
+check reads at least +12.5 ps of hold at FF in the functional mode; the
+flow's timer is known to read some full-adder arcs lower
+(:doc:`r4_path_classes`), and margins are judged on sign-off's figures.
 
 Global route ended with three edges of overflow, which the router
 resolved. The IR drop peaks at the low queue macro, next to the west edge,

@@ -262,7 +262,8 @@ Open:
 - The derivative's IR drop is 1.55% on VDD, worst at the low queue macro on
   the west edge, against 1.01% on release 2.3; the cause was not traced.
   Its power, 71.83 mW, is on its own workload of three resident patches;
-  release 2.4's layout on the same stimulus has not yet been measured (`make lite-eco2-power`).
+  release 2.4's layout on the same stimulus gave 72.36 mW (`make
+  lite-eco2-power`).
 - The derivative's bench patch changed the retire case of `lost_patches`,
   which release 2.4's fill limit could leave unmade. Release 2.4's bench
   has the same weakness: the executable of its last bench check misses the
