@@ -279,6 +279,16 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 46,192 (396 spares) and 2,803 taps
      - 7,165
+   * - :doc:`d1_lite` (R25)
+     - 042225c (tag v2.5)
+     - release 2.5: clean clone, make signoff with --release as one command (112 minutes), SIGNOFF PASS for all seven levels, DEFs equal to W7, E2, G2, L4, C3, M1 and D2
+     - +47.8
+     - 0
+     - +12.3
+     - 3 edges after global route, resolved by the router
+     - 0 router violations; DRC deck passed on its sample
+     - 46,192 (396 spares) and 2,803 taps
+     - 7,165
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
 ``make record`` (``signoff run signoff/dms.toml --record``,

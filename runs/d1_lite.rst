@@ -148,3 +148,38 @@ Global route ended with three edges of overflow, which the router
 resolved. The IR drop peaks at the low queue macro, next to the west edge,
 at 1.55%, within the 2.5% limit; the cause of the rise over C3's 1.01% was
 not traced.
+
+R25: release 2.5
+----------------
+
+R25 took a clean clone of commit 042225c (tag ``v2.5``) with an empty
+``build/`` and ran ``make signoff SIGNOFF_RECORD=--release`` as one command
+on the build machine's 15 cores:
+
+.. csv-table:: make signoff on a clean clone (R25)
+   :header: level, sign-off with --release, own checks, landing checks
+
+   ``dms``, "30 passed", 172, all passed
+   ``dms-eco1``, "31 passed", 172, none
+   ``dms-g12``, "31 passed, final netlist proved", 172, all passed
+   ``dms-g12-lp``, "31 passed, final netlist proved", 172, all passed
+   ``dms-g12-cr``, "32 passed, final netlist proved", 181, all passed
+   ``dms-eco2``, "32 passed", 173, all passed
+   ``dms-lite``, "32 passed, final netlist proved", 172, all passed
+
+The layouts, views, spare lists and references took 11 minutes at two jobs.
+The sign-offs ran two at a time with seven threads each, the load about 15,
+and the landing checks on frozen RTL and the random starts of six levels,
+600 of 600 runs each, followed; the whole command took 112 minutes and
+passed. The final DEFs equal W7's, E2's, G2's, L4's, C3's, M1's and D2's
+byte for byte. A first attempt on commit acd8269 stopped in its first phase
+at release 2.0's ``3_place``: under ``make -j`` the flow's own make ran the
+detailed placement and the copy of its result side by side. Commit b8c3979
+has the flow's make run its goals in order (``-j 1``), and 042225c runs
+each level's own steps in order and builds the shared equivalence
+references in the first phase.
+
+After it the seven bundles were built on the same clone, each with the
+verdict PASS: ``make handoff-1.0``, ``handoff``, ``handoff-2.1``,
+``handoff-2.2``, ``handoff-2.3``, ``handoff-2.4`` and ``handoff-2.5`` (59,
+59, 59, 59, 60, 62 and 60 files).

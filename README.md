@@ -36,7 +36,7 @@ and `doc/pictures/eco2_cells.png` the spare cells and wiring of ECO 2 on it
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
-| 2.5 | `dms-lite`, release 2.4 with three slots, 128x64 banks and a 64-entry queue, on a die of at most 16,533 um2 | 0.833 ns | `SIGNOFF PASS` on run D2; the release run from a clean clone not yet made | D2 |
+| 2.5 | `dms-lite`, release 2.4 with three slots, 128x64 banks and a 64-entry queue, on a die of at most 16,533 um2 | 0.833 ns | **signed off**, `SIGNOFF PASS` with `--release` in one `make signoff` | D2 (release run R25) |
 | 2.4 | `dms-eco2`, release 2.3 with ECO 2 in metal: at most 16 fill requests outstanding, `ID` 0x444D5302 | 0.833 ns | **signed off**, `SIGNOFF PASS` with `--release` | M1 (release run R24) |
 | 2.3 | `dms-g12-cr`, release 2.2 on a die of at most 20,814 um2, with spare cells | 0.833 ns | **signed off**, `SIGNOFF PASS` | C3 (release run C4) |
 | 2.2 | `dms-g12-lp`, the grade with gated macro clocks, at most 76.0 mW | 0.833 ns | **signed off**, `SIGNOFF PASS` | L4 (release run L5) |
@@ -135,7 +135,7 @@ layout is G2's byte for byte in the DEF) and from E3 for 1.1.
 | M6 / M7 grid tracks | <= 20% / <= 25% | 16.4% / 13.1% | 15.5% / 13.0% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
 | GDS above M7 | none | none | none | none | none | none |
 | bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns (2.2's RTL), and both gate-level runs of its own netlist | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
-| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 (working tree of cfda4de) | 2.2's, the same RTL and bench | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
+| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 (R25) | 2.2's, the same RTL and bench | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
 | coverage | 90% of lines and branches | 100% / 99.6% at 0.833 ns | 100% / 99.6% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
 | mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 14, the same clamp bit as mutant 15 | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
 | cells as placed | about 50,000 | 46,192 (396 spares) and 2,803 taps | 49,603 (352 spares) and 2,865 taps | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
@@ -158,7 +158,9 @@ lite-arrangement-selftest`); spare coverage along a path round the macros'
 keep-outs (`--metric path`) with its cases, which supersedes the centre
 distance for the new level; the bundle of 2.5 (`make handoff-2.5`) and its
 integration notes; `make signoff` running the levels side by side and
-reporting its wall time; ECO 1's status proofs and the low-power grade's
+reporting its wall time, run as one command on the tagged commit from a
+clean clone (R25, 112 minutes, every level `SIGNOFF PASS` with
+`--release`); ECO 1's status proofs and the low-power grade's
 gate proofs and self-tests moved from CI to `make signoff`.
 
 Closed in 2.4: the review of the metal-only change (RM-1 to RM-5 in
@@ -237,7 +239,8 @@ DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
-- `make signoff` as one command on release 2.5 from a clean clone has not yet been run.
+- The bundles were built after `make signoff` by their own targets, as
+  `make signoff` builds none (R25).
 - The fill time is far below the plan's estimate of about 5 * (R + 3)
   cycles. The block takes a fill response about every second cycle, so a
   slot fills in about 160 + R cycles with or without the limit, which binds
@@ -360,6 +363,29 @@ with the patches and macro models of `deriv/lite/`, and its layout is run D2
 `SIGNOFF PASS dms-lite: 31 passed` on commit daa7b8a, with 172 own checks
 passed and the final netlist proved equal to its RTL, and the landing checks
 of the level (`make lite-landing-checks`) passed all nine.
+
+Release run R25 took a clean clone of commit 042225c, tagged `v2.5`, with
+an empty `build/`, and ran `make signoff SIGNOFF_RECORD=--release` as one
+command: the seven layouts in 11 minutes, then the seven sign-offs two at a
+time with seven threads each, their landing checks, the landing checks on
+frozen RTL and the random starts, 112 minutes in all. Every level gave
+`SIGNOFF PASS` with `--release`: `dms` (30 passed), `dms-eco1` (31),
+`dms-g12` (31), `dms-g12-lp` (31), `dms-g12-cr` (32), `dms-eco2` (32) and
+`dms-lite` (32). The own checks passed 172 to 181 items each with none
+failed, the final netlists of the grade, the low-power grade, the
+cost-reduced outline and the derivative were proved equal to their RTL, the
+landing checks of release 1.0, the grade, the low-power grade, the
+cost-reduced outline, ECO 2 and the derivative and those on frozen RTL all
+passed, and the random starts of the six levels with RTL of their own
+passed 600 of 600 runs each. The final DEFs equal those of W7, E2, G2, L4,
+C3, M1 and D2 byte for byte (13204d74, 71a6f0e6, e7504f1c, e19d1158,
+739fc349, c6e56260, 3f00241a). A first attempt on commit acd8269 failed
+while building the layouts: under `make -j` the flow's own make started
+release 2.0's detailed placement and the copy of its result side by side;
+commit b8c3979 makes it run its goals in order. After it, the
+seven bundles were built on the same clone with the verdict PASS (`make
+handoff-1.0`, `handoff`, `handoff-2.1` to `handoff-2.5`: 59, 59, 59, 59,
+60, 62 and 60 files).
 
 What an integrator needs of 2.5 is that of 2.4 with the differences in
 `doc/integration.rst`, Release 2.5: three slots, the queue's count of 67,
