@@ -616,8 +616,9 @@ landing checks in `make signoff`. CI runs the random starts at seeds 1 to
 10; the routing, the whole sign-off runs and the random starts at seeds 1
 to 50 are in `make signoff`, outside CI. CI fails on any failed step. On
 a clean clone of commit cfda4de it passed all 18 steps in 16.0 minutes,
-alongside the derivative's random starts on one core; CI of release 2.4
-took 22.3 minutes for 26 steps under heavier load.
+alongside the derivative's random starts on one core, and on a clean clone
+of a91f037, after the tag, in 15.1 minutes alongside the bundles of run
+R25; CI of release 2.4 took 22.3 minutes for 26 steps under heavier load.
 
 `make signoff` first builds every level's layout, views, spare lists and
 patched sources in one make (`make signoff-inputs`). It then runs the seven
