@@ -66,12 +66,12 @@ module dms
   );
 
   // APB REGISTERS AND CROSSING
-  logic bias_toggle;
+  logic bias_req;
   logic [3:0] bias_value;
-  logic bias_ack_toggle;
-  logic flush_toggle;
+  logic bias_ack;
+  logic flush_req;
   logic [5:0] flush_value;
-  logic flush_ack_toggle;
+  logic flush_ack;
   logic status_toggle;
   logic [15:0] status_value;
   logic status_ack_toggle;
@@ -93,12 +93,12 @@ module dms
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .core_rst_n(core_rst_n),
-    .bias_toggle(bias_toggle),
+    .bias_req(bias_req),
     .bias_value(bias_value),
-    .bias_ack_toggle(bias_ack_toggle),
-    .flush_toggle(flush_toggle),
+    .bias_ack(bias_ack),
+    .flush_req(flush_req),
     .flush_mask(flush_value),
-    .flush_ack_toggle(flush_ack_toggle),
+    .flush_ack(flush_ack),
     .status_toggle(status_toggle),
     .status_value(status_value),
     .status_ack_toggle(status_ack_toggle)
@@ -107,12 +107,12 @@ module dms
   dms_cdc_core u_cdc_core (
     .clk(clk),
     .rst_n(core_rst_n),
-    .bias_toggle(bias_toggle),
+    .bias_req(bias_req),
     .bias_value(bias_value),
-    .bias_ack_toggle(bias_ack_toggle),
-    .flush_toggle(flush_toggle),
+    .bias_ack(bias_ack),
+    .flush_req(flush_req),
     .flush_mask(flush_value),
-    .flush_ack_toggle(flush_ack_toggle),
+    .flush_ack(flush_ack),
     .status_toggle(status_toggle),
     .status_value(status_value),
     .status_ack_toggle(status_ack_toggle),
@@ -127,7 +127,6 @@ module dms
   logic desc_ready_core;
   logic bias_pending;
   logic [3:0] bias_applied;
-  logic all_free;
   logic slot_free;
   logic alloc_valid;
   logic [2:0] alloc_slot;
@@ -159,7 +158,6 @@ module dms
     .bias(bias),
     .bias_pending(bias_pending),
     .bias_applied(bias_applied),
-    .all_free(all_free),
     .slot_free(slot_free),
     .alloc_valid(alloc_valid),
     .malformed_seen(malformed_seen),
@@ -218,7 +216,6 @@ module dms
     .scan_en(scan_en),
     .alloc_valid(alloc_valid),
     .slot_free(slot_free),
-    .all_free(all_free),
     .alloc_slot(alloc_slot),
     .entry_tag(entry_tag),
     .entry_corner_u(entry_corner_u),

@@ -17,12 +17,12 @@ module dms_apb_regs
   output logic apb_pslverr,
 
   input  logic core_rst_n,
-  output logic bias_toggle,
+  output logic bias_req,
   output logic [3:0] bias_value,
-  input  logic bias_ack_toggle,
-  output logic flush_toggle,
+  input  logic bias_ack,
+  output logic flush_req,
   output logic [5:0] flush_mask,
-  input  logic flush_ack_toggle,
+  input  logic flush_ack,
   input  logic status_toggle,
   input  logic [15:0] status_value,
   output logic status_ack_toggle
@@ -48,7 +48,7 @@ module dms_apb_regs
   ) u_sync (
     .clk(pclk),
     .rst_n(1'b1),
-    .d({bias_ack_toggle, flush_ack_toggle, status_toggle}),
+    .d({bias_ack, flush_ack, status_toggle}),
     .q({bias_ack_sync, flush_ack_sync, status_toggle_sync})
   );
 
@@ -115,15 +115,20 @@ module dms_apb_regs
   // The stored bias is sent after each write, after either reset, and when a snapshot says
   // the core has had no bias since a reset that was too short to be seen here. The first
   // snapshot after a send can predate its delivery, so only later ones are believed.
+  // Each request here is a level, raised with its bus loaded and lowered once the core has
+  // acknowledged it, and the next waits for the acknowledge to fall. The APB reset can only
+  // lower a request, which the core never takes as one, and it leaves the buses alone.
   logic [3:0] bias_stored;
   logic bias_pending;                        // stored value still to be sent
   logic bias_busy;
+  logic bias_in_flight;                      // raised and not yet acknowledged
   logic bias_send;
   logic bias_fresh;                          // a snapshot arrived since the last send ended
   logic bias_believed;                       // and a later one, taken after the delivery
   logic bias_wanted;
 
-  assign bias_busy = bias_ack_sync ^ bias_toggle;
+  assign bias_busy = bias_req | bias_ack_sync;
+  assign bias_in_flight = bias_req & ~bias_ack_sync;
   assign bias_send = bias_pending & ~bias_busy & core_up;
   assign bias_wanted = status_arrived & bias_fresh & snapshot[0];
 
@@ -135,12 +140,10 @@ module dms_apb_regs
     end
   end
 
-  // Value and toggle reset together, so a request made by the APB reset carries bias 0
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       bias_pending <= 1'b1;
-      bias_toggle <= 1'b0;
-      bias_value <= 4'd0;
+      bias_req <= 1'b0;
     end else begin
       if (bias_write || !core_up || bias_wanted) begin
         bias_pending <= 1'b1;
@@ -148,9 +151,16 @@ module dms_apb_regs
         bias_pending <= 1'b0;
       end
       if (bias_send) begin
-        bias_toggle <= ~bias_toggle;
-        bias_value <= bias_stored;
+        bias_req <= 1'b1;
+      end else if (bias_ack_sync) begin
+        bias_req <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (bias_send) begin
+      bias_value <= bias_stored;
     end
   end
 
@@ -158,7 +168,7 @@ module dms_apb_regs
     if (!rst_n) begin
       bias_fresh <= 1'b0;
       bias_believed <= 1'b0;
-    end else if (bias_pending || bias_busy || !core_up) begin
+    end else if (bias_pending || bias_in_flight || !core_up) begin
       bias_fresh <= 1'b0;
       bias_believed <= 1'b0;
     end else if (status_arrived) begin
@@ -176,18 +186,16 @@ module dms_apb_regs
   logic flush_done;
   logic flush_abort;
 
-  assign flush_busy = flush_ack_sync ^ flush_toggle;
+  assign flush_busy = flush_req | flush_ack_sync;
   assign flush_send = flush_wait & ~flush_sent & ~flush_busy & core_up;
-  assign flush_done = flush_wait & flush_sent & ~flush_busy & core_up;
+  assign flush_done = flush_wait & flush_sent & flush_ack_sync & core_up;
   assign flush_abort = flush_wait & ~core_up;
 
-  // Mask and toggle reset together, so a request made by the APB reset flushes nothing
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       flush_wait <= 1'b0;
       flush_sent <= 1'b0;
-      flush_toggle <= 1'b0;
-      flush_mask <= 6'd0;
+      flush_req <= 1'b0;
     end else begin
       if (flush_write && core_up) begin
         flush_wait <= 1'b1;
@@ -200,9 +208,16 @@ module dms_apb_regs
         flush_sent <= 1'b1;
       end
       if (flush_send) begin
-        flush_toggle <= ~flush_toggle;
-        flush_mask <= apb_pwdata[5:0];
+        flush_req <= 1'b1;
+      end else if (flush_ack_sync) begin
+        flush_req <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (flush_send) begin
+      flush_mask <= apb_pwdata[5:0];
     end
   end
 
@@ -212,8 +227,8 @@ module dms_apb_regs
 
   assign status_read[15:2] = snapshot_valid ? snapshot[15:2] : 14'd0;
   // Until a snapshot taken after the delivery has arrived, the bias counts as pending.
-  assign status_read[1] = (snapshot_valid & (snapshot[1] | snapshot[0])) | bias_pending | bias_busy
-                          | ~bias_believed;
+  assign status_read[1] = (snapshot_valid & (snapshot[1] | snapshot[0])) | bias_pending
+                          | bias_in_flight | ~bias_believed;
   assign status_read[0] = ~core_up;
 
   always_comb begin

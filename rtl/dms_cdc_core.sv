@@ -3,12 +3,12 @@ module dms_cdc_core (
   input  logic clk,
   input  logic rst_n,
 
-  input  logic bias_toggle,
+  input  logic bias_req,
   input  logic [3:0] bias_value,
-  output logic bias_ack_toggle,
-  input  logic flush_toggle,
+  output logic bias_ack,
+  input  logic flush_req,
   input  logic [5:0] flush_mask,
-  output logic flush_ack_toggle,
+  output logic flush_ack,
   output logic status_toggle,
   output logic [15:0] status_value,
   input  logic status_ack_toggle,
@@ -24,9 +24,9 @@ module dms_cdc_core (
 
   // SYNCHRONIZERS
   // These and the seen registers are not reset, so that each acknowledge keeps following
-  // its request through a core reset.
-  logic bias_toggle_sync;
-  logic flush_toggle_sync;
+  // its request through a core reset. Only a rising request is taken.
+  logic bias_req_sync;
+  logic flush_req_sync;
   logic status_ack_sync;
 
   dms_cdc_sync #(
@@ -34,21 +34,21 @@ module dms_cdc_core (
   ) u_sync (
     .clk(clk),
     .rst_n(1'b1),
-    .d({bias_toggle, flush_toggle, status_ack_toggle}),
-    .q({bias_toggle_sync, flush_toggle_sync, status_ack_sync})
+    .d({bias_req, flush_req, status_ack_toggle}),
+    .q({bias_req_sync, flush_req_sync, status_ack_sync})
   );
 
   // BIAS RECEIVE
   // A request seen in reset is acknowledged and dropped. The APB side sends the bias again.
   logic bias_seen;
-  logic bias_change;
+  logic bias_take;
   logic bias_needed;                         // no bias received since reset
 
-  assign bias_change = bias_toggle_sync ^ bias_seen;
-  assign bias_ack_toggle = bias_seen;
+  assign bias_take = bias_req_sync & ~bias_seen;
+  assign bias_ack = bias_seen;
 
   always_ff @(posedge clk) begin
-    bias_seen <= bias_toggle_sync;
+    bias_seen <= bias_req_sync;
   end
 
   always_ff @(posedge clk) begin
@@ -56,40 +56,40 @@ module dms_cdc_core (
       bias_valid <= 1'b0;
       bias_needed <= 1'b1;
     end else begin
-      bias_valid <= bias_change;
-      if (bias_change) begin
+      bias_valid <= bias_take;
+      if (bias_take) begin
         bias_needed <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bias_change) begin
+    if (bias_take) begin
       bias <= bias_value;
     end
   end
 
   // FLUSH RECEIVE
   logic flush_seen;
-  logic flush_change;
+  logic flush_take;
 
-  assign flush_change = flush_toggle_sync ^ flush_seen;
-  assign flush_ack_toggle = flush_seen;
+  assign flush_take = flush_req_sync & ~flush_seen;
+  assign flush_ack = flush_seen;
 
   always_ff @(posedge clk) begin
-    flush_seen <= flush_toggle_sync;
+    flush_seen <= flush_req_sync;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_valid <= 1'b0;
     end else begin
-      flush_valid <= flush_change;
+      flush_valid <= flush_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flush_change) begin
+    if (flush_take) begin
       flush <= flush_mask;
     end
   end

@@ -15,7 +15,6 @@ module dms_desc_in
   output logic bias_pending,
   output logic [3:0] bias_applied,
 
-  input  logic all_free,
   input  logic slot_free,
   output logic alloc_valid,
   output logic malformed_seen,
@@ -164,14 +163,15 @@ module dms_desc_in
   // LOD BIAS
   // The first bias after a core reset is the stored register value resent by
   // the APB side. It is applied at once, as no descriptor can be held before it.
+  // A later one is applied as a descriptor with first set completes, whatever
+  // the slots hold, because only a head vertex of a later patch can retire a
+  // live slot whose last vertex was lost.
   logic [3:0] pending_value;
-  logic bias_wait;
   logic apply_bias;
   logic lod_started;
   logic lod_done;
 
-  assign bias_wait = complete & first & bias_pending & ~lod_started;
-  assign apply_bias = bias_wait & all_free;
+  assign apply_bias = complete & first & bias_pending & ~lod_started;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

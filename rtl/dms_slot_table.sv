@@ -8,7 +8,6 @@ module dms_slot_table
 
   input  logic alloc_valid,
   output logic slot_free,
-  output logic all_free,
   output logic [2:0] alloc_slot,
   input  logic [7:0] entry_tag,
   input  logic [3:0][15:0] entry_corner_u,
@@ -89,7 +88,6 @@ module dms_slot_table
       free[k] = state[k] == SLOT_FREE;
     end
     slot_free = |free;
-    all_free = &free;
     lowest_free = 3'd0;
     next_free = 3'd0;
     next_found = 1'b0;

@@ -49,8 +49,8 @@ sdc = ["constraints/dms_shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.bias_toggle", "u_apb_regs.flush_toggle", "u_apb_regs.clear_toggle", "u_apb_regs.status_seen", "u_cdc_core.bias_seen", "u_cdc_core.flush_seen", "u_cdc_core.status_toggle"]
-reason = "request and acknowledge toggles of the bias, flush, clear and status handshakes, each into the first stage of a two-flop dms_cdc_sync"
+from = ["u_apb_regs.bias_req", "u_apb_regs.flush_req", "u_apb_regs.clear_req", "u_apb_regs.status_seen", "u_cdc_core.bias_seen", "u_cdc_core.flush_seen", "u_cdc_core.status_toggle"]
+reason = "request and acknowledge levels of the bias, flush and clear handshakes and the toggles of the status handshake, each into the first stage of a two-flop dms_cdc_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,7 +68,7 @@ reason = "in test mode the core reset synchronizer passes rst_n straight through
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.bias_value", "u_apb_regs.flush_mask", "u_apb_regs.clear_mask", "u_cdc_core.status_value"]
-reason = "held buses of the handshakes, unchanged while their request is in flight and loaded on the far side only on a change of the synchronized request toggle"
+reason = "held buses of the handshakes, unchanged while their request is in flight and loaded on the far side only as the synchronized request rises or the status toggle changes"
 
 [[crossing]]
 scheme = "reset"

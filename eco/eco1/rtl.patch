@@ -1,11 +1,11 @@
 diff -ruN a/rtl/dms.sv b/rtl/dms.sv
---- a/rtl/dms.sv	2026-12-23 03:30:17.578714286 +0000
-+++ b/rtl/dms.sv	2026-12-23 03:33:40.554534932 +0000
+--- a/rtl/dms.sv	2026-12-25 08:02:17.379819315 +0000
++++ b/rtl/dms.sv	2026-12-25 08:02:17.383915806 +0000
 @@ -72,13 +72,16 @@
-   logic flush_toggle;
+   logic flush_req;
    logic [5:0] flush_value;
-   logic flush_ack_toggle;
-+  logic clear_toggle;
+   logic flush_ack;
++  logic clear_req;
 +  logic [3:0] clear_value;
    logic status_toggle;
 -  logic [15:0] status_value;
@@ -20,19 +20,19 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
  
    dms_apb_regs u_apb_regs (
 @@ -99,6 +102,8 @@
-     .flush_toggle(flush_toggle),
+     .flush_req(flush_req),
      .flush_mask(flush_value),
-     .flush_ack_toggle(flush_ack_toggle),
-+    .clear_toggle(clear_toggle),
+     .flush_ack(flush_ack),
++    .clear_req(clear_req),
 +    .clear_mask(clear_value),
      .status_toggle(status_toggle),
      .status_value(status_value),
      .status_ack_toggle(status_ack_toggle)
 @@ -113,6 +118,8 @@
-     .flush_toggle(flush_toggle),
+     .flush_req(flush_req),
      .flush_mask(flush_value),
-     .flush_ack_toggle(flush_ack_toggle),
-+    .clear_toggle(clear_toggle),
+     .flush_ack(flush_ack),
++    .clear_req(clear_req),
 +    .clear_mask(clear_value),
      .status_toggle(status_toggle),
      .status_value(status_value),
@@ -45,15 +45,15 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
      .status(status)
    );
  
-@@ -162,6 +170,7 @@
-     .all_free(all_free),
+@@ -160,6 +168,7 @@
+     .bias_applied(bias_applied),
      .slot_free(slot_free),
      .alloc_valid(alloc_valid),
 +    .malformed_clear(status_clear[2]),
      .malformed_seen(malformed_seen),
      .held_valid(held_valid),
      .held_tag(held_tag),
-@@ -290,6 +299,7 @@
+@@ -287,6 +296,7 @@
      .slot_map_base(slot_map_base),
      .slot_map_size(slot_map_size),
      .outstanding_zero(outstanding_zero),
@@ -61,7 +61,7 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
      .orphan_seen(orphan_seen),
      .fill_req_valid(fill_req_valid_core),
      .fill_req_ready(fill_req_ready),
-@@ -342,6 +352,8 @@
+@@ -339,6 +349,8 @@
    logic [15:0] height;
    logic result_valid;
    logic [R_LOST:0] result_data;
@@ -70,7 +70,7 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
    logic lost_seen;
    logic no_slot_seen;
  
-@@ -390,6 +402,10 @@
+@@ -387,6 +399,10 @@
      .height(height),
      .result_valid(result_valid),
      .result_data(result_data),
@@ -81,7 +81,7 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
      .lost_seen(lost_seen),
      .no_slot_seen(no_slot_seen)
    );
-@@ -540,6 +556,9 @@
+@@ -537,6 +553,9 @@
      .credit_return(credit_return)
    );
  
@@ -92,17 +92,17 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
 diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
---- a/rtl/dms_apb_regs.sv	2026-12-23 03:30:17.578832147 +0000
-+++ b/rtl/dms_apb_regs.sv	2026-12-23 03:30:33.907510534 +0000
+--- a/rtl/dms_apb_regs.sv	2026-12-25 08:02:17.380133734 +0000
++++ b/rtl/dms_apb_regs.sv	2026-12-25 08:02:17.384082869 +0000
 @@ -23,8 +23,10 @@
-   output logic flush_toggle,
+   output logic flush_req,
    output logic [5:0] flush_mask,
-   input  logic flush_ack_toggle,
-+  output logic clear_toggle,
+   input  logic flush_ack,
++  output logic clear_req,
 +  output logic [3:0] clear_mask,
    input  logic status_toggle,
 -  input  logic [15:0] status_value,
-+  input  logic [16:0] status_value,          // bit 16 is the toggle of the last clear applied
++  input  logic [16:0] status_value,          // bit 16 is the clear request as the core applied it
    output logic status_ack_toggle
  );
  
@@ -141,32 +141,33 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
  
    assign status_change = status_toggle_sync ^ status_seen;
    assign status_ack_toggle = status_seen;
-@@ -206,6 +211,46 @@
+@@ -221,6 +226,54 @@
      end
    end
  
 +  // CLEAR SEND
-+  // The write completes on the first snapshot that carries its toggle, so the snapshot
-+  // read next was taken after the core cleared the flags. A snapshot that still carries
-+  // the other toggle, from before the last APB reset say, holds the next send.
++  // The snapshot is the acknowledge. The write completes on the first snapshot that
++  // carries its request, so the snapshot read next was taken after the core cleared the
++  // flags. A snapshot that still carries a request, from before the last APB reset say,
++  // holds the next send.
 +  logic clear_sent;
++  logic clear_acknowledged;
 +  logic clear_busy;
 +  logic clear_send;
 +  logic clear_done;
 +  logic clear_abort;
 +
-+  assign clear_busy = ~snapshot_valid | (snapshot[16] ^ clear_toggle);
++  assign clear_acknowledged = snapshot_valid & snapshot[16];
++  assign clear_busy = ~snapshot_valid | clear_req | snapshot[16];
 +  assign clear_send = clear_wait & ~clear_sent & ~clear_busy & core_up;
-+  assign clear_done = clear_wait & clear_sent & ~clear_busy & core_up;
++  assign clear_done = clear_wait & clear_sent & clear_acknowledged & core_up;
 +  assign clear_abort = clear_wait & ~core_up;
 +
-+  // Mask and toggle reset together, so a request made by the APB reset clears nothing
 +  always_ff @(posedge pclk) begin
 +    if (!rst_n) begin
 +      clear_wait <= 1'b0;
 +      clear_sent <= 1'b0;
-+      clear_toggle <= 1'b0;
-+      clear_mask <= 4'd0;
++      clear_req <= 1'b0;
 +    end else begin
 +      if (clear_write && core_up) begin
 +        clear_wait <= 1'b1;
@@ -179,16 +180,23 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
 +        clear_sent <= 1'b1;
 +      end
 +      if (clear_send) begin
-+        clear_toggle <= ~clear_toggle;
-+        clear_mask <= apb_pwdata[5:2];
++        clear_req <= 1'b1;
++      end else if (clear_acknowledged) begin
++        clear_req <= 1'b0;
 +      end
++    end
++  end
++
++  always_ff @(posedge pclk) begin
++    if (clear_send) begin
++      clear_mask <= apb_pwdata[5:2];
 +    end
 +  end
 +
    // READ DATA
    logic [15:0] status_read;
    logic [31:0] read_data;
-@@ -233,8 +278,8 @@
+@@ -248,8 +301,8 @@
    logic immediate;
    logic start_error;
  
@@ -199,7 +207,7 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (!rst_n) begin
-@@ -244,8 +289,8 @@
+@@ -259,8 +312,8 @@
        ready <= immediate;
        apb_pslverr <= start_error;
      end else if (access && !ready) begin
@@ -211,8 +219,8 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
        ready <= 1'b0;
        apb_pslverr <= 1'b0;
 diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
---- a/rtl/dms_cdc_core.sv	2026-12-23 03:30:17.578902509 +0000
-+++ b/rtl/dms_cdc_core.sv	2026-12-23 03:32:43.953034103 +0000
+--- a/rtl/dms_cdc_core.sv	2026-12-25 08:02:17.380203364 +0000
++++ b/rtl/dms_cdc_core.sv	2026-12-25 08:02:17.384214916 +0000
 @@ -1,4 +1,4 @@
 -// Core side of the APB crossing with the bias and flush receivers and the status sender.
 +// Core side of the APB crossing with the bias, flush and clear receivers and the status sender.
@@ -220,10 +228,10 @@ diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
    input  logic clk,
    input  logic rst_n,
 @@ -9,14 +9,17 @@
-   input  logic flush_toggle,
+   input  logic flush_req,
    input  logic [5:0] flush_mask,
-   output logic flush_ack_toggle,
-+  input  logic clear_toggle,
+   output logic flush_ack,
++  input  logic clear_req,
 +  input  logic [3:0] clear_mask,
    output logic status_toggle,
 -  output logic [15:0] status_value,
@@ -239,44 +247,45 @@ diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
    input  logic [15:0] status                 // bit 0 is always zero
    /* verilator lint_on UNUSEDSIGNAL */
 @@ -28,6 +31,7 @@
-   logic bias_toggle_sync;
-   logic flush_toggle_sync;
+   logic bias_req_sync;
+   logic flush_req_sync;
    logic status_ack_sync;
-+  logic clear_toggle_sync;
++  logic clear_req_sync;
  
    dms_cdc_sync #(
      .WIDTH(3)
 @@ -38,6 +42,13 @@
-     .q({bias_toggle_sync, flush_toggle_sync, status_ack_sync})
+     .q({bias_req_sync, flush_req_sync, status_ack_sync})
    );
  
 +  dms_cdc_sync u_clear_sync (
 +    .clk(clk),
 +    .rst_n(1'b1),
-+    .d(clear_toggle),
-+    .q(clear_toggle_sync)
++    .d(clear_req),
++    .q(clear_req_sync)
 +  );
 +
    // BIAS RECEIVE
    // A request seen in reset is acknowledged and dropped. The APB side sends the bias again.
    logic bias_seen;
-@@ -94,6 +105,31 @@
+@@ -94,6 +105,32 @@
      end
    end
  
 +  // CLEAR RECEIVE
-+  // The flags clear one edge after the clear register loads. The applied toggle changes on
-+  // that edge and reaches the snapshot one edge later, beside the cleared flags. The seen
-+  // and applied registers follow the request through a core reset, like the others here.
++  // The flags clear one edge after the clear register loads. The applied copy of the
++  // request rises on that edge and reaches the snapshot one edge later, beside the cleared
++  // flags, and the snapshot is the acknowledge. The seen and applied registers follow the
++  // request through a core reset, like the others here.
 +  logic clear_seen;
-+  logic clear_change;
++  logic clear_take;
 +  logic clear_applied;
 +  logic clear_reported;
 +
-+  assign clear_change = clear_toggle_sync ^ clear_seen;
++  assign clear_take = clear_req_sync & ~clear_seen;
 +
 +  always_ff @(posedge clk) begin
-+    clear_seen <= clear_toggle_sync;
++    clear_seen <= clear_req_sync;
 +    clear_applied <= clear_seen;
 +    clear_reported <= clear_applied;
 +  end
@@ -285,14 +294,14 @@ diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
 +    if (!rst_n) begin
 +      clear <= 4'd0;
 +    end else begin
-+      clear <= clear_change ? clear_mask : 4'd0;
++      clear <= clear_take ? clear_mask : 4'd0;
 +    end
 +  end
 +
    // STATUS SEND
    // After a reset the first snapshot waits 31 cycles, longer than three pclk periods, so
    // that a request cut short by the reset has been taken or dropped on the APB side
-@@ -121,7 +157,7 @@
+@@ -121,7 +158,7 @@
  
    always_ff @(posedge clk) begin
      if (status_load) begin
@@ -302,10 +311,10 @@ diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
    end
  
 diff -ruN a/rtl/dms_desc_in.sv b/rtl/dms_desc_in.sv
---- a/rtl/dms_desc_in.sv	2026-12-23 03:30:17.579002597 +0000
-+++ b/rtl/dms_desc_in.sv	2026-12-23 03:35:00.380296382 +0000
-@@ -18,6 +18,7 @@
-   input  logic all_free,
+--- a/rtl/dms_desc_in.sv	2026-12-25 08:02:17.380340301 +0000
++++ b/rtl/dms_desc_in.sv	2026-12-25 08:02:17.385141692 +0000
+@@ -17,6 +17,7 @@
+ 
    input  logic slot_free,
    output logic alloc_valid,
 +  input  logic malformed_clear,
@@ -350,8 +359,8 @@ diff -ruN a/rtl/dms_desc_in.sv b/rtl/dms_desc_in.sv
      end
    end
 diff -ruN a/rtl/dms_issue.sv b/rtl/dms_issue.sv
---- a/rtl/dms_issue.sv	2026-12-23 03:30:17.579076635 +0000
-+++ b/rtl/dms_issue.sv	2026-12-23 03:35:00.379855186 +0000
+--- a/rtl/dms_issue.sv	2026-12-25 08:02:17.380543311 +0000
++++ b/rtl/dms_issue.sv	2026-12-25 08:02:17.384382761 +0000
 @@ -54,6 +54,10 @@
    output logic result_valid,
    output logic [R_LOST:0] result_data,
@@ -382,8 +391,8 @@ diff -ruN a/rtl/dms_issue.sv b/rtl/dms_issue.sv
      end
    end
 diff -ruN a/rtl/dms_tile_loader.sv b/rtl/dms_tile_loader.sv
---- a/rtl/dms_tile_loader.sv	2026-12-23 03:30:17.579420669 +0000
-+++ b/rtl/dms_tile_loader.sv	2026-12-23 03:35:00.380130542 +0000
+--- a/rtl/dms_tile_loader.sv	2026-12-25 08:02:17.381289949 +0000
++++ b/rtl/dms_tile_loader.sv	2026-12-25 08:02:17.384495362 +0000
 @@ -15,6 +15,7 @@
    input  logic [SLOTS-1:0][11:0] slot_map_base,
    input  logic [SLOTS-1:0][3:0] slot_map_size,
