@@ -76,7 +76,7 @@ module bias_powerup #(
 
   logic core_up;
   logic apb_up;
-  logic bias_toggle;
+  logic bias_req;
   logic [3:0] bias_value;
   logic bias_seen;
   logic bias_valid;
@@ -95,9 +95,9 @@ module bias_powerup #(
     .status(status),
     .core_reset_n(core_up),
     .apb_rst_n(apb_up),
-    .bias_toggle(bias_toggle),
+    .bias_req(bias_req),
     .bias_value(bias_value),
-    .bias_ack_toggle(bias_seen),
+    .bias_ack(bias_seen),
     .bias_valid(bias_valid),
     .bias(bias)
   );
@@ -105,16 +105,16 @@ module bias_powerup #(
   // SENDS, TAKES AND DROPS
   // The crossing's registers load at the end of a step, so each event is
   // seen one step after its edge, from the values on either side of it. A
-  // send is a change of bias_toggle at a pclk edge out of the APB reset. A
-  // take loads bias_valid with 1 at a clk edge out of the core reset, and a
-  // drop is a change of bias_seen at a clk edge in the core reset. Drops
+  // send is a rise of bias_req at a pclk edge out of the APB reset. A take
+  // loads bias_valid with 1 at a clk edge out of the core reset, and a drop
+  // is a rise of bias_seen at a clk edge in the core reset. Drops
   // count against the sends as takes do, so that a send lost in the core
   // reset leaves nothing to excuse a later take.
   logic last_pclk_edge = 1'b0;
   logic last_clk_edge = 1'b0;
   logic last_apb_up;
   logic last_core_up;
-  logic last_toggle;
+  logic last_req;
   logic last_seen;
   logic [1:0] unanswered = '0;               // sends less takes and drops, floored at 0
   logic [3:0] sent_value;                    // bias_value of the latest send
@@ -125,9 +125,9 @@ module bias_powerup #(
   (* keep *) logic assumed;
   (* keep *) logic claim_checked;
 
-  assign sent = last_pclk_edge && last_apb_up && bias_toggle != last_toggle;
+  assign sent = last_pclk_edge && last_apb_up && bias_req && !last_req;
   assign taken = last_clk_edge && last_core_up && bias_valid;
-  assign dropped = last_clk_edge && !last_core_up && bias_seen != last_seen;
+  assign dropped = last_clk_edge && !last_core_up && bias_seen && !last_seen;
   assign remaining = (taken || dropped) && unanswered != 2'd0 ? unanswered - 2'd1 : unanswered;
   assign assumed = held & ratio_kept & order_kept;
   assign claim_checked = taken && bias != 4'd0;
@@ -137,7 +137,7 @@ module bias_powerup #(
     last_clk_edge <= clk_edge;
     last_apb_up <= apb_up;
     last_core_up <= core_up;
-    last_toggle <= bias_toggle;
+    last_req <= bias_req;
     last_seen <= bias_seen;
     if (sent) begin
       sent_value <= bias_value;

@@ -75,7 +75,6 @@ module corner_clamp_side
                      slot_map_size, sampled_level, frac_valid, frac_x, frac_y, rd_valid, rd_addr,
                      texel_sel, row_lane};
 
-  logic all_free;
   logic slot_free;
   logic [7:0] entry_tag;
   logic [3:0][15:0] entry_corner_u;
@@ -107,7 +106,6 @@ module corner_clamp_side
     .bias(bias),
     .bias_pending(bias_pending),
     .bias_applied(bias_applied),
-    .all_free(all_free),
     .slot_free(slot_free),
     .alloc_valid(alloc_valid),
     .malformed_seen(malformed_seen),
@@ -134,7 +132,6 @@ module corner_clamp_side
     .scan_en(scan_en),
     .alloc_valid(alloc_valid),
     .slot_free(slot_free),
-    .all_free(all_free),
     .alloc_slot(alloc_slot),
     .entry_tag(entry_tag),
     .entry_corner_u(entry_corner_u),

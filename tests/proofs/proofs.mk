@@ -11,9 +11,8 @@
 # pclk edges after C, and its self-test must fail the copy that clears on
 # the third edge. The power-up check proves that, with both resets held
 # for POWERUP_HOLD_PCLK pclk and POWERUP_HOLD_CLK clk edges, the core takes
-# only biases that the APB side sent, and its self-test must fail with a
-# hold of one pclk edge. STATUS_PROOF_RTL picks the RTL, the grade's
-# build/g12/src/rtl for instance.
+# only biases that the APB side sent. STATUS_PROOF_RTL picks the RTL, the
+# grade's build/g12/src/rtl for instance.
 
 STATUS_PROOF_RTL ?= $(ECO1_SRC)/rtl
 STATUS_PROOF_DIR = build/proof/status_faults
@@ -22,7 +21,7 @@ POWERUP_HOLD_PCLK ?= 4
 POWERUP_HOLD_CLK ?= 20
 
 .PHONY: proof-status-clear proof-status-clear-selftest proof-status-reach proof-status-bound \
-  proof-status-bound-selftest proof-bias-powerup proof-bias-powerup-selftest
+  proof-status-bound-selftest proof-bias-powerup proof-bias-powerup-selftest proof-bias-powerup-short
 
 proof-status-clear: $(ECO1_SRC)/applied
 	$(STATUS_PROOF) --fault none --check cleared
@@ -64,13 +63,19 @@ proof-bias-powerup: $(ECO1_SRC)/applied
 	$(STATUS_PROOF) --fault none --check powerup --hold-pclk $(POWERUP_HOLD_PCLK) --hold-clk $(POWERUP_HOLD_CLK) \
 	  --seconds 120
 
-# A hold of one pclk edge and no clk edge is close to the bench's power-up.
+# The self-test runs the same check with a hold of one pclk edge and no clk
+# edge on the copy whose APB reset raises the bias request, and must find a
+# bias that was never sent. The RTL itself keeps the claim with that short
+# hold too (proof-bias-powerup-short).
 proof-bias-powerup-selftest: $(ECO1_SRC)/applied
 	mkdir -p $(STATUS_PROOF_DIR)
-	$(STATUS_PROOF) --fault none --check powerup --hold-pclk 1 --hold-clk 0 --seconds 120 \
+	$(STATUS_PROOF) --fault reset-raises-bias --check powerup --hold-pclk 1 --hold-clk 0 --seconds 120 \
 	  > $(STATUS_PROOF_DIR)/powerup_selftest.log 2>&1; status=$$?; \
 	  tail -n 2 $(STATUS_PROOF_DIR)/powerup_selftest.log; \
 	  if [ $$status -ne 1 ] || ! grep -q 'NOT TAKING only biases sent' $(STATUS_PROOF_DIR)/powerup_selftest.log; then \
-	    echo "bias power-up proof gave exit $$status with a hold of one pclk edge, not 1"; exit 1; \
+	    echo "bias power-up proof gave exit $$status on the APB reset that raises the request, not 1"; exit 1; \
 	  fi
-	echo "bias power-up proof found a bias taken that was never sent, with a hold of one pclk edge"
+	echo "bias power-up proof found a bias taken that was never sent, where the APB reset raises the request"
+
+proof-bias-powerup-short: $(ECO1_SRC)/applied
+	$(STATUS_PROOF) --fault none --check powerup --hold-pclk 1 --hold-clk 0 --seconds 120

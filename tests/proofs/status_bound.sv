@@ -107,7 +107,7 @@ module status_bound #(
   // a flag and ends without apb_pslverr must see a pclk edge after C's step
   // before its W. A write is judged only once the APB side has taken its
   // reset on a pclk edge. Until then its registers keep their power-up
-  // values, and a clear toggle that differs from the core's copies pulses
+  // values, and a clear request that stands raised from power-up pulses
   // clear as soon as the core leaves its reset, which can fall just after A.
   logic after_write = 1'b0;                  // A seen, no reset since
   logic [4:0] edges_after = '0;              // clk edges after A's step, saturating at BOUND

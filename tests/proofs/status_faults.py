@@ -21,8 +21,8 @@ FAULTS = {
     "none": {"edits": []},
     "busy-without-valid": {
         "edits": [("dms_apb_regs",
-                   "assign clear_busy = ~snapshot_valid | (snapshot[16] ^ clear_toggle);",
-                   "assign clear_busy = snapshot[16] ^ clear_toggle;")],
+                   "assign clear_busy = ~snapshot_valid | clear_req | snapshot[16];",
+                   "assign clear_busy = clear_req | snapshot[16];")],
         "differs": "u_apb_regs.clear_busy",
         "unread": {}},
     "report-applied": {
@@ -38,20 +38,30 @@ FAULTS = {
         "differs": "u_cdc_core.status_value",
         "unread": {"u_cdc_core.clear_applied": "u_cdc_core.clear_seen",
                    "u_cdc_core.clear_reported": "u_cdc_core.clear_seen"}},
-    # The mask is sent at A itself, and the core takes the toggle through one
+    # The APB reset raises the bias request, as a reset of the toggles that
+    # the handshake had before did by changing them.
+    "reset-raises-bias": {
+        "edits": [("dms_apb_regs",
+                   "      bias_pending <= 1'b1;\n      bias_req <= 1'b0;\n",
+                   "      bias_pending <= 1'b1;\n      bias_req <= 1'b1;\n")]},
+    # The mask is sent at A itself, and the core takes the request through one
     # flop, so the flags clear on the third clk edge after A.
     "clear-third-edge": {
         "edits": [("dms_apb_regs",
                    "      if (clear_write) begin\n        clear_sent <= 1'b0;\n",
                    "      if (clear_write) begin\n        clear_sent <= ~clear_busy & core_up;\n"),
                   ("dms_apb_regs",
-                   "      if (clear_send) begin\n        clear_toggle <= ~clear_toggle;\n",
+                   "      if (clear_send) begin\n        clear_req <= 1'b1;\n",
                    "      if (clear_send || (clear_write && !clear_busy && core_up)) begin\n"
-                   "        clear_toggle <= ~clear_toggle;\n"),
+                   "        clear_req <= 1'b1;\n"),
+                  ("dms_apb_regs",
+                   "    if (clear_send) begin\n      clear_mask <= apb_pwdata[5:2];\n",
+                   "    if (clear_send || (clear_write && !clear_busy && core_up)) begin\n"
+                   "      clear_mask <= apb_pwdata[5:2];\n"),
                   ("dms_cdc_core",
-                   "  dms_cdc_sync u_clear_sync (\n    .clk(clk),\n    .rst_n(1'b1),\n    .d(clear_toggle),\n"
-                   "    .q(clear_toggle_sync)\n  );\n",
-                   "  always_ff @(posedge clk) begin\n    clear_toggle_sync <= clear_toggle;\n  end\n")]},
+                   "  dms_cdc_sync u_clear_sync (\n    .clk(clk),\n    .rst_n(1'b1),\n    .d(clear_req),\n"
+                   "    .q(clear_req_sync)\n  );\n",
+                   "  always_ff @(posedge clk) begin\n    clear_req_sync <= clear_req;\n  end\n")]},
 }
 
 

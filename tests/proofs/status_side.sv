@@ -17,18 +17,18 @@ module status_side (
   output logic ready,
   output logic error,
   output logic apb_rst_n,
-  output logic bias_toggle,
+  output logic bias_req,
   output logic [3:0] bias_value,
-  output logic bias_ack_toggle,
+  output logic bias_ack,
   output logic bias_valid,
   output logic [3:0] bias
 );
 
   logic core_rst_n;
-  logic flush_toggle;
+  logic flush_req;
   logic [5:0] flush_value;
-  logic flush_ack_toggle;
-  logic clear_toggle;
+  logic flush_ack;
+  logic clear_req;
   logic [3:0] clear_value;
   logic status_toggle;
   logic [16:0] status_value;
@@ -66,13 +66,13 @@ module status_side (
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .core_rst_n(core_rst_n),
-    .bias_toggle(bias_toggle),
+    .bias_req(bias_req),
     .bias_value(bias_value),
-    .bias_ack_toggle(bias_ack_toggle),
-    .flush_toggle(flush_toggle),
+    .bias_ack(bias_ack),
+    .flush_req(flush_req),
     .flush_mask(flush_value),
-    .flush_ack_toggle(flush_ack_toggle),
-    .clear_toggle(clear_toggle),
+    .flush_ack(flush_ack),
+    .clear_req(clear_req),
     .clear_mask(clear_value),
     .status_toggle(status_toggle),
     .status_value(status_value),
@@ -82,13 +82,13 @@ module status_side (
   dms_cdc_core u_cdc_core (
     .clk(clk),
     .rst_n(core_rst_n),
-    .bias_toggle(bias_toggle),
+    .bias_req(bias_req),
     .bias_value(bias_value),
-    .bias_ack_toggle(bias_ack_toggle),
-    .flush_toggle(flush_toggle),
+    .bias_ack(bias_ack),
+    .flush_req(flush_req),
     .flush_mask(flush_value),
-    .flush_ack_toggle(flush_ack_toggle),
-    .clear_toggle(clear_toggle),
+    .flush_ack(flush_ack),
+    .clear_req(clear_req),
     .clear_mask(clear_value),
     .status_toggle(status_toggle),
     .status_value(status_value),
