@@ -963,7 +963,7 @@ signoff:
 signoff-inputs: $(FINAL)/dms.gds $(VIEW_FILES) $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied \
 	$(G12_FINAL)/dms.gds $(VIEW_FILES_G12) $(G12_SRC)/applied $(LP_FINAL)/dms.gds $(VIEW_FILES_LP) $(LP_SRC)/applied \
 	$(CR_FINAL)/dms.gds $(VIEW_FILES_CR) $(CR_SPARES)/spares.csv $(ECO2_FINAL)/dms.gds $(VIEW_FILES_ECO2) \
-	$(ECO2_SPARES)/spares.csv $(ECO2_WORK)/patch.txt $(ECO2_SRC)/applied $(LITE_FINAL)/dms.gds $(VIEW_FILES_LITE) \
+	$(ECO2_SPARES)/spares.csv $(ECO2_SRC)/applied $(LITE_FINAL)/dms.gds $(VIEW_FILES_LITE) \
 	$(LITE_SPARES)/spares.csv $(LITE_SRC)/applied $(EQCHECK_REFERENCE) $(G12_EQCHECK_REFERENCE) $(LP_EQCHECK_REFERENCE) \
 	$(LITE_EQCHECK_REFERENCE)
 

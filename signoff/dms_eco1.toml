@@ -94,7 +94,7 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 workload = "test=workload"
 
 # HAND-OFF VIEWS
-# Committed copies of what make views-eco1 writes, held to the ECO's layout.
+# Committed copies of what make views-eco1 writes, held to the level's layout.
 
 [[rebuilt]]
 committed = "views/eco1/dms.lef"
@@ -104,51 +104,11 @@ built = "build/views_eco1/dms.lef"
 committed = "views/eco1/dms_*.lib"
 built = "build/views_eco1/dms_*.lib"
 
-# THE RELEASE UNDER THE ECO
-# Release 1.0's routed layout, as make rebuilds it. The ECO keeps its ports,
-# pins and outline, and moves no cell of it.
+# RELEASE 1.0'S PORTS AND OUTLINE
+# The level is laid out on release 1.0's settings and keeps its ports, pins,
+# pin order and outline.
 
 [frozen]
 start = "build/flow/final/dms.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# BEGIN EXCEPT (eco/eco1/frozen_except.py)
-except = [
-  # removed cells
-  "_42565_", "_42567_", "_42803_", "_42804_", "_42806_", "_42809_", "_42810_", "_42811_",
-  "_42813_", "_42815_", "_42817_", "_42819_", "_45592_", "_45593_", "_45894_", "_45895_",
-  "_45896_", "_45897_", "_45898_", "_45900_", "_45901_", "_45902_", "_45903_", "_45904_",
-  "_45905_", "_45915_", "_45926_", "_45928_", "_45930_", "_45931_", "_46152_", "_46153_",
-  "_46555_", "hold10821",
-  # added flops
-  "u_apb_regs.clear_mask\\[0\\]$_DFFE_PP_", "u_apb_regs.clear_mask\\[1\\]$_DFFE_PP_",
-  "u_apb_regs.clear_mask\\[2\\]$_DFFE_PP_", "u_apb_regs.clear_mask\\[3\\]$_DFFE_PP_",
-  "u_apb_regs.clear_sent$_DFFE_PP_", "u_apb_regs.clear_toggle$_DFFE_PP_",
-  "u_apb_regs.clear_wait$_DFFE_PP_", "u_apb_regs.snapshot\\[16\\]$_DFFE_PP_",
-  "u_cdc_core.clear\\[0\\]$_DFF_P_", "u_cdc_core.clear\\[1\\]$_DFF_P_",
-  "u_cdc_core.clear\\[2\\]$_DFF_P_", "u_cdc_core.clear\\[3\\]$_DFF_P_",
-  "u_cdc_core.clear_applied$_DFF_P_", "u_cdc_core.clear_reported$_DFF_P_",
-  "u_cdc_core.clear_seen$_DFF_P_", "u_cdc_core.status_value\\[16\\]$_DFFE_PP_",
-  "u_cdc_core.u_clear_sync.q$_DFF_P_", "u_cdc_core.u_clear_sync.stage1$_DFF_P_",
-  "u_desc_in.held_cleared$_DFFE_PP_"
-]
-# END EXCEPT
-reason = "the removed cells are the old cones of the changed registers, which drive nothing once those registers take their new cones; the added flops are the new registers of the patched RTL, hung on leaf nets of the release's clock tree"
-
-# GOALS OF THE ECO
-# No start cell moves. The first ECO run (E1) added 252 cells (166 of the
-# new cones, 19 flops, and the buffers and hold cells of its repair) and
-# removed 37. The bounds leave about a fifth more, for a repair that reads
-# the routed wires a little differently, and fail a change that grows
-# beyond the function's cones.
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "cells_removed"
-max = 45
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 takes release 1.0's place in the cluster, so its ports, pins and outline are release 1.0's"

@@ -22,60 +22,39 @@ $(ECO1_SRC)/applied: $(call content,$(ECO1_PATCHES) $(RTL_FILES) $(TB_FILES))
 	done
 	touch $@
 
-# CHANGE LIST
-# The cones of the changed and added registers, from the patched synthesis,
-# with their leaves named as the release's synthesis names them, and the
-# logic that the release's routed layout already holds taken from it.
+# LAYOUT
+# The patched RTL on release 1.0's settings, outline and pins, in the flow
+# variant eco1 from the levels' template (flow/stages.mk). The routed
+# database is repaired in the variant eco1_eco, where fill, reports and GDS
+# follow.
 
-ECO1_CHANGES = $(ECO1)/changes.tcl
-# The release's SCAN_EXCLUDE of flow/config.mk and the ECO's synchronizer.
 ECO1_SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* u_apb_regs.u_core_reset_sync.* u_apb_regs.u_sync.* \
 	u_cdc_core.u_sync.* u_cdc_core.u_clear_sync.*
-
-$(ECO1_CHANGES): $(ECO1_SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v $(ECO)/6_final.odb \
-		$(call content,eco/eco1/cones.py eco/eco1/changed.txt)
-	python3 eco/eco1/cones.py --release $(RESULTS)/1_2_yosys.v --patched $(ECO1_SYNTH_NETLIST) \
-	  --layout $(ECO)/6_final.v \
-	  --changed eco/eco1/changed.txt --exclude "$(ECO1_SCAN_EXCLUDE)" --out $@
-
-# LAYOUT
-# From release 1.0's final database, as make rebuilds it, to the routed
-# database of the variant eco1 (eco/eco1/eco.tcl), then fill, reports and
-# GDS as for the release.
-
 ECO1_RESULTS = build/flow/results/asap7/dms/eco1
 ECO1_REPORTS = build/flow/reports/asap7/dms/eco1
 ECO1_FINAL = build/flow/final_eco1
 
-.PHONY: eco1-route eco1-final
+E1_RESULTS = $(ECO1_RESULTS)
+E1_ECO = build/flow/results/asap7/dms/eco1_eco
+E1_FINAL = $(ECO1_FINAL)
+E1_NETLIST = $(ECO1_SYNTH_NETLIST)
+E1_SDC = $(FLOW_SDC)
+E1_SETTINGS = $(SETTINGS)
+E1_FLOW = $(FLOW) FLOW_VARIANT=eco1
+E1_ECO_FLOW = $(FLOW) FLOW_VARIANT=eco1_eco
+E1_SCAN_RECORD = $(ECO1_REPORTS)/3_1_scan_chains.txt
 
+$(eval $(call flow_stages,E1))
+
+.PHONY: eco1-gpl eco1-route eco1-final
+
+eco1-gpl: $(ECO1_RESULTS)/3_3_place_gp.odb
 eco1-route: $(ECO1_RESULTS)/5_route.odb
 eco1-final: $(ECO1_FINAL)/dms.gds
 
-$(ECO1_RESULTS)/5_route.odb: $(ECO)/6_final.odb $(ECO1_CHANGES) $(call content,$(SETTINGS) eco/eco1/eco.tcl \
-		flow/timing_report.tcl $(PNR_SETTINGS))
-	mkdir -p $(ECO1_RESULTS)
-	ECO1_START=$(CURDIR)/$(ECO)/6_final.odb ECO1_CHANGES=$(CURDIR)/$(ECO1_CHANGES) \
-	  SCAN_RECORD=$(CURDIR)/$(SCAN_RECORD) \
-	  $(FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb $(call content,$(SETTINGS) flow/final_report.tcl)
-	$(FLOW) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
-	$(FLOW) FLOW_VARIANT=eco1 do-gds
-
-$(ECO1_FINAL)/dms.gds: $(ECO1_RESULTS)/6_final.gds
-	mkdir -p $(ECO1_FINAL)
-	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/dms.def
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_FINAL)/dms.odb
-	cp $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL)/dms_synth.v
-	cp $(ECO1_REPORTS)/5_4_eco1_scan_chains.txt $(ECO1_FINAL)/scan_chains.txt
-	cp $< $@
-
-# The ECO's routed netlist, for the equivalence proof.
-ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
-$(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.odb ;
+# The level's routed netlist, for the equivalence proof.
+ECO1_NETLIST = $(E1_ECO)/6_final.v
+$(ECO1_NETLIST): $(E1_ECO)/6_final.odb ;
 
 # VIEWS
 # Written as the release's are, from the ECO's routed database. The
@@ -88,8 +67,8 @@ VIEW_NOTE_ECO1 = Written by make views-eco1 (flow/views.tcl) from the routed dat
 
 .PHONY: views-eco1
 
-$(VIEW_FILES_ECO1) &: $(ECO1_RESULTS)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
-	$(call write_views,$(VIEWS_ECO1),$(ECO1_RESULTS),eco1,$(VIEW_NOTE_ECO1))
+$(VIEW_FILES_ECO1) &: $(E1_ECO)/6_final.odb $(call content,$(FLOW_SDC) flow/views.tcl)
+	$(call write_views,$(VIEWS_ECO1),$(E1_ECO),eco1_eco,$(VIEW_NOTE_ECO1))
 
 views-eco1: $(VIEW_FILES_ECO1)
 
@@ -118,27 +97,12 @@ signoff-eco1: $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_eco1.log) failed (build/signoff/own_checks_eco1.log)"; \
 	exit $$status
 
-# PICTURE
-# The ECO's cells in red over the placement of its layout.
-
-ECO1_PICTURE = build/pictures/eco1_cells.png
-PICTURE_LEFS = $(addprefix $(PLATFORM_M7)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	fakeram_256x64.lef fakeregfile_128x64.lef)
-
-$(ECO1_PICTURE): $(ECO1_FINAL)/dms.gds $(call content,eco/eco1/picture.py)
-	mkdir -p build/pictures
-	$(PYTHON_EXE) eco/eco1/picture.py --def $(ECO1_FINAL)/dms.def --lef $(PICTURE_LEFS) \
-	  --cells $(ECO1_REPORTS)/5_4_eco1_added.txt --out $@
-
-.PHONY: eco1-picture
-eco1-picture: $(ECO1_PICTURE)
-
 # HAND-OFF OF RELEASE 1.1
 # The variables with which make handoff builds the bundle from the ECO's
 # layout, views and sign-off run, into build/handoff_1.1.
 
 HANDOFF_1_1 = HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(SIGNOFF_ECO1) HANDOFF_FINAL=$(ECO1_FINAL) \
-	HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_VIEW_FILES="$(VIEW_FILES_ECO1)" \
+	HANDOFF_RESULTS=$(E1_ECO) HANDOFF_VIEW_FILES="$(VIEW_FILES_ECO1)" \
 	HANDOFF_SCAN=$(ECO1_FINAL)/scan_chains.txt RESOLVE_WORK=build/integration_1.1/constraints \
 	PIN_TABLE_WORK=build/integration_1.1/pins
 
@@ -173,5 +137,5 @@ views-diff-1.1:
 .PHONY: views-compare-1.1
 views-compare-1.1:
 	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE=build/views_compare_1.1 \
-	  COMPARE_RESULTS=$(ECO1_RESULTS) COMPARE_VARIANT=eco1 COMPARE_VIEW_FILES="$(VIEW_FILES_ECO1)" \
+	  COMPARE_RESULTS=$(E1_ECO) COMPARE_VARIANT=eco1_eco COMPARE_VIEW_FILES="$(VIEW_FILES_ECO1)" \
 	  SIGNOFF_RUN=$(SIGNOFF_ECO1)
