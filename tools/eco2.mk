@@ -1,7 +1,5 @@
-# ECO 2: SYNTHESIS
+# RELEASE 2.4: SYNTHESIS
 # The patched RTL by the release's script against the grade's constraints.
-# Its netlist is the equivalence reference of the level; the layout is
-# patched from release 2.3's own netlist.
 
 ECO2_SYNTH_DIR := build/eco2/synth
 ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/dms.v
