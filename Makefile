@@ -895,6 +895,7 @@ include tests/proofs/macro_gates.mk
 include scripts/spares.mk
 include deriv/lite/lite.mk
 include deriv/lite/bench.mk
+include tests/reset_cases.mk
 
 # RANDOM STARTS
 # The bench runs of each level with RTL of its own from random starts at

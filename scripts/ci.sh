@@ -29,6 +29,15 @@ step() {
 step signoff-checks-1 make -j 3 --output-sync=target signoff-ci eco1-signoff-ci lite-signoff-ci
 step signoff-checks-2 make -j 3 --output-sync=target g12-signoff-ci g12lp-signoff-ci eco2-signoff-ci
 
+# RESETS AND THE HELD FIRST DESCRIPTOR
+# The directed tests of the APB reset and of a first descriptor held for the
+# bias on every level with RTL of its own, and their self-test on release
+# 1.0's and 1.1's handshake before the mend.
+
+step reset-cases make -j 3 --output-sync=target reset-cases reset-cases-eco1 reset-cases-g12 reset-cases-g12lp \
+    reset-cases-eco2 reset-cases-lite
+step reset-cases-selftest make reset-cases-selftest
+
 # RELEASE 1.0
 
 # Its synthesis, floorplan check, equivalence and early run are in make
@@ -65,10 +74,10 @@ step g12-status-proofs make g12-status-proofs
 step g12cr-signoff-checks make g12cr-signoff-ci
 step g12cr-early make g12cr-early
 
-# ECO 2
+# RELEASE 2.4
 # Its bench, coverage and mutants in sign-off's source checks, the bench's
-# self-test on release 2.3's RTL, synthesis, and the early run on release
-# 2.3's placement. Its layout and landing checks are in make signoff.
+# self-test on release 2.3's RTL, synthesis, and the early run on its own
+# placement. Its layout and landing checks are in make signoff.
 
 step eco2-bench-selftest make eco2-bench-selftest
 step eco2-synth make eco2-synth
