@@ -956,7 +956,7 @@ signoff:
 	  > $(SIGNOFF_LOGS)/make.log 2>&1 || status=1; \
 	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(MAKE) --no-print-directory -k frozen-rtl-landing-checks > build/signoff/frozen_landing.log 2>&1 || status=1; \
-	echo "landing checks on frozen RTL: $$(tail -n 1 build/signoff/frozen_landing.log) (build/signoff/frozen_landing.log)"; \
+	echo "landing checks on released RTL: $$(tail -n 1 build/signoff/frozen_landing.log) (build/signoff/frozen_landing.log)"; \
 	$(MAKE) --no-print-directory -j 6 random-starts || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
@@ -991,13 +991,14 @@ signoff-level-eco2:
 signoff-level-lite:
 	status=0; $(call signoff_level,lite,lite,lite-landing-checks,lite_landing,the derivative); exit $$status
 
-# LANDING CHECKS ON FROZEN RTL
-# The proofs of ECO 1's status logic and of the low-power grade's macro
-# clock gates, with their self-tests, and the grade's gate checks, as CI ran
-# them up to release 2.4. Their RTL no longer changes.
+# LANDING CHECKS ON RELEASED RTL
+# The proofs of ECO 1's status logic and of the power-up order, and of the
+# low-power grade's macro clock gates, with their self-tests, and the
+# grade's gate checks.
 
 FROZEN_RTL_CHECKS = proof-status-clear proof-status-reach proof-status-clear-selftest proof-status-bound \
-	proof-status-bound-selftest proof-bias-powerup proof-bias-powerup-selftest proof-macro-gates \
+	proof-status-bound-selftest proof-bias-powerup proof-bias-powerup-short proof-bias-powerup-selftest \
+	proof-macro-gates \
 	proof-macro-gates-selftest g12lp-gate-assertion-selftest g12lp-needed-banks-selftest g12lp-duty macro-duty-selftest
 
 frozen-rtl-landing-checks:

@@ -131,3 +131,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 12
+
+# The repair also sees the scan shift paths (flow/eco.tcl). Without it, the
+# layout of the mended crossing missed hold at scan_en by up to 6.3 ps at
+# sign-off in the shift mode (run H1).
+export ECO_SHIFT_HOLD = 1

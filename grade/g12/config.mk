@@ -27,7 +27,12 @@ export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* u_apb_regs.u_core_reset_sync.
 # the ECO's margin of 12 ps, on inputs of the fill port and on scan_en in
 # the shift mode, which the release's ECO does not see.
 
-export ECO_SHIFT_HOLD = 1
 export ECO_HOLD_MARGIN = 14
 export ECO_SETUP_FLOOR = 20
 export ECO_SETUP_MARGIN = 25
+
+# RESET RELEASE
+# The routed tree reaches the core reset synchronizer about 35 ps later than
+# the placement's estimate, and with the lead of flow/config.mk the release
+# missed removal by 34.4 ps at SS in the shift mode (run H1).
+export RESET_REMOVAL_LEAD = 160

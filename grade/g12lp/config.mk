@@ -32,3 +32,8 @@ export MACRO_CLOCK_LEAD = 32
 export MACRO_CLOCK_ROOT_DELAY = 3
 export MACRO_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_AT_TAP = 1
+
+# RESET RELEASE
+# The levels on the low-power grade's tree keep the release lead of
+# flow/config.mk, which their routed trees meet.
+export RESET_REMOVAL_LEAD = 110
