@@ -179,7 +179,9 @@ module dms_apb_regs
 
   // FLUSH SEND
   // A flush abandoned by a core reset still completes its handshake, because the core
-  // acknowledges every request while in reset. The next flush waits for that.
+  // acknowledges every request while in reset. The next flush waits for that. A mask is
+  // sent only in the write's access phase, so that a requester cut off by presetn, whose
+  // bus can change before every flop here has taken the reset, sends none.
   logic flush_sent;
   logic flush_busy;
   logic flush_send;
@@ -187,7 +189,7 @@ module dms_apb_regs
   logic flush_abort;
 
   assign flush_busy = flush_req | flush_ack_sync;
-  assign flush_send = flush_wait & ~flush_sent & ~flush_busy & core_up;
+  assign flush_send = flush_wait & ~flush_sent & ~flush_busy & core_up & access;
   assign flush_done = flush_wait & flush_sent & flush_ack_sync & core_up;
   assign flush_abort = flush_wait & ~core_up;
 

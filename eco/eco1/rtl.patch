@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dms.sv b/rtl/dms.sv
---- a/rtl/dms.sv	2026-12-25 08:02:17.379819315 +0000
-+++ b/rtl/dms.sv	2026-12-25 08:02:17.383915806 +0000
+--- a/rtl/dms.sv	2026-12-25 09:06:31.972106553 +0000
++++ b/rtl/dms.sv	2026-12-25 09:06:31.975771687 +0000
 @@ -72,13 +72,16 @@
    logic flush_req;
    logic [5:0] flush_value;
@@ -92,8 +92,8 @@ diff -ruN a/rtl/dms.sv b/rtl/dms.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
 diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
---- a/rtl/dms_apb_regs.sv	2026-12-25 08:02:17.380133734 +0000
-+++ b/rtl/dms_apb_regs.sv	2026-12-25 08:02:17.384082869 +0000
+--- a/rtl/dms_apb_regs.sv	2026-12-25 09:06:31.972266212 +0000
++++ b/rtl/dms_apb_regs.sv	2026-12-25 09:06:31.976114378 +0000
 @@ -23,8 +23,10 @@
    output logic flush_req,
    output logic [5:0] flush_mask,
@@ -141,7 +141,7 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
  
    assign status_change = status_toggle_sync ^ status_seen;
    assign status_ack_toggle = status_seen;
-@@ -221,6 +226,54 @@
+@@ -223,6 +228,54 @@
      end
    end
  
@@ -149,7 +149,7 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
 +  // The snapshot is the acknowledge. The write completes on the first snapshot that
 +  // carries its request, so the snapshot read next was taken after the core cleared the
 +  // flags. A snapshot that still carries a request, from before the last APB reset say,
-+  // holds the next send.
++  // holds the next send. As for a flush, the mask is sent only in the access phase.
 +  logic clear_sent;
 +  logic clear_acknowledged;
 +  logic clear_busy;
@@ -159,7 +159,7 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
 +
 +  assign clear_acknowledged = snapshot_valid & snapshot[16];
 +  assign clear_busy = ~snapshot_valid | clear_req | snapshot[16];
-+  assign clear_send = clear_wait & ~clear_sent & ~clear_busy & core_up;
++  assign clear_send = clear_wait & ~clear_sent & ~clear_busy & core_up & access;
 +  assign clear_done = clear_wait & clear_sent & clear_acknowledged & core_up;
 +  assign clear_abort = clear_wait & ~core_up;
 +
@@ -196,7 +196,7 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
    // READ DATA
    logic [15:0] status_read;
    logic [31:0] read_data;
-@@ -248,8 +301,8 @@
+@@ -250,8 +303,8 @@
    logic immediate;
    logic start_error;
  
@@ -207,7 +207,7 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (!rst_n) begin
-@@ -259,8 +312,8 @@
+@@ -261,8 +314,8 @@
        ready <= immediate;
        apb_pslverr <= start_error;
      end else if (access && !ready) begin
@@ -219,8 +219,8 @@ diff -ruN a/rtl/dms_apb_regs.sv b/rtl/dms_apb_regs.sv
        ready <= 1'b0;
        apb_pslverr <= 1'b0;
 diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
---- a/rtl/dms_cdc_core.sv	2026-12-25 08:02:17.380203364 +0000
-+++ b/rtl/dms_cdc_core.sv	2026-12-25 08:02:17.384214916 +0000
+--- a/rtl/dms_cdc_core.sv	2026-12-25 09:06:31.972363554 +0000
++++ b/rtl/dms_cdc_core.sv	2026-12-25 09:06:31.976322558 +0000
 @@ -1,4 +1,4 @@
 -// Core side of the APB crossing with the bias and flush receivers and the status sender.
 +// Core side of the APB crossing with the bias, flush and clear receivers and the status sender.
@@ -311,8 +311,8 @@ diff -ruN a/rtl/dms_cdc_core.sv b/rtl/dms_cdc_core.sv
    end
  
 diff -ruN a/rtl/dms_desc_in.sv b/rtl/dms_desc_in.sv
---- a/rtl/dms_desc_in.sv	2026-12-25 08:02:17.380340301 +0000
-+++ b/rtl/dms_desc_in.sv	2026-12-25 08:02:17.385141692 +0000
+--- a/rtl/dms_desc_in.sv	2026-12-25 09:06:31.972533873 +0000
++++ b/rtl/dms_desc_in.sv	2026-12-25 09:06:31.977892238 +0000
 @@ -17,6 +17,7 @@
  
    input  logic slot_free,
@@ -359,8 +359,8 @@ diff -ruN a/rtl/dms_desc_in.sv b/rtl/dms_desc_in.sv
      end
    end
 diff -ruN a/rtl/dms_issue.sv b/rtl/dms_issue.sv
---- a/rtl/dms_issue.sv	2026-12-25 08:02:17.380543311 +0000
-+++ b/rtl/dms_issue.sv	2026-12-25 08:02:17.384382761 +0000
+--- a/rtl/dms_issue.sv	2026-12-25 09:06:31.972639691 +0000
++++ b/rtl/dms_issue.sv	2026-12-25 09:06:31.976705365 +0000
 @@ -54,6 +54,10 @@
    output logic result_valid,
    output logic [R_LOST:0] result_data,
@@ -391,8 +391,8 @@ diff -ruN a/rtl/dms_issue.sv b/rtl/dms_issue.sv
      end
    end
 diff -ruN a/rtl/dms_tile_loader.sv b/rtl/dms_tile_loader.sv
---- a/rtl/dms_tile_loader.sv	2026-12-25 08:02:17.381289949 +0000
-+++ b/rtl/dms_tile_loader.sv	2026-12-25 08:02:17.384495362 +0000
+--- a/rtl/dms_tile_loader.sv	2026-12-25 09:06:31.973069326 +0000
++++ b/rtl/dms_tile_loader.sv	2026-12-25 09:06:31.976909267 +0000
 @@ -15,6 +15,7 @@
    input  logic [SLOTS-1:0][11:0] slot_map_base,
    input  logic [SLOTS-1:0][3:0] slot_map_size,
