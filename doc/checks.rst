@@ -372,11 +372,18 @@ cannot run, and each claim has a self-test that must fail.
        least five ``clk`` edges in a ``pclk`` period
      - ``make proof-status-bound-selftest``, on a copy that clears on the
        third edge
-   * - ``make proof-bias-powerup``
-     - under the power-up order of the interface, the core takes only
-       biases that the APB side sent, from any power-up state
-     - ``make proof-bias-powerup-selftest``, with a hold of one ``pclk``
-       edge
+   * - ``make proof-bias-powerup``, ``make proof-bias-powerup-short``
+     - under the power-up order of the interface, and with a hold of one
+       ``pclk`` edge and no ``clk`` edge, the core takes only biases that
+       the APB side sent, from any power-up state
+     - ``make proof-bias-powerup-selftest``, with the short hold on a copy
+       whose APB reset raises the bias request
+   * - ``make reset-cases`` and ``reset-cases-eco1`` to ``-lite``
+     - the APB reset in mid-traffic and after a core reset, requests taken
+       by the core only after a send, and a culled or lost first patch after
+       a lost last vertex, on every level with RTL of its own
+     - ``make reset-cases-selftest``, on release 1.0's and 1.1's sources
+       with the handshake and the hold of before the mend
    * - ``make g12-status-proofs``
      - both proofs on the grade's crossing
      - the self-tests above, on release 1.1's crossing, which is the same

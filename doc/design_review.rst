@@ -138,8 +138,8 @@ bench run named above.
    * - SR-6
      - A pending bias was applied in any idle gap within a stream.
      - The descriptor has a first-of-stream bit, ``first``. A pending bias is
-       applied only when such a descriptor is waiting and no slot is live or
-       draining.
+       applied only when such a descriptor has completed (up to release 2.5,
+       only once no slot was live or draining; RH-2).
      - fixed in the interface (LOD bias), covered by ``bias_stream``
 
 Review of ECO 1
@@ -685,3 +685,73 @@ on the layout of run D2 (``runs/d1_lite.rst``).
        checks. Every level keeps its lock, design and bench checks in CI,
        and the levels that had an early run in CI keep it.
      - the CI time in the release record
+
+Review of the mended crossing and bias rule
+-------------------------------------------
+
+The change of release 2.6 was reviewed in the same way, with the
+requirements, the interface, the specification and the changed RTL, after
+it was written. The review ran a random bench of the crossing alone (both
+reset synchronizers, the APB registers and the core side on asynchronous
+clocks, synchronizers that may keep the old value in a 60 ps window, buses
+0.8 ns late, random resets of both kinds every 20 to 600 ns and ``pclk``
+stops), 880 runs on release 1.0's and 1.1's RTL at both clocks, and
+mutants of it, and read the rest. The rows below are the change's own
+cases and what the review found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - RH-1
+     - An APB reset that finds a request toggle at 1 changes it, and the
+       core takes the change: bias 0 while ``presetn`` is low, a flush or
+       clear with the mask of whichever flops took the reset first, or a
+       bias that raises ``desc_ready`` after a core reset before the APB side
+       has sent its own.
+     - high
+     - Requests are levels with a four-phase handshake, taken only as they
+       rise; the APB reset lowers them and leaves the buses alone.
+     - ``make reset-cases`` (``apb_reset_bias``,
+       ``apb_reset_after_core_reset``, ``apb_reset_no_request``) on six
+       levels, its self-test, ``make proof-bias-powerup-short``
+   * - RH-2
+     - A first descriptor waits for every slot to drain while a bias is
+       pending. With its patch culled or lost and an older slot's last
+       vertex lost, no head vertex can retire that slot, and the block hangs.
+     - high
+     - The bias is applied as the descriptor completes; allocated slots keep
+       their levels.
+     - ``make reset-cases`` (``culled_first_held``, ``lost_first_held``),
+       ``dms_tb`` ``bias_stream`` and ``shared_edge``
+   * - RH-3
+     - ``presetn`` falls between the end of a ``FLUSH`` or ``STATUS``
+       write's setup phase and the next ``pclk`` edge, the requester drops
+       ``apb_psel`` and changes ``apb_pwdata`` at once, and the request flop
+       takes the reset one edge late: that edge raises a request with a mask
+       that no write carried (a reset-skew probe with an asynchronous
+       requester; the toggles of before had the same term).
+     - low
+     - A mask is sent only in the write's access phase.
+     - the probe only; a zero-delay simulation takes the reset at one edge
+       and cannot show it
+   * - RH-4
+     - A bias that reaches the core in the cycle that a first descriptor
+       completes is applied to it only when another bias was already
+       pending, and the descriptor is then held two cycles.
+     - low
+     - Both outcomes keep one bias a stream. The interface states the hold
+       of one or two cycles.
+     - a directed simulation of ``dms_desc_in`` in the review
+   * - RH-5
+     - Dropping the wait for the acknowledge to fall before the next send
+       passed the review's 20 runs: at the stated clocks the next send
+       cannot come before the acknowledge has fallen.
+     - none
+     - Kept as margin for a slower ``clk``.
+     - the review's mutant runs
+

@@ -11,18 +11,28 @@ We made the change as a functional ECO on release 1.0's routed database. The
 release's RTL, bench and scripts stay as they are, so that make rebuilds its
 database unchanged, and the ECO works on that database.
 
+Since release 2.6 the level is no longer built this way. The mended APB
+crossing changed release 1.0's RTL and layout, so release 1.1's RTL (release
+1.0's with ``eco/eco1/rtl.patch``) is laid out on release 1.0's settings,
+outline and pins by the levels' flow stages (``make eco1-final``). The ECO's
+script, cone extraction and change list stay in ``eco/eco1/`` and run at
+commit 3f626ac. The design change and its checks below still hold; the
+layout figures are those of the ECO.
+
 Design change
 -------------
 
 * The APB side holds a ``STATUS`` write in its access phase, sends bits 5:2
-  with a request toggle of their own, and completes the write on the first
-  status snapshot that carries that toggle. A snapshot taken before the
-  clear carries the old toggle, so it can never complete the write, in
-  whichever order the synchronizers deliver it (review case EC-1).
-* The core synchronizes the toggle, loads a one-cycle clear mask, and clears
-  the flags on the next edge, the clear edge. The applied toggle changes on
-  the clear edge and enters the snapshot one edge later, beside the cleared
-  flags. Its seen and applied registers are not reset, so a write survives a
+  with a request of their own, and completes the write on the first status
+  snapshot that carries that request. A snapshot taken before the clear
+  does not carry it, so it can never complete the write, in whichever order
+  the synchronizers deliver it (review case EC-1). The request was a toggle
+  up to release 2.5 and is a level from release 2.6, lowered once the
+  snapshot carries it (:doc:`specification`, Clocks, resets and modes).
+* The core synchronizes the request, loads a one-cycle clear mask, and
+  clears the flags on the next edge, the clear edge. The applied copy of the
+  request changes on the clear edge and enters the snapshot one edge later,
+  beside the cleared flags. Its seen and applied registers are not reset, so a write survives a
   core reset of any length.
 * ``lost`` and ``no_slot`` are set by the result transfer that carries them,
   and ``orphan_fill`` by the orphan response's transfer. ``malformed`` is set

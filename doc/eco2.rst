@@ -9,6 +9,14 @@ to 16. Release 2.3's base layers are built, so we made the change in its
 metal alone, with its spare cells, as level ``dms-eco2``. Ports, pins,
 clocks, modes and port budgets are those of release 2.3.
 
+Since release 2.6 the level is no longer built this way. The mended APB
+crossing changed release 2.3's RTL and base layers, so release 2.4's RTL is
+laid out on release 2.3's settings, outline, pins and spare islands by the
+levels' flow stages (``make eco2-final``). The patch generator, the
+generated patch, the trim and splice script, the scratch routing session and
+the mask comparison stay in ``eco/eco2/`` and run at commit 3f626ac. The
+design change below still holds; the layout figures are those of the ECO.
+
 Design change
 -------------
 

@@ -228,8 +228,11 @@ on clock edges, so each clock must run for some cycles while its reset is low.
   running, for at least four ``pclk`` edges and at least 20 ``clk`` edges
   during which both are asserted (about 20 ns). A cluster that holds both
   resets until its clocks are stable and then counts 4 ``pclk`` cycles
-  keeps this order. A core released sooner can take a bias that software
-  never wrote (Erratum below).
+  keeps this order. The builds tagged before release 2.6 need it against
+  their erratum (below).
+* ``presetn`` may be asserted alone in mid-traffic. The core keeps running
+  with its bias, and the APB reset makes no request of its own
+  (:doc:`interface`, Resets).
 * After that hold, and at any later reset, ``rst_n`` and ``presetn`` may be
   asserted and released in either order.
 * After a core reset the block accepts vertices at once, but holds
@@ -257,7 +260,7 @@ What the tessellator guarantees
 * Eight consecutive patches have distinct tags.
 * A culled patch, with an edge factor of 0, sends no vertices.
 * ``first`` is set on the first patch of each stream. A bias written by
-  software is applied at the next such patch, once the block is empty.
+  software is applied at the next such patch (:doc:`interface`, LOD bias).
 * A patch is well formed. Its factors are 1 to 64, its edge and corner levels
   lie within L and L+1, its origin is a multiple of 8 * 2^L, and its corners
   lie 3 to 29 texels inside the window at L. A patch that breaks these rules
@@ -278,27 +281,26 @@ What the fill responder guarantees
   lays them out.
 * It clamps texel coordinates to the map's edge at the block's level, so a
   block across or beyond the edge is still one response.
-* The block keeps at most 32 requests outstanding, so the responder needs
-  room for no more. A slot needs 80 responses. A responder that returns one a
-  cycle, with a round trip of at most 32 cycles, fills a slot in about 80
-  cycles (derived).
+* The block keeps at most 16 requests outstanding (32 on releases 1.0 to
+  2.3), so the responder needs room for no more. A slot needs 80 responses,
+  and its fill time is given in :doc:`interface` (Fill channel).
 * It resets its side with ``rst_n``, as above.
 
-A response with none outstanding is dropped and sets ``STATUS.orphan_fill``.
+A response that the responder does not owe is dropped and sets
+``STATUS.orphan_fill`` (:doc:`interface`, Fill channel).
 
 Results and software
 --------------------
 
 Results leave in vertex acceptance order, one for each accepted vertex.
 ``res_ready`` may be held low for any time. Issue then stops once the 24
-result credits are in use, and the vertex queue fills behind it. The limit of
-20 cycles from acceptance to ``res_valid`` holds for a resident slot with
-``res_ready`` high.
+result credits are in use, and the vertex queue fills behind it. With
+``res_ready`` held low the block accepts 157 vertices (93 on the derivative)
+before ``vtx_ready`` falls. The limit of 20 cycles from acceptance to
+``res_valid`` holds for a resident slot with ``res_ready`` high.
 
-APB reads and writes complete without wait states, except a write to
-``FLUSH``, which completes once the core has taken the mask, and in release
-1.1 a write to ``STATUS``, which completes once the core has cleared the
-flags that it names. ``STATUS`` is a snapshot a few ``pclk`` cycles old.
+The wait states of APB reads and writes and the age of a ``STATUS`` read are
+given in :doc:`interface` (APB registers).
 
 Test
 ----
@@ -880,25 +882,71 @@ Sign-off's frozen check of ``dms-lite`` passed ports and pin order against
     make signoff-lite    # layout, views, spares, sign-off, own checks, equivalence
     make handoff-2.5     # build/handoff_2.5 with its MANIFEST
 
-Erratum: a bias taken at power-up (releases 1.0, 1.1 and 2.0)
--------------------------------------------------------------
+Release 2.6
+-----------
 
-Releases 1.0, 1.1 and 2.0 can take an unwritten LOD bias at power-up. They
-are not changed, and the power-up order of Resets and their ordering is the
-workaround. Release 2.1 has the same RTL and states that order.
+Release 2.6 rebuilds every level, ``dms`` (1.0), ``dms-eco1`` (1.1),
+``dms-g12`` (2.0 and 2.1), ``dms-g12-lp`` (2.2), ``dms-g12-cr`` (2.3),
+``dms-eco2`` (2.4) and ``dms-lite`` (2.5), with the mended APB crossing and
+bias rule (Erratum below). Each keeps the ports, pins, pin order, outline,
+clocks, modes, port budgets, power-up order and ``ID`` of its release, and
+its layout is run H1 (``runs/h1_mend.rst``), with new views in ``views/``.
+The cluster places each block as before.
 
-The APB side's ``bias_toggle`` powers up at any value and falls to 0 when
-the APB registers take their reset. The core passes the toggle through a
-two-flop synchronizer into ``bias_seen``, which has no reset, so that a
-request keeps moving through a core reset. A request seen in reset is
-dropped. The APB registers reset on a ``pclk`` edge while their reset is
-asserted, the second edge in simulation when ``presetn`` is low from time 0,
-since the synchronizer then sees no falling edge. If the toggle powered up
-at 1 and the core leaves reset within about three ``clk`` edges of that
-edge, the falling toggle arrives outside reset and the core takes it as a
-bias. In the traced simulation at 0.833 ns (Verilator seeds 2 and 8,
-:doc:`verification`) the toggle fell at 8.87 ns, the core left reset at
-9.59 ns and took the bias at 11.26 ns. At 0.952 ns the same start has the
+Against the builds tagged before it, the following change for the top:
+
+* A reset of the APB side alone, in mid-traffic, makes no bias, flush or
+  clear request. The core keeps its bias until ``presetn`` is released and
+  then holds the APB side's reset value as pending.
+* A pending bias is applied as soon as a descriptor with ``first`` set has
+  completed. That descriptor no longer waits for the earlier stream's slots
+  to drain, so its fills can start while they drain.
+* A ``FLUSH`` or ``STATUS`` write completes as before, but a second one
+  waits until the first one's handshake has returned to idle, a few
+  ``pclk`` cycles later.
+* Releases 1.1 and 2.4 are laid out from their RTL on the settings of 1.0
+  and 2.3, not made in metal on those layouts. Every mask of 2.4 differs
+  from the build of 2.3 tagged ``v2.3``. The bundle of 2.4 holds the level's
+  own spare list and no patch or mask list.
+
+Erratum of the builds tagged before release 2.6
+-----------------------------------------------
+
+The builds of releases 1.0 to 2.5, as tagged ``v1.0`` to ``v2.5``, have two
+faults that release 2.6 mends in every level. Parts made from them read the
+same ``ID`` as the mended ones.
+
+**The APB reset makes requests of its own.** The APB side reset each request
+toggle of the bias, flush and clear handshakes together with its bus. An APB
+reset that found a toggle at 1 changed it, and the core took the change as a
+request: bias 0 while ``presetn`` was still low, a flush or clear with the
+mask of whichever flops took the reset first, or, shortly after a core reset,
+a bias that raised ``desc_ready`` before the APB side had sent its own. The
+directed tests of ``make reset-cases-selftest`` show each case on release
+1.0's and 1.1's sources. A cluster on these builds must not assert
+``presetn`` alone: it asserts ``rst_n`` with it, in the power-up order of
+Resets and their ordering, and writes ``LOD_BIAS`` again afterwards.
+
+**A first descriptor held for the bias can hang the block.** With a bias
+pending, a descriptor with ``first`` set waited in the input stage until no
+slot was live or draining. If its patch was culled or lost, and an older
+slot's last vertex had been lost, no head vertex could come to retire that
+slot, and ``desc_ready`` stayed low until ``rst_n``. A cluster on these
+builds avoids it by never starting a stream with a culled patch after a
+bias write, and recovers by a core reset.
+
+**A bias taken at power-up.** The APB side's ``bias_toggle`` powers up at
+any value and falls to 0 when the APB registers take their reset. The core
+passes the toggle through a two-flop synchronizer into ``bias_seen``, which
+has no reset, so that a request keeps moving through a core reset. A request
+seen in reset is dropped. The APB registers reset on a ``pclk`` edge while
+their reset is asserted, the second edge in simulation when ``presetn`` is
+low from time 0, since the synchronizer then sees no falling edge. If the
+toggle powered up at 1 and the core leaves reset within about three ``clk``
+edges of that edge, the falling toggle arrives outside reset and the core
+takes it as a bias. In the traced simulation at 0.833 ns (Verilator seeds 2
+and 8, :doc:`verification`) the toggle fell at 8.87 ns, the core left reset
+at 9.59 ns and took the bias at 11.26 ns. At 0.952 ns the same start has the
 change arrive inside the core reset.
 
 * The bias taken is the APB side's reset value, 0.
@@ -915,7 +963,8 @@ change arrive inside the core reset.
   differed from the reference model. Only the ``STATUS`` reads failed,
   because the first descriptors came after the stored bias had arrived.
 
-Holding both resets as Resets and their ordering states removes the case.
-``make proof-bias-powerup`` shows it on release 1.1's crossing, whose bias
-logic is release 1.0's, and on the grade's, which is release 1.1's.
+Holding both resets as Resets and their ordering states removes the case on
+those builds. In release 2.6 the APB reset only lowers a request, which the
+core never takes as one, and ``make proof-bias-powerup-short`` shows that no
+unsent bias is taken even with one ``pclk`` edge of hold.
 

@@ -268,10 +268,12 @@ A slot's 80 blocks are requested in this order: the 64 blocks of the 32x32
 window at L, by block row and then by column, then the 16 blocks of the 16x16
 window at L+1 in the same order. Block (column bc, row br) of the window at
 level V has ``block_x`` = O_V/4 + bc and ``block_y`` = O_V/4 + br, kept to
-14 bits (only a malformed origin can wrap). Slots are
-served in allocation order, and at most 32 requests are outstanding, or 16
-from release 2.4 on (below). A response that arrives while none is
-outstanding is dropped and sets the sticky status flag ``orphan_fill``.
+14 bits (only a malformed origin can wrap). The loader takes the oldest slot
+that waits for fills and makes its requests to the end, unless a retire or
+flush stops them. At most 32 requests are outstanding, or 16 from release 2.4
+on (below). A response that transfers when every request that has transferred
+has had its response is dropped and sets the sticky status flag
+``orphan_fill``.
 
 Release 2.4 makes a request only while fewer than 16 are outstanding, since
 the cluster's fill responder holds at most 16 responses in flight for each
@@ -359,8 +361,8 @@ For a fraction F (0 to 63), with G = 64 - F:
 * a3 = (F^3 * 683) >> 18
 * a1 = 4096 - a0 - a2 - a3
 
-These are the cubic B-spline weights in units of 1/4096. Texel (x_j, y_k) of
-the footprint is T[j][k]. Row k's sum is
+These are the cubic B-spline weights in units of 1/4096. Texels and heights
+are unsigned. Texel (x_j, y_k) of the footprint is T[j][k]. Row k's sum is
 R_k = (sum over j of ax_j * T[j][k]) >> 8, and the height is
 (sum over k of ay_k * R_k + 32768) >> 16.
 
@@ -382,6 +384,8 @@ live.
 * The input stage holds one descriptor. Once complete, it takes the next free
   slot, which becomes FILLING. ``desc_ready`` is low while the stage holds a
   complete descriptor, and after a core reset until the bias has arrived.
+  The stage never waits for a live slot to retire, so a culled or lost patch
+  after a lost last vertex cannot stop it.
 * A slot becomes RESIDENT when its 80th fill has been written to the banks.
   A malformed slot is filled in the same way.
 * The head vertex compares its tag with every live slot, oldest first, and with
@@ -459,10 +463,14 @@ LOD bias
 --------
 
 A write to ``LOD_BIAS`` is sent to the core, where it waits as pending. It is
-applied only when a descriptor with ``first`` set has completed, and then only
-once no slot is live or draining. The descriptor is held in the input stage
-until then, and is allocated (or dropped, if culled) after the bias is applied.
-Every patch of a stream therefore sees one bias.
+applied when a descriptor with ``first`` set has completed, before that
+descriptor's levels are computed, and the descriptor is then allocated (or
+dropped, if culled). That descriptor and every later one see the new bias,
+while slots already allocated keep their levels. Every patch of a stream
+therefore sees one bias. A descriptor with ``first`` set is held only while a
+bias is pending, which takes one cycle, or two when another bias reaches the
+core in that cycle, and the later one is then applied. A bias that reaches
+the core after such a descriptor has completed waits for the next one.
 
 After a reset of the core alone, the APB side sends its stored bias again.
 ``desc_ready`` stays low until the core has received it, so the first patch
@@ -474,7 +482,11 @@ APB registers
 Reads and writes complete with no wait state, except a write to ``FLUSH``,
 which completes once the core has taken the mask, and in release 1.1 a write to
 ``STATUS``, which completes once the core has cleared the flags that it names.
-An unmapped address returns 0 with ``apb_pslverr``.
+An access whose setup phase ends on the first or second ``pclk`` edge after
+``presetn`` is released takes up to two wait states. An unmapped address
+returns 0 with ``apb_pslverr``. Bits that the table does not name read 0 and
+are ignored on a write. A write to ``ID`` completes without ``apb_pslverr``
+and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +525,8 @@ An unmapped address returns 0 with ``apb_pslverr``.
      - the core is in reset
    * - 1
      - ``bias_pending``
-     - a bias write has not yet been applied in the core
+     - a bias write, or the resend after a core reset, has not yet been
+       applied in the core
    * - 2
      - ``lost``
      - sticky: a slot was retired by a tag match on a younger slot
@@ -535,7 +548,9 @@ An unmapped address returns 0 with ``apb_pslverr``.
 
 In release 1.0 the sticky flags clear only with a core reset, and a write to
 ``STATUS`` completes at once and changes nothing. ``STATUS`` is a snapshot that
-crosses from the core and can be a few ``pclk`` cycles old.
+crosses from the core and can be a few ``pclk`` cycles old. A read returns a
+snapshot taken after the eighth ``pclk`` edge before its setup phase ends,
+except while ``STATUS`` lags after a core reset.
 
 Clearing the status flags (release 1.1)
 ---------------------------------------
@@ -597,7 +612,8 @@ that starts at least two ``pclk`` periods after that edge, and a read that
 starts earlier returns its old value.
 
 While the core is in reset a ``STATUS`` write completes with ``apb_pslverr``
-and no wait state, and clears nothing, as a ``FLUSH`` write does. The APB side
+and no wait state (apart from those after an APB reset, under APB
+registers), and clears nothing, as a ``FLUSH`` write does. The APB side
 sees a core reset within three ``pclk`` edges of ``rst_n`` asserting, and
 ``STATUS.core_reset`` then reads 1.
 
@@ -606,7 +622,7 @@ every flag. The write ends in one of two ways:
 
 * with ``apb_pslverr``, once the APB side has seen the reset;
 * normally, when the reset was too short to be seen there, on the first
-  snapshot that carries the write's toggle. That snapshot can have been taken
+  snapshot that carries the write's request. That snapshot can have been taken
   before the reset. The named flags then read 0, and the others can read their
   values from before the reset until a snapshot taken after it arrives, as
   ``STATUS`` lags after any core reset.
@@ -616,12 +632,13 @@ Either way the write never hangs.
 ``presetn`` cuts off a write in progress. A write cut off in its setup phase
 clears nothing. A write cut off after its setup phase may or may not clear the
 flags that it names, and never clears another. The APB reset itself issues no
-clear. Until the APB side has seen the core's reset state again after an APB
-reset, at most four ``pclk`` edges after ``presetn`` is released,
-``STATUS.core_reset`` reads 1, and a ``FLUSH`` or ``STATUS`` write completes
-with ``apb_pslverr`` and clears nothing. A ``STATUS`` write that follows an
-APB reset waits until the first snapshot after the reset has arrived before it
-sends its mask.
+clear. The APB side sees the core's reset state again at most four ``pclk``
+edges after ``presetn`` is released. An access whose setup phase ends on one
+of the first four ``pclk`` edges after ``presetn`` is released reads
+``STATUS.core_reset`` as 1, and a ``FLUSH`` or ``STATUS`` write among them
+completes with ``apb_pslverr`` and clears nothing. A ``STATUS`` write that
+follows an APB reset waits until the first snapshot after the reset has
+arrived before it sends its mask.
 
 A write to ``STATUS`` and a following ``FLUSH`` write, or the reverse, are
 handled one after the other, each with its own wait.
@@ -640,7 +657,13 @@ and ``STATUS.core_reset`` reads 1.
 until it is released, ``apb_pready`` is low,
 and the core keeps running with its last bias. When it ends, the APB side sends
 its reset value of ``LOD_BIAS`` (0) to the core, where it waits as pending like
-any bias write, so software writes the bias again after an APB reset.
+any bias write, so software writes the bias again after an APB reset. The APB
+reset itself makes no bias, flush or clear request. A ``LOD_BIAS``, ``FLUSH``
+or ``STATUS`` write whose request is in flight when ``presetn`` asserts may or
+may not reach the core.
+
+``pclk`` may stop between APB transfers. If it is stopped when ``rst_n`` is
+released, it must not start again within 40 ``clk`` edges of the release.
 
 The first transfer offered after either reset ends is accepted by the normal
 rules: vertices at once, descriptors once the bias has been received.
@@ -648,11 +671,7 @@ rules: vertices at once, descriptors once the bias has been received.
 At power-up both resets must be asserted together and held, with both
 clocks running, for at least four ``pclk`` edges and at least 20 ``clk``
 edges during which both are asserted. After that either reset can be
-released first, at any time. The hold lets the change that the APB side's
-reset makes to the bias handshake pass the core's synchronizer while the
-core is still in reset, where it is dropped. A core that leaves reset
-sooner can take that change as a bias that software never wrote (see
-:doc:`integration`, Erratum).
+released first, at any time.
 
 Vertices left over from before a core reset find no slot and return with
 ``no_slot`` set.
@@ -675,6 +694,13 @@ Where requests meet
      - the vertex issues and the slot drains; the flush is ignored
    * - flush while the core is in reset
      - ``apb_pslverr``, nothing flushed
+   * - core reset during a ``FLUSH`` write
+     - the write ends, with or without ``apb_pslverr``
+   * - ``presetn`` during a ``FLUSH`` write
+     - the named slots may or may not be flushed, no other
+   * - ``presetn`` during a ``LOD_BIAS`` write
+     - the written value may or may not reach the core as pending, and the
+       reset value 0 follows it
    * - bias write during a stream
      - pending until the next descriptor with ``first`` set
    * - two bias writes before one is applied

@@ -224,9 +224,12 @@ different.
   patch's interior.
 * The LOD unit gives an edge its level from the edge factor and the bias
   alone, and a corner its level from the corner level and the bias alone.
-* The bias is applied only between streams, when a descriptor with ``first``
-  set waits and no slot is live or draining, so every patch of a stream sees
-  one bias.
+* The bias is applied only between streams, as a descriptor with ``first``
+  set completes and before its levels are computed, so every patch of a
+  stream sees one bias. Slots already allocated keep their levels, and the
+  descriptor does not wait for them: an older slot whose last vertex was lost
+  is retired only by a head vertex of a later patch, which could never come
+  if the descriptor waited for it with a culled or lost patch.
 * A descriptor whose levels reach beyond L+1, or whose corners lie outside the
   window's inner area, is malformed and its results are flagged.
 
@@ -375,10 +378,18 @@ Clocks, resets and modes
      - the APB registers only
 
 Three values cross between the clocks in release 1.0, and four in release
-1.1, each as a held bus with a request toggle through two-flop synchronizers.
-The bias and flush requests have acknowledge toggles of their own. The clear
-mask of release 1.1 is acknowledged by the status snapshot, which carries the
-toggle of the last clear that the core applied. A further synchronizer
+1.1, each as a held bus qualified by a request through two-flop
+synchronizers. The bias, flush and clear requests go from ``pclk`` to
+``clk`` as levels with a four-phase handshake. The APB side raises a request
+with its bus loaded and lowers it once the acknowledge has come back, and
+sends the next only when request and acknowledge are both low. The core
+takes a request only as it rises. The APB reset lowers the requests and
+leaves the buses as they are, so it makes no request of its own. The core's
+acknowledges are not reset and follow the requests through a core reset.
+The bias and flush requests have acknowledges of their own. The clear mask
+of release 1.1 is acknowledged by the status snapshot, which carries the
+clear request as the core applied it. The status snapshot goes the other way
+with a request toggle and its acknowledge toggle. A further synchronizer
 carries the core's reset state to ``pclk``.
 
 .. list-table:: Crossings
@@ -398,14 +409,14 @@ carries the core's reset state to ``pclk``.
      - 4
    * - status snapshot
      - ``clk`` to ``pclk``
-     - 16 (17 in 1.1, with the applied clear toggle)
+     - 16 (17 in 1.1, with the applied clear request)
    * - core reset state
      - ``clk`` to ``pclk``
      - 1
 
 Sign-off's crossings check takes each scheme from the ``[[crossing]]``
 entries of ``signoff/dms.toml`` (``signoff/dms_eco1.toml`` for release 1.1),
-which list the toggles and the core reset
+which list the requests, acknowledges and the core reset
 state as synchronizers, the held buses as qualified, and each reset at its
 own synchronizer.
 

@@ -613,8 +613,9 @@ both forms, one edge early and two edges early.
    * - name
      - change to the RTL copy
    * - busy-without-valid
-     - ``dms_apb_regs``: ``clear_busy`` is ``snapshot[16] ^ clear_toggle``,
-       without ``~snapshot_valid``
+     - ``dms_apb_regs``: ``clear_busy`` is ``clear_req | snapshot[16]``,
+       without ``~snapshot_valid`` (``snapshot[16] ^ clear_toggle`` up to
+       release 2.5)
    * - report-applied
      - ``dms_cdc_core``: the snapshot takes ``clear_applied`` in place of
        ``clear_reported``
@@ -1161,8 +1162,8 @@ Weaknesses of release 2.1
   Every run of the project is at one of the two periods.
 * The power-up proof covers power-up only, with each reset released once.
   A later reset of the APB side alone makes its toggle change while the
-  core runs, which the core takes as the APB side's reset value 0 by design
-  (:doc:`interface`, Resets).
+  core runs, which the core takes as the APB side's reset value 0 (mended
+  in release 2.6, below).
 * Busy-without-valid and clear-wins, the two faults of release 1.1 that
   change only free outcomes, still survive the bench.
 * The effect on a descriptor accepted between the two bias arrivals of the
@@ -1600,3 +1601,105 @@ Not covered
   corner-level clamp bit that earlier levels number 15 and that
   ``tests/proofs`` proves equal at the ports on release 1.0's RTL. The proof
   was not run on the level's RTL.
+
+Release 2.6: the mended crossing and bias rule
+----------------------------------------------
+
+Release 2.6 changes the RTL of every level in two places
+(:doc:`specification`, Clocks, resets and modes, and Sampling and the shared
+edge). The bias, flush and clear requests from the APB side are levels with a
+four-phase handshake, so the APB reset, which can only lower a request,
+makes none of its own. A pending bias is applied as a descriptor with
+``first`` set completes, so no wait for a live slot can hang the input stage.
+The locked bench is unchanged and passes on every level. Its model applies a
+pending bias at the first descriptor with ``first`` set, as the RTL now
+does, and times no hold of that descriptor.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+``tests/cases/reset_cases_tb.sv`` is a testbench of its own, written from the
+interface, with the reference model's heights and levels. ``make
+reset-cases`` runs it on release 1.0's RTL and ``make reset-cases-eco1`` to
+``reset-cases-lite`` on the five other levels with RTL of their own, each at
+its core clock. Every wait is bounded, so a hang fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+     - before the mend (release 1.0's sources)
+   * - ``apb_reset_bias``
+     - 12 rounds: bias 3 applied, then ``presetn`` held 5 to 7 ``pclk``
+       periods while a first patch, well formed only at bias 3, and its
+       vertices enter an empty block. The results are at bias 3, and
+       ``STATUS`` reads bias 3 with ``bias_pending`` 16 ``pclk`` cycles
+       after the release.
+     - fails in rounds 2, 5, 8 and 10: ``STATUS 0812`` and results at bias 0
+       with ``malformed``
+   * - ``apb_reset_after_core_reset``
+     - ``rst_n`` for 8 ``clk`` cycles, then ``presetn`` 1.25 to 14 ns after
+       ``rst_n`` rises, for 8 ``pclk`` periods. ``desc_ready`` stays low
+       until the APB side has sent its bias, which the core applies at once.
+     - fails in rounds 2, 4, 6, 8 and 10: ``desc_ready`` high while
+       ``presetn`` is low
+   * - ``apb_reset_no_request``
+     - APB resets after ``FLUSH``, ``STATUS`` and bias writes, in every state
+       of each handshake. Each request that the core takes (``bias_valid``,
+       ``flush_valid``, a nonzero ``clear``) must follow a send of the APB
+       side within 20 ns; slots are not fetched again and sticky flags
+       stay set.
+     - fails in every round but one: the core takes a flush or bias that no
+       send made
+   * - ``culled_first_held``
+     - patch A with its last vertex lost, a bias write, a culled first
+       descriptor C, then patch B. B is accepted and sampled at the new
+       bias, and its first result has ``lost``.
+     - fails: no beat of B is accepted in 20,000 cycles
+   * - ``lost_first_held``
+     - the same with C not culled and none of its vertices sent
+     - fails as ``culled_first_held``
+
+``make reset-cases-selftest`` runs the five tests on copies of release 1.0's
+and 1.1's sources with ``tests/cases/handshake_before_1_0.patch`` and
+``handshake_before_1_1.patch``, which restore the toggles and the held first
+descriptor, and passes only if each test fails there with the error of its
+case: 10 of 10 did. Each level's run takes about 2 s. CI runs both.
+
+A zero-delay simulation cannot show the fault of case C of the APB reset,
+where a toggle and its mask take the reset on different edges. The pairing of
+sends and takes in ``apb_reset_no_request`` judges it inside the design
+instead: on the old RTL the core takes requests that no send made in every
+round but one, and on a probe of the mended RTL whose APB reset raises
+``bias_req`` or ``flush_req`` it failed 9 and 18 times.
+
+Proofs
+~~~~~~
+
+The status proofs of release 1.1's crossing, with the clear carried by a
+level, were run again: ``proof-status-clear`` and its self-test,
+``proof-status-reach``, ``proof-status-bound`` and its self-test passed as
+before. ``proof-bias-powerup`` counts a send and a drop as rises of the
+request. It passes with the interface's power-up order, and
+``proof-bias-powerup-short`` passes with a hold of one ``pclk`` edge and no
+``clk`` edge, where the old toggles failed. Its self-test therefore runs the
+short hold on a copy whose APB reset raises the bias request, and fails in
+step 4.
+
+Not covered
+~~~~~~~~~~~
+
+* The directed tests run one fixed stimulus each. The handshake states met
+  at an APB reset were counted on a probe at 0.952 ns only.
+* ``apb_reset_after_core_reset`` judges that the APB side has sent its bias
+  from the internal ``bias_send``, not at the ports.
+* The take window of 20 ns in ``apb_reset_no_request`` is the bench's own
+  figure; the interface gives no take latency.
+* A clear with mask 0 is not visible at ``clear``, so a phantom clear of the
+  old RTL shows only through its bias and flush requests.
+* The send of a flush or clear mask only in the write's access phase
+  (:doc:`design_review`, RH-3) is covered by no test of the project. Its case
+  needs flops that take the APB reset on different edges, which a zero-delay
+  simulation cannot give; the review's probe with such flops and an
+  asynchronous requester showed it.
