@@ -987,7 +987,7 @@ signoff-level-g12lp:
 signoff-level-g12cr:
 	status=0; $(call signoff_level,g12cr,g12cr,g12cr-landing-checks,g12cr_landing,the cost-reduced outline); exit $$status
 signoff-level-eco2:
-	status=0; $(call signoff_level,eco2,eco2,eco2-landing-checks,eco2_landing,ECO 2); exit $$status
+	status=0; $(call signoff_level,eco2,eco2,eco2-landing-checks,eco2_landing,release 2.4); exit $$status
 signoff-level-lite:
 	status=0; $(call signoff_level,lite,lite,lite-landing-checks,lite_landing,the derivative); exit $$status
 

@@ -87,6 +87,11 @@ if { $hold < $::env(ECO_HOLD_MARGIN) || $setup < $setup_floor } {
       set hold_options $::eco_hold_repair_options
     }
   }
+  # With ECO_HOLD_SETUP_MARGIN set, the hold repair keeps that much setup
+  # slack on the paths it pads.
+  if { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) != "" } {
+    lappend hold_options -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options
   foreach name $standing {
     set inst [$block findInst $name]

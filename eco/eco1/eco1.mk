@@ -23,8 +23,9 @@ $(ECO1_SRC)/applied: $(call content,$(ECO1_PATCHES) $(RTL_FILES) $(TB_FILES))
 	touch $@
 
 # LAYOUT
-# The patched RTL on release 1.0's settings, outline and pins, in the flow
-# variant eco1 from the levels' template (flow/stages.mk). The routed
+# The patched RTL on release 1.0's settings, outline and pins
+# (eco/eco1/config.mk), in the flow variant eco1 from the levels' template
+# (flow/stages.mk). The routed
 # database is repaired in the variant eco1_eco, where fill, reports and GDS
 # follow.
 
@@ -39,9 +40,10 @@ E1_ECO = build/flow/results/asap7/dms/eco1_eco
 E1_FINAL = $(ECO1_FINAL)
 E1_NETLIST = $(ECO1_SYNTH_NETLIST)
 E1_SDC = $(FLOW_SDC)
-E1_SETTINGS = $(SETTINGS)
-E1_FLOW = $(FLOW) FLOW_VARIANT=eco1
-E1_ECO_FLOW = $(FLOW) FLOW_VARIANT=eco1_eco
+E1_SETTINGS = $(SETTINGS) eco/eco1/config.mk
+E1_FLOW_CONFIG = DESIGN_CONFIG=$(CURDIR)/eco/eco1/config.mk
+E1_FLOW = $(FLOW) $(E1_FLOW_CONFIG) FLOW_VARIANT=eco1
+E1_ECO_FLOW = $(FLOW) $(E1_FLOW_CONFIG) FLOW_VARIANT=eco1_eco
 E1_SCAN_RECORD = $(ECO1_REPORTS)/3_1_scan_chains.txt
 
 $(eval $(call flow_stages,E1))
@@ -74,10 +76,10 @@ views-eco1: $(VIEW_FILES_ECO1)
 
 # SIGN-OFF
 # As the release's: the whole run of signoff/dms_eco1.toml, then the own
-# checks on the ECO's layout, its netlist and its scan chains.
+# checks on the level's layout, its netlist and its scan chains.
 
 SIGNOFF_ECO1 = build/signoff/dms-eco1
-SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/checks_eco1 FLOW_EXTRA="FLOW_VARIANT=eco1_checks" \
+SIGNOFF_OWN_ECO1 = $(MAKE) --no-print-directory -k own-checks CHECKS=build/checks_eco1 FLOW_EXTRA="$(E1_FLOW_CONFIG) FLOW_VARIANT=eco1_checks" \
 	CHECK_LAYOUT=$(ECO1_FINAL)/dms.def CHECK_DEF=$(ECO1_FINAL)/dms.def \
 	XRESET_NETLIST=build/checks_eco1/netlists/dms.def.v XRESET_RTL="$(ECO1_RTL_FILES)" \
 	SCAN_RECORD=$(ECO1_FINAL)/scan_chains.txt CHECK_GDS=$(ECO1_FINAL)/dms.gds \
@@ -93,7 +95,7 @@ signoff-eco1: $(ECO1_FINAL)/dms.gds $(VIEW_FILES_ECO1) $(ECO1_SRC)/applied
 	tail -n 1 $(SIGNOFF_ECO1).log; \
 	$(SIGNOFF_OWN_ECO1) > build/signoff/own_checks_eco1.log 2>&1 || status=1; \
 	grep -h '^FAIL' build/signoff/own_checks_eco1.log; \
-	echo "own checks of the ECO: $$(grep -c '^PASS' build/signoff/own_checks_eco1.log) items passed," \
+	echo "own checks of release 1.1: $$(grep -c '^PASS' build/signoff/own_checks_eco1.log) items passed," \
 	  "$$(grep -c '^FAIL' build/signoff/own_checks_eco1.log) failed (build/signoff/own_checks_eco1.log)"; \
 	exit $$status
 

@@ -39,3 +39,10 @@ export MACRO_CLOCK_ROOT_DELAY = 1
 # The typical corner's libraries, for the macro leads at TT that the
 # clock-skew check reports beside its two corners.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOSING ECO AND RESET RELEASE
+# The levels on the cost-reduced outline keep the release lead of
+# flow/config.mk and the hold repair without a setup floor, with which
+# their routed layouts meet the grade's bars (run H2).
+export RESET_REMOVAL_LEAD = 110
+export ECO_HOLD_SETUP_MARGIN =

@@ -33,7 +33,9 @@ export MACRO_CLOCK_ROOT_DELAY = 3
 export MACRO_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_AT_TAP = 1
 
-# RESET RELEASE
-# The levels on the low-power grade's tree keep the release lead of
-# flow/config.mk, which their routed trees meet.
-export RESET_REMOVAL_LEAD = 110
+# CLOSING ECO
+# The hold repair padded scan_in[15] towards the APB side's chain head for
+# the shift mode, and left the functional mode 0.8 ps of setup at SS on that
+# input against the grade's 15 ps (run H2). It now keeps 25 ps of setup on
+# the paths that it pads.
+export ECO_HOLD_SETUP_MARGIN = 25
