@@ -289,17 +289,63 @@ One line for each run that decided something. Slack is at the slow corner
      - 0 router violations; DRC deck passed on its sample
      - 46,192 (396 spares) and 2,803 taps
      - 7,165
+   * - :doc:`h1_mend` (H0)
+     - e930723
+     - all seven levels with the mended crossing and bias rule: routed GDS, sign-off's slack, electrical and clocks checks; three levels failed in the shift mode
+     - not recorded (setup passed)
+     - not recorded
+     - -6.3 (release 1.1, shift, TT); -34.4 removal (grade, shift, SS)
+     - not counted
+     - not run
+     - not counted
+     - not counted
+   * - :doc:`h1_mend` (H1)
+     - d72a11b
+     - the closing ECO sees the shift paths at every level, the grade's reset release lead of 160 ps: slack, electrical and clocks checks passed on all seven levels
+     - not recorded
+     - 0
+     - not recorded (passed)
+     - not counted
+     - not run
+     - not counted
+     - not counted
+   * - :doc:`h1_mend` (H2)
+     - f0eae6a (layout), dac2c84 (views)
+     - mask sent only in the access phase: make record, SIGNOFF PASS for all seven levels; release 1.1's own scan check and the low-power grade's bars missed
+     - +0.8 (low-power grade) to +65.3
+     - 0
+     - +6.2 (release 1.1, shift)
+     - not counted
+     - 0 router violations; DRC deck passed on its sample
+     - 45,852 (derivative) to 50,507 (2.3)
+     - 7,165 to 7,830
+   * - :doc:`h1_mend` (H3)
+     - f399f96
+     - release 1.1 with its own scan exclusion, the low-power grade with a setup floor in its hold repair: SIGNOFF PASS for both with --record, every level of the grade over the grade's bars
+     - +25.4 (low-power grade), +49.5 (1.1)
+     - 0
+     - +11.2 and +9.8 (shift)
+     - not counted
+     - 0 router violations; DRC deck passed on its sample
+     - 49,452 and 47,871
+     - not counted
+   * - :doc:`h1_mend` (H4)
+     - fec997b
+     - release 2.6: clean clone, make signoff with --release as one command (112 minutes), SIGNOFF PASS for all seven levels, DEFs equal to H2's and H3's
+     - +22.0 (derivative) to +49.5
+     - 0
+     - +9.8 (release 1.1, shift)
+     - not counted
+     - 0 router violations; DRC deck passed on its sample
+     - 45,852 (derivative) to 50,507 (2.3)
+     - 7,165 to 7,830
 
 Sign-off figures of a whole run go to ``runs/signoff.csv``, written by
-``make record`` (``signoff run signoff/dms.toml --record``,
-``signoff/dms_eco1.toml`` for ECO 1, ``signoff/dms_g12.toml`` for the
-grade and ``signoff/dms_g12_lp.toml`` for the low-power grade); the file
-holds the latest recorded run of each configuration, G4 for the first three,
-whose layout figures equal W7's, E2's and G2's and whose bench figures follow
-the bench of release 2.1, L4 for the low-power grade, C3 for the
-cost-reduced outline, M1 for ECO 2 (``signoff/dms_eco2.toml``) and D2 for
-the derivative (``signoff/dms_lite.toml``), and ``make signoff`` compares
-with it.
+``make record`` (``signoff run signoff/NAME.toml --record`` for each
+level); the file holds the latest recorded run of each configuration, H2
+for ``dms``, ``dms-g12``, ``dms-g12-cr``, ``dms-eco2`` and ``dms-lite`` and
+H3 for ``dms-eco1`` and ``dms-g12-lp``, and ``make signoff`` compares with
+it.
 
 :doc:`r5_handoff` builds the hand-off bundle from W6's layout and makes no
 new layout, so it has no line above.

@@ -10,19 +10,21 @@ seven-layer stack (M1 to M7), at 1.05 GHz in releases 1.0 and 1.1 and at
 release 2.2, that revision on a die a fifth smaller, release 2.3,
 release 2.3 with a change made in its metal alone, release 2.4, and a
 derivative of release 2.4 with three slots and smaller memories on a die a
-fifth smaller again, release 2.5.
+fifth smaller again, release 2.5. Release 2.6 rebuilds all of them with a
+mended APB crossing and LOD bias rule.
 
-![routed layout of release 2.5](doc/pictures/lite_route.png)
+![routed layout of the derivative in release 2.6](doc/pictures/lite_route.png)
 
-The routed layout of the derivative (run D2, release 2.5), drawn by
+The routed layout of the derivative (run H2, release 2.6), drawn by
 `scripts/pictures.tcl` from the final DEF (`make lite-picture`): the eight
 128x64 banks in two rows of mirrored pairs east of the vertex queue, the two
 64x64 queue macros on the west edge over the vertex pins, and the wide ports
 on the south edge, on a die of 180.09 x 91.80 um.
 `doc/pictures/lite_congestion.png` and `doc/pictures/lite_density.png` are
-its placed design's congestion map and density, and
-`doc/pictures/lite_congestion_stacked.png` the map of the stacked pairs,
-the arrangement that lost. `doc/pictures/g12cr_route.png` shows release 2.3
+its placed design's congestion map and density on the build of 2.5 as
+tagged, and `doc/pictures/lite_congestion_stacked.png` the map of the
+stacked pairs, the arrangement that lost. The other pictures show the
+builds as tagged. `doc/pictures/g12cr_route.png` shows release 2.3
 and `doc/pictures/eco2_cells.png` the spare cells and wiring of ECO 2 on it
 (release 2.4). `doc/pictures/g12cr_congestion.png`,
 `doc/pictures/g12cr_density.png` and
@@ -36,6 +38,7 @@ and `doc/pictures/eco2_cells.png` the spare cells and wiring of ECO 2 on it
 
 | release | design | clock | sign-off | layout run |
 | --- | --- | --- | --- | --- |
+| 2.6 | every level below rebuilt: the APB reset makes no request of its own, and a first descriptor no longer waits for the slots to drain | as below | **signed off**, `SIGNOFF PASS` for all seven levels (with `--release` in one `make signoff` on a clean clone, run H4) | H2 and H3 (release run H4) |
 | 2.5 | `dms-lite`, release 2.4 with three slots, 128x64 banks and a 64-entry queue, on a die of at most 16,533 um2 | 0.833 ns | **signed off**, `SIGNOFF PASS` with `--release` in one `make signoff` | D2 (release run R25) |
 | 2.4 | `dms-eco2`, release 2.3 with ECO 2 in metal: at most 16 fill requests outstanding, `ID` 0x444D5302 | 0.833 ns | **signed off**, `SIGNOFF PASS` with `--release` | M1 (release run R24) |
 | 2.3 | `dms-g12-cr`, release 2.2 on a die of at most 20,814 um2, with spare cells | 0.833 ns | **signed off**, `SIGNOFF PASS` | C3 (release run C4) |
@@ -44,6 +47,27 @@ and `doc/pictures/eco2_cells.png` the spare cells and wiring of ECO 2 on it
 | 2.0 | the same layout and RTL | 0.833 ns | **not signed off**: `SIGNOFF OPEN` on a bench defect, fixed in 2.1 | G2 |
 | 1.1 | `dms-eco1`, release 1.0 with ECO 1 | 0.952 ns | **signed off**, `SIGNOFF PASS` | E2 |
 | 1.0 | `dms` | 0.952 ns | **signed off**, `SIGNOFF PASS` | W7 |
+
+The rows from 2.5 down are the builds as tagged `v1.0` to `v2.5`, which
+carry the erratum below.
+
+Release 2.6 mends two faults that every level carried (`doc/integration.rst`,
+Erratum). The APB side's bias, flush and clear requests were toggles that
+the APB reset changed, so an APB reset in mid-traffic could make a request
+of its own. They are now levels with a four-phase handshake, which the
+reset can only lower, and a flush or clear mask is sent only in its write's
+access phase. A descriptor with `first` set, held while a bias was pending
+until no slot was live, could hang the block after a lost last vertex. The
+bias is now applied as the descriptor completes. Each level keeps its
+release's ports, pins, outline, clocks and `ID`. The change reaches every
+level's base layers, so releases 1.1 and 2.4 are laid out from their RTL on
+the settings of 1.0 and 2.3 and are no longer ECOs in metal. The ECO scripts
+stay in `eco/` and run at commit 3f626ac. Directed tests of each case
+(`make reset-cases`) pass on every level and fail on the RTL of before.
+Sign-off gave `SIGNOFF PASS` for every level in runs H2 and H3
+(`runs/h1_mend.rst`). Run H4, a clean clone running `make signoff` with
+`--release` as one command, gave it again, with every own and landing check
+passed and 600 of 600 random starts for each level with RTL of its own.
 
 Release 2.5, level `dms-lite`, is release 2.4's function with three tile
 slots in eight `fakeram7_128x64` banks and a 64-entry vertex queue in two
@@ -113,32 +137,63 @@ the case as an erratum (below). In run G4, a clean clone, `make signoff`
 and `signoff run --release` give `SIGNOFF PASS` for `dms`, `dms-eco1` and
 `dms-g12`, and the grade's bundle has the verdict PASS.
 
-Figures are from run D2 for 2.5 (`runs/d1_lite.rst`, whose table gives
-them beside C3's), from run M1 for 2.4 (`runs/m1_eco2.rst`, whose table gives
-them beside C3's), from run C3 for 2.3 (`runs/c1_cost_reduced.rst`, the level's layout signed off with `--record`, which the release run C4 reproduced on a clean clone to the DEF and every recorded figure), from run L5 for 2.2 (`runs/l1_low_power.rst`, a clean clone of commit 9c416d7 with an empty `build/`, whose layout is L4's byte for byte in the DEF), from run
-G4 for 2.1 (`runs/g4_release_2_1.rst`, a clean clone of commit c28a9db, whose
-layout is G2's byte for byte in the DEF) and from E3 for 1.1.
+The table gives release 2.6's figures, from run H2 and, for `dms-eco1` and
+`dms-g12-lp`, run H3 (`runs/h1_mend.rst`), all recorded in
+`runs/signoff.csv`. The figures of the builds as tagged are in their run
+records: D2 for 2.5 (`runs/d1_lite.rst`), M1 for 2.4 (`runs/m1_eco2.rst`),
+C3 for 2.3 (`runs/c1_cost_reduced.rst`), L5 for 2.2
+(`runs/l1_low_power.rst`), G4 for 2.1 (`runs/g4_release_2_1.rst`) and E3 and
+W8 for 1.1 and 1.0 (`runs/r9_release_1_1.rst`, `runs/r7_release_1_0.rst`).
 
-| target | specification | release 2.5 (D2) | release 2.3 (C3) | release 2.2 (L5) | release 2.1 (G4) | release 1.1 (E3) |
-| --- | --- | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.1), setup slack >= 0; grade: >= +15 ps | +47.8 ps | +41.3 ps | +28.6 ps | +43.5 ps | +52.0 ps (ECO goal +40 ps) |
-| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.5 ps at FF (func), +12.3 (shift), +17.6 at TT, +28.6 at SS | +12.7 ps at FF (func), +11.6 (shift), +17.8 at TT, +28.7 at SS | +12.1 ps at FF (func), +18.0 (shift), +18.1 at TT, +25.3 at SS | +12.2 ps at FF in both modes, +19.3 at TT, +29.4 at SS | +10.9 ps at FF |
-| throughput while resident | >= 0.99 of one vertex a cycle | 845 vertices in 845 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1697 vertices in 1697 cycles (1.00) | 1.00 |
-| latency, resident slot | <= 20 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 |
-| outline | die area <= 26,019 um2, release 1.0's | **180.09 x 91.80 um (16,532 um2)**, goal <= 16,533; ports and pin order frozen against 2.4 | **203.040 x 101.790 um (20,667 um2)**, goal <= 20,814; ports and pin order frozen against 2.2 | the same, frozen against 2.1 | 226.206 x 115.020 um (26,018 um2), frozen against 1.1 | the same |
-| starting utilization | grade: <= 55% of the core | 62.38% with the spares (ceiling 70%) | 66.64% with the spares (ceiling 70%) | 52.35% | 52.14% | 52.00% (release 1.0) |
-| routing | M1 to M7, no overflow, no violation | 0 violations, 310 mm of signal wire; 3 edges of overflow after global route, resolved by the router | 0 violations, 339 mm of signal wire, no overflow | 0 violations, 338 mm of signal wire, no overflow | 0 violations, 334 mm of signal wire; no overflow at the end of global route | 0 violations, 330 mm |
-| static IR drop | <= 2.5% per rail (grade: 4.0 mW a bank, 2.3 mW a register file) | 1.55% VDD, 1.45% VSS | 1.01% VDD, 0.98% VSS | 1.00% VDD, 0.97% VSS | 1.64% VDD, 1.60% VSS | 1.44%, 1.40% |
-| power, workload | reported; 2.2: at most 76.0 mW | 71.83 mW at TT on one round of three resident patches, at most 76.0 (macros as estimates) | 74.21 mW at TT, at most 76.0 (macros as estimates) | **73.93 mW** at TT, at most 76.0 (macros as estimates) | 91.24 mW at TT (macros as estimates) | 80.0 mW |
-| port register skew | 5% of the period at each corner | 8.6 ps at SS (limit 41.65) | 10.6 ps at SS (limit 41.65) | 5.2 ps at SS (limit 41.65) | 8.0 ps at SS (limit 41.65) | 20.6 ps (limit 47.6) |
-| SLVT share | <= 25% of cells | 10.7% | 14.5% | 9.6% | 12.6% | 6.0% |
-| M6 / M7 grid tracks | <= 20% / <= 25% | 16.4% / 13.1% | 15.5% / 13.0% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
-| GDS above M7 | none | none | none | none | none | none |
-| bench | every run passes | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns (2.2's RTL), and both gate-level runs of its own netlist | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 at 0.833 ns, and both gate-level runs | 12 of 12 |
-| random starts | (project) every run passes | 600 of 600 at 0.833 ns, seeds 1 to 50 (R25) | 2.2's, the same RTL and bench | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.833 ns, seeds 1 to 50 | 600 of 600 at 0.952 ns |
-| coverage | 90% of lines and branches | 100% / 99.6% at 0.833 ns | 100% / 99.6% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% at 0.833 ns | 100% / 99.8% |
-| mutants | survivors get better tests | 29 of 30 and 20 of 20; mutant 14, the same clamp bit as mutant 15 | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 as before | 29 of 30 and 20 of 20; mutant 15 proved equal at the ports | 29 of 30, 20 of 20 |
-| cells as placed | about 50,000 | 46,192 (396 spares) and 2,803 taps | 49,603 (352 spares) and 2,865 taps | 48,961 and 4,862 taps | 48,259 and 4,862 taps | 47,814 and 4,862 taps |
+| target | specification | 2.5 `dms-lite` | 2.4 `dms-eco2` | 2.3 `dms-g12-cr` | 2.2 `dms-g12-lp` | 2.1 `dms-g12` | 1.1 `dms-eco1` | 1.0 `dms` |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C | 0.833 ns (2.x) and 0.952 ns (1.x), setup slack >= 0; grade: >= +15 ps | +22.0 ps | +39.4 ps | +29.3 ps | +25.4 ps | +37.5 ps | +49.5 ps | +36.2 ps |
+| hold and removal at every corner | >= 0; grade: >= +10 ps at FF in both modes | +12.9 / +11.8 ps at FF (func / shift), +18.6 TT, +27.4 SS | +12.6 / +12.6, +16.8, +25.8 | +12.3 / +12.3, +18.7, +27.0 | +12.1 / +11.2, +18.8, +28.0 | +12.1 / +12.1, +19.0, +28.6 | +11.1 / +9.8, +14.7, +20.0 | +11.1 / +11.1, +16.8, +28.7 |
+| throughput while resident | >= 0.99 of one vertex a cycle | 845 in 845 cycles | 1725 in 1725 | 1697 in 1697 | 1697 in 1697 | 1697 in 1697 | 1717 in 1717 | 1717 in 1717 |
+| latency, resident slot | <= 20 cycles | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
+| outline | die area <= 26,019 um2; goals 20,814 (2.3, 2.4) and 16,533 um2 (2.5) | 180.09 x 91.80 um (16,532 um2) | 203.04 x 101.79 um (20,667 um2) | the same | 226.206 x 115.020 um (26,018 um2) | the same | the same | the same |
+| ports and pin order | frozen against the release before | 2.4 | 2.3 | 2.2 | 2.1 | 1.1 | 1.0 | the pin plan |
+| starting utilization | 52% (1.x); grade: <= 55%; with spares <= 70% | 62.43% | 66.67% | 66.66% | 52.40% | 52.18% | 52.12% | 52.06% |
+| routing | M1 to M7, no violation | 0 violations, 309.3 mm | 0, 340.1 mm | 0, 357.4 mm | 0, 339.1 mm | 0, 333.6 mm | 0, 333.9 mm | 0, 329.0 mm |
+| static IR drop, VDD / VSS | <= 2.5% per rail | 1.55% / 1.45% | 0.99% / 0.96% | 1.01% / 0.98% | 0.99% / 0.97% | 1.64% / 1.60% | 1.44% / 1.40% | 1.44% / 1.40% |
+| power, workload at TT (macros as estimates) | reported; 2.2 to 2.5: at most 76.0 mW | 71.90 mW | 72.92 mW | 74.10 mW | 74.12 mW | 90.93 mW | 79.89 mW | 79.88 mW |
+| port register skew at SS | 5% of the period (41.65 ps; 47.6 ps in 1.x) | 7.3 ps | 4.3 ps | 4.8 ps | 4.9 ps | 7.4 ps | 9.0 ps | 20.6 ps |
+| SLVT share | <= 25% of cells | 13.0% | 8.5% | 12.3% | 12.4% | 7.6% | 6.2% | 3.1% |
+| M6 / M7 grid tracks | <= 20% / <= 25% | 16.4% / 13.1% | 15.5% / 13.0% | 15.5% / 13.0% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% | 16.0% / 12.9% |
+| GDS above M7 | none | none | none | none | none | none | none | none |
+| bench | every run passes | 12 of 12 and both gate-level runs | the same | the same | the same | the same | the same | the same |
+| random starts | (project) every run passes | 600 of 600, seeds 1 to 50 (H2) | 600 of 600 | 2.2's RTL | 600 of 600 | 600 of 600 | 600 of 600 | 600 of 600 |
+| directed reset tests | (project) | 5 of 5 | 5 of 5 | 2.2's RTL | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 |
+| coverage, lines / branches | 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.8% | 100% / 99.8% | 100% / 99.8% |
+| mutants | survivors get better tests | 29 of 30 and 20 of 20 | the same | the same | the same | the same | the same | the same |
+| cells as placed | about 50,000 | 45,852 | 49,113 | 50,507 | 49,452 | 47,905 | 47,871 | 47,732 |
+
+The mutant that survives at every level is the corner-level clamp bit
+(mutant 15, 14 on the derivative), proved equal at the ports on release
+1.0's RTL (`make proof-corner-clamp`).
+
+Closed in 2.6: the APB reset makes no bias, flush or clear request of its
+own, with the requests as levels with a four-phase handshake and the masks
+sent only in the write's access phase; a pending bias applied as a first
+descriptor completes, so a culled or lost patch after a lost last vertex no
+longer hangs the block; the interface, specification and integration notes
+stating both, with the erratum of the builds as tagged; directed tests of
+each case at the ports on the six levels with RTL of their own, which fail
+on the RTL of before (`make reset-cases-selftest`, 10 of 10), in CI; the
+crossing's proofs following the request levels, with the power-up proof
+holding even with a hold of one `pclk` edge (`make
+proof-bias-powerup-short`) and its self-test on an APB reset that raises
+the request; the review of the change (RH-1 to RH-5 in
+`doc/design_review.rst`); releases 1.1 and 2.4 laid out from their RTL with
+the levels' flow stages; the closing settings that the new layouts needed
+(the shift paths in every closing ECO, the grade's reset release lead, the
+low-power grade's setup floor in its hold repair); sign-off of all seven
+levels with their own and landing checks; the corrections of the interface
+and integration notes on wait states after an APB reset, unnamed bits and
+`ID` writes, `pclk` restart after a core reset, `bias_pending`, the age of a
+`STATUS` read, the first `pclk` edges after `presetn`, a core reset during
+a `FLUSH` write, the orphan rule, the loader's slot order, unsigned texels,
+the fill limit of 16 and the vertices taken with `res_ready` low.
 
 Closed in 2.5: the review of the derivative (RD-1 to RD-5 in
 `doc/design_review.rst`); the RTL patch with three slots, 128x64 banks, a
@@ -239,34 +294,37 @@ DEFs byte for byte and sign off with the changed bench.
 
 Open:
 
+- Parts of release 2.6 read the same `ID` as the builds as tagged, so
+  software cannot tell whether a part has the erratum.
+- The send of a flush or clear mask only in the write's access phase
+  (RH-3) has no test of its own: its case needs flops that take the APB
+  reset on different edges, which no zero-delay simulation gives. The review's
+  probe showed it. The directed reset tests run one fixed stimulus each, and
+  judge the APB side's send of its bias from an internal signal.
+- The ECO scripts of releases 1.1 and 2.4 (`eco/eco1/eco.tcl`, `cones.py`,
+  `eco/eco2/derive_patch.py`, `splice.py`, `route.tcl`, `final.tcl`,
+  `masks.mk`) are outside the build and CI and run at commit 3f626ac. On
+  release 2.6's netlists the cone extraction and the patch generator fail.
 - The bundles were built after `make signoff` by their own targets, as
   `make signoff` builds none (R25).
 - The fill time is far below the plan's estimate of about 5 * (R + 3)
   cycles. The block takes a fill response about every second cycle, so a
   slot fills in about 160 + R cycles with or without the limit, which binds
   only from R of about 29 (`doc/interface.rst`, Fill channel).
-- ECO 2's islands were chosen by the Manhattan distance between centres,
-  which does not see the register-file macro between island 8 and the read
-  data flops, so about 200 um of the patch's 284 um of wire is detour. The
-  derivative measures its coverage along a path round the keep-outs; for
-  releases 2.3 and 2.4 the centre metric stays, and by path release 2.3's
-  layout has 26 to 55 registers of each kind beyond 30 um, in the column
-  between the queue and the west edge (`make g12cr-spares-path`).
-  After the ECO, 18 registers of the APB corner lie beyond 30 um of an
-  unused AO22 and 8 of a NAND2. The project's own equivalence job could not
-  prove the patched layout against the patched RTL (INCONCLUSIVE, exit 2,
-  `doc/verification.rst`); sign-off's `equiv` and `rtl` checks of
-  `dms-eco2` passed.
-- The hold margin at FF is 12.1 ps in scan shift on 2.4 (11.6 on 2.3) and
-  12.3 ps on 2.5, a little over the grade's bar, and SLVT cells are 14.5%
-  on 2.3 and 2.4 (10.7% on 2.5). Spare coverage judges distance, not free
-  tracks, and the spares are simulated as spares only where ECO 2 uses
-  them.
+- Spare coverage of releases 2.3 and 2.4 is judged by the Manhattan
+  distance between centres. Measured by path round the macros' keep-outs on
+  the build of 2.3 as tagged, 26 to 55 registers of each kind lay beyond
+  30 um, in the column between the queue and the west edge (`make
+  g12cr-spares-path`); it was not measured on release 2.6. Spare coverage
+  judges distance, not free tracks.
+- The hold margin at FF in scan shift is 9.8 ps on release 1.1, 11.2 ps on
+  2.2 and 11.8 ps on 2.5 (run H2, H3), a little over the grade's bar of
+  10 ps where it applies, and SLVT cells reach 13.0% on 2.5.
 - The derivative's IR drop is 1.55% on VDD, worst at the low queue macro on
   the west edge, against 1.01% on release 2.3; the cause was not traced.
-  Its power, 71.83 mW, is on its own workload of three resident patches;
-  release 2.4's layout on the same stimulus gave 72.36 mW (`make
-  lite-eco2-power`).
+  Its power, 71.90 mW, is on its own workload of three resident patches;
+  the build of 2.4 as tagged gave 72.36 mW on the same stimulus (`make
+  lite-eco2-power`, not run on release 2.6).
 - The derivative's bench patch changed the retire case of `lost_patches`,
   which release 2.4's fill limit could leave unmade. Release 2.4's bench
   has the same weakness: the executable of its last bench check misses the
@@ -280,9 +338,9 @@ Open:
 - The bench's clear bound acts at 0.952 and 0.833 ns only. At any other
   period it takes one edge, and `status_race` fails its stimulus check.
 - The power-up proof covers power-up with each reset released once. Its
-  value claim is weak at five `clk` edges a `pclk` period, and the erratum's
-  effect on a descriptor accepted between the two bias arrivals comes from
-  reasoning, not from a run.
+  value claim is weak at five `clk` edges a `pclk` period, and the effect of
+  the builds' erratum on a descriptor accepted between the two bias arrivals
+  comes from reasoning, not from a run.
 - Of the five faults placed by hand in release 1.1's RTL that its bench
   missed, the busy test without the snapshot's valid and a clear that beats
   all four sets stay open. Both are reachable and change only outcomes that
@@ -305,16 +363,17 @@ Open:
   power and IR drop are estimates, and the kit has no layout for them, so
   the hand-off GDS holds them as empty cells of their names.
 - The Liberty views are timed on the flow's extraction and cover the
-  functional mode only. They differ from sign-off's extraction by at most
-  8.0 ps (1.0), 7.8 ps (1.1) and 4.5 ps (2.x, `make views-compare-2.0`), and
+  functional mode only. On the builds as tagged they differed from
+  sign-off's extraction by at most 8.0 ps (1.0), 7.8 ps (1.1) and 4.5 ps
+  (2.x, `make views-compare-2.0`), not measured on release 2.6, and
   some early clock-to-output arcs read later than on sign-off's extraction,
   which is optimistic for hold at the top.
 - The integration SDC gives output budgets without the clock reconvergence
   credit that the project's SDC gets from its reference register (up to
   35.1 ps at SS in 2.x), so output slack reads lower with it.
-- Each release leaves 4.9 to 8.2 ps of hold at FF for flat timing at the
-  top, after an allowance of 4 to 6 ps that has not been measured on this
-  block.
+- Each level keeps 9.8 to 12.9 ps of hold at FF (H2, H3), which leaves
+  about 3.8 to 8.9 ps for flat timing at the top after an allowance of 4 to
+  6 ps that has not been measured on this block.
 - The router's timer reads output budgets and some full-adder arcs lower
   than sign-off's (`runs/r4_path_classes.rst`). Margins are judged on
   sign-off's figures.
@@ -322,35 +381,84 @@ Open:
   again, because their stages follow the patched source folder as a whole.
   The result is the same netlist.
 
-## Erratum of releases 1.0, 1.1 and 2.0
+## Erratum of the builds tagged v1.0 to v2.5
 
-At power-up, if the core leaves reset within about three `clk` edges of
-the edge on which the APB registers take their reset, the falling
-`bias_toggle` reaches the core's unreset `bias_seen` outside reset, and the
-core takes bias 0, the APB side's reset value, which software never wrote.
-`desc_ready` then rises before the stored `LOD_BIAS` has arrived, so a
-first descriptor completed in that window takes its level with bias 0, and
-the stored bias arrives second and waits as pending: `STATUS.bias_pending`
-reads 1 until the next descriptor with `first` set. It was seen in
-simulation from random starts at 0.833 ns, not at 0.952 ns. The workaround
-is the power-up order that the interface now states: both resets held
-together, with both clocks running, for at least four `pclk` and 20 `clk`
-edges, then released in either order (`doc/integration.rst`, Erratum).
-Those releases are not changed; release 2.1 has the same RTL and states the
-order.
+The builds of releases 1.0 to 2.5 as tagged (`v1.0` to `v2.5`) have three
+faults, which release 2.6 mends in every level (`doc/integration.rst`,
+Erratum). Parts made from them read the same `ID` as the mended ones.
 
-`runs/signoff.csv` holds the figures of run G4 for `dms`, `dms-eco1` and
-`dms-g12`: the layout figures of W7, E2 and G2, and the bench figures of
-release 2.1's bench, those of run L4 for `dms-g12-lp`, C3 for `dms-g12-cr`,
-M1 for `dms-eco2` and D2 for `dms-lite`. It is written by `make record` (`make signoff` with
-`signoff run --record`) after a change that moves the figures, and
-committed; `make signoff` compares with it.
+- An APB reset in mid-traffic makes requests of its own. It reset each
+  request toggle with its bus, and a toggle that stood at 1 changed, which
+  the core took as a request: bias 0 while `presetn` was still low, a flush
+  or clear with whatever mask the reset left, or, just after a core reset, a
+  bias that raised `desc_ready` before the APB side had sent its own. The
+  workaround is to assert `rst_n` with `presetn`, in the power-up order, and
+  write `LOD_BIAS` again after it.
+- A descriptor with `first` set, held while a bias was pending until no slot
+  was live or draining, could hang the block when its patch was culled or
+  lost after a patch whose last vertex was lost. Only `rst_n` freed it.
+- At power-up, if the core left reset within about three `clk` edges of the
+  APB registers' reset, the falling `bias_toggle` reached the core's unreset
+  `bias_seen` outside reset, and the core took bias 0, which software never
+  wrote, then held the stored bias as pending. The power-up order that the
+  interface states from release 2.1 (both resets held together, with both
+  clocks running, for at least four `pclk` and 20 `clk` edges) removes it.
+  Release 2.6 keeps that order; its handshakes no longer need it (`make
+  proof-bias-powerup-short`).
+
+`make reset-cases-selftest` shows the first two on release 1.0's and 1.1's
+sources as tagged.
+
+`runs/signoff.csv` holds the figures of run H2 for `dms`, `dms-g12`,
+`dms-g12-cr`, `dms-eco2` and `dms-lite`, and of run H3 for `dms-eco1` and
+`dms-g12-lp`. It is written by `make record` (`make signoff` with `signoff
+run --record`) after a change that moves the figures, and committed; `make
+signoff` compares with it.
 
 Tools: synthesis, layout, simulation and equivalence tools are named in
 `tools/README.rst`; sign-off is the machine's `signoff` command (1.6d),
 which the project needs and which alone decides what is signed off.
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 2.6
+
+Release 2.6 is every level of releases 1.0 to 2.5 rebuilt with the mended
+APB crossing and bias rule (`doc/integration.rst`, Release 2.6 and
+Erratum). Its layouts are runs H2 and H3 (`runs/h1_mend.rst`): `make
+record` on commit dac2c84 gave `SIGNOFF PASS` for all seven levels, and
+after release 1.1's scan settings and the low-power grade's closing were
+mended, `make signoff-level-eco1 signoff-level-g12lp` with `--record` gave
+it again for those two on commit f399f96, with the grade's bars of +15 ps
+setup and +10 ps hold met by every level of the grade. The own checks
+passed 172 to 181 items a level, with none failed, the final netlists of
+the grade, the low-power grade, the cost-reduced outline and the derivative
+were proved equal to their RTL, every landing check passed, and the random
+starts passed 600 of 600 for each level with RTL of its own.
+
+Release run H4 took a clean clone of commit fec997b with an empty
+`build/` and ran `make signoff SIGNOFF_RECORD=--release` as one command,
+112 minutes in all, with CI of the same commit beside it. Every level gave
+`SIGNOFF PASS` with `--release`: `dms` (30 passed), `dms-eco1` (31),
+`dms-g12` (31), `dms-g12-lp` (31), `dms-g12-cr` (32), `dms-eco2` (32) and
+`dms-lite` (32). The own checks passed 172 to 181 items a level with
+none failed, the final netlists of the grade, the low-power grade, the
+cost-reduced outline and the derivative were proved equal to their RTL,
+every landing check and those on released RTL passed, and the random
+starts passed 600 of 600 for each of the six levels with RTL of their own.
+The final DEFs equal those of H2 and H3 byte for byte (sha256 1bfc295a,
+4d31b0a8, 4669ad7d, 115479b3, 7f1a7edd, 4289505f and b7242f30 for 1.0 to
+2.5). The seven bundles were built after it on the same clone with the
+verdict PASS (`make handoff-1.0`, `handoff`, `handoff-2.1` to
+`handoff-2.5`: 59, 59, 59, 59, 60, 60 and 60 files).
+
+What an integrator needs of each level is that of its release, with the
+changes in `doc/integration.rst`, Release 2.6. The sections below describe
+the releases as tagged; from this checkout their targets build each level
+as release 2.6 has it, and its bundle as before:
+
+    make signoff       # all seven layouts, views, sign-off, own and landing checks, random starts
+    make handoff-1.0   # and make handoff, handoff-2.1 to handoff-2.5
 
 ## Release 2.5
 
@@ -576,14 +684,14 @@ its bundle into `build/handoff`.
 | `constraints/` | SDC for the functional and scan-shift modes, and the grade's functional SDC (`dms_g12_func.sdc`) |
 | `flow/` | the seven-layer platform script, the flow settings, the levels' template of flow-stage rules (`stages.mk`), the floorplan, grid, pin, scan, placement and ECO hooks, and the pin order |
 | `scripts/` | CI, the own checks, pictures, the path-class report, the hand-off bundle, the integration constraints and the pin table |
-| `tests/` | cases for the own checks' self-tests, the bench's early-clear copy and the faults of the gated macro clocks (`tests/cases/gate_faults.txt`), and the proofs of mutant 15, of the 1.1 faults, of the clear bound, of the power-up order and of the macro clock gates (`tests/proofs/`) |
-| `eco/eco1/` | ECO 1 of release 1.1: the RTL and bench patches, the change list, the script on the routed database, its make include and picture |
+| `tests/` | cases for the own checks' self-tests, the bench's early-clear copy and the faults of the gated macro clocks (`tests/cases/gate_faults.txt`), the directed tests of the APB reset and the held first descriptor (`tests/cases/reset_cases_tb.sv`, `tests/reset_cases.mk`) with the patches that restore the handshake of before for their self-test, and the proofs of mutant 15, of the 1.1 faults, of the clear bound, of the power-up order and of the macro clock gates (`tests/proofs/`) |
+| `eco/eco1/` | release 1.1: the RTL and bench patches of ECO 1 and the make include that lays the level out; ECO 1's script on release 1.0's routed database, its cone extraction, change list and picture, which run at commit 3f626ac and are outside the build |
 | `grade/g12/` | the 1.2 GHz grade of releases 2.0 and 2.1: its RTL and bench patches, design file, flow settings and make include |
 | `grade/g12lp/` | the low-power grade of release 2.2: its RTL patch, the model of the macro gates' ICGx4, design file, flow settings and make include |
 | `grade/g12cr/` | the cost-reduced outline of release 2.3: its design file, flow settings (outline, spares, clock root) and make include |
-| `eco/eco2/` | ECO 2 of release 2.4: the RTL and bench patches, the patch's generator and the generated patch, the trim and splice script, the scratch routing session, the picture and the make includes |
+| `eco/eco2/` | release 2.4: the RTL and bench patches of ECO 2 and the make includes that lay the level out and run its bench; ECO 2's patch generator and generated patch, trim and splice script, scratch routing session, mask comparison and picture, which run at commit 3f626ac and are outside the build |
 | `deriv/lite/` | the derivative of release 2.5: its RTL and bench patches, models of its macros, fault variants, design files, flow settings and make includes |
-| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/`, of the cost-reduced outline in `views/g12cr/` with its spare list, of ECO 2 in `views/eco2/` with the spare list after it, and of the derivative in `views/lite/` with its spare list, each held to its layout by sign-off |
+| `views/` | the abstract and the SS, TT and FF timing views of release 1.0 (`make views`), of 1.1 in `views/eco1/`, of the grade in `views/g12/`, of the low-power grade in `views/g12lp/`, of the cost-reduced outline in `views/g12cr/` with its spare list, of release 2.4 in `views/eco2/` with its spare list, and of the derivative in `views/lite/` with its spare list, each held to its layout by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | the sign-off configurations of the seven levels (`dms.toml`, `dms_eco1.toml`, `dms_g12.toml`, `dms_g12_lp.toml`, `dms_g12_cr.toml`, `dms_eco2.toml`, `dms_lite.toml`), the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
@@ -600,25 +708,29 @@ The test command is `bash .ci/run`, which runs `make ci` (`scripts/ci.sh`).
 It runs sign-off's lock, design, bench, coverage and mutants checks of the
 six levels with RTL of their own, three runs side by side (`make
 signoff-ci`, `eco1-signoff-ci`, `lite-signoff-ci`, `g12-signoff-ci`,
-`g12lp-signoff-ci`, `eco2-signoff-ci`). For release 1.0 it runs the bench
+`g12lp-signoff-ci`, `eco2-signoff-ci`), and the directed reset tests of
+the same six levels with their self-test on the RTL of before (`make
+reset-cases` to `reset-cases-lite`, `make reset-cases-selftest`). For
+release 1.0 it runs the bench
 from random initial values (`make bench-random`), the proof of mutant 15
 and its self-test, the flow through detailed placement and the self-tests
 of the own checks. For the grade it runs the bench on the early-clear copy
 and the clear-bound and power-up proofs on its crossing. For the
 cost-reduced outline it runs sign-off's lock and design checks and its
-early run, for ECO 2 the bench's self-test on release 2.3's RTL, its
-synthesis and early run, and for the derivative the bench's self-test on
+early run, for release 2.4 the bench's self-test on release 2.3's RTL, its
+synthesis and early run on its own placement, and for the derivative the
+bench's self-test on
 release 2.4's RTL, its synthesis, the flow through global placement and its
 early run. The released levels' synthesis, placement, floorplan checks,
-equivalence and early runs, ECO 1's status proofs and the low-power
-grade's gate proofs, self-tests and duty count, whose RTL is frozen, are
-landing checks in `make signoff`. CI runs the random starts at seeds 1 to
+equivalence and early runs, ECO 1's status proofs, the power-up proofs and
+the low-power grade's gate proofs, self-tests and duty count are landing
+checks in `make signoff`. CI runs the random starts at seeds 1 to
 10; the routing, the whole sign-off runs and the random starts at seeds 1
 to 50 are in `make signoff`, outside CI. CI fails on any failed step. On
-a clean clone of commit cfda4de it passed all 18 steps in 16.0 minutes,
-alongside the derivative's random starts on one core, and on a clean clone
-of a91f037, after the tag, in 15.1 minutes alongside the bundles of run
-R25; CI of release 2.4 took 22.3 minutes for 26 steps under heavier load.
+a clean clone of commit fec997b it passed all 20 steps in 21.2 minutes,
+alongside release run H4 on the same machine, whose layouts and sign-offs
+kept it loaded about twice over. Release 2.5's 18 steps took 16.0 minutes
+with one core of other work beside them.
 
 `make signoff` first builds every level's layout, views, spare lists and
 patched sources in one make (`make signoff-inputs`). It then runs the seven
@@ -626,7 +738,7 @@ levels' sign-off targets two at a time with seven threads each
 (`SIGNOFF_JOBS`, `SIGNOFF_THREADS`): release 1.0 (`make signoff-release`),
 release 1.1 (`make signoff-eco1`), the grade (`make signoff-g12`), the
 low-power grade (`make signoff-g12lp`), the cost-reduced outline (`make
-signoff-g12cr`), ECO 2 (`make signoff-eco2`) and the derivative (`make
+signoff-g12cr`), release 2.4 (`make signoff-eco2`) and the derivative (`make
 signoff-lite`). Each runs the level's sign-off configuration whole in both
 modes at every corner (its record check compares the main figures with
 `runs/signoff.csv`, and its rebuilt check the committed views and spare
@@ -635,7 +747,7 @@ layout, and, where the level has them, the proof of its final netlist
 against its RTL, the lead bar's self-test, the spare coverage with its
 self-tests, and its landing checks (synthesis, placement, floorplan check,
 equivalence of the placed netlist and the early run, each with its
-self-test). The landing checks on frozen RTL follow, then `make
+self-test). The landing checks on released RTL follow, then `make
 random-starts`, the twelve bench runs of each of the six levels with RTL
 of their own from random starts at seeds 1 to 50 at its own clock, six
 levels side by side; the cost-reduced outline shares the low-power grade's.
@@ -675,12 +787,14 @@ density of the placed design), `make g12cr-spares`, `make
 g12cr-leads-typical`, `make g12cr-path-classes`, `make
 g12cr-equivalence-final` and `make g12cr-picture`; `CR_VARIANT` and
 settings on the command line build trials beside the level, as in
-`runs/c1_cost_reduced.rst`. ECO 1's are in `doc/eco1.rst`. ECO 2's are
-`make eco2-sources`, `make eco2-synth`, `make eco2-patch`, `make
-eco2-final`, `make views-eco2`, `make eco2-spares`, `make eco2-own-checks`,
-`make eco2-path-classes` (and `-before`), `make masks-compare`, `make
-eco2-bench-selftest`, `make eco2-fill-time`, `make eco2-picture` and `make
-handoff-2.4` (`doc/eco2.rst`). The derivative's are `make lite-sources`,
+`runs/c1_cost_reduced.rst`. Release 1.1's are `make eco1-sources`, `make
+eco1-synth`, `make eco1-gpl`, `make eco1-final`, `make views-eco1`, `make
+eco1-equivalence` and those of `doc/eco1.rst`. Release 2.4's are `make
+eco2-sources`, `make eco2-synth`, `make eco2-gpl`, `make eco2-final`, `make
+views-eco2`, `make eco2-spares`, `make eco2-own-checks`, `make
+eco2-path-classes`, `make eco2-bench-selftest`, `make eco2-fill-time` and
+`make handoff-2.4`. The directed reset tests are `make reset-cases`, `make
+reset-cases-eco1` to `reset-cases-lite` and `make reset-cases-selftest`. The derivative's are `make lite-sources`,
 `make lite-lint`, `make lite-synth`, `make lite-gpl`, `make lite-grt`,
 `make lite-final`, `make views-lite`, `make lite-spares`, `make
 lite-maps`, `make lite-picture`, `make lite-path-classes`, `make
