@@ -890,7 +890,8 @@ Release 2.6 rebuilds every level, ``dms`` (1.0), ``dms-eco1`` (1.1),
 ``dms-eco2`` (2.4) and ``dms-lite`` (2.5), with the mended APB crossing and
 bias rule (Erratum below). Each keeps the ports, pins, pin order, outline,
 clocks, modes, port budgets, power-up order and ``ID`` of its release, and
-its layout is run H1 (``runs/h1_mend.rst``), with new views in ``views/``.
+its layout is that of run H2, or of run H3 for 1.1 and 2.2
+(``runs/h1_mend.rst``), with new views in ``views/``.
 The cluster places each block as before.
 
 Against the builds tagged before it, the following change for the top:
@@ -912,9 +913,9 @@ Against the builds tagged before it, the following change for the top:
 Erratum of the builds tagged before release 2.6
 -----------------------------------------------
 
-The builds of releases 1.0 to 2.5, as tagged ``v1.0`` to ``v2.5``, have two
-faults that release 2.6 mends in every level. Parts made from them read the
-same ``ID`` as the mended ones.
+The builds of releases 1.0 to 2.5, as tagged ``v1.0`` to ``v2.5``, have
+three faults that release 2.6 mends in every level. Parts made from them read
+the same ``ID`` as the mended ones.
 
 **The APB reset makes requests of its own.** The APB side reset each request
 toggle of the bias, flush and clear handshakes together with its bus. An APB

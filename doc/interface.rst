@@ -384,8 +384,10 @@ live.
 * The input stage holds one descriptor. Once complete, it takes the next free
   slot, which becomes FILLING. ``desc_ready`` is low while the stage holds a
   complete descriptor, and after a core reset until the bias has arrived.
-  The stage never waits for a live slot to retire, so a culled or lost patch
-  after a lost last vertex cannot stop it.
+  It does not wait for the block to empty, so a culled or lost patch after a
+  lost last vertex cannot stop it. With every slot live it waits for a slot to
+  drain or be retired, so if the patches of every live slot and of the held
+  descriptor send no more vertices, only ``rst_n`` frees the block.
 * A slot becomes RESIDENT when its 80th fill has been written to the banks.
   A malformed slot is filled in the same way.
 * The head vertex compares its tag with every live slot, oldest first, and with

@@ -51,23 +51,25 @@ and `doc/pictures/eco2_cells.png` the spare cells and wiring of ECO 2 on it
 The rows from 2.5 down are the builds as tagged `v1.0` to `v2.5`, which
 carry the erratum below.
 
-Release 2.6 mends two faults that every level carried (`doc/integration.rst`,
-Erratum). The APB side's bias, flush and clear requests were toggles that
-the APB reset changed, so an APB reset in mid-traffic could make a request
-of its own. They are now levels with a four-phase handshake, which the
-reset can only lower, and a flush or clear mask is sent only in its write's
-access phase. A descriptor with `first` set, held while a bias was pending
-until no slot was live, could hang the block after a lost last vertex. The
-bias is now applied as the descriptor completes. Each level keeps its
-release's ports, pins, outline, clocks and `ID`. The change reaches every
-level's base layers, so releases 1.1 and 2.4 are laid out from their RTL on
-the settings of 1.0 and 2.3 and are no longer ECOs in metal. The ECO scripts
-stay in `eco/` and run at commit 3f626ac. Directed tests of each case
-(`make reset-cases`) pass on every level and fail on the RTL of before.
-Sign-off gave `SIGNOFF PASS` for every level in runs H2 and H3
-(`runs/h1_mend.rst`). Run H4, a clean clone running `make signoff` with
-`--release` as one command, gave it again, with every own and landing check
-passed and 600 of 600 random starts for each level with RTL of its own.
+Release 2.6 mends three faults that every level carried
+(`doc/integration.rst`, Erratum). The APB side's bias, flush and clear
+requests were toggles that the APB reset changed, so an APB reset in
+mid-traffic could make a request of its own, and at power-up the core could
+take a bias that the APB side never sent. They are now levels with a
+four-phase handshake, which the reset can only lower, and a flush or clear
+mask is sent only in its write's access phase. A descriptor with `first`
+set, held while a bias was pending until no slot was live, could hang the
+block after a lost last vertex. The bias is now applied as the descriptor
+completes. Each level keeps its release's ports, pins, outline, clocks and
+`ID`. The change reaches every level's base layers, so releases 1.1 and 2.4
+are laid out from their RTL on the settings of 1.0 and 2.3 and are no longer
+ECOs in metal. The ECO scripts stay in `eco/` and run at commit 3f626ac.
+Directed tests of each case (`make reset-cases`) pass on every level and
+fail on the RTL of before. Sign-off gave `SIGNOFF PASS` for every level in
+runs H2 and H3 (`runs/h1_mend.rst`). Run H4, a clean clone running `make
+signoff` with `--release` as one command, gave it again, with every own and
+landing check passed and 600 of 600 random starts for each level with RTL of
+its own.
 
 Release 2.5, level `dms-lite`, is release 2.4's function with three tile
 slots in eight `fakeram7_128x64` banks and a 64-entry vertex queue in two
